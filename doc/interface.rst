@@ -1,0 +1,328 @@
+Nileblue-OLA interface
+======================
+
+This is what is seen at the ports and registers of ``ola_top`` and ``ola_tile``. The formats and the
+arithmetic are in the plan.
+
+Top ports
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     - core clock, 889 ps
+   * - ``rst_n``
+     - in
+     - 1
+     - clk
+     - core reset, active low, synchronous
+   * - ``aclk``
+     - in
+     - 1
+     -
+     - AXI4-Lite clock, 1,778 ps, rising edges on rising edges of ``clk``
+   * - ``aresetn``
+     - in
+     - 1
+     - aclk
+     - AXI reset, active low, synchronous
+   * - ``rin_valid``, ``rin_ready``
+     - in, out
+     - 1, 1
+     - clk
+     - raster handshake
+   * - ``rin_data``
+     - in
+     - 48
+     - clk
+     - pixel ``8b + i`` of the row in bits ``[6i+5:6i]``
+   * - ``iout_valid``, ``iout_ready``
+     - out, in
+     - 1, 1
+     - clk
+     - intensity handshake
+   * - ``iout_data``
+     - out
+     - 64
+     - clk
+     - pixel ``4b + i`` of the row in bits ``[16i+15:16i]``
+   * - ``s_axi_*``
+     - in/out
+     -
+     - aclk
+     - AXI4-Lite slave, 16-bit address, 32-bit data
+   * - ``scan_en``
+     - in
+     - 1
+     -
+     - scan shift enable, test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16, 16
+     -
+     - scan chains
+
+A transfer happens on a rising edge of its clock where valid and ready are both high. The raster and
+intensity streams carry no marker: beats are counted. A zone is 800 raster beats (rows 0 to 79, 10 beats
+a row) and 80 rows of 16 intensity beats, or 20 in the last zone of a strip. ``iout_data`` and
+``iout_valid`` hold while ``iout_ready`` is low. Before scan insertion ``scan_out`` is driven low.
+
+Tile ports
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - 1, 1
+     - core clock and reset
+   * - ``col_valid``
+     - in
+     - 1
+     - a column is present
+   * - ``col_row_start``
+     - in
+     - 1
+     - the column is column 0 of a row
+   * - ``col_zone_start``
+     - in
+     - 1
+     - the column is column 0 of row 0 of a zone
+   * - ``col_data``
+     - in
+     - ``6 TAPS``
+     - pixel ``k`` of the column (row ``y - HALF + k``) in bits ``[6k+5:6k]``
+   * - ``coef_valid``
+     - in
+     - 1
+     - a coefficient word for this tile is present
+   * - ``coef_index``
+     - in
+     - 3
+     - word index, 0 to ``TAPS``
+   * - ``coef_data``
+     - in
+     - 32
+     - kernel word bits ``[32 coef_index + 31 : 32 coef_index]``
+   * - ``term_valid``
+     - out
+     - 1
+     - a weighted term is present
+   * - ``term_data``
+     - out
+     - 16
+     - the weighted term ``W``
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - in, in, out
+     - 1, 4, 4
+     - scan
+
+The markers are read only with ``col_valid``. ``term_valid`` is high for exactly the 80 terms of each row,
+in column order, ``TILE_LATENCY`` cycles after the column that completes each window. A coefficient word
+may arrive in any cycle, and goes to the shadow registers. Words written while a zone runs take effect at
+the next ``col_zone_start``.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_araddr[15:0]``. Bits
+``[1:0]`` are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Bits
+     - Function
+   * - 0x0000
+     - ``ID``
+     - RO
+     - [31:0]
+     - 0x4F4C_0001 plus ``TAPS`` in bits [11:8] (0x4F4C_0501 at ``TAPS`` = 5)
+   * - 0x0004
+     - ``STATUS``
+     - RO
+     - [3:0]
+     - descriptors in the queue, 0 to 8
+   * -
+     -
+     -
+     - [8]
+     - a zone is in progress in the core
+   * -
+     -
+     -
+     - [9]
+     - core reset seen (the ``clk`` side is in reset or has just left it)
+   * - 0x0008
+     - ``DESC``
+     - WO
+     - [4:0]
+     - kernel set, 0 to 31
+   * -
+     -
+     -
+     - [6:5]
+     - window set, 0 to 2
+   * -
+     -
+     -
+     - [8]
+     - ``FIRST``: first zone of a strip
+   * -
+     -
+     -
+     - [9]
+     - ``LAST``: last zone of a strip
+   * - 0x000C
+     - ``ZONES``
+     - RO
+     - [15:0]
+     - zones completed since ``rst_n``, counted at the last intensity beat of each zone, wrapping
+   * - 0x2000 to 0x3FFF
+     - kernel RAM
+     - WO
+     - [31:0]
+     - word ``addr[12:5]``, lane ``addr[4:2]``
+   * - 0x4000 to 0x47FF
+     - window RAM
+     - WO
+     - [31:0]
+     - word ``addr[10:3]``, lane ``addr[2]``
+
+Unlisted bits read 0. A write to ``DESC`` pushes one descriptor onto the queue, and the feeder takes the
+descriptors in order, one a zone. Write data bits outside the fields are ignored.
+
+Memory writes
+~~~~~~~~~~~~~
+
+Each RAM has a staging word in the ``aclk`` domain, 256 bits for the kernel RAM and 64 bits for the window
+RAM. A write to a lane stores its strobed bytes (``s_axi_wstrb``) in that lane of the staging word. A write
+to the highest lane (lane 7 of the kernel RAM, lane 1 of the window RAM) stores its bytes and then writes
+the whole staging word to the RAM word that its address names. Writes to the other lanes are answered at
+once. The response to a committing write comes after the RAM write is done, within 8 ``clk`` cycles of the
+request reaching the core for the kernel RAM and within ``79 + TAPS`` for the window RAM, plus the crossing
+of four ``clk`` cycles at most each way. The staging words are not reset and keep their last lanes, so a
+word is written completely only if all its lanes were written since.
+
+The engine has priority. An AXI write to a word that the engine reads in the same slot waits, so the engine
+reads the old word, and every engine read in a later cycle sees the new word. Software should write a kernel
+or window set only while no queued or running zone uses it, since a zone that is running when its set
+changes uses a mix of old and new words.
+
+Responses
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Response
+   * - read of ``ID``, ``STATUS``, ``ZONES``
+     - OKAY, with the data
+   * - read of ``DESC``
+     - OKAY, data 0
+   * - read of kernel or window RAM
+     - SLVERR, data 0
+   * - write of ``ID``, ``STATUS``, ``ZONES``
+     - SLVERR, nothing written
+   * - write of ``DESC`` with window set 3, or with the queue full
+     - SLVERR, nothing pushed
+   * - write of ``DESC``, a committing memory write, or a read of ``ZONES``, while the core reset flag is seen
+     - SLVERR, nothing pushed and nothing written
+   * - committing memory write that meets a core reset before its response
+     - SLVERR; the RAM word may or may not have been written
+   * - any access to an unlisted address
+     - DECERR (``2'b11``), data 0
+
+Handshakes
+~~~~~~~~~~
+
+The slave takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are raised
+together, only while both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting,
+and fall after the handshake. ``s_axi_bvalid`` rises in the cycle after the handshake for every write that
+is not a committing memory write, and holds with ``s_axi_bresp`` until ``s_axi_bready``. Every write gets
+exactly one response. ``s_axi_arready`` is raised while ``s_axi_arvalid`` is high and no read data is
+waiting, and ``s_axi_rvalid`` rises in the cycle after the handshake and holds until ``s_axi_rready``.
+Reads and writes are independent.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` logic and ``aresetn`` the ``aclk`` logic. Either can be asserted alone, for
+any number of its own cycles, and either can rise in any cycle.
+
+While ``rst_n`` is low
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rin_ready`` and ``iout_valid`` are low, and a beat offered on either port is not taken.
+- Everything in flight is dropped: raster not yet broadcast, columns, terms, pixels and intensity beats not
+  yet sent. A zone cut by the reset sends no more beats.
+- The descriptor queue is emptied on both sides: the read pointer follows the write pointer, so a
+  descriptor pushed before the reset is never used.
+- A memory write taken by the core is dropped. The ``aclk`` side ends it with SLVERR.
+- The core reset flag is set. It holds until an ``aclk`` edge has sampled it after ``rst_n`` rises, and
+  the AXI port refuses core-side accesses (see Responses) while it is seen.
+- ``ZONES`` returns to 0. The first zone after the reset ignores its held margin.
+- Unchanged: the ``aclk`` registers, the staging words, the contents of all SRAMs.
+
+In the first cycle after ``rst_n`` rises, ``rin_ready`` and ``iout_valid`` are still low. ``rin_ready``
+rises within two cycles if the line buffers have room. Raster sent after the reset starts a new zone at
+its row 0. A core-side AXI access in the first ``aclk`` cycle after ``rst_n`` rises can still be refused;
+from the second ``aclk`` cycle on it is served.
+
+While ``aresetn`` is low
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and
+  no access is taken.
+- A write or read whose response was waiting is dropped with it.
+- The descriptor queue is emptied on both sides: the write pointer returns to 0, and the ``clk`` side sets
+  its read pointer to 0 at the next ``aclk`` edge.
+- Unchanged: every ``clk`` unit. The zone in progress, and a descriptor that the feeder has already taken,
+  complete as usual. A memory write already taken by the core completes, with no response.
+- The staging words keep their contents.
+
+In the first ``aclk`` cycle after ``aresetn`` rises the ready outputs are still low. They can rise from the
+second cycle on.
+
+Meeting requests
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - AXI write and engine read of the kernel or window RAM, same cycle
+     - the engine reads, the write waits for the next free slot
+   * - AXI write to a word that a running zone uses
+     - the zone uses the old word before the write slot and the new word after it
+   * - descriptor push with the queue full
+     - SLVERR, the queue is unchanged
+   * - descriptor push and feeder pop in the same ``aclk`` cycle
+     - both happen, the count stays
+   * - queue empty when a zone could start
+     - the feeder waits, ``rin_ready`` falls once the line buffers are full
+   * - overlap read of a word with a write in flight
+     - the newest write-back copy is used (forwarding)
+   * - overlap read and write of the same word in one cycle
+     - the RAM returns the old word, and forwarding supplies the new one
+   * - ``rst_n`` and ``aresetn`` together
+     - both sets of rules apply, the order is free

@@ -1,0 +1,408 @@
+Nileblue-OLA plan
+=================
+
+Nileblue-OLA renders the predicted aerial image of a mask pattern one 80 x 80 pixel extended zone at a
+time. Each zone is a 64 x 64 core with an 8-pixel blend margin on every side. The zone is convolved with
+eight coherent kernel terms, each term's complex result is squared and weighted, the eight terms are
+summed, the sum is multiplied by a separable apodizing window, and the result is added to the overlap
+buffer where it meets the previous zone of the strip.
+
+Each kernel term is separable, following the row-column decomposition described in the paper on an
+efficient VLSI architecture for the 8 x 8 2-D DCT/IDCT (introduction, row-column decomposition methods). A column pass multiplies real pixels by complex taps, and a row pass multiplies the complex column
+results by complex taps.
+
+The block is an ASAP7 hard macro closed at 1.125 GHz (889 ps) at SS, 0.63 V, 100 C. It is built as two
+levels: the tile ``ola_tile``, hardened once and placed eight times, and the top ``ola_top``, which holds
+the feeder, the coefficient loader, the reduction, the window multiply, the overlap unit, the AXI4-Lite
+port and all fourteen SRAMs.
+
+Parameters
+----------
+
+``TAPS`` is the number of taps per pass and sets the size of the tile. It is a localparam of package
+``ola_pkg``. The plan value is 5; the value is fixed between 4 and 6 after the first synthesis, to bring
+the tile nearest 27,000 cells. Everything below is written for any ``TAPS`` in that range.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Value
+     - Use
+   * - ``TAPS``
+     - 5
+     - taps per pass
+   * - ``HALF``
+     - ``TAPS / 2`` (integer division)
+     - taps before the centre
+   * - ``LEAD``
+     - ``TAPS - 1 - HALF``
+     - rows or columns after the centre
+   * - ``ZONE``
+     - 80
+     - pixels per row and rows per zone
+   * - ``CORE``
+     - 64
+     - core pixels per row
+   * - ``MARGIN``
+     - 16
+     - overlap columns between zones of a strip
+   * - ``TERMS``
+     - 8
+     - kernel terms, one per tile
+   * - ``TILE_LATENCY``
+     - 10
+     - tile input column to tile output term, in cycles (at most 12)
+
+With ``TAPS`` = 5, ``HALF`` = 2 and ``LEAD`` = 2. With ``TAPS`` = 4, ``HALF`` = 2 and ``LEAD`` = 1. With
+``TAPS`` = 6, ``HALF`` = 3 and ``LEAD`` = 2.
+
+Arithmetic
+----------
+
+Every result below is bit-exact between the Python model (``model/ola_model.py``) and the RTL. Two
+operators are used at every narrowing:
+
+- ``rnd(v, s)`` rounds half up: ``floor((v + 2**(s-1)) / 2**s)``, an arithmetic shift right of
+  ``v + 2**(s-1)`` by ``s`` bits.
+- ``sat(v, lo, hi)`` clamps ``v`` to the range ``[lo, hi]``.
+
+Pixels ``P(x, y)`` are 6-bit unsigned, with ``x`` the column and ``y`` the row of the zone, both 0 to 79.
+A pixel outside the zone reads 0 (zero padding). Taps are complex, with 8-bit signed real and imaginary
+parts. Weights are 8-bit unsigned (128 is unity). Window values are 12-bit unsigned (2048 is unity).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Definition
+     - Range
+   * - column pass
+     - ``A = sum(P(x, y-HALF+k) * c[k])`` over ``k`` = 0 to ``TAPS``-1, then ``C = sat(rnd(A, 4), -2048, 2047)`` on the real and imaginary parts alone
+     - 12-bit signed complex
+   * - row pass
+     - ``B = sum(C(x-HALF+j, y) * r[j])`` over ``j`` = 0 to ``TAPS``-1, a complex product, then ``R = sat(rnd(B, 6), -32768, 32767)`` on each part
+     - 16-bit signed complex
+   * - square
+     - ``Q = sat(rnd(Re(R)**2 + Im(R)**2, 14), 0, 65535)``
+     - 16-bit unsigned
+   * - term weight
+     - ``W = sat(rnd(Q * w, 7), 0, 65535)``
+     - 16-bit unsigned
+   * - reduction
+     - ``S = sat(rnd(W[0] + ... + W[7], 2), 0, 65535)``
+     - 16-bit unsigned
+   * - window product
+     - ``G = sat(rnd(wx(x) * wy(y), 11), 0, 4095)``
+     - 12-bit unsigned
+   * - window multiply
+     - ``V = sat(rnd(S * G, 11), 0, 65535)``
+     - 16-bit unsigned
+   * - overlap add
+     - ``O = sat(V + H, 0, 65535)``, with ``H`` the held margin pixel
+     - 16-bit unsigned
+
+The complex product is ``(a + ib)(c + id) = (ac - bd) + i(ad + bc)``. Column results ``C(x, y)`` outside
+``x`` = 0 to 79 are 0. Every saturation above can be reached with extreme pixels, taps, weights or window
+values at ``TAPS`` = 5 (for example, all pixels 63 and every real tap -128 drive the column pass to -2048
+after rounding), and the testbench drives each of them.
+
+Data flow
+---------
+
+Raster enters as 48-bit beats of eight pixels, row-major, 10 beats a row and 80 rows a zone, with no gap
+between zones. Intensity leaves as 64-bit beats of four 16-bit pixels, row-major.
+
+A zone belongs to a strip of zones along the x direction, where zone n+1 starts 64 columns to the right of
+zone n. Its descriptor says whether it is the first or the last zone of its strip. The output of a zone
+depends on that position:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Columns
+     - First zone of a strip
+     - Other zones
+     - Last zone of a strip
+   * - 0 to 15
+     - sent as ``V``
+     - sent as ``V + H``
+     - as the other zones (``V`` alone if it is also first)
+   * - 16 to 63
+     - sent as ``V``
+     - sent as ``V``
+     - sent as ``V``
+   * - 64 to 79
+     - held
+     - held
+     - sent as ``V``
+
+So an ordinary zone sends 16 beats a row and the last zone of a strip sends 20. A zone that is both first
+and last (a strip of one zone) sends all 80 columns with nothing added. The held pixels of zone n are the
+``H`` of zone n+1, so ``H(x, y)`` of zone n+1 is ``V(64 + x, y)`` of zone n. All 80 rows are sent, so the
+vertical margins leave the block unsummed and are blended outside it.
+
+The first zone after ``rst_n`` treats its held margin as 0 in columns 0 to 15, as a first zone does,
+because the overlap banks are not reset. A zone marked first discards whatever margin is held.
+
+Pipeline and latency
+--------------------
+
+Column broadcast
+~~~~~~~~~~~~~~~~
+
+The feeder keeps, for each column ``x`` of the zone, the ``TAPS`` most recent pixels of that column in a
+line-buffer word. When input row ``r`` arrives, the word of each column is read, shifted by one pixel with
+the new pixel entering at the bottom, and written back. The shifted word is the column that output row
+``y = r - LEAD`` needs, so it is also placed in the column staging and later broadcast. Rows ``r`` below
+``LEAD`` produce no broadcast. After row 79 the last ``LEAD`` output rows are made by reading the words
+again and shifting in one or two zero pixels, without a write.
+
+A broadcast column carries ``col_data[6k+5:6k]`` = ``P(x, y-HALF+k)`` for ``k`` = 0 to ``TAPS``-1, so
+bit 0 belongs to the top row. Each row of 80 columns is followed by ``TAPS``-1 zero columns, which flush
+the row-pass window. One row takes ``79 + TAPS`` column slots and a zone ``80 x (79 + TAPS)`` (6,720 at
+``TAPS`` = 5). ``col_row_start`` marks column 0 of every row, and ``col_zone_start`` marks column 0 of
+row 0. Columns may be separated by idle cycles (``col_valid`` low) anywhere.
+
+Tile
+~~~~
+
+The tile registers its inputs and its output. Column slot ``c`` of a row (0 to ``78 + TAPS``) completes
+the row-pass window of output ``x = c - LEAD``, which is a term when ``x`` is 0 to 79. The window is a
+shift register of ``TAPS`` column results that moves only on a valid column. The zone-start column clears
+the window's older entries, so nothing from an earlier zone, a reset or a scan shift reaches the first
+outputs of a row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - T0
+     - input registers (column, valid, row and zone markers, coefficient bus)
+   * - T1, T2
+     - column pass products and sums, round and saturate, shift into the window
+   * - T3 to T5
+     - row pass: partial products, compression, final add, round and saturate
+   * - T6, T7
+     - square: partial products and compression, final add, round and saturate
+   * - T8
+     - weight multiply, round and saturate
+   * - T9
+     - output register
+
+A column at the tile inputs in cycle k gives its term at ``term_valid`` and ``term_data`` in cycle
+``k + TILE_LATENCY``. The plan value of ``TILE_LATENCY`` is 10, and the limit is 12, so the weight stage
+can be split in two if placed timing needs it. Every tile is the same hardened block and every tile is fed
+through the same number of registers, so all eight terms of a pixel reach the reduction in the same cycle.
+
+Coefficients
+~~~~~~~~~~~~
+
+Each tile has shadow registers for its column taps, row taps and weight, loaded over the coefficient bus,
+and active registers used by the datapath. The zone-start marker travels down the pipeline with the valid
+bit, and each group is copied from its shadow when the marker reaches the stage that uses it: the column
+taps for the T1 work, the row taps for the T3 work and the weight for the T8 work. So every column of a
+zone, and every term computed from it, uses that zone's coefficients, even with zones back to back.
+
+The coefficient loader writes a tile's shadows only after the previous zone-start marker has passed the
+weight stage of every tile. The feeder issues a zone's first column only after the loader reports that the
+last coefficient word has reached the last tile's shadow, with the bus registers counted.
+
+Reduction to overlap write
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From the reduction's input registers to the overlap bank write takes at most 10 cycles. The plan takes
+eight: capture of the eight terms, three adder levels with the final rounding, two stages of window
+multiply, the bank read with forwarding, and the add and write. The window product ``G`` is formed ahead,
+in parallel with the reduction.
+
+Throughput
+~~~~~~~~~~
+
+The datapath has no stall. The feeder issues a column only when the output queue has room for every pixel
+in flight, so backpressure on the intensity port stops the feeder and nothing else. The output queue holds
+16 beats. With the raster at full rate and ``iout_ready`` high, a zone takes ``80 x (79 + TAPS)`` cycles
+plus a fill under 120 cycles, at most 7,000 cycles, for the first and last zone of a strip and for a strip
+of one zone alike. The figure is measured by the testbench as the most cycles any zone took, counted from
+the previous zone's last intensity beat to its own (for the first zone, from its first raster beat
+accepted).
+
+Memories
+--------
+
+All fourteen SRAMs sit at the top, each behind a wrapper.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Use
+     - Count
+     - Macro
+     - Wrapper
+     - Organization
+   * - line buffers
+     - 8
+     - ``fakeram_32x46`` (one port)
+     - ``ola_sram_line``
+     - bank ``b`` holds columns ``x`` with ``x mod 8 = b``, word ``10 s + x div 8`` for word set ``s``
+   * - kernel sets
+     - 1
+     - ``fakeram7_256x256`` (one port)
+     - ``ola_sram_kernel``
+     - word ``8 set + term``
+   * - window tables
+     - 1
+     - ``fakeram_256x64`` (one port)
+     - ``ola_sram_window``
+     - word ``80 set + a`` holds ``wx(a)`` and ``wy(a)``, sets 0 to 2
+   * - overlap banks
+     - 4
+     - ``fakeregfile_128x64`` (one read, one write port)
+     - ``ola_sram_overlap``
+     - bank ``g`` holds margin columns ``4g`` to ``4g+3``, word ``y``
+
+Word layouts
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Bits
+     - Field
+   * - line buffer
+     - ``[6k+5:6k]``, ``k`` = 0 to ``TAPS``-1
+     - pixel of row ``y - HALF + k`` (the broadcast column)
+   * - kernel
+     - ``[16k+7:16k]``, ``[16k+15:16k+8]``
+     - column tap ``c[k]``, real and imaginary
+   * - kernel
+     - ``[16(TAPS+j)+7:16(TAPS+j)]``, ``[16(TAPS+j)+15:16(TAPS+j)+8]``
+     - row tap ``r[j]``, real and imaginary
+   * - kernel
+     - ``[32 TAPS+7:32 TAPS]``
+     - weight ``w``
+   * - window
+     - ``[11:0]``
+     - ``wx(a)``
+   * - window
+     - ``[43:32]``
+     - ``wy(a)``
+   * - overlap
+     - ``[16i+15:16i]``, ``i`` = 0 to 3
+     - held pixel of column ``4g + i``
+
+Unlisted bits are ignored on read. The coefficient bus carries kernel word bits ``[32i+31:32i]`` as
+``coef_index`` = ``i``, for ``i`` = 0 to ``TAPS``, so the weight is bits ``[7:0]`` of index ``TAPS``.
+
+Line buffers
+~~~~~~~~~~~~
+
+The eight banks are accessed together at one address. A raster beat of row ``r`` takes two cycles of the
+port (read, then write of the shifted word), and a zero-row read after row 79 takes one. Two word sets
+alternate between zones, so the next zone's first ``LEAD`` rows load into one set while the current
+zone's last ``LEAD`` output rows are read from the other. A word is never read before it is written in its
+zone, because row 0 ignores the read data and shifts into zeros.
+
+The column staging holds two groups of eight columns. A beat of row ``LEAD`` or later is taken only when a
+group is free, and the next zone's rows from ``LEAD`` on wait until the current zone's zero rows are staged.
+So within a zone the raster leads the broadcast by at most two beats plus the beat in the line-buffer
+pipeline, and across a zone boundary by the next zone's first ``LEAD`` rows.
+
+Overlap banks
+~~~~~~~~~~~~~
+
+The overlap buffer is an accumulator that clears on read. In columns 0 to 15 each pixel reads its word,
+adds its lane to ``V`` and sends the sum, then writes the word back with that lane cleared. In columns 64
+to 79 of a zone that is not last, each pixel reads its word, adds ``V`` to its lane with saturation and
+writes the word back. Writes carry the whole word, so a pixel whose word has a write still in flight takes
+the newest copy from the write-back stages. A read in the same cycle as a write of the same word returns the
+old word, so two write-back stages are forwarded (the write in progress and the one before it). The last
+zone of a strip still clears columns 0 to 15 and writes nothing else, so every bank is zero when the next
+strip starts.
+
+A zone that ignores its held margin (a first zone, or the first zone after ``rst_n``) takes the read word
+as 0 in columns 0 to 15 only. Those columns leave every word of the row zero, so columns 64 to 79 use the
+read data and the forwarding as usual. A read of a bank word that has never been written can return
+anything, which only columns 0 to 15 of an ignoring zone see.
+
+Kernel and window RAM access
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The engine has priority on both RAMs. An AXI memory write is taken into the ``clk`` domain and written in
+the first cycle in which the engine does not read that RAM. The kernel RAM is read eight times a zone, in
+consecutive cycles, so a kernel write waits at most 8 cycles for a slot. The window RAM is read for ``wx``
+on every pixel and for ``wy`` once a row in a zero-column slot, 81 of ``79 + TAPS`` slots a row, so a
+window write waits at most ``79 + TAPS`` cycles. Interface details are in the interface document.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Logic
+   * - ``clk``
+     - 889 ps
+     - feeder, loader, tiles, reduction, window multiply, overlap
+   * - ``aclk``
+     - 1,778 ps
+     - AXI4-Lite slave, registers, descriptor queue storage and write pointer, memory write staging
+
+``aclk`` is divided from ``clk`` outside the block, and its rising edges coincide with rising edges of
+``clk`` at the pins. The two are timed together, so every crossing is a synchronous path.
+
+A strobe of one cycle in one domain would be lost or seen twice by the other, so every transfer is made
+with levels and the phase of ``aclk``. A toggle flip-flop on ``aclk``, cleared by ``aresetn``, is sampled
+by a ``clk`` flip-flop, and ``aclk_phase`` (the two equal) marks the ``clk`` cycles that end at an ``aclk``
+edge. The ``clk`` side takes an ``aclk`` signal once, in a cycle that ``aclk_phase`` marks, and holds a
+signal toward the ``aclk`` side until an ``aclk`` edge has sampled it. The descriptor queue, the memory
+write request and its acknowledge, and the core reset flag follow this rule.
+
+Resets are active low and synchronous to their own clock, and each can be asserted alone. A clock gate in
+front of flip-flops that reset is enabled while its reset is asserted. What each reset does is specified in
+the interface document.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 200 MHz. Every
+flip-flop is a scan flip-flop, and scan chains never mix ``clk`` and ``aclk``. Clock gates are ICG cells
+behind ``ola_clock_gate``, with the test enable driven by ``scan_en``.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Clock
+     - Function
+   * - ``ola_top``
+     - clk, aclk
+     - top level, instances only
+   * - ``ola_axi``
+     - aclk
+     - AXI4-Lite slave, registers, descriptor queue write side, memory write staging, ``aclk`` toggle
+   * - ``ola_feeder``
+     - clk
+     - raster input, line buffers, column staging and broadcast, credit, zone sequencing, queue read side, ``aclk_phase``
+   * - ``ola_coef_loader``
+     - clk
+     - kernel RAM port, eight kernel words a zone onto the coefficient bus
+   * - ``ola_tile``
+     - clk
+     - column pass, window, row pass, square, weight
+   * - ``ola_reduce``
+     - clk
+     - adder tree over the eight terms and term position counters
+   * - ``ola_apodize``
+     - clk
+     - window RAM port, window product, window multiply, zone attribute queue
+   * - ``ola_overlap``
+     - clk
+     - overlap read-add-write with forwarding, beat assembly, output queue, credit return
+   * - ``ola_sram_*``, ``ola_clock_gate``
+     -
+     - wrappers for the SRAM macros and the ICG cell
