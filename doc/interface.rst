@@ -29,7 +29,7 @@ Top ports
      - in
      - 1
      -
-     - AXI4-Lite clock, 1,778 ps, rising edges on rising edges of ``clk``
+     - AXI4-Lite clock, 1,778 ps, rising edges on rising edges of ``clk``, at most 30 ps apart at the pins
    * - ``aresetn``
      - in
      - 1
@@ -70,6 +70,10 @@ Top ports
      - 16, 16
      -
      - scan chains
+
+The chip must deliver ``aclk`` with its rising edges within 30 ps of the matching ``clk`` edges at the
+pins, in either direction. The block's constraints add that skew to the uncertainty of every path between
+the two clocks, so the integrator checks only the skew at the pins.
 
 A transfer happens on a rising edge of its clock where valid and ready are both high. The raster and
 intensity streams carry no marker: beats are counted. A zone is 800 raster beats (rows 0 to 79, 10 beats
