@@ -1,0 +1,337 @@
+// Overlap accumulation with write-back forwarding, beat assembly and the intensity output queue.
+module ola_overlap
+  import ola_pkg::*;
+(
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  logic         pixel_valid,
+  input  logic [15:0]  pixel_data,
+  input  logic [6:0]   pixel_x,
+  input  logic [6:0]   pixel_y,
+  input  logic         pixel_ignore,
+  input  logic         pixel_last,
+
+  output logic [3:0]   overlap_ren,
+  output logic [6:0]   overlap_raddr,
+  input  logic [255:0] overlap_rdata,
+  output logic [3:0]   overlap_wen,
+  output logic [6:0]   overlap_waddr,
+  output logic [63:0]  overlap_wdata,
+
+  output logic         iout_valid,
+  input  logic         iout_ready,
+  output logic [63:0]  iout_data,
+
+  output logic         credit_beat,
+  output logic         credit_pixel,
+  output logic [15:0]  zones_done
+);
+
+  // LATENCY
+  // Counted in clock edges from the terms at the reduction inputs to the overlap bank write.
+  localparam int CAPTURE_LATENCY = 1;         // terms to capture_valid
+  localparam int REDUCE_LATENCY = 3;          // capture_valid to sum_valid, in ola_reduce
+  localparam int WINDOW_LATENCY = 2;          // sum_valid to pixel_valid, in ola_apodize
+  localparam int WRITE_LATENCY = 3;           // pixel_valid to the write edge: read, read data, add
+  localparam int REDUCE_TO_WRITE = CAPTURE_LATENCY + REDUCE_LATENCY + WINDOW_LATENCY + WRITE_LATENCY;
+  localparam int REDUCE_TO_WRITE_LIMIT = 10;
+
+  localparam int QUEUE_WORDS = 15;            // with the output register, 16 beats
+
+  logic        in_low;
+  logic        in_hold;
+  logic        in_access;
+  logic        in_final;
+  logic [1:0]  in_bank;
+
+  logic        read_valid;
+  logic        read_access;
+  logic        read_hold;
+  logic        read_zero;
+  logic        read_final;
+  logic [1:0]  read_bank;
+  logic [1:0]  read_lane;
+  logic [6:0]  read_row;
+  logic [15:0] read_value;
+  logic        forward_newest;
+  logic        forward_older;
+
+  logic        add_valid;
+  logic        add_access;
+  logic        add_hold;
+  logic        add_zero;
+  logic        add_final;
+  logic [1:0]  add_bank;
+  logic [1:0]  add_lane;
+  logic [6:0]  add_row;
+  logic [15:0] add_value;
+  logic [63:0] add_word;
+  logic        add_forward_newest;
+  logic        add_forward_older;
+  logic [63:0] base;
+  logic [15:0] held;
+  logic [16:0] total;
+  logic [15:0] result;
+  logic [63:0] word_new;
+  logic        add_write;
+  logic        add_send;
+
+  logic        writeback_valid;               // written on the last edge
+  logic [1:0]  writeback_bank;
+  logic [6:0]  writeback_row;
+  logic [63:0] writeback_word [1:2];          // 1: written on the last edge, 2: the edge before
+
+  logic [15:0] beat_lane [4];
+  logic        beat_push;
+  logic        beat_final;                    // last beat of a zone
+
+  logic [64:0] queue_word [QUEUE_WORDS];      // {last beat of a zone, beat}
+  logic [3:0]  write_index;
+  logic [3:0]  read_index;
+  logic [3:0]  queue_count;
+  logic        out_valid;
+  logic        out_final;
+  logic        out_free;
+  logic        out_load;
+  logic        bypass;
+  logic        store;
+  logic        refill;
+  logic        pop;
+
+  // BANK READ
+  // Columns 0 to 15 and the held columns 64 to 79 access word y of bank x/4.
+  assign in_low = pixel_x < 7'(MARGIN);
+  assign in_hold = (pixel_x >= 7'(CORE)) && !pixel_last;
+  assign in_access = pixel_valid && (in_low || in_hold);
+  assign in_final = (pixel_y == 7'(ZONE - 1)) && (pixel_x == (pixel_last ? 7'(ZONE - 1) : 7'(CORE - 1)));
+
+  assign in_bank = pixel_x[3:2];
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      overlap_ren[g] = in_access && (in_bank == 2'(g));
+    end
+  end
+
+  assign overlap_raddr = pixel_y;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= pixel_valid;
+    end
+  end
+
+  // A zone that ignores its held margin takes the word as 0 in columns 0 to 15 only, so the held
+  // columns keep what earlier pixels of the row wrote.
+  always_ff @(posedge clk) begin
+    read_access <= in_low || in_hold;
+    read_hold <= in_hold;
+    read_zero <= in_low && pixel_ignore;
+    read_final <= in_final;
+    read_bank <= in_bank;
+    read_lane <= pixel_x[1:0];
+    read_row <= pixel_y;
+    read_value <= pixel_data;
+  end
+
+  // FORWARDING
+  // The bank returns the old word when a write lands on the same edge as the read, so the writes on
+  // the read edge and on the edge after it are taken from the write-back stages.
+  assign forward_newest = add_write && (add_bank == read_bank) && (add_row == read_row);
+  assign forward_older = writeback_valid && (writeback_bank == read_bank) && (writeback_row == read_row);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      add_valid <= 1'b0;
+    end else begin
+      add_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    add_access <= read_access;
+    add_hold <= read_hold;
+    add_zero <= read_zero;
+    add_final <= read_final;
+    add_bank <= read_bank;
+    add_lane <= read_lane;
+    add_row <= read_row;
+    add_value <= read_value;
+    add_word <= overlap_rdata[64*read_bank +: 64];
+    add_forward_newest <= forward_newest;
+    add_forward_older <= forward_older;
+  end
+
+  // ADD AND WRITE
+  always_comb begin
+    if (add_zero) begin
+      base = '0;
+    end else if (add_forward_newest) begin
+      base = writeback_word[1];
+    end else if (add_forward_older) begin
+      base = writeback_word[2];
+    end else begin
+      base = add_word;
+    end
+  end
+
+  assign held = base[16*add_lane +: 16];
+  assign total = 17'(add_value) + 17'(add_access ? held : 16'd0);
+  assign result = total[16] ? 16'hFFFF : total[15:0];
+
+  // Columns 0 to 15 clear their lane, held columns store the sum
+  always_comb begin
+    word_new = base;
+    word_new[16*add_lane +: 16] = add_hold ? result : 16'd0;
+  end
+
+  assign add_write = add_valid && add_access;
+  assign add_send = add_valid && !add_hold;
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      overlap_wen[g] = add_write && (add_bank == 2'(g));
+    end
+  end
+
+  assign overlap_waddr = add_row;
+  assign overlap_wdata = word_new;
+
+  // WRITE-BACK STAGES
+  // The match with the older write is made a cycle earlier, against stage 1, so stage 2 keeps only
+  // the word.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      writeback_valid <= 1'b0;
+    end else begin
+      writeback_valid <= add_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    writeback_bank <= add_bank;
+    writeback_row <= add_row;
+    writeback_word[1] <= word_new;
+    writeback_word[2] <= writeback_word[1];
+  end
+
+  // BEAT ASSEMBLY
+  always_ff @(posedge clk) begin
+    if (add_send) begin
+      beat_lane[add_lane] <= result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      beat_push <= 1'b0;
+      beat_final <= 1'b0;
+    end else begin
+      beat_push <= add_send && (add_lane == 2'd3);
+      beat_final <= add_send && (add_lane == 2'd3) && add_final;
+    end
+  end
+
+  // OUTPUT QUEUE
+  // Fifteen words and the output register hold the 16 beats that the feeder's credit allows.
+  assign pop = iout_valid && iout_ready;
+  assign out_free = !out_valid || pop;
+  assign bypass = beat_push && out_free && (queue_count == '0);
+  assign store = beat_push && !bypass;
+  assign refill = out_free && (queue_count != '0);
+  assign out_load = bypass || refill;
+
+  for (genvar i = 0; i < QUEUE_WORDS; i++) begin : g_queue
+    logic        word_clk;
+    logic [64:0] word;
+
+    ola_clock_gate u_gate (
+      .clk      (clk),
+      .enable   (store && (write_index == 4'(i))),
+      .scan_en  (scan_en),
+      .gated_clk(word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= {beat_final, beat_lane[3], beat_lane[2], beat_lane[1], beat_lane[0]};
+    end
+
+    assign queue_word[i] = word;
+  end
+
+  logic out_clk;
+
+  ola_clock_gate u_out_gate (
+    .clk      (clk),
+    .enable   (out_load),
+    .scan_en  (scan_en),
+    .gated_clk(out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (refill) begin
+      {out_final, iout_data} <= queue_word[read_index];
+    end else begin
+      {out_final, iout_data} <= {beat_final, beat_lane[3], beat_lane[2], beat_lane[1], beat_lane[0]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      queue_count <= '0;
+      write_index <= '0;
+      read_index <= '0;
+    end else begin
+      if (out_free) begin
+        out_valid <= beat_push || (queue_count != '0);
+      end
+      queue_count <= queue_count + 4'(store) - 4'(refill);
+      if (store) begin
+        write_index <= (write_index == 4'(QUEUE_WORDS - 1)) ? 4'd0 : write_index + 4'd1;
+      end
+      if (refill) begin
+        read_index <= (read_index == 4'(QUEUE_WORDS - 1)) ? 4'd0 : read_index + 4'd1;
+      end
+    end
+  end
+
+  // Nothing leaves while the core is in reset, including the first cycle of rst_n low.
+  assign iout_valid = out_valid && rst_n;
+
+  // CREDIT AND ZONE COUNT
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_beat <= 1'b0;
+      credit_pixel <= 1'b0;
+      zones_done <= '0;
+    end else begin
+      credit_beat <= pop;
+      credit_pixel <= add_write && add_hold;
+      if (pop && out_final) begin
+        zones_done <= zones_done + 16'd1;
+      end
+    end
+  end
+
+  // CHECKS
+  p_reduce_to_write: assert property (@(posedge clk)
+    REDUCE_TO_WRITE <= REDUCE_TO_WRITE_LIMIT);
+
+  p_write_latency: assert property (@(posedge clk)
+    !($past(rst_n, 1) && $past(rst_n, 2)) || (add_write == $past(in_access, WRITE_LATENCY - 1)));
+
+  p_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+    !store || (queue_count != 4'(QUEUE_WORDS)) || refill);
+
+  c_forward_newest: cover property (@(posedge clk) disable iff (!rst_n)
+    add_write && !add_zero && add_forward_newest);
+
+  c_forward_older: cover property (@(posedge clk) disable iff (!rst_n)
+    add_write && !add_zero && add_forward_older && !add_forward_newest);
+
+endmodule

@@ -1,0 +1,25 @@
+// Overlap bank wrapper around the fakeregfile_128x64 register file.
+module ola_sram_overlap (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  // Both ports on the core clock, whole-word writes
+  fakeregfile_128x64 u_macro (
+    .rclk     (clk),
+    .wclk     (clk),
+    .ren_in   (ren),
+    .raddr_in (raddr),
+    .rdata_out(rdata),
+    .wen_in   (wen),
+    .waddr_in (waddr),
+    .wdata_in (wdata),
+    .wmask_in ({64{1'b1}})
+  );
+
+endmodule

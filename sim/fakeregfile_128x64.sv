@@ -1,0 +1,32 @@
+// Behavioural model of the fakeregfile_128x64 register file with the pins of its LEF and Liberty views.
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        wclk,
+  input  logic [6:0]  raddr_in,
+  input  logic [6:0]  waddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        ren_in,
+  input  logic        wen_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] memory [128];
+
+  // WRITE PORT
+  always_ff @(posedge wclk) begin
+    if (wen_in) begin
+      memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // READ PORT
+  // The output register holds while ren_in is low. A read on the edge that writes the same word
+  // returns the old word, which the overlap unit's forwarding depth relies on.
+  always_ff @(posedge rclk) begin
+    if (ren_in) begin
+      rdata_out <= memory[raddr_in];
+    end
+  end
+
+endmodule
