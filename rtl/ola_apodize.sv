@@ -102,9 +102,15 @@ module ola_apodize
     end else begin
       if (head_free) begin
         head_valid <= queued_valid || attr_valid;
-        head_set <= queued_valid ? queued_set : attr_window_set;
-        head_ignore <= queued_valid ? queued_ignore : attr_ignore;
-        head_last <= queued_valid ? queued_last : attr_last;
+      end
+      if (head_free && queued_valid) begin
+        head_set <= queued_set;
+        head_ignore <= queued_ignore;
+        head_last <= queued_last;
+      end else if (attr_to_head) begin
+        head_set <= attr_window_set;
+        head_ignore <= attr_ignore;
+        head_last <= attr_last;
       end
       queued_valid <= attr_to_queue || (queued_valid && !head_free);
       if (attr_to_queue) begin
