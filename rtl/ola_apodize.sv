@@ -75,6 +75,7 @@ module ola_apodize
   logic [4:1]  stage_last;
 
   logic [11:0] wx;
+  logic [15:0] sum;
   logic [17:0] gain_high;
   logic [17:0] gain_low;
   logic [12:0] gain_rounded;
@@ -192,6 +193,7 @@ module ola_apodize
   end
 
   // POSITION PIPELINE
+  // pixel_valid and the position lead pixel_data by one cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stage_valid <= '0;
@@ -220,8 +222,10 @@ module ola_apodize
   end
 
   // WINDOW PRODUCT
-  // G = sat(rnd(wx * wy, 11)) in two stages, ready when the sum arrives.
-  assign wx = window_rdata[11:0];
+  // wx is registered as it leaves the RAM, and G = sat(rnd(wx * wy, 11)) takes two more stages.
+  always_ff @(posedge clk) begin
+    wx <= window_rdata[11:0];
+  end
 
   always_ff @(posedge clk) begin
     gain_high <= 18'(wx) * 18'(wy[11:6]);
@@ -235,10 +239,15 @@ module ola_apodize
   end
 
   // WINDOW MULTIPLY
-  // V = sat(rnd(S * G, 11)) in two stages.
+  // The sum waits one cycle for G. V = sat(rnd(S * G, 11)) then takes two stages and leaves a
+  // cycle after its position, so the overlap unit can read its bank word meanwhile.
   always_ff @(posedge clk) begin
-    product_high <= 22'(sum_data) * 22'(gain[11:6]);
-    product_low <= 22'(sum_data) * 22'(gain[5:0]);
+    sum <= sum_data;
+  end
+
+  always_ff @(posedge clk) begin
+    product_high <= 22'(sum) * 22'(gain[11:6]);
+    product_low <= 22'(sum) * 22'(gain[5:0]);
   end
 
   assign product_rounded = 17'(({product_high, 6'd0} + 28'(product_low) + 28'd1024) >> 11);

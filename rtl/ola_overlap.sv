@@ -34,7 +34,7 @@ module ola_overlap
   localparam int CAPTURE_LATENCY = 1;         // terms to capture_valid
   localparam int REDUCE_LATENCY = 3;          // capture_valid to sum_valid, in ola_reduce
   localparam int WINDOW_LATENCY = 2;          // sum_valid to pixel_valid, in ola_apodize
-  localparam int WRITE_LATENCY = 3;           // pixel_valid to the write edge: read, read data, add
+  localparam int WRITE_LATENCY = 3;           // pixel_valid to the write edge: read, lane choice, add
   localparam int REDUCE_TO_WRITE = CAPTURE_LATENCY + REDUCE_LATENCY + WINDOW_LATENCY + WRITE_LATENCY;
   localparam int REDUCE_TO_WRITE_LIMIT = 10;
 
@@ -54,7 +54,8 @@ module ola_overlap
   logic [1:0]  read_bank;
   logic [1:0]  read_lane;
   logic [6:0]  read_row;
-  logic [15:0] read_value;
+  logic [63:0] read_word;
+  logic [15:0] read_held;
   logic        forward_newest;
   logic        forward_older;
 
@@ -68,10 +69,10 @@ module ola_overlap
   logic [6:0]  add_row;
   logic [15:0] add_value;
   logic [63:0] add_word;
+  logic [15:0] add_held;
   logic        add_forward_newest;
   logic        add_forward_older;
   logic [63:0] base;
-  logic [15:0] held;
   logic [16:0] total;
   logic [15:0] result;
   logic [63:0] word_new;
@@ -95,18 +96,20 @@ module ola_overlap
   logic        out_final;
   logic        out_free;
   logic        out_load;
-  logic        bypass;
+  logic        queue_empty;
   logic        store;
   logic        refill;
   logic        pop;
+  logic [3:0]  count_kept;
+  logic [3:0]  count_freed;
 
   // BANK READ
-  // Columns 0 to 15 and the held columns 64 to 79 access word y of bank x/4.
+  // Columns 0 to 15 and the held columns 64 to 79 read word y of bank x/4. The position comes a
+  // cycle ahead of the pixel value, so the read overlaps the value's last stage.
   assign in_low = pixel_x < 7'(MARGIN);
   assign in_hold = (pixel_x >= 7'(CORE)) && !pixel_last;
   assign in_access = pixel_valid && (in_low || in_hold);
   assign in_final = (pixel_y == 7'(ZONE - 1)) && (pixel_x == (pixel_last ? 7'(ZONE - 1) : 7'(CORE - 1)));
-
   assign in_bank = pixel_x[3:2];
 
   always_comb begin
@@ -135,14 +138,17 @@ module ola_overlap
     read_bank <= in_bank;
     read_lane <= pixel_x[1:0];
     read_row <= pixel_y;
-    read_value <= pixel_data;
   end
 
   // FORWARDING
   // The bank returns the old word when a write lands on the same edge as the read, so the writes on
-  // the read edge and on the edge after it are taken from the write-back stages.
+  // the read edge and on the edge after it are taken from the write-back stages for the word that
+  // is written back. The pixel's own lane never has a write in flight, because only its own column
+  // and the column 64 away write it, so the add takes that lane straight from the bank.
   assign forward_newest = add_write && (add_bank == read_bank) && (add_row == read_row);
   assign forward_older = writeback_valid && (writeback_bank == read_bank) && (writeback_row == read_row);
+  assign read_word = overlap_rdata[64*read_bank +: 64];
+  assign read_held = (read_zero || !read_access) ? 16'd0 : read_word[16*read_lane +: 16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -160,13 +166,17 @@ module ola_overlap
     add_bank <= read_bank;
     add_lane <= read_lane;
     add_row <= read_row;
-    add_value <= read_value;
-    add_word <= overlap_rdata[64*read_bank +: 64];
+    add_value <= pixel_data;
+    add_word <= read_word;
+    add_held <= read_held;
     add_forward_newest <= forward_newest;
     add_forward_older <= forward_older;
   end
 
   // ADD AND WRITE
+  assign total = 17'(add_value) + 17'(add_held);
+  assign result = total[16] ? 16'hFFFF : total[15:0];
+
   always_comb begin
     if (add_zero) begin
       base = '0;
@@ -178,10 +188,6 @@ module ola_overlap
       base = add_word;
     end
   end
-
-  assign held = base[16*add_lane +: 16];
-  assign total = 17'(add_value) + 17'(add_access ? held : 16'd0);
-  assign result = total[16] ? 16'hFFFF : total[15:0];
 
   // Columns 0 to 15 clear their lane, held columns store the sum
   always_comb begin
@@ -237,13 +243,17 @@ module ola_overlap
   end
 
   // OUTPUT QUEUE
-  // Fifteen words and the output register hold the 16 beats that the feeder's credit allows.
+  // Fifteen words and the output register hold the 16 beats that the feeder's credit allows. A beat
+  // goes straight to the output register when the queue is empty. iout_ready arrives late in the
+  // cycle, so it only selects between results prepared from registers.
   assign pop = iout_valid && iout_ready;
+  assign queue_empty = (queue_count == '0);
   assign out_free = !out_valid || pop;
-  assign bypass = beat_push && out_free && (queue_count == '0);
-  assign store = beat_push && !bypass;
-  assign refill = out_free && (queue_count != '0);
-  assign out_load = bypass || refill;
+  assign out_load = out_free && (beat_push || !queue_empty);
+  assign store = beat_push && !(out_free && queue_empty);
+  assign refill = out_free && !queue_empty;
+  assign count_kept = queue_count + 4'(beat_push);
+  assign count_freed = queue_empty ? 4'd0 : count_kept - 4'd1;
 
   for (genvar i = 0; i < QUEUE_WORDS; i++) begin : g_queue
     logic        word_clk;
@@ -273,10 +283,10 @@ module ola_overlap
   );
 
   always_ff @(posedge out_clk) begin
-    if (refill) begin
-      {out_final, iout_data} <= queue_word[read_index];
-    end else begin
+    if (queue_empty) begin
       {out_final, iout_data} <= {beat_final, beat_lane[3], beat_lane[2], beat_lane[1], beat_lane[0]};
+    end else begin
+      {out_final, iout_data} <= queue_word[read_index];
     end
   end
 
@@ -288,9 +298,9 @@ module ola_overlap
       read_index <= '0;
     end else begin
       if (out_free) begin
-        out_valid <= beat_push || (queue_count != '0);
+        out_valid <= beat_push || !queue_empty;
       end
-      queue_count <= queue_count + 4'(store) - 4'(refill);
+      queue_count <= out_free ? count_freed : count_kept;
       if (store) begin
         write_index <= (write_index == 4'(QUEUE_WORDS - 1)) ? 4'd0 : write_index + 4'd1;
       end
@@ -327,6 +337,9 @@ module ola_overlap
 
   p_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
     !store || (queue_count != 4'(QUEUE_WORDS)) || refill);
+
+  p_held_consistent: assert property (@(posedge clk) disable iff (!rst_n)
+    !add_write || (add_held == base[16*add_lane +: 16]));
 
   c_forward_newest: cover property (@(posedge clk) disable iff (!rst_n)
     add_write && !add_zero && add_forward_newest);
