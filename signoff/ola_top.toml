@@ -1,0 +1,44 @@
+include = "signoff/ola_top.limits.toml"
+design = "design.json"
+# aclk is divided 2:1 from clk outside the block, with coinciding rising edges
+related_clocks = [["clk", "aclk"]]
+
+[[macro]]
+name = "fakeram_32x46"
+
+[[macro]]
+name = "fakeram7_256x256"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after synthesis, and scan_out is tied low until then"
+
+# constraints by mode, one SDC that reads SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc = ["constraints/ola_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ola_top.sdc"]
+
+[files]
+synth = "build/ola_top/1_synth.v"
+odb = "build/ola_top/6_final.odb"
+gds = "build/ola_top/6_final.gds"
+
+# the hardened tile, by its views from the tile's own build
+[[macro]]
+name = "ola_tile"
+lef = "build/ola_tile/ola_tile.lef"
+gds = "build/ola_tile/6_final.gds"
+lib = { slow = "build/ola_tile/ola_tile_slow.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
