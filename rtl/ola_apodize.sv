@@ -63,6 +63,8 @@ module ola_apodize
   logic [7:0]  engine_addr;
 
   logic        write_pending;
+  logic        ack_wanted;
+  logic        request_dropped;
   logic        write_slot;
   logic        write_take;
   logic [7:0]  write_addr;
@@ -173,15 +175,20 @@ module ola_apodize
   // AXI WINDOW WRITE
   // window_req is sampled only in aclk_phase cycles. The address and data are copied so that the
   // write completes even if aresetn clears the staging side meanwhile.
+  // A request that aresetn drops while the write waits for its slot still writes, but gets no
+  // acknowledge, because a late one would answer the next request.
   assign write_take = aclk_phase && window_req && !write_pending && !window_ack;
+  assign request_dropped = aclk_phase && !window_req;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
+      ack_wanted <= 1'b0;
       window_ack <= 1'b0;
     end else begin
       write_pending <= write_take || (write_pending && !write_slot);
-      window_ack <= write_slot || (window_ack && !(aclk_phase && !window_req));
+      ack_wanted <= write_take || (ack_wanted && write_pending && !write_slot && !request_dropped);
+      window_ack <= (write_slot && ack_wanted && !request_dropped) || (window_ack && !request_dropped);
     end
   end
 
