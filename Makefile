@@ -34,7 +34,7 @@ build/ola_tile_taps%/ola_pkg.sv: $(PACKAGE)
 
 $(TILE_DIR)/1_synth.v: $(TILE_PACKAGE) $(TILE_RTL) flow/common/synth.tcl flow/common/platform.tcl
 	mkdir -p $(@D)/logs
-	DESIGN=ola_tile OUT_DIR=$(@D) PERIOD=889 KEEP_REGISTERS="window_*_q" \
+	DESIGN=ola_tile OUT_DIR=$(@D) PERIOD=889 \
 	RTL_FILES="$(TILE_PACKAGE) $(TILE_RTL)" \
 	$(YOSYS) -l $(@D)/logs/1_synth.log -c flow/common/synth.tcl
 
@@ -47,11 +47,12 @@ $(TILE_DIR)/3_1_slices.odb: $(TILE_DIR)/2_floorplan.odb flow/ola_tile/slices.tcl
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) \
 	$(OPENROAD) flow/ola_tile/slices.tcl > $(@D)/logs/3_1_slices.log 2>&1
 
-$(TILE_DIR)/3_2_global.odb: $(TILE_DIR)/3_1_slices.odb flow/common/place.tcl flow/ola_tile/setup.tcl
+$(TILE_DIR)/3_2_global.odb: $(TILE_DIR)/3_1_slices.odb flow/common/place.tcl flow/ola_tile/setup.tcl \
+		flow/ola_tile/scan_chains.tcl constraints/ola_tile.sdc
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=global START=3_1_slices \
 	$(OPENROAD) flow/common/place.tcl > $(@D)/logs/3_2_global.log 2>&1
 
-$(TILE_DIR)/3_3_repair.odb: $(TILE_DIR)/3_2_global.odb
+$(TILE_DIR)/3_3_repair.odb: $(TILE_DIR)/3_2_global.odb flow/common/place.tcl
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=repair \
 	$(OPENROAD) flow/common/place.tcl > $(@D)/logs/3_3_repair.log 2>&1
 
@@ -85,11 +86,12 @@ $(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v build/ola_tile/ola_tile.lef bui
 	DESIGN=ola_top BUILD_DIR=$(@D) THREADS=$(THREADS) TILE_DIR=build/ola_tile \
 	$(OPENROAD) flow/ola_top/floorplan.tcl > $(@D)/logs/2_floorplan.log 2>&1
 
-$(TOP_DIR)/3_2_global.odb: $(TOP_DIR)/2_floorplan.odb flow/common/place.tcl flow/ola_top/setup.tcl
+$(TOP_DIR)/3_2_global.odb: $(TOP_DIR)/2_floorplan.odb flow/common/place.tcl flow/ola_top/setup.tcl \
+		flow/ola_top/scan_chains.tcl constraints/ola_top.sdc
 	DESIGN=ola_top BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=global START=2_floorplan TILE_DIR=build/ola_tile \
 	$(OPENROAD) flow/common/place.tcl > $(@D)/logs/3_2_global.log 2>&1
 
-$(TOP_DIR)/3_3_repair.odb: $(TOP_DIR)/3_2_global.odb
+$(TOP_DIR)/3_3_repair.odb: $(TOP_DIR)/3_2_global.odb flow/common/place.tcl
 	DESIGN=ola_top BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=repair TILE_DIR=build/ola_tile \
 	$(OPENROAD) flow/common/place.tcl > $(@D)/logs/3_3_repair.log 2>&1
 

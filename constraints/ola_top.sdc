@@ -26,16 +26,18 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # MODE
-# The flow leaves scan_en free (OLA_SCAN_FREE=1) so that placement and hold repair see the scan
-# paths too. Sign-off holds it in each mode.
-if {![info exists ::env(OLA_SCAN_FREE)] || !$::env(OLA_SCAN_FREE)} {
-  if {$mode eq "shift"} {
-    # scan shift: every scan flip-flop takes SI and every clock gate is open
-    set_case_analysis 1 [get_ports scan_en]
-  } else {
-    # functional operation: scan_en is low outside test
-    set_case_analysis 0 [get_ports scan_en]
-  }
+if {[info exists ::env(OLA_SCAN_FREE)] && $::env(OLA_SCAN_FREE)} {
+  # The flow leaves scan_en free, so that placement and hold repair see the scan paths. It only
+  # changes between shift and capture under the 5 ns test clock, so its paths get six cycles
+  # here. Sign-off holds it constant in each mode instead.
+  set_multicycle_path -setup 6 -from [get_ports scan_en]
+  set_multicycle_path -hold 5 -from [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # scan shift: every scan flip-flop takes SI and every clock gate is open
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # functional operation: scan_en is low outside test
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS

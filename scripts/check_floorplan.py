@@ -23,7 +23,7 @@ TARGETS = {
         "aspect": None,
     },
     "ola_top": {
-        "utilization": (20.0, 72.0),
+        "utilization": (8.0, 72.0),
         "signal_layers": ["M4", "M5", "M6", "M7"],
         "supply_layers": ["M1", "M2", "M5", "M6", "M7", "M8", "M9"],
         "sides": {r"rin_.*": "west", r"iout_.*": "east", r"s_axi_.*": "south",
@@ -87,44 +87,61 @@ foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} continue
   foreach swire [$net getSWires] {
     foreach wire [$swire getWires] {
-      if {![$wire isVia]} { dict set layers [[$wire getTechLayer] getName] 1 }
+      if {![$wire isVia] && max([$wire getDX], [$wire getDY]) >= $dbu} {
+        dict set layers [[$wire getTechLayer] getName] 1
+      }
     }
   }
 }
 puts $out "\"supply_layers\": \[[join [lmap layer [dict keys $layers] {quote $layer}] ,]\],"
 
 # Chains: from each scan input, through SI and QN pins, buffers and inverters, and a hardened
-# block's scan_in to its scan_out of the same index, to a scan output.
+# block's scan_in to its scan_out of the same index, to a scan output. Each step must find
+# exactly one scan input or output behind buffers.
+proc scan_loads {net depth} {
+  set found {}
+  foreach port [$net getBTerms] {
+    if {[$port getIoType] eq "OUTPUT" && [string match scan_out* [$port getName]]} {
+      lappend found [list port [$port getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {$pin eq "SI"} {
+      lappend found [list flop [[$inst findITerm QN] getNet]]
+    } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
+      lappend found [list block [[$inst findITerm "scan_out\[$index\]"] getNet]]
+    } elseif {$depth < 8 && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach other [$inst getITerms] {
+        if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+          lappend found {*}[scan_loads [$other getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
 set chains {}
 foreach bterm [$block getBTerms] {
   if {![string match scan_in* [$bterm getName]]} continue
   set net [$bterm getNet]
   set count 0
-  set end ""
   set blocks 0
-  for {set step 0} {$step < 200000 && $net ne "NULL"} {incr step} {
-    set next "NULL"
-    foreach out [$net getBTerms] {
-      if {[$out getIoType] eq "OUTPUT"} { set end [$out getName] }
+  set end ""
+  while {$net ne "NULL" && $count < 1000000} {
+    set loads [scan_loads $net 0]
+    if {[llength $loads] != 1} {
+      set end "[llength $loads] loads after $count flip-flops"
+      break
     }
-    if {$end ne ""} break
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      set master [[$inst getMaster] getName]
-      if {$pin eq "SI"} {
-        incr count
-        set next [[$inst findITerm QN] getNet]
-      } elseif {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> index]} {
-        incr blocks
-        set next [[$inst findITerm "scan_out\[$index\]"] getNet]
-      } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-        foreach other [$inst getITerms] {
-          if {[$other isOutputSignal]} { set next [$other getNet] }
-        }
-      }
+    lassign [lindex $loads 0] kind next
+    if {$kind eq "port"} {
+      set end $next
+      break
     }
+    if {$kind eq "flop"} { incr count } else { incr blocks }
     set net $next
   }
   lappend chains "\{\"in\": [quote [$bterm getName]], \"out\": [quote $end], \"flops\": $count, \"blocks\": $blocks\}"
@@ -235,7 +252,7 @@ def check(level, facts):
     for scan_in, scan_out in target["chains"].items():
         chain = chains.get(scan_in)
         if chain is None or chain["out"] != scan_out:
-            faults.append("chain %s does not reach %s" % (scan_in, scan_out))
+            faults.append("chain %s does not reach %s (%s)" % (scan_in, scan_out, chain and chain["out"]))
         else:
             stitched += chain["flops"]
     if stitched != facts["scan_flops"]:

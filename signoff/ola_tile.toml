@@ -34,3 +34,21 @@ sdc = ["constraints/ola_tile.sdc"]
 synth = "build/ola_tile/1_synth.v"
 odb = "build/ola_tile/6_final.odb"
 gds = "build/ola_tile/6_final.gds"
+
+# Port budgets of the tile: every port meets a register of the top, and each side of the
+# boundary gets 40% of the period (the plan's floorplan section derives it).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10.0

@@ -36,6 +36,9 @@ switch $::env(STAGE) {
   }
 
   detail {
+    # Reports are in the functional mode, with scan_en held low as sign-off holds it, and with
+    # ideal clocks.
+    set ::env(OLA_SCAN_FREE) 0
     load_stage 3_3_repair
 
     # LEGALIZATION

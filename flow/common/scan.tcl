@@ -116,9 +116,10 @@ proc order_chains_by_band {flops count} {
 }
 
 # STITCHING
-# A chain is a list of flip-flops from scan_in to scan_out. The scan_out port leaves its tie-off
-# for the last QN; eliminate_dead_logic removes the tie cells afterwards.
-proc stitch_chain {scan_in scan_out flops} {
+# A chain runs from scan_in to scan_out through flip-flops and the chains of hardened blocks,
+# each given as {inst scan_in_pin scan_out_pin}. The scan_out port leaves its tie-off for the last
+# output, and eliminate_dead_logic removes the tie cells afterwards.
+proc stitch_chain {scan_in scan_out elements} {
   set block [ord::get_db_block]
   set in_term [$block findBTerm $scan_in]
   set net [$in_term getNet]
@@ -126,12 +127,19 @@ proc stitch_chain {scan_in scan_out flops} {
     set net [odb::dbNet_create $block $scan_in]
     $in_term connect $net
   }
-  foreach inst $flops {
-    [$inst findITerm SI] connect $net
-    set output [$inst findITerm QN]
+  foreach element $elements {
+    if {[llength $element] == 3} {
+      lassign $element inst in_pin out_pin
+    } else {
+      lassign [list $element SI QN] inst in_pin out_pin
+    }
+    set input [$inst findITerm $in_pin]
+    $input disconnect
+    $input connect $net
+    set output [$inst findITerm $out_pin]
     set net [$output getNet]
     if {$net eq "NULL"} {
-      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      set net [odb::dbNet_create $block "[$inst getName]_$out_pin"]
       $output connect $net
     }
   }
@@ -144,8 +152,8 @@ proc write_chains {file chains names} {
   set channel [open $file w]
   foreach chain $chains {scan_in scan_out} $names {
     puts $channel "chain $scan_in $scan_out [llength $chain]"
-    foreach inst $chain {
-      puts $channel "  [$inst getName]"
+    foreach element $chain {
+      puts $channel "  [[lindex $element 0] getName] [lrange $element 1 end]"
     }
   }
   close $channel

@@ -15,6 +15,7 @@ set sdc_file $root_dir/constraints/$design.sdc
 # The RVT cells have no LEF here and are dont-use by design, which ORD-2056 lists at length.
 suppress_message STA 1212
 suppress_message ORD 2056
+suppress_message STA 1140
 # Setup is repaired at SS and hold at FF, as sign-off judges them. LVT is the main flavour and SLVT
 # is allowed only in timing repair. The RVT buffer library is read for the SDC's driving cell.
 set corners {slow fast}
@@ -28,15 +29,13 @@ foreach corner $corners {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit}_nldm_220122.lib.gz
+  # The SRAMs have one typical view, which serves every corner, so STA-1140 notes the library
+  # a second time.
   if {$design eq "ola_top"} {
     read_liberty -corner $corner $::env(TILE_DIR)/ola_tile_$corner.lib
-  }
-}
-
-# The SRAMs have one typical view, which serves every corner.
-if {$design eq "ola_top"} {
-  foreach name $sram_masters {
-    read_liberty [sram_lib $name]
+    foreach name $sram_masters {
+      read_liberty -corner $corner [sram_lib $name]
+    }
   }
 }
 

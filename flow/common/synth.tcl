@@ -28,11 +28,17 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
-# Registers named in KEEP_REGISTERS are duplicates that the RTL keeps to split a load, so they
-# must not be merged.
-yosys proc
-foreach pattern [env_list KEEP_REGISTERS] {
-  setattr -set keep 1 w:$pattern %ci:+\$dff\[Q\] t:\$dff %i
+# A blackboxed block is instantiated with its localparams as parameters, which its LEF and Liberty
+# don't know, so they are dropped.
+foreach module [env_list BLACKBOX] {
+  set dump [tee -q -s result.string dump t:$module]
+  set names {}
+  foreach {line name} [regexp -all -inline -line {^\s+parameter \\(\S+)} $dump] {
+    dict set names $name 1
+  }
+  foreach name [dict keys $names] {
+    setparam -unset $name t:$module
+  }
 }
 
 # GENERIC SYNTHESIS

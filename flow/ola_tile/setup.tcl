@@ -1,8 +1,9 @@
 # OUTLINE
-# 2,075 um2 of cells after scan and taps at 58% utilization. The height follows from the top's
-# east band (97.2 um), and both sides are whole multiples of the track grid (0.432 and 2.16 um).
-set tile_width 38.016
-set tile_height 97.2
+# 2,031 um2 of cells after scan and taps at 57.8% utilization. The height (101.52 um) leaves the
+# top an east band wide enough for the kernel RAM and the overlap banks, and both sides are
+# whole multiples of the track grid (0.432 and 2.16 um).
+set tile_width 35.856
+set tile_height 101.52
 set core_margin_x 0.432
 set core_margin_y 0.54
 

@@ -28,9 +28,7 @@ set row_width [expr {[clog2 [expr {$taps * 2048 * 255 + 64}]] + 1}]
 # its bit, so bit b of every row sits at height (b + 0.5) / width.
 set slice_columns [list \
   column_sum 0.20 [list column_sum_re_q $column_width column_sum_im_q $column_width] \
-  window 0.32 {window_head_re_q vector window_head_im_q vector window_head_cross_re_q vector
-    window_head_cross_im_q vector window_re_q 12 window_im_q 12 window_cross_re_q 12
-    window_cross_im_q 12} \
+  window 0.32 {window_head_re_q vector window_head_im_q vector window_re_q 12 window_im_q 12} \
   row_partial 0.56 [list row_partial_re_q $row_width row_partial_im_q $row_width] \
   row_sum 0.67 {row_sum_re_q vector row_sum_im_q vector row_carry_re_q vector row_carry_im_q vector
     row_low_re_q vector row_low_im_q vector row_low_carry_re_q vector row_low_carry_im_q vector} \

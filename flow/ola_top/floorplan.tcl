@@ -1,0 +1,122 @@
+source [file dirname [info script]]/../common/setup.tcl
+source $flow_dir/common/scan.tcl
+source $flow_dir/common/pins.tcl
+source $flow_dir/ola_top/setup.tcl
+set_thread_count $::env(THREADS)
+
+read_physical
+read_verilog $build_dir/1_synth.v
+link_design ola_top
+read_sdc $sdc_file
+
+# OUTLINE
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_margin $core_margin [expr {$die_width - $core_margin}] \
+    [expr {$die_height - $core_margin}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# SCAN FLIP-FLOPS
+puts "scan flip-flops: [replace_with_scan_flops scan_en]"
+
+# MACROS
+set block [ord::get_db_block]
+proc macro_named {pattern} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [string match $pattern [string map {\\ ""} [$inst getName]]]} {
+      return [$inst getName]
+    }
+  }
+  error "no macro matches $pattern"
+}
+proc place_fixed {pattern x y orient} {
+  set name [macro_named $pattern]
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+  [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+}
+
+# Tiles 2c and 2c+1 share column c, whose first reduction level adds them in the spine.
+proc tile_pattern {index} {
+  string map {[ \\[ ] \\]} "u_tile\[$index\]"
+}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$west_band + $column * ($tile_width + $channel)}]
+  place_fixed [tile_pattern [expr {2 * $column}]] $x $north_row_y R0
+  place_fixed [tile_pattern [expr {2 * $column + 1}]] $x $south_row_y MX
+}
+
+# Line buffers in the west band, four on each side of the spine with the raster's path between
+# them, mirrored so that their pins face the feeder and the array.
+for {set bank 0} {$bank < 4} {incr bank} {
+  place_fixed "u_line$bank.*" 2.16 [expr {120.42 + 13.23 * $bank}] MY
+  place_fixed "u_line[expr {$bank + 4}].*" 2.16 [expr {95.31 - 13.23 * $bank}] MY
+}
+
+# Overlap banks in a row across the spine at the east edge, and the kernel RAM below them, with
+# their pins toward the logic on their west. The window RAM sits under the keep-out.
+for {set bank 0} {$bank < 4} {incr bank} {
+  place_fixed "u_overlap_bank$bank.*" [expr {228.15 + 11.34 * $bank}] 96.66 R0
+}
+place_fixed "u_kernel.*" 237.33 2.43 R0
+place_fixed "u_window.*" 253.854 152.82 R0
+
+# KEEP-OUT
+# Nothing of ours is placed or routed below M8 in the northeast corner, which the chip gives to
+# its process and temperature monitor.
+set keepout_box [list [expr {$die_width - $keepout}] [expr {$die_height - $keepout}] $die_width $die_height]
+create_blockage -region $keepout_box
+set dbu [$block getDbUnitsPerMicron]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[$block getTech] findLayer $layer] \
+    {*}[lmap value $keepout_box {expr {round($value * $dbu)}}]
+}
+
+# PINS
+# Raster at the spine's height on the west edge, intensity at the spine's height on the east
+# edge, AXI under the east band's logic on the south edge with its clock and reset, the core
+# clock and reset under the middle of the array, and scan on the west half of the north edge.
+set raster [concat rin_valid rin_ready [bus_bits rin_data 48]]
+place_edge_pins west M4 $raster [expr {$spine_center - 5.5}] [expr {$spine_center + 5.5}]
+set intensity [concat iout_valid iout_ready [bus_bits iout_data 64]]
+place_edge_pins east M4 $intensity [expr {$spine_center - 6.0}] [expr {$spine_center + 6.0}]
+
+set axi {}
+foreach port [get_ports s_axi_*] {
+  lappend axi [get_property $port name]
+}
+set axi [lsort -dictionary $axi]
+place_edge_pins south M5 [concat aclk aresetn $axi] [expr {$east_band_x + 1.0}] 236.0
+place_edge_pins south M5 {clk rst_n} 110.0 116.0
+
+set scan [list scan_en]
+for {set chain 0} {$chain < 16} {incr chain} {
+  lappend scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+}
+place_edge_pins north M5 $scan 30.0 110.0
+
+# ROWS AND TAPS
+# The halo leaves no rows in the 3 um gaps between the overlap banks, which the grid's straps
+# can't reach. Rows that run into the keep-out end at its west edge.
+cut_rows -halo_width_x 1.62 -halo_width_y 0.54
+set keepout_x [expr {round([lindex $keepout_box 0] * $dbu)}]
+set keepout_y [expr {round([lindex $keepout_box 1] * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] > $keepout_y && [$box xMax] > $keepout_x} {
+    lassign [list [$row getName] [$row getSite] [$row getOrient] [$row getOrigin] [$row getSpacing]] \
+      name site orient origin spacing
+    odb::dbRow_destroy $row
+    set sites [expr {($keepout_x - [lindex $origin 0]) / $spacing}]
+    if {$sites > 0} {
+      odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites $spacing
+    }
+  }
+}
+tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x 1.62 -halo_width_y 0.54
+
+# POWER GRID
+source $flow_dir/ola_top/pdn.tcl
+
+report_design_area
+save_stage 2_floorplan

@@ -1,0 +1,28 @@
+# OUTLINE
+# Four tile columns of 35.856 um with 12 um channels and two tile rows of 101.52 um around an
+# 11.976 um spine give a 179.424 x 215.016 um array. With 5.88 um above and below it the die is
+# 226.8 um high and 1.2 times as wide, which leaves a 25.056 um west band and a 67.68 um east band.
+set die_width 272.16
+set die_height 226.8
+set core_margin 1.08
+set keepout 30.0
+
+# TILE ARRAY
+set tile_width 35.856
+set tile_height 101.52
+set channel 12.0
+set west_band 25.056
+# The north row is R0 and the south row MX, so both face the spine with bit 0 of their buses.
+# Each y is a whole number of M4 tracks from the die edge, a half track for the mirrored row.
+set south_row_y 5.88
+set spine 11.976
+set north_row_y [expr {$south_row_y + $tile_height + $spine}]
+set spine_center [expr {$south_row_y + $tile_height + $spine / 2}]
+set east_band_x [expr {$west_band + 4 * $tile_width + 3 * $channel}]
+
+# POWER GRID
+set strap_pitch 5.4
+
+# PLACEMENT
+set place_density 0.62
+set max_utilization 80
