@@ -56,30 +56,30 @@ module ola_tile
 
   // T0 INPUT REGISTERS
   // The markers are taken only with col_valid, so they are qualified as they are registered.
-  logic                column_valid_q;
-  logic                row_start_q;
-  logic                zone_start_q;
-  logic [COL_BITS-1:0] column_data_q;
+  logic                col_valid_q;
+  logic                col_row_start_q;
+  logic                col_zone_start_q;
+  logic [COL_BITS-1:0] col_data_q;
   logic                coef_valid_q;
   logic [2:0]          coef_index_q;
   logic [31:0]         coef_data_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      column_valid_q <= 1'b0;
-      row_start_q <= 1'b0;
-      zone_start_q <= 1'b0;
+      col_valid_q <= 1'b0;
+      col_row_start_q <= 1'b0;
+      col_zone_start_q <= 1'b0;
       coef_valid_q <= 1'b0;
     end else begin
-      column_valid_q <= col_valid;
-      row_start_q <= col_valid && col_row_start;
-      zone_start_q <= col_valid && col_zone_start;
+      col_valid_q <= col_valid;
+      col_row_start_q <= col_valid && col_row_start;
+      col_zone_start_q <= col_valid && col_zone_start;
       coef_valid_q <= coef_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    column_data_q <= col_data;
+    col_data_q <= col_data;
     coef_index_q <= coef_index;
     coef_data_q <= coef_data;
   end
@@ -87,25 +87,25 @@ module ola_tile
   // ROW SLOTS AND MARKERS
   logic [6:0] slot;
   logic [6:0] slot_q;                       // slot of the next column in the row
-  logic       window_shift_q;               // valid column at T1
+  logic       shift_window_q;               // valid column at T1
   logic [6:1] zone_mark_q;                  // zone start at T1 to T6
   logic [9:1] term_mark_q;                  // column completes a term, at T1 to T9
 
-  assign slot = row_start_q ? 7'd0 : slot_q;
+  assign slot = col_row_start_q ? 7'd0 : slot_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_q <= 7'(SLOT_STOP);
-      window_shift_q <= 1'b0;
+      shift_window_q <= 1'b0;
       zone_mark_q <= '0;
       term_mark_q <= '0;
     end else begin
-      if (column_valid_q && slot != 7'(SLOT_STOP)) begin
+      if (col_valid_q && slot != 7'(SLOT_STOP)) begin
         slot_q <= slot + 7'd1;
       end
-      window_shift_q <= column_valid_q;
-      zone_mark_q <= {zone_mark_q[5:1], zone_start_q};
-      term_mark_q <= {term_mark_q[8:1], column_valid_q && slot >= 7'(LEAD) && slot < 7'(SLOT_STOP)};
+      shift_window_q <= col_valid_q;
+      zone_mark_q <= {zone_mark_q[5:1], col_zone_start_q};
+      term_mark_q <= {term_mark_q[8:1], col_valid_q && slot >= 7'(LEAD) && slot < 7'(SLOT_STOP)};
     end
   end
 
@@ -129,7 +129,7 @@ module ola_tile
     .coef_valid         (coef_valid_q),
     .coef_index         (coef_index_q),
     .coef_data          (coef_data_q),
-    .column_load        (zone_start_q),
+    .column_load        (col_zone_start_q),
     .row_load           (zone_mark_q[1]),
     .weight_load        (zone_mark_q[6]),
     .column_tap         (column_tap),
@@ -160,7 +160,7 @@ module ola_tile
         logic [15:0] product;
         logic [7:0]  product_re;
         logic [7:0]  product_im;
-        product = {16{column_data_q[6*k+b]}} & column_tap[k];
+        product = {16{col_data_q[6*k+b]}} & column_tap[k];
         product_re = product[7:0];
         product_im = product[15:8];
         column_rows_re[b*TAPS+k] = COLUMN_WIDTH'({~product_re[7], product_re[6:0]}) << b;
@@ -243,7 +243,7 @@ module ola_tile
 
   ola_clock_gate u_window_gate (
     .clk      (clk),
-    .enable   (window_shift_q),
+    .enable   (shift_window_q),
     .scan_en  (scan_en),
     .gated_clk(window_clk)
   );
