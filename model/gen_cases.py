@@ -290,7 +290,7 @@ def build_cases(taps):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench vectors of every case.")
-    parser.add_argument("--taps", type=int, default=5, help="TAPS of ola_pkg (4 to 6)")
+    parser.add_argument("--taps", type=int, default=model.TAPS, help="TAPS (default: the value in ola_pkg)")
     parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases", help="case folder")
     options = parser.parse_args()
     start = time.monotonic()

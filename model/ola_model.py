@@ -1,5 +1,7 @@
 import math
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
@@ -11,6 +13,18 @@ RASTER_BEATS = 800           # raster beats a zone, 10 a row
 PIXELS_IN = 8                # pixels a raster beat
 PIXELS_OUT = 4               # pixels an intensity beat
 WINDOW_SET_WORDS = 80
+
+
+def package_taps():
+    """TAPS as the RTL package sets it, so that the model and the RTL never disagree."""
+    package = Path(__file__).resolve().parent.parent / "rtl" / "ola_pkg.sv"
+    found = re.search(r"localparam\s+int\s+TAPS\s*=\s*(\d+)\s*;", package.read_text())
+    if not found:
+        raise ValueError(f"no TAPS in {package}")
+    return int(found[1])
+
+
+TAPS = package_taps()
 
 # SATURATION BOUNDS
 BOUNDS = {
@@ -130,7 +144,7 @@ def signed8(value):
     return value - 256 if value & 0x80 else value
 
 
-def kernel_term(word, taps=5):
+def kernel_term(word, taps=TAPS):
     """Column taps, row taps (each a list of (real, imag)) and the weight of one kernel word."""
     check_taps(taps)
     lanes = [(word >> (16 * k)) & 0xFFFF for k in range(2 * taps)]
@@ -184,7 +198,7 @@ def descriptor_fields(value):
 
 # ARITHMETIC
 
-def term_output(pixels, column_taps, row_taps, weight, taps=5, counts=None):
+def term_output(pixels, column_taps, row_taps, weight, taps=TAPS, counts=None):
     """Weighted term W of one kernel term over the zone, indexed [y, x]."""
     check_taps(taps)
     offset = half(taps)
@@ -217,7 +231,7 @@ def term_output(pixels, column_taps, row_taps, weight, taps=5, counts=None):
     return sat(rnd(square * weight, 7), "weight", counts)
 
 
-def zone_intensity(pixels, kernel_ram, window_ram, kernel_set, window_set, taps=5, counts=None):
+def zone_intensity(pixels, kernel_ram, window_ram, kernel_set, window_set, taps=TAPS, counts=None):
     """Window-multiplied intensity V of one zone, indexed [y, x]."""
     total = np.zeros((ZONE, ZONE), dtype=np.int64)
     for term in range(TERMS):
@@ -247,7 +261,7 @@ def pack_beats(pixels):
     return [int(beat) for beat in np.bitwise_or.reduce(lanes << shifts, axis=1)]
 
 
-def render(kernel_ram, window_ram, descriptors, raster, taps=5, after_reset=True):
+def render(kernel_ram, window_ram, descriptors, raster, taps=TAPS, after_reset=True):
     """Intensity beats of a sequence of zones, as they leave the intensity port.
 
     With after_reset set, the first zone is the first after rst_n and ignores the held

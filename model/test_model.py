@@ -43,7 +43,7 @@ def byte(word, position, signed):
 class Reference:
     """Straight per-pixel evaluation of the arithmetic table from the raw RAM words and beats."""
 
-    def __init__(self, kernel, window, descriptors, raster, taps=5, rounding=round_half_up, use_margin=True):
+    def __init__(self, kernel, window, descriptors, raster, taps=model.TAPS, rounding=round_half_up, use_margin=True):
         self.kernel = kernel
         self.window = window
         self.descriptors = descriptors
@@ -210,7 +210,7 @@ class Saturation(unittest.TestCase):
         kernel = [word] * 256
         window = [model.window_word(2048, 2048)] * 256
         pixels = np.full((80, 80), 63)
-        result = model.render(kernel, window, [model.descriptor(0, 0, True, True)], model.raster_beats(pixels))
+        result = model.render(kernel, window, [model.descriptor(0, 0, True, True)], model.raster_beats(pixels), taps=5)
         self.assertEqual(result.counts["column real", "low"], 8 * 76 * 80)
         others = {name: hits for name, hits in result.counts.hits.items() if name != "column real"}
         self.assertEqual(others, {name: [0, 0] for name in others})
@@ -219,7 +219,7 @@ class Saturation(unittest.TestCase):
     def test_saturate_case_hits_every_bound(self):
         case = read_case("saturate")
         result = model.render(case["kernel"], case["window"], case["zones"], case["raster"])
-        reachable = model.reachable_bounds(5)
+        reachable = model.reachable_bounds(model.TAPS)
         self.assertEqual(len(reachable), 14)
         for name, side in reachable:
             with self.subTest(bound=f"{name} {side}"):

@@ -2,7 +2,7 @@
 package ola_pkg;
 
   // TAPS AND DERIVED SIZES
-  localparam int TAPS = 5;                    // taps per pass
+  localparam int TAPS = 6;                    // taps per pass
   localparam int HALF = TAPS / 2;             // taps before the centre
   localparam int LEAD = TAPS - 1 - HALF;      // taps after the centre
   localparam int COL_BITS = 6 * TAPS;         // broadcast column
