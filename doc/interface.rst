@@ -158,7 +158,7 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      - ``ID``
      - RO
      - [31:0]
-     - 0x4F4C_0001 plus ``TAPS`` in bits [11:8] (0x4F4C_0501 at ``TAPS`` = 5)
+     - 0x4F4C_0001 plus ``TAPS`` in bits [11:8] (0x4F4C_0601 at ``TAPS`` = 6)
    * - 0x0004
      - ``STATUS``
      - RO

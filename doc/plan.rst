@@ -20,8 +20,9 @@ Parameters
 ----------
 
 ``TAPS`` is the number of taps per pass and sets the size of the tile. It is a localparam of package
-``ola_pkg``. The plan value is 5; the value is fixed between 4 and 6 after the first synthesis, to bring
-the tile nearest 27,000 cells. Everything below is written for any ``TAPS`` in that range.
+``ola_pkg``, and the Python model reads it from there. The first synthesis of the tile gave 11,454,
+13,610 and 15,682 cells at ``TAPS`` = 4, 5 and 6 (``runs/taps.rst``), so ``TAPS`` is 6, the value nearest
+the planned 27,000 cells a tile. Everything below is written for any ``TAPS`` from 4 to 6.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +31,7 @@ the tile nearest 27,000 cells. Everything below is written for any ``TAPS`` in t
      - Value
      - Use
    * - ``TAPS``
-     - 5
+     - 6
      - taps per pass
    * - ``HALF``
      - ``TAPS / 2`` (integer division)
@@ -54,8 +55,8 @@ the tile nearest 27,000 cells. Everything below is written for any ``TAPS`` in t
      - 10
      - tile input column to tile output term, in cycles (at most 12)
 
-With ``TAPS`` = 5, ``HALF`` = 2 and ``LEAD`` = 2. With ``TAPS`` = 4, ``HALF`` = 2 and ``LEAD`` = 1. With
-``TAPS`` = 6, ``HALF`` = 3 and ``LEAD`` = 2.
+With ``TAPS`` = 6, ``HALF`` = 3 and ``LEAD`` = 2. With ``TAPS`` = 5, ``HALF`` = 2 and ``LEAD`` = 2. With
+``TAPS`` = 4, ``HALF`` = 2 and ``LEAD`` = 1.
 
 Arithmetic
 ----------
@@ -104,8 +105,9 @@ parts. Weights are 8-bit unsigned (128 is unity). Window values are 12-bit unsig
 
 The complex product is ``(a + ib)(c + id) = (ac - bd) + i(ad + bc)``. Column results ``C(x, y)`` outside
 ``x`` = 0 to 79 are 0. Every saturation above can be reached with extreme pixels, taps, weights or window
-values at ``TAPS`` = 5 (for example, all pixels 63 and every real tap -128 drive the column pass to -2048
-after rounding), and the testbench drives each of them.
+values at ``TAPS`` = 5 and 6 (for example, all pixels 63 and every real tap -128 drive the column pass to
+-2048 after rounding), and the testbench drives each of them. At ``TAPS`` = 4 the column pass, row pass and
+square bounds cannot be reached.
 
 Data flow
 ---------
@@ -160,8 +162,8 @@ again and shifting in one or two zero pixels, without a write.
 
 A broadcast column carries ``col_data[6k+5:6k]`` = ``P(x, y-HALF+k)`` for ``k`` = 0 to ``TAPS``-1, so
 bit 0 belongs to the top row. Each row of 80 columns is followed by ``TAPS``-1 zero columns, which flush
-the row-pass window. One row takes ``79 + TAPS`` column slots and a zone ``80 x (79 + TAPS)`` (6,720 at
-``TAPS`` = 5). ``col_row_start`` marks column 0 of every row, and ``col_zone_start`` marks column 0 of
+the row-pass window. One row takes ``79 + TAPS`` column slots and a zone ``80 x (79 + TAPS)`` (6,800 at
+``TAPS`` = 6). ``col_row_start`` marks column 0 of every row, and ``col_zone_start`` marks column 0 of
 row 0. Columns may be separated by idle cycles (``col_valid`` low) anywhere.
 
 Tile
@@ -180,20 +182,22 @@ outputs of a row.
      - Work
    * - T0
      - input registers (column, valid, row and zone markers, coefficient bus)
-   * - T1, T2
-     - column pass products and sums, round and saturate, shift into the window
-   * - T3 to T5
-     - row pass: partial products, compression, final add, round and saturate
+   * - T1
+     - column pass products, reduced to four carry-save rows
+   * - T2
+     - column pass final add, the new column enters the window head unsaturated
+   * - T3
+     - saturation of the head, row pass partial products, reduced to nine rows
+   * - T4, T5
+     - row pass compression and final add, round and saturate
    * - T6, T7
      - square: partial products and compression, final add, round and saturate
-   * - T8
-     - weight multiply, round and saturate
-   * - T9
-     - output register
+   * - T8, T9
+     - weight multiply in two stages, round and saturate into the output register
 
 A column at the tile inputs in cycle k gives its term at ``term_valid`` and ``term_data`` in cycle
-``k + TILE_LATENCY``. The plan value of ``TILE_LATENCY`` is 10, and the limit is 12, so the weight stage
-can be split in two if placed timing needs it. Every tile is the same hardened block and every tile is fed
+``k + TILE_LATENCY``. ``TILE_LATENCY`` is 10 and the limit is 12. The weight multiply is split over T8
+and T9 (design review DR-9), so T9 is not a bare output register. Every tile is the same hardened block and every tile is fed
 through the same number of registers, so all eight terms of a pixel reach the reduction in the same cycle.
 
 Coefficients
@@ -201,8 +205,9 @@ Coefficients
 
 Each tile has shadow registers for its column taps, row taps and weight, loaded over the coefficient bus,
 and active registers used by the datapath. The zone-start marker travels down the pipeline with the valid
-bit, and each group is copied from its shadow when the marker reaches the stage that uses it: the column
-taps for the T1 work, the row taps for the T3 work and the weight for the T8 work. So every column of a
+bit, and each group is copied from its shadow when the marker reaches the stage that uses it. The
+zone-start column takes its column taps straight from the shadow, the row taps are copied as the marker
+enters T1 and the weight as it enters T6. So every column of a
 zone, and every term computed from it, uses that zone's coefficients, even with zones back to back.
 
 The coefficient loader writes a tile's shadows only after the previous zone-start marker has passed the
@@ -212,10 +217,11 @@ last coefficient word has reached the last tile's shadow, with the bus registers
 Reduction to overlap write
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-From the reduction's input registers to the overlap bank write takes at most 10 cycles. The plan takes
-eight: capture of the eight terms, three adder levels with the final rounding, two stages of window
-multiply, the bank read with forwarding, and the add and write. The window product ``G`` is formed ahead,
-in parallel with the reduction.
+From the reduction's input registers to the overlap bank write takes at most 10 cycles. The design takes
+nine: capture of the eight terms, three adder levels with the final rounding, two stages of window
+multiply, the bank read with forwarding, and the add and write. The ninth is a register on the window RAM
+output, because the macro's 218 ps clock-to-output left no time for the first multiply stage. The window
+product ``G`` is formed ahead, in parallel with the reduction.
 
 Throughput
 ~~~~~~~~~~
