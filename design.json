@@ -70,7 +70,8 @@
     "fakeram_32x46",
     "fakeram7_256x256",
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ola_tile"
   ],
   "platform": "asap7",
   "flow": {

@@ -42,3 +42,10 @@ name = "ola_tile"
 lef = "build/ola_tile/ola_tile.lef"
 gds = "build/ola_tile/6_final.gds"
 lib = { slow = "build/ola_tile/ola_tile_slow.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
+
+# hardened tile, simulated as its RTL
+[[macro]]
+name = "ola_tile"
+lef = "build/ola_tile/ola_tile.lef"
+gds = "build/ola_tile/6_final.gds"
+lib = { slow = "build/ola_tile/ola_tile_slow.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
