@@ -26,7 +26,8 @@ TOP_DIR = build/ola_top
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
 tile-place: $(TILE_DIR)/3_4_detail.odb
-tile-views: $(TILE_DIR)/ola_tile.lef $(TILE_DIR)/ola_tile_slow.lib $(TILE_DIR)/ola_tile_fast.lib
+tile-views: $(TILE_DIR)/ola_tile.lef $(TILE_DIR)/ola_tile_slow.lib $(TILE_DIR)/ola_tile_typical.lib \
+	$(TILE_DIR)/ola_tile_fast.lib
 
 build/ola_tile_taps%/ola_pkg.sv: $(PACKAGE)
 	mkdir -p $(@D)

@@ -70,11 +70,12 @@ set_output_delay {*}$aclk_outside -max 890 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 
 # RESETS
-# Each reset comes from the chip's reset synchronizer of its own clock, so it is given 40% of
-# its clock's period, as the other ports without a specified budget.
-set_input_delay {*}$clk_outside -max [expr {round(0.4 * $clk_period)}] [get_ports rst_n]
+# rst_n passes straight to rin_ready and iout_valid, which the interface holds low while rst_n is
+# low, and it reaches every register of the die. With the ready and valid budgets fixed, the
+# chip brings each reset in within 15% of its clock's period, from a synchronizer beside the block.
+set_input_delay {*}$clk_outside -max [expr {round(0.15 * $clk_period)}] [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
-set_input_delay {*}$aclk_outside -max [expr {round(0.4 * $aclk_period)}] [get_ports aresetn]
+set_input_delay {*}$aclk_outside -max [expr {round(0.15 * $aclk_period)}] [get_ports aresetn]
 set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]
 
 # SCAN

@@ -13,6 +13,7 @@ TARGETS = {
     "ola_tile": {
         "utilization": (55.0, 72.0),
         "signal_layers": ["M4", "M5", "M6"],
+        "top_layer": "M6",
         "supply_layers": ["M1", "M2", "M5", "M6"],
         "sides": {r"col_.*": "west", r"coef_.*": "west", r"term_.*": "east",
                   r"clk|rst_n|scan_.*": "west"},
@@ -25,6 +26,7 @@ TARGETS = {
     "ola_top": {
         "utilization": (8.0, 72.0),
         "signal_layers": ["M4", "M5", "M6", "M7"],
+        "top_layer": "M7",
         "supply_layers": ["M1", "M2", "M5", "M6", "M7", "M8", "M9"],
         "sides": {r"rin_.*": "west", r"iout_.*": "east", r"s_axi_.*": "south",
                   r"clk|aclk|rst_n|aresetn": "south", r"scan_.*": "north_west"},
@@ -152,6 +154,12 @@ close $out
 """
 
 
+def flow_settings(level):
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "flow", level, "setup.tcl")
+    with open(path) as handle:
+        return dict(re.findall(r"^set (\w+) (\S+)$", handle.read(), re.M))
+
+
 def extract(odb):
     with tempfile.TemporaryDirectory() as folder:
         script = os.path.join(folder, "dump.tcl")
@@ -225,6 +233,10 @@ def check(level, facts):
         if heights != sorted(heights):
             faults.append("bus %s is not in bit order from the south" % bus)
 
+    for kind in ("signal_layers", "clock_layers"):
+        layers = facts["settings"].get(kind, "")
+        if layers.split("-")[-1] != target["top_layer"]:
+            faults.append("the flow routes %s on %s, not up to %s" % (kind.split("_")[0], layers or "no layers", target["top_layer"]))
     if not set(facts["supply_layers"]) <= set(target["supply_layers"]) or not facts["supply_layers"]:
         faults.append("supply wires on %s, allowed %s" % (sorted(facts["supply_layers"]), target["supply_layers"]))
 
@@ -270,6 +282,7 @@ def good_tile():
     return {"design": "ola_tile", "die": [0, 0, 38, 97], "core": [0.4, 0.5, 37.6, 96.5],
             "cell_area": 0.6 * 37.2 * 96, "scan_flops": 8, "plain_flops": 0, "macros": [],
             "pins": pins, "supply_layers": ["M1", "M2", "M5", "M6"], "cells": [],
+            "settings": {"signal_layers": "M2-M6", "clock_layers": "M4-M6"},
             "chains": [{"in": "scan_in[%d]" % c, "out": "scan_out[%d]" % c, "flops": 2, "blocks": 0}
                        for c in range(4)]}
 
@@ -285,6 +298,7 @@ def self_test():
         "bit order": lambda f: f["pins"][2].update(box=[0, 0.5, 0.2, 0.52]),
         "layer": lambda f: f["pins"][3].update(layer="M7"),
         "supply": lambda f: f["supply_layers"].append("M8"),
+        "routing layers": lambda f: f["settings"].update(signal_layers="M2-M7"),
         "plain flop": lambda f: f.update(plain_flops=1),
         "chain": lambda f: f["chains"][1].update(out=""),
         "chain length": lambda f: f["chains"][2].update(flops=1),
@@ -298,6 +312,7 @@ def self_test():
         print("self-test: bad %s fails: %s" % (name, faults[0]))
     top = {"design": "ola_top", "die": [0, 0, 260, 200], "core": [1, 1, 259, 199], "cell_area": 12000.0,
            "scan_flops": 0, "plain_flops": 0, "pins": [], "supply_layers": ["M8"], "cells": [[240, 180, 241, 181]],
+           "settings": {"signal_layers": "M2-M7", "clock_layers": "M4-M7"},
            "chains": [{"in": "scan_in[%d]" % c, "out": "scan_out[%d]" % c, "flops": 0, "blocks": 1} for c in range(16)],
            "macros": [{"name": "u_kernel", "master": "fakeram7_256x256", "orient": "MY", "box": [150, 10, 183, 94]}]}
     faults, _ = check("ola_top", top)
@@ -321,7 +336,9 @@ def main():
         parser.error("give a level and a database")
     if not os.path.exists(args.odb):
         sys.exit("FLOORPLAN FAIL: %s does not exist" % args.odb)
-    faults, utilization = check(args.level, extract(args.odb))
+    facts = extract(args.odb)
+    facts["settings"] = flow_settings(args.level)
+    faults, utilization = check(args.level, facts)
     for fault in faults:
         print("fault: %s" % fault)
     print("%s: utilization %.1f%%, %d faults" % (args.odb, utilization, len(faults)))

@@ -36,16 +36,9 @@ synth = "build/ola_top/1_synth.v"
 odb = "build/ola_top/6_final.odb"
 gds = "build/ola_top/6_final.gds"
 
-# the hardened tile, by its views from the tile's own build
-[[macro]]
-name = "ola_tile"
-lef = "build/ola_tile/ola_tile.lef"
-gds = "build/ola_tile/6_final.gds"
-lib = { slow = "build/ola_tile/ola_tile_slow.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
-
 # hardened tile, simulated as its RTL
 [[macro]]
 name = "ola_tile"
 lef = "build/ola_tile/ola_tile.lef"
 gds = "build/ola_tile/6_final.gds"
-lib = { slow = "build/ola_tile/ola_tile_slow.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
+lib = { slow = "build/ola_tile/ola_tile_slow.lib", typical = "build/ola_tile/ola_tile_typical.lib", fast = "build/ola_tile/ola_tile_fast.lib" }

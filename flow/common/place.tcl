@@ -7,6 +7,7 @@ set_thread_count $::env(THREADS)
 switch $::env(STAGE) {
   global {
     load_stage $::env(START)
+    set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # GLOBAL PLACEMENT
     # Timing-driven with ideal clocks, since the tree is not built yet.
@@ -22,6 +23,7 @@ switch $::env(STAGE) {
 
   repair {
     load_stage 3_2_global
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
 
     # ELECTRICAL REPAIR

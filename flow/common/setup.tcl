@@ -10,12 +10,15 @@ file mkdir $build_dir/reports
 set ::env(OLA_SCAN_FREE) 1
 set sdc_file $root_dir/constraints/$design.sdc
 
-# LIBRARIES
-# The kit's Liberty has timing groups on output pins, which STA-1212 reports by the hundred.
-# The RVT cells have no LEF here and are dont-use by design, which ORD-2056 lists at length.
+# MESSAGES
+# The kit's Liberty has timing groups on output pins (STA-1212), the RVT cells have no LEF here
+# and are dont-use by design (ORD-2056), and each SRAM's one view is read for both corners
+# (STA-1140).
 suppress_message STA 1212
 suppress_message ORD 2056
 suppress_message STA 1140
+
+# LIBRARIES
 # Setup is repaired at SS and hold at FF, as sign-off judges them. LVT is the main flavour and SLVT
 # is allowed only in timing repair. The RVT buffer library is read for the SDC's driving cell.
 set corners {slow fast}
@@ -24,13 +27,12 @@ if {[info exists ::env(CORNERS)]} {
 }
 define_corners {*}$corners
 foreach corner $corners {
-  set kit [dict get {slow SS fast FF} $corner]
+  set kit [dict get {slow SS typical TT fast FF} $corner]
   foreach lib [concat [cell_libs $kit L] [cell_libs $kit SL]] {
     read_liberty -corner $corner $lib
   }
   read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit}_nldm_220122.lib.gz
-  # The SRAMs have one typical view, which serves every corner, so STA-1140 notes the library
-  # a second time.
+  # The SRAMs have only a typical view, which serves both corners.
   if {$design eq "ola_top"} {
     read_liberty -corner $corner $::env(TILE_DIR)/ola_tile_$corner.lib
     foreach name $sram_masters {

@@ -7,6 +7,11 @@ set tile_height 101.52
 set core_margin_x 0.432
 set core_margin_y 0.54
 
+# ROUTING
+# The tile keeps to M1-M6, since the top's M7 straps and signals cross it.
+set signal_layers M2-M6
+set clock_layers M4-M6
+
 # POWER GRID
 set strap_pitch 5.4
 

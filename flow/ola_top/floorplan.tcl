@@ -86,7 +86,7 @@ foreach port [get_ports s_axi_*] {
 }
 set axi [lsort -dictionary $axi]
 place_edge_pins south M5 [concat aclk aresetn $axi] [expr {$east_band_x + 1.0}] 236.0
-place_edge_pins south M5 {clk rst_n} 110.0 116.0
+place_edge_pins south M5 {clk rst_n} 133.0 139.0
 
 set scan [list scan_en]
 for {set chain 0} {$chain < 16} {incr chain} {

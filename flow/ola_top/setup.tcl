@@ -20,6 +20,11 @@ set north_row_y [expr {$south_row_y + $tile_height + $spine}]
 set spine_center [expr {$south_row_y + $tile_height + $spine / 2}]
 set east_band_x [expr {$west_band + 4 * $tile_width + 3 * $channel}]
 
+# ROUTING
+# M8 and M9 carry the supply, so top signals end at M7.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
 # POWER GRID
 set strap_pitch 5.4
 

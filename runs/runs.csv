@@ -1,0 +1,11 @@
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+taps4,ola_tile,synthesis,,,,,,1609,"TAPS=4: 11,454 cells"
+taps5,ola_tile,synthesis,,,,,,1911,"TAPS=5: 13,610 cells"
+taps6,ola_tile,synthesis,,,,,,2200,"TAPS=6: 15,682 cells"
+tile-1,ola_tile,detailed placement,12.6,0,10.6,,,2052,"38.016 x 97.2 um, 57.5%; flow mode (scan_en at 889 ps); ideal clocks"
+tile-2,ola_tile,detailed placement,51.5,0,10.6,,,2048,"35.856 x 101.52 um, 58.3%; func mode; ideal clocks"
+tile-3,ola_tile,detailed placement,78.9,0,10.6,,,1993,"RTL without the duplicate window, 56.7%"
+tile-4,ola_tile,detailed placement,32.4,0,10.6,,,1995,"scan_en given six cycles in the flow, 56.8%, no SLVT"
+top-1,ola_top,detailed placement,-248.2,-6748,-14.1,,,3503,"rst_n budget 356 ps: rst_n to rin_ready, iout_valid and reset flops fail; hold at the kernel RAM (50 ps)"
+top-2,ola_top,detailed placement,-26.2,-34.4,-14.1,,,3425,"rst_n budget 133 ps; iout_ready to zones_done increment; 13.0% of the free area"
+tile-5,ola_tile,detailed placement,48.6,0,10.7,,,1986,"RTL of 17:18, 56.5%, no SLVT; views for top-2"
