@@ -42,3 +42,27 @@ name = "ola_tile"
 lef = "build/ola_tile/ola_tile.lef"
 gds = "build/ola_tile/6_final.gds"
 lib = { slow = "build/ola_tile/ola_tile_slow.lib", typical = "build/ola_tile/ola_tile_typical.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
+
+# Budgets of the ports that the specification leaves to the implementation (constraints/ola_top.sdc
+# gives the reasons), and of every port in the shift mode.
+[[timing.port]]
+name = "rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.133]
+
+[[timing.port]]
+name = "aresetn"
+modes = ["func"]
+input_ns = [0.0, 0.267]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
