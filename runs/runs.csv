@@ -8,4 +8,6 @@ tile-3,ola_tile,detailed placement,78.9,0,10.6,,,1993,"RTL without the duplicate
 tile-4,ola_tile,detailed placement,32.4,0,10.6,,,1995,"scan_en given six cycles in the flow, 56.8%, no SLVT"
 top-1,ola_top,detailed placement,-248.2,-6748,-14.1,,,3503,"rst_n budget 356 ps: rst_n to rin_ready, iout_valid and reset flops fail; hold at the kernel RAM (50 ps)"
 top-2,ola_top,detailed placement,-26.2,-34.4,-14.1,,,3425,"rst_n budget 133 ps; iout_ready to zones_done increment; 13.0% of the free area"
-tile-5,ola_tile,detailed placement,48.6,0,10.7,,,1986,"RTL of 17:18, 56.5%, no SLVT; views for top-2"
+tile-5,ola_tile,detailed placement,48.6,0,10.7,,,1986,"input registers named after their ports, 56.5%, no SLVT; views for top-2"
+tile-6,ola_tile,detailed placement,65.6,0,10.7,,,2255,"TAPS=6, 37.584 x 105.84 um, 58.6%, 15,179 cells, no SLVT"
+top-3,ola_top,detailed placement,-19.1,-39.7,-14.4,,,3706,"TAPS=6, 282.528 x 235.44 um; iout_ready to zones_done, rst_n to iout_valid; hold at the kernel RAM"

@@ -38,5 +38,5 @@ added and with the duplicate window merged by Yosys, gave 11,322, 13,319 and 15,
 Every value falls well short of 27,000, and ``TAPS`` = 6 comes nearest, at 58% of the estimate.
 The estimate assumed about 0.1 um2 a cell, while these netlists average 0.14 um2, so in area
 ``TAPS`` = 6 reaches 81% of the planned 2,700 um2. Each step of ``TAPS`` adds about 2,100 cells
-and 300 um2. ``TAPS`` stays at the plan value of 5 in the package until the choice is made, and
-the floorplan figures below are for 5.
+and 300 um2. The package now sets ``TAPS`` = 6, and the tile outline was drawn again for it
+(see the tile placement record).

@@ -45,6 +45,20 @@ OCV derates, uncertainty and scan flip-flops, with ideal clocks, in the function
      - 0
      - 56.8%
      - ``scan_en`` given six cycles in the flow
+   * - 5
+     - 35.856 x 101.52
+     - 1,177
+     - +48.6
+     - 0
+     - 56.5%
+     - input registers named after their ports; views for the top's run 2
+   * - 6
+     - 37.584 x 105.84
+     - 1,235
+     - +65.6
+     - 0
+     - 58.6%
+     - ``TAPS`` = 6: 15,304 cells after synthesis, outline drawn again
 
 Register names
 --------------
@@ -75,21 +89,31 @@ Chains
 
 The floorplan check first failed every chain ("2 loads after 162 flip-flops"). Its trace followed
 the functional buffers on a QN net to the ``term_data`` output as well as to the next SI. It now
-counts only ``scan_out`` ports as the end of a chain, and all four chains pass:
+counts only ``scan_out`` ports as the end of a chain, and all four chains pass (run 6):
 
 ::
 
-   chain scan_in[0] scan_out[0] 294
-   chain scan_in[1] scan_out[1] 294
-   chain scan_in[2] scan_out[2] 294
-   chain scan_in[3] scan_out[3] 295
+   chain scan_in[0] scan_out[0] 308
+   chain scan_in[1] scan_out[1] 309
+   chain scan_in[2] scan_out[2] 309
+   chain scan_in[3] scan_out[3] 309
+
+Outline for TAPS = 6
+--------------------
+
+At ``TAPS`` = 6 the tile synthesizes to 15,304 cells (2,136 um2) with 1,235 flip-flops, and takes
+2,254 um2 with scan flip-flops and taps. At the old height the top's east band would have shrunk
+to 54 um, leaving 10 um for the logic west of the overlap banks, so the tile grew taller rather
+than wider: 37.584 x 105.84 um, a core of 3,847 um2 at 58.6%.
 
 Worst paths
 -----------
 
-In run 4 the 20 worst paths run from ``zone_start_q`` to ``column_sum_*_q``: the zone start selects
-between the shadow and the active column taps for 80 multiplexers, and the products go through the
-column pass's carry-save tree (about 12 XNOR and majority levels). The slack is +32 ps before the
-tree, with no SLVT cell. The slice report shows all 638 slice registers inside their slices.
+In run 6 the worst paths run from ``square_sum_q`` to ``square_q`` (+65.6 ps), the 32-bit final
+add of the square with its saturation, and then from ``col_zone_start_q`` to ``column_sum_*_q``
+(+80 ps), where the zone start selects between the shadow and the active column taps for 96
+multiplexers ahead of the column pass's carry-save tree. In run 4 the latter was the worst at
++32 ps. No SLVT cell is used. The slice report shows all 618 slice registers of run 6 inside their
+slices.
 
-Not run: clock tree synthesis, hold repair, routing. Hold is +10.6 ps at FF with ideal clocks.
+Not run: clock tree synthesis, hold repair, routing. Hold is +10.7 ps at FF with ideal clocks.

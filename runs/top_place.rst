@@ -29,6 +29,12 @@ ideal, and the SRAMs carry the 10% derate of a typical-only view.
      - -34.4
      - 3
      - -14.1
+   * - 3
+     - 133 ps (15%)
+     - -19.1
+     - -39.7
+     - 4
+     - -14.4
 
 Reset budget
 ------------
@@ -50,15 +56,19 @@ of ``rst_n`` is specified, so the SDC now gives the chip 15% of the period for i
 synchronizer beside the block, and the pin moved to the middle of the south edge, equally far from
 both. That left ``rst_n`` to ``iout_valid`` at -0.8 ps.
 
-Worst paths of run 2
---------------------
+Worst paths
+-----------
+
+Run 3 is the top at ``TAPS`` = 6 on the die of 282.528 x 235.44 um, with the views of the tile's
+run 6. Run 2 had the ``TAPS`` = 5 tiles on a die of 272.16 x 226.8 um.
 
 ::
 
-   iout_ready -> u_overlap.zones_done[15]_reg   -26.2
-   iout_ready -> u_overlap.zones_done[14]_reg    -7.4
-   rst_n -> iout_valid                            -0.8
-   u_apodize.sum[4]_reg -> u_apodize.product_low[21]_reg   +10.3
+   iout_ready -> u_overlap.zones_done[14]_reg   -19.1
+   rst_n -> iout_valid                            -9.8
+   iout_ready -> u_overlap.zones_done[15]_reg    -7.0
+   iout_ready -> u_overlap.zones_done[12]_reg    -3.8
+   u_apodize.gain[4]_reg -> u_apodize.product_low[20]_reg   +11.2
 
 ``zones_done`` counts up at the last beat of a zone, and its 16-bit increment sits behind the
 ``iout_ready`` handshake, which arrives 400 ps into the cycle. ABC does not see the port budget and
@@ -66,13 +76,17 @@ built the increment as a ripple of OR3 cells, which repair could not rebuild. Fo
 ``zones_done + 1`` from the register alone and selecting it with the handshake would leave one
 multiplexer behind the port.
 
-Hold is -14.1 ps from the AXI staging registers to the kernel RAM's write data, whose Liberty
+``rst_n`` to ``iout_valid`` crosses from the middle of the south edge to the east edge at the
+spine's height, about 255 um, in the 329 ps that the budgets leave.
+
+Hold is -14.4 ps from the AXI staging registers to the kernel RAM's write data, whose Liberty
 asks 50 ps of hold. Hold is repaired after the clock tree, which is not built yet.
 
-Run 2 placed 20,509 cells and 8,510 tap and end cells, with 4,551 scan flip-flops, 64 clock gates
-and 55 SLVT cells (0.3%). The cells take 3,425 um2, 13% of the area left by the tiles and SRAMs,
+Run 3 placed 22,410 cells and 8,872 tap and end cells, with 4,909 scan flip-flops, 64 clock gates
+and 30 SLVT cells (0.1%). The cells take 3,706 um2, 13% of the area left by the tiles and SRAMs,
 which is low because the die follows the tile array and the 1.2:1 outline. The floorplan check
 passes: macro orientations, pin sides, the keep-out (no instance, no wire below M8), routing
-layers and 16 chains holding all 4,551 flip-flops and the tiles' 32 chains.
+layers, and 16 chains holding all 4,909 flip-flops and the tiles' 32 chains. The early sign-off
+run passes lock, placement, sdc, constrained and exceptions in both modes.
 
 Not run: clock tree synthesis, hold repair, routing, IR drop.

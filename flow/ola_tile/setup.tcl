@@ -1,9 +1,9 @@
 # OUTLINE
-# 2,031 um2 of cells after scan and taps at 57.8% utilization. The height (101.52 um) leaves the
-# top an east band wide enough for the kernel RAM and the overlap banks, and both sides are
-# whole multiples of the track grid (0.432 and 2.16 um).
-set tile_width 35.856
-set tile_height 101.52
+# About 2,250 um2 of cells after scan and taps (TAPS = 6) at 58% utilization. The height
+# (105.84 um) leaves the top an east band wide enough for the overlap banks and the logic on
+# their west, and both sides are whole multiples of the track grid (0.432 and 2.16 um).
+set tile_width 37.584
+set tile_height 105.84
 set core_margin_x 0.432
 set core_margin_y 0.54
 

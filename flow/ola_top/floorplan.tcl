@@ -45,20 +45,48 @@ for {set column 0} {$column < 4} {incr column} {
   place_fixed [tile_pattern [expr {2 * $column + 1}]] $x $south_row_y MX
 }
 
+# Positions are rounded to the site and row grid.
+proc down {value pitch} {
+  expr {floor($value / $pitch + 1e-6) * $pitch}
+}
+proc up {value pitch} {
+  expr {ceil($value / $pitch - 1e-6) * $pitch}
+}
+proc macro_size {pattern} {
+  set master [[[ord::get_db_block] findInst [macro_named $pattern]] getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+set spine_bottom [expr {$south_row_y + $tile_height}]
+set east_edge [expr {$die_width - $core_margin - 0.5}]
+
 # Line buffers in the west band, four on each side of the spine with the raster's path between
 # them, mirrored so that their pins face the feeder and the array.
+lassign [macro_size u_line0.*] line_width line_height
+set line_pitch [expr {$line_height + 2.03}]
+set north_y [up [expr {$north_row_y + 0.5}] 0.27]
+set south_y [down [expr {$spine_bottom - 0.5 - $line_height}] 0.27]
 for {set bank 0} {$bank < 4} {incr bank} {
-  place_fixed "u_line$bank.*" 2.16 [expr {120.42 + 13.23 * $bank}] MY
-  place_fixed "u_line[expr {$bank + 4}].*" 2.16 [expr {95.31 - 13.23 * $bank}] MY
+  place_fixed "u_line$bank.*" 2.16 [expr {$north_y + $bank * $line_pitch}] MY
+  place_fixed "u_line[expr {$bank + 4}].*" 2.16 [expr {$south_y - $bank * $line_pitch}] MY
 }
 
-# Overlap banks in a row across the spine at the east edge, and the kernel RAM below them, with
-# their pins toward the logic on their west. The window RAM sits under the keep-out.
+# Overlap banks in a row across the spine at the east edge, about 3 um apart, and the kernel RAM
+# below them, with their pins toward the logic on their west. The window RAM sits under the
+# keep-out.
+lassign [macro_size u_overlap_bank0.*] bank_width bank_height
+set bank_pitch 11.34
+set bank_x [down [expr {$east_edge - $bank_width - 3 * $bank_pitch}] 0.054]
+set bank_y [down [expr {$spine_center - $bank_height / 2}] 0.27]
 for {set bank 0} {$bank < 4} {incr bank} {
-  place_fixed "u_overlap_bank$bank.*" [expr {228.15 + 11.34 * $bank}] 96.66 R0
+  place_fixed "u_overlap_bank$bank.*" [expr {$bank_x + $bank * $bank_pitch}] $bank_y R0
 }
-place_fixed "u_kernel.*" 237.33 2.43 R0
-place_fixed "u_window.*" 253.854 152.82 R0
+lassign [macro_size u_kernel.*] kernel_width kernel_height
+set kernel_x [down [expr {$east_edge - $kernel_width}] 0.054]
+place_fixed "u_kernel.*" $kernel_x [up [expr {$core_margin + 1.35}] 0.27] R0
+lassign [macro_size u_window.*] window_width window_height
+place_fixed "u_window.*" [down [expr {$east_edge - $window_width}] 0.054] \
+  [down [expr {$die_height - $keepout - 2.0 - $window_height}] 0.27] R0
 
 # KEEP-OUT
 # Nothing of ours is placed or routed below M8 in the northeast corner, which the chip gives to
@@ -85,8 +113,8 @@ foreach port [get_ports s_axi_*] {
   lappend axi [get_property $port name]
 }
 set axi [lsort -dictionary $axi]
-place_edge_pins south M5 [concat aclk aresetn $axi] [expr {$east_band_x + 1.0}] 236.0
-place_edge_pins south M5 {clk rst_n} 133.0 139.0
+place_edge_pins south M5 [concat aclk aresetn $axi] [expr {$east_band_x + 1.0}] [expr {$kernel_x - 2.0}]
+place_edge_pins south M5 {clk rst_n} [expr {$die_width / 2 - 3.0}] [expr {$die_width / 2 + 3.0}]
 
 set scan [list scan_en]
 for {set chain 0} {$chain < 16} {incr chain} {

@@ -1,15 +1,16 @@
 # OUTLINE
-# Four tile columns of 35.856 um with 12 um channels and two tile rows of 101.52 um around an
-# 11.976 um spine give a 179.424 x 215.016 um array. With 5.88 um above and below it the die is
-# 226.8 um high and 1.2 times as wide, which leaves a 25.056 um west band and a 67.68 um east band.
-set die_width 272.16
-set die_height 226.8
+# Four tile columns of 37.584 um with 12 um channels and two tile rows of 105.84 um around an
+# 11.976 um spine give a 186.336 x 223.656 um array. With 5.88 um above and below it the die is
+# 235.44 um high and 1.2 times as wide, which leaves a 25.056 um west band and a 71.136 um east
+# band.
+set die_width 282.528
+set die_height 235.44
 set core_margin 1.08
 set keepout 30.0
 
 # TILE ARRAY
-set tile_width 35.856
-set tile_height 101.52
+set tile_width 37.584
+set tile_height 105.84
 set channel 12.0
 set west_band 25.056
 # The north row is R0 and the south row MX, so both face the spine with bit 0 of their buses.
