@@ -20,7 +20,8 @@ endif
 TOP_DIR = build/ola_top
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
-	check-floorplan early-tile early-top clean-tile clean-top
+	check-floorplan early-tile early-top clean-tile clean-top tile-gate top-gate gate-self-test \
+	tile-picture top-picture ci $(CI_STEPS)
 
 # TILE
 tile-synth: $(TILE_DIR)/1_synth.v
@@ -117,3 +118,99 @@ clean-tile:
 
 clean-top:
 	rm -rf $(TOP_DIR)
+
+# GATE
+# The placed database before legalization, held to its SDC in the functional mode. The top is gated
+# outside CI, on whatever placed top exists, and is placed first only if there is none.
+CI_DIR = build/ci
+GATE = CORNERS=slow SIGNOFF_MODE=func BUILD_DIR=$(CI_DIR)/gate TILE_DIR=build/ola_tile $(OPENROAD) flow/common/gate.tcl
+GATE_SHOW = grep -E '^(gate:|GATE)'
+
+tile-gate: $(TILE_DIR)/3_2_global.odb flow/common/gate.tcl
+	mkdir -p $(CI_DIR)/gate
+	DESIGN=ola_tile GATE_ODB=$< $(GATE) > $(CI_DIR)/gate/ola_tile.log 2>&1; \
+	status=$$?; $(GATE_SHOW) $(CI_DIR)/gate/ola_tile.log; exit $$status
+
+top-gate: flow/common/gate.tcl | $(TOP_DIR)/3_2_global.odb
+	mkdir -p $(CI_DIR)/gate
+	DESIGN=ola_top GATE_ODB=$(TOP_DIR)/3_2_global.odb $(GATE) > $(CI_DIR)/gate/ola_top.log 2>&1; \
+	status=$$?; $(GATE_SHOW) $(CI_DIR)/gate/ola_top.log; exit $$status
+
+# Each broken input must fail the gate with its own message and in its own check alone, and the
+# clean copy must pass. The copies start from the tile's placed database with its supplies connected
+# again, so that a fault of the flow itself doesn't mask them.
+GATE_TEST = $(CI_DIR)/gate_test
+GATE_CASES = tests/cases/ci_gate
+
+gate-self-test: $(TILE_DIR)/3_2_global.odb flow/common/gate.tcl $(wildcard $(GATE_CASES)/*)
+	rm -rf $(GATE_TEST)
+	mkdir -p $(GATE_TEST)
+	BASE_ODB=$< OUT_DIR=$(GATE_TEST) $(OPENROAD) $(GATE_CASES)/make_databases.tcl > $(GATE_TEST)/make_databases.log 2>&1
+	sed '/set_output_delay.*term_/d' constraints/ola_tile.sdc > $(GATE_TEST)/no_term_delay.sdc
+	! cmp -s constraints/ola_tile.sdc $(GATE_TEST)/no_term_delay.sdc
+	scripts/gate_case.sh clean $(GATE_TEST)/clean.odb constraints/ola_tile.sdc
+	scripts/gate_case.sh missing_port $(GATE_TEST)/clean.odb "constraints/ola_tile.sdc $(GATE_CASES)/missing_port.sdc" \
+	  constraints "port 'col_enable' not found"
+	scripts/gate_case.sh empty_filter $(GATE_TEST)/clean.odb "constraints/ola_tile.sdc $(GATE_CASES)/empty_filter.sdc" \
+	  constraints "col_data* matches nothing"
+	scripts/gate_case.sh no_term_delay $(GATE_TEST)/clean.odb $(GATE_TEST)/no_term_delay.sdc \
+	  timing "unconstrained endpoints. term_data"
+	scripts/gate_case.sh supply $(GATE_TEST)/supply.odb constraints/ola_tile.sdc supply "$$(cat $(GATE_TEST)/supply.expect)"
+	scripts/gate_case.sh macro $(GATE_TEST)/macro.odb constraints/ola_tile.sdc macro "ci_gate_macro at"
+	@echo "GATE SELF-TEST PASS"
+
+# CONTINUOUS INTEGRATION
+# Every step runs, each in its own make, and the run fails if any of them failed. MUTANTS= leaves
+# the mutants out for a quick local run.
+CI_THREADS = 8
+MUTANTS = ,mutants
+CI_CHECKS = lock,design,bench$(MUTANTS)
+CI_STEPS = ci-model ci-function-top ci-function-tile ci-tile-place tile-gate gate-self-test \
+	ci-early-tile ci-top-synth ci-early-top ci-floorplan
+
+# signoff_run: arguments, log, verdicts accepted. The run must exit 0 and end with one of them.
+define signoff_run
+	mkdir -p $(CI_DIR)
+	signoff run $(1) > $(2) 2>&1; status=$$?; cat $(2); \
+	if [ $$status -ne 0 ]; then echo "CI FAIL: signoff exits with $$status"; exit 1; fi; \
+	if ! tail -n 1 $(2) | grep -Eq '^SIGNOFF ($(3)) '; then echo "CI FAIL: the verdict is not SIGNOFF $(3)"; exit 1; fi
+endef
+
+ci:
+	@mkdir -p $(CI_DIR)
+	@rm -f $(CI_DIR)/steps.txt
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+	  echo "==== $$step"; \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS); then result=PASS; else result=FAIL; failed="$$failed $$step"; fi; \
+	  printf "%-18s %s %5d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt; \
+	done; \
+	echo "==== summary"; cat $(CI_DIR)/steps.txt; \
+	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	echo "CI PASS"
+
+ci-model:
+	python3 model/test_model.py
+
+ci-function-top:
+	$(call signoff_run,signoff/ola_top.toml --only $(CI_CHECKS) --out $(CI_DIR)/top -j $(CI_THREADS),$(CI_DIR)/top.log,PARTIAL|PASS)
+
+ci-function-tile:
+	$(call signoff_run,signoff/ola_tile.toml --only $(CI_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS),$(CI_DIR)/tile.log,PARTIAL|PASS)
+
+ci-tile-place: $(TILE_DIR)/3_2_global.odb
+
+# The top is synthesized with the tile as a black box, and its early run judges the netlist
+# without the tile's views.
+ci-top-synth: $(TOP_DIR)/1_synth.v
+
+ci-early-tile: $(TILE_DIR)/3_2_global.odb
+	$(call signoff_run,signoff/ola_tile.toml --early $< --out $(CI_DIR)/tile_early -j $(CI_THREADS),$(CI_DIR)/tile_early.log,PARTIAL)
+
+ci-early-top: $(TOP_DIR)/1_synth.v
+	$(call signoff_run,signoff/ola_top.toml --early $< --out $(CI_DIR)/top_early -j $(CI_THREADS),$(CI_DIR)/top_early.log,PARTIAL)
+
+ci-floorplan: $(TILE_DIR)/3_4_detail.odb
+	python3 scripts/check_floorplan.py --self-test
+	python3 scripts/check_floorplan.py ola_tile $<
