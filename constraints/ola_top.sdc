@@ -14,6 +14,14 @@ create_clock -name aclk -period $aclk_period [get_ports aclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk aclk}]
 set_clock_uncertainty -hold 8 [get_clocks {clk aclk}]
 
+# The chip may deliver aclk up to 30 ps from clk at the pins, either way, so every crossing
+# carries that skew on top of the uncertainty of its own clock.
+set pin_skew 30
+set_clock_uncertainty -setup [expr {27 + $pin_skew}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -setup [expr {27 + $pin_skew}] -from [get_clocks aclk] -to [get_clocks clk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks clk] -to [get_clocks aclk]
+set_clock_uncertainty -hold [expr {8 + $pin_skew}] -from [get_clocks aclk] -to [get_clocks clk]
+
 # DERATES
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -102,6 +102,7 @@ module ola_overlap
   logic        pop;
   logic [3:0]  count_kept;
   logic [3:0]  count_freed;
+  logic        zone_sent;                     // last beat of a zone left on the last edge
 
   // BANK READ
   // Columns 0 to 15 and the held columns 64 to 79 read word y of bank x/4. The position comes a
@@ -190,9 +191,16 @@ module ola_overlap
   end
 
   // Columns 0 to 15 clear their lane, held columns store the sum
+  // Each lane is chosen with a constant part-select. A variable one became a $bwmux cell that the
+  // mutation netlist writer dropped, losing lanes 1 to 3 of every held word.
   always_comb begin
-    word_new = base;
-    word_new[16*add_lane +: 16] = add_hold ? result : 16'd0;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (add_lane == 2'(lane)) begin
+        word_new[16*lane +: 16] = add_hold ? result : 16'd0;
+      end else begin
+        word_new[16*lane +: 16] = base[16*lane +: 16];
+      end
+    end
   end
 
   assign add_write = add_valid && add_access;
@@ -318,11 +326,13 @@ module ola_overlap
     if (!rst_n) begin
       credit_beat <= 1'b0;
       credit_pixel <= 1'b0;
+      zone_sent <= 1'b0;
       zones_done <= '0;
     end else begin
       credit_beat <= pop;
       credit_pixel <= add_write && add_hold;
-      if (pop && out_final) begin
+      zone_sent <= pop && out_final;
+      if (zone_sent) begin
         zones_done <= zones_done + 16'd1;
       end
     end
