@@ -211,7 +211,8 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      - word ``addr[10:3]``, lane ``addr[2]``
 
 Unlisted bits read 0. A write to ``DESC`` pushes one descriptor onto the queue, and the feeder takes the
-descriptors in order, one a zone. Write data bits outside the fields are ignored.
+descriptors in order, one a zone. Write data bits outside the fields, and ``s_axi_wstrb``, are ignored by
+``DESC``.
 
 Memory writes
 ~~~~~~~~~~~~~
@@ -249,7 +250,7 @@ Responses
    * - write of ``DESC`` with window set 3, or with the queue full
      - SLVERR, nothing pushed
    * - write of ``DESC``, a committing memory write, or a read of ``ZONES``, while the core reset flag is seen
-     - SLVERR, nothing pushed and nothing written
+     - SLVERR, nothing pushed and nothing written, not even the staging lane
    * - committing memory write that meets a core reset before its response
      - SLVERR; the RAM word may or may not have been written
    * - any access to an unlisted address

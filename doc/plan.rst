@@ -376,6 +376,203 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both cl
 flip-flop is a scan flip-flop, and scan chains never mix ``clk`` and ``aclk``. Clock gates are ICG cells
 behind ``ola_clock_gate``, with the test enable driven by ``scan_en``.
 
+Floorplan
+---------
+
+The floorplan follows the data flow from west to east at both levels. The tile is sized from its
+own area, and the die from the tile array, the 12 um channels and the 1.2:1 outline. Every macro
+is placed by a script that finds it by name, and every pin group by its interface.
+
+Tile
+~~~~
+
+At ``TAPS`` = 6 the tile synthesizes to 15,304 cells (2,136 um2, run tile-6 in ``runs/runs.csv``).
+With every flip-flop swapped for a scan flip-flop and the taps inserted it takes 2,254 um2, so a core of
+about 3,890 um2 gives 58%. We take the height from the top (below) and the width from the area. These
+figures are from the trial netlist, and the outline is fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - tile outline
+     - 37.584 x 105.84 um
+   * - core
+     - 36.72 x 104.76 um (0.432 um and 2 rows inside the outline), 3,847 um2
+   * - cells after scan, with taps
+     - 2,254 um2, 58.6% of the core
+   * - grid
+     - both sides whole multiples of 0.432 um and 2.16 um, so that a mirrored copy stays on the
+       tracks of the top
+
+The pins are in bit order from the south, so that each bit meets its own row of the datapath:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``col_data``, ``coef_data``
+     - west
+     - spread over the full height in bit order, interleaved
+   * - ``col_valid``, ``col_row_start``, ``col_zone_start``, ``coef_valid``, ``coef_index``,
+       ``clk``, ``rst_n``, ``scan_en``
+     - west
+     - at mid height
+   * - ``scan_in[c]``, ``scan_out[c]``
+     - west
+     - at the west end of chain c's quarter of the height
+   * - ``term_data``, ``term_valid``
+     - east
+     - spread over the full height in bit order, ``term_valid`` at mid height
+
+Before the other cells are placed, ``flow/ola_tile/slices.tcl`` places the registers of the
+datapath in one column a pipeline stage, west to east, and fixes them for global placement. Bit b of
+a w-bit register sits at height (b + 0.5) / w of the core, and the rows of a carry-save sum share
+that height side by side. The column positions follow the logic between the stages:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Slice
+     - Registers
+     - Stage
+     - West edge (of the core width)
+   * - ``column_sum``
+     - ``column_sum_re_q``, ``column_sum_im_q``
+     - T1
+     - 0.20
+   * - ``window``
+     - ``window_head_*_q``, ``window_re_q``, ``window_im_q``
+     - T2
+     - 0.32
+   * - ``row_partial``
+     - ``row_partial_re_q``, ``row_partial_im_q``
+     - T3
+     - 0.56
+   * - ``row_sum``
+     - ``row_sum_*_q``, ``row_carry_*_q``, ``row_low_*_q``, ``row_low_carry_*_q``
+     - T4
+     - 0.67
+   * - ``row``
+     - ``row_re_q``, ``row_im_q``
+     - T5
+     - 0.72
+   * - ``square``
+     - ``square_sum_q``, ``square_carry_q``
+     - T6
+     - 0.80
+   * - ``square_result``
+     - ``square_q``
+     - T7
+     - 0.86
+
+A register's slice is its column, 2 um wider on each side, over the height of its bit with one
+bit pitch to spare above and below. ``flow/ola_tile/slice_report.tcl`` checks every register
+against its slice after detailed placement (and will after clock tree synthesis).
+
+The tile's grid has M1 and M2 rails in every row and M5 and M6 straps at a 5.4 um pitch. The M6
+straps are the tile's supply pins. The tile routes on M1 to M6.
+
+Die
+~~~
+
+The die is derived from the tile array:
+
+- The array is 4 x 37.584 + 3 x 12 = 186.336 um wide and 2 x 105.84 + 11.976 = 223.656 um high.
+  The spine is 11.976 um, the nearest value under 12 um that keeps both rows on the M4 tracks.
+- With 5.88 um above and below the array, the die is 235.44 um high, and at 1.2:1 it is
+  282.528 um wide. That leaves 96.192 um beside the array: a west band of 25.056 um for the line
+  buffers and the feeder, and an east band of 71.136 um.
+- The east band holds the overlap banks in a row across the spine (42.4 um wide with their
+  gaps), and west of them the overlap unit, the window multiply and the reduction's last level.
+  With a tile 101.52 um high the band would be 54 um and leave them 10 um; at 105.84 um they get
+  27 um.
+- Vertically, north of the spine's centre (117.71 um) the 30 um keep-out, the window RAM (42 um)
+  and half the overlap banks (16.8 um) take 93 um with the gaps. South of it, half the banks, a
+  14 um gap and the kernel RAM (84 um) fill the 117.7 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 282.528 x 235.44 um (1.2:1), core 1.08 um inside
+   * - tile columns (west edge)
+     - 25.056, 74.64, 124.224, 173.808 um
+   * - tile rows (south edge)
+     - 5.88 um (MX), 123.696 um (R0); spine from 111.72 to 123.696 um
+   * - keep-out
+     - x 252.528 to 282.528, y 205.44 to 235.44 um: placement blockage, no wires on M1 to M7
+
+Tile 2c is in the north row and tile 2c+1 in the south row of column c, so the first level of the
+reduction adds the two tiles of a column in the spine beside the column's east channel. The south
+row is mirrored (MX), so both rows have bit 0 of their buses next to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Place
+     - Orientation
+     - Reason
+   * - ``u_line0`` to ``u_line3``, ``u_line4`` to ``u_line7``
+     - west band at x = 2.16 um, four above (from y 124.2 um) and four below (from y 99.9 um down)
+       the spine at a 13.23 um pitch
+     - MY
+     - pins face the feeder and the array; the raster runs between the two groups
+   * - ``u_overlap_bank0`` to ``u_overlap_bank3``
+     - a row across the spine at the east edge (x from 238.518 um, y 100.71 um), 2.98 um apart
+     - R0
+     - pins face the overlap unit on their west
+   * - ``u_kernel``
+     - south of the overlap banks at the east edge (x 247.698 um, y 2.43 to 86.43 um)
+     - R0
+     - pins face the coefficient loader and the AXI slave on its west
+   * - ``u_window``
+     - under the keep-out (x 264.222 um, y 161.19 to 203.19 um)
+     - R0
+     - pins face the window multiply on its west
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pins
+     - Edge
+     - Placement
+   * - ``rin_*``
+     - west
+     - within 5.5 um of the spine's centre
+   * - ``iout_*``
+     - east
+     - within 6 um of the spine's centre, over the overlap banks on M5 and above
+   * - ``s_axi_*``, ``aclk``, ``aresetn``
+     - south
+     - under the east band west of the kernel RAM, x 212.4 to 245.7 um
+   * - ``clk``, ``rst_n``
+     - south
+     - at the middle of the south edge, equally far from the raster and intensity pins
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - north
+     - x 30 to 110 um, the west half
+
+The top's own cells have M1 and M2 rails and M5 and M6 straps as in the tile. M7 straps (0.544 um
+at 10.8 um) cross the tiles and join their M6 pins, and M8 and M9 straps (1.6 um at 21.6 um) carry
+the supply, with the M9 straps as the block's supply pins. The SRAMs' M4 bars join the M5 straps.
+Top signals route up to M7, which is the only top layer over the tiles.
+
+Scan
+~~~~
+
+Every flip-flop is an SDFH scan flip-flop from the floorplan on, and the chains are stitched by
+location after global placement. The tile has four chains of 308 or 309, one for each quarter of
+its height, running east and back west. At the top, chain 15 holds the 443 aclk flip-flops, and
+chains 0 to 14 share the 4,466 clk flip-flops and the tiles' 32 chains, about 960 flip-flops a
+chain.
+
 Units
 -----
 
