@@ -214,3 +214,55 @@ ci-early-top: $(TOP_DIR)/1_synth.v
 ci-floorplan: $(TILE_DIR)/3_4_detail.odb
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py ola_tile $<
+
+# CLOCK TREE, ROUTING AND GDS
+# Each stage restarts from the database of the one before.
+.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-routed-views tile-signoff
+
+tile-cts: $(TILE_DIR)/4_1_cts.odb
+
+$(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_4_detail.odb flow/common/cts.tcl flow/common/built.tcl
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=tree \
+	$(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_0_tree.log 2>&1
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=repair \
+	$(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_1_cts.log 2>&1
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) SLICE_STAGE=4_1_cts \
+	$(OPENROAD) flow/ola_tile/slice_report.tcl > $(@D)/logs/4_1_slice_report.log 2>&1
+
+tile-grt: $(TILE_DIR)/5_1_grt.odb
+tile-route: $(TILE_DIR)/5_2_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
+tile-gds: $(TILE_DIR)/6_final.gds
+
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_1_cts.odb flow/common/route.tcl
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=global \
+	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_1_grt.log 2>&1
+
+$(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=detail \
+	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_2_route.log 2>&1
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_2_route.odb
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=final \
+	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/6_final.log 2>&1
+
+# The DEF is streamed with the platform's layer map and the LVT cells' GDS.
+KIT = $(FLOW_HOME)/platforms/asap7
+STREAM = klayout -zz -r flow/common/stream.py -rd lyt=$(KIT)/KLayout/asap7.lyt
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/common/stream.py
+	$(STREAM) -rd def=$(@D)/6_final.def -rd out=$@ \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef" \
+	  -rd gds="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+	  > $(@D)/logs/6_gds.log 2>&1
+
+# Views of the routed tile for the top, in place of the placed tile's, one session a corner.
+tile-routed-views: $(TILE_DIR)/6_final.odb flow/common/views.tcl
+	for corner in slow typical fast; do \
+	  DESIGN=ola_tile BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) CORNERS=$$corner VIEW_STAGE=6_final VIEW_ROUTED=1 \
+	  OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/views.tcl > $(TILE_DIR)/logs/routed_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+tile-signoff: $(TILE_DIR)/6_final.gds
+	signoff run signoff/ola_tile.toml --out build/signoff_tile -j $(THREADS) > build/signoff_tile.log 2>&1; \
+	status=$$?; tail -n 40 build/signoff_tile.log; exit $$status

@@ -11,6 +11,7 @@ set core_margin_y 0.54
 # The tile keeps to M1-M6, since the top's M7 straps and signals cross it.
 set signal_layers M2-M6
 set clock_layers M4-M6
+set layer_adjustment 0.25
 
 # POWER GRID
 set strap_pitch 5.4

@@ -25,6 +25,7 @@ set east_band_x [expr {$west_band + 4 * $tile_width + 3 * $channel}]
 # M8 and M9 carry the supply, so top signals end at M7.
 set signal_layers M2-M7
 set clock_layers M4-M7
+set layer_adjustment 0.25
 
 # POWER GRID
 set strap_pitch 5.4

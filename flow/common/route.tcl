@@ -1,0 +1,68 @@
+source [file dirname [info script]]/setup.tcl
+source $flow_dir/common/report.tcl
+source $flow_dir/common/built.tcl
+source $flow_dir/$design/setup.tcl
+set_thread_count $::env(THREADS)
+
+switch $::env(STAGE) {
+  global {
+    load_built_stage 4_1_cts
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+
+    # GLOBAL ROUTE
+    global_route -congestion_iterations 30 -verbose \
+      -congestion_report_file $build_dir/reports/5_1_congestion.rpt
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt_before_repair
+
+    # REPAIR ON GLOBAL ROUTES
+    global_route -start_incremental
+    repair_design -slew_margin 10 -cap_margin 10
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization $max_utilization
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+    check_placement -verbose
+
+    # ANTENNAS
+    # ASAP7's technology LEF has no antenna rules, so this only confirms that nothing is found.
+    repair_antennas
+    check_antennas -report_file $build_dir/reports/5_1_antennas.txt
+
+    save_stage 5_1_grt
+    estimate_parasitics -global_routing
+    report_stage 5_1_grt
+  }
+
+  detail {
+    load_built_stage 5_1_grt
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # DETAILED ROUTE
+    lassign [split $signal_layers -] bottom top
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+      -droute_end_iter 64 -verbose 1 \
+      -output_drc $build_dir/reports/5_2_route_drc.rpt
+    save_stage 5_2_route
+  }
+
+  final {
+    load_built_stage 5_2_route
+
+    # FILL
+    # Filler cells carry only the rails, which the routed wires already clear.
+    filler_placement $fill_cells
+    global_connect
+    check_placement -verbose
+    save_stage 6_final
+    write_def $build_dir/6_final.def
+
+    # REPORTS
+    # Extraction drops the router's patches from the session, so it runs after the database is
+    # written.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rc_rules
+    report_stage 6_final
+  }
+}
