@@ -121,7 +121,7 @@ clean-top:
 
 # GATE
 # The placed database before legalization, held to its SDC in the functional mode. The top is gated
-# outside CI, on whatever placed top exists, and is placed first only if there is none.
+# outside CI, on the placed top that exists, and is placed first only if there is none.
 CI_DIR = build/ci
 GATE = CORNERS=slow SIGNOFF_MODE=func BUILD_DIR=$(CI_DIR)/gate TILE_DIR=build/ola_tile $(OPENROAD) flow/common/gate.tcl
 GATE_SHOW = grep -E '^(gate:|GATE)'
@@ -131,7 +131,8 @@ tile-gate: $(TILE_DIR)/3_2_global.odb flow/common/gate.tcl
 	DESIGN=ola_tile GATE_ODB=$< $(GATE) > $(CI_DIR)/gate/ola_tile.log 2>&1; \
 	status=$$?; $(GATE_SHOW) $(CI_DIR)/gate/ola_tile.log; exit $$status
 
-top-gate: flow/common/gate.tcl | $(TOP_DIR)/3_2_global.odb
+top-gate:
+	[ -f $(TOP_DIR)/3_2_global.odb ] || $(MAKE) $(TOP_DIR)/3_2_global.odb
 	mkdir -p $(CI_DIR)/gate
 	DESIGN=ola_top GATE_ODB=$(TOP_DIR)/3_2_global.odb $(GATE) > $(CI_DIR)/gate/ola_top.log 2>&1; \
 	status=$$?; $(GATE_SHOW) $(CI_DIR)/gate/ola_top.log; exit $$status
@@ -158,6 +159,20 @@ gate-self-test: $(TILE_DIR)/3_2_global.odb flow/common/gate.tcl $(wildcard $(GAT
 	scripts/gate_case.sh supply $(GATE_TEST)/supply.odb constraints/ola_tile.sdc supply "$$(cat $(GATE_TEST)/supply.expect)"
 	scripts/gate_case.sh macro $(GATE_TEST)/macro.odb constraints/ola_tile.sdc macro "ci_gate_macro at"
 	@echo "GATE SELF-TEST PASS"
+
+# PICTURES
+# A small PNG of each placed level for the README, drawn by KLayout from a DEF of the database. The
+# level is placed first only if it has no placed database yet.
+PICTURE_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+tile-picture:
+	[ -f $(TILE_DIR)/3_4_detail.odb ] || $(MAKE) $(TILE_DIR)/3_4_detail.odb
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(TILE_DIR)/3_4_detail.odb $(TILE_DIR)/layout.png
+
+top-picture:
+	[ -f $(TOP_DIR)/3_4_detail.odb ] || $(MAKE) top-place
+	$(PICTURE_PYTHON) scripts/layout_picture.py $(TOP_DIR)/3_4_detail.odb $(TOP_DIR)/layout.png \
+	  --lef build/ola_tile/ola_tile.lef
 
 # CONTINUOUS INTEGRATION
 # Every step runs, each in its own make, and the run fails if any of them failed. MUTANTS= leaves
@@ -211,7 +226,8 @@ ci-early-tile: $(TILE_DIR)/3_2_global.odb
 ci-early-top: $(TOP_DIR)/1_synth.v
 	$(call signoff_run,signoff/ola_top.toml --early $< --out $(CI_DIR)/top_early -j $(CI_THREADS),$(CI_DIR)/top_early.log,PARTIAL)
 
-ci-floorplan: $(TILE_DIR)/3_4_detail.odb
+# The floorplan check reads globally placed cells as well as legal ones.
+ci-floorplan: $(TILE_DIR)/3_2_global.odb
 	python3 scripts/check_floorplan.py --self-test
 	python3 scripts/check_floorplan.py ola_tile $<
 
