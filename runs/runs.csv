@@ -11,3 +11,4 @@ top-2,ola_top,detailed placement,-26.2,-34.4,-14.1,,,3425,"rst_n budget 133 ps; 
 tile-5,ola_tile,detailed placement,48.6,0,10.7,,,1986,"input registers named after their ports, 56.5%, no SLVT; views for top-2"
 tile-6,ola_tile,detailed placement,65.6,0,10.7,,,2255,"TAPS=6, 37.584 x 105.84 um, 58.6%, 15,179 cells, no SLVT"
 top-3,ola_top,detailed placement,-19.1,-39.7,-14.4,,,3706,"TAPS=6, 282.528 x 235.44 um; iout_ready to zones_done, rst_n to iout_valid; hold at the kernel RAM"
+ci-1,ola_tile,detailed placement,65.6,0,10.7,,,2255,"CI run 1 from a clean clone at 8 threads: the same figures as tile-6"

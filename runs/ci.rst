@@ -1,0 +1,95 @@
+Continuous integration
+======================
+
+``make ci`` runs ten steps, each in its own make, and fails if any step failed. We ran it twice from
+a clean clone, with an empty home folder, 8 threads and ``-j 8`` for sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - What it runs
+     - Run 1 (s)
+     - Run 2 (s)
+   * - ``ci-model``
+     - the model's own tests
+     - 4
+     - 4
+   * - ``ci-function-top``
+     - ``signoff --only lock,design,bench,mutants`` on the top
+     - 196 (fail)
+     - 511
+   * - ``ci-function-tile``
+     - the same on the tile
+     - 214
+     - 235
+   * - ``ci-tile-place``
+     - tile synthesis, floorplan, slices and global placement
+     - 279
+     - 264
+   * - ``tile-gate``
+     - the gate on ``3_2_global.odb``
+     - 13 (fail)
+     - 14
+   * - ``gate-self-test``
+     - six gate cases, five of them broken
+     - 71
+     - 73
+   * - ``ci-early-tile``
+     - ``signoff --early`` on the placed tile
+     - 41
+     - 42
+   * - ``ci-top-synth``
+     - top synthesis with the tile as a black box
+     - 59
+     - 63
+   * - ``ci-early-top``
+     - ``signoff --early`` on the top's netlist
+     - 65
+     - 93
+   * - ``ci-floorplan``
+     - the floorplan check, its self-test and the placed tile
+     - 75
+     - 2
+   * - total
+     -
+     - 1,017
+     - 1,301
+
+Run 1 still took the tile through repair and detailed placement for the floorplan check, which
+reads a globally placed database just as well, so run 2 stops at global placement. The mutants of
+the top take most of the time. Both early runs end in SIGNOFF PARTIAL, and the top's notes that its
+netlist has no Liberty for ``ola_tile`` yet, so paths into and out of the tiles are left to the
+whole run.
+
+Unconnected supply pins
+-----------------------
+
+The gate failed on the tile's globally placed database in run 1:
+
+::
+
+   GATE FAIL: supply: place895/VDD (no net) is not on its supply net
+   GATE FAIL: supply: 1304 in all is not on its supply net
+   GATE FAIL: 11 faults in supply
+
+Timing-driven global placement inserts buffers (``place*``) after the floorplan's
+``global_connect``, so 652 buffers of the tile have no VDD or VSS. Repair adds more, 752 in all at
+detailed placement, and the placed top has 977. The constraints, endpoints and macros of both levels
+pass. The fix is a ``global_connect`` before each stage of ``flow/common/place.tcl`` is saved. Run 2
+had it after global placement in the clone only, and the gate passed. Until the flow has it,
+``make ci`` fails at ``tile-gate``.
+
+Top mutants
+-----------
+
+In run 1 the top's mutants check stopped before it drew a mutant, because the workload run failed
+on the RTL as Yosys reads it:
+
+::
+
+   BENCH FAIL: zone 1 row 1 pixels 0 to 3: got 0x000000000000000f, expected 0x000200050009000f
+
+The overlap unit's RTL changed between the two runs, and in run 2 the check passed with six survivors
+(three of the 30 drawn over all modules and three of the 20 in control logic). The tile's mutants
+passed in both runs, with one survivor in control logic in run 2.

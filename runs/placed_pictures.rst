@@ -1,0 +1,45 @@
+Placed pictures
+===============
+
+The two pictures here are drawn by ``make tile-picture`` and ``make top-picture``, which write
+``build/<level>/layout.png``. OpenROAD writes a DEF of the detailed-placement database, and KLayout
+draws it with the kit's LEF views, and with the tile's abstract LEF at the top, 800 pixels on the
+longer side. Routing, the clock tree and the power grid are not drawn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Picture
+     - Database
+     - Run
+   * - ``ola_tile_placed.png``
+     - ``build/ola_tile/3_4_detail.odb``
+     - tile-6 (``TAPS`` = 6, 37.584 x 105.84 um, 58.6%)
+   * - ``ola_top_placed.png``
+     - ``build/ola_top/3_4_detail.odb``
+     - top-3 (282.528 x 235.44 um)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Colour
+     - Object
+   * - pale blue
+     - standard cells
+   * - orange
+     - pre-placed standard cells other than taps, which are the tile's slice registers
+   * - dark grey
+     - SRAM macros
+   * - teal
+     - hardened tiles, drawn from their abstract
+   * - red hatching
+     - the placement and routing keep-out in the top's northeast corner
+
+In the tile the slice registers stand in seven columns from west to east: the column-pass sums, the
+window, the row-pass partial sums, the row sums, the row results, the square's sums and the square.
+The top shows the four by two tile array around the spine, the line-buffer banks in the west band,
+the overlap banks at the east end of the spine, the window RAM below the keep-out and the kernel RAM
+in the southeast corner.
+
+The top picture is of run top-3, which was placed before the latest change to the overlap unit's
+RTL. The floorplan has not changed since.
