@@ -1,6 +1,4 @@
 #!/bin/sh
-# Runs the gate on one tile case. A case with an expected check must fail in that check alone and
-# print the expected message; a case without one must pass.
 name=$1
 database=$2
 sdc_files=$3
@@ -14,6 +12,7 @@ DESIGN=ola_tile GATE_ODB=$database GATE_SDC=$sdc_files CORNERS=slow SIGNOFF_MODE
 status=$?
 summary=$(grep -E '^GATE (PASS|FAIL: [0-9]+ faults)' "$log")
 
+# A case without an expected check must pass.
 if [ -z "$check" ]; then
   if [ $status -ne 0 ] || [ "$summary" != "GATE PASS" ]; then
     echo "GATE SELF-TEST FAIL: $name should pass: ${summary:-no verdict, exit $status}"
@@ -23,6 +22,7 @@ if [ -z "$check" ]; then
   exit 0
 fi
 
+# A broken case must fail in its expected check alone and print the expected message.
 if [ $status -eq 0 ]; then
   echo "GATE SELF-TEST FAIL: $name passes the gate"
   exit 1
