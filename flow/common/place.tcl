@@ -18,6 +18,8 @@ switch $::env(STAGE) {
     source $flow_dir/$design/scan_chains.tcl
     eliminate_dead_logic
 
+    # Timing-driven placement adds buffers after the floorplan's connection of the supplies.
+    global_connect
     save_stage 3_2_global
   }
 
@@ -34,6 +36,7 @@ switch $::env(STAGE) {
     # SLVT is allowed from here on, so only cells on failing paths change flavour.
     allow_slvt
     repair_timing -setup -setup_margin 10 -repair_tns 100 -max_utilization $max_utilization
+    global_connect
     save_stage 3_3_repair
   }
 
