@@ -175,13 +175,16 @@ top-picture:
 	  --lef build/ola_tile/ola_tile.lef
 
 # CONTINUOUS INTEGRATION
-# Every step runs, each in its own make, and the run fails if any of them failed. MUTANTS= leaves
-# the mutants out for a quick local run.
+# Two lanes run side by side, each a series of steps in its own make: the function checks with
+# 8 threads, and the model, flow and constraint checks with 4. Every step runs, and the run fails if
+# any of them failed. MUTANTS= leaves the mutants out for a quick local run.
 CI_THREADS = 8
+CI_FLOW_THREADS = 4
 MUTANTS = ,mutants
 CI_CHECKS = lock,design,bench$(MUTANTS)
-CI_STEPS = ci-model ci-function-top ci-function-tile ci-tile-place tile-gate gate-self-test \
-	ci-early-tile ci-top-synth ci-early-top ci-floorplan
+CI_FUNCTION_STEPS = ci-function-top ci-function-tile
+CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
+	ci-floorplan
 
 # signoff_run: arguments, log, verdicts accepted. The run must exit 0 and end with one of them.
 define signoff_run
@@ -191,18 +194,28 @@ define signoff_run
 	if ! tail -n 1 $(2) | grep -Eq '^SIGNOFF ($(3)) '; then echo "CI FAIL: the verdict is not SIGNOFF $(3)"; exit 1; fi
 endef
 
+# ci_lane: name, steps, threads. Each step's output goes to its own log, and one line a step to the
+# lane's summary.
+define ci_lane
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(3) > $(CI_DIR)/$$step.out 2>&1; then result=PASS; else result=FAIL; fi; \
+	  printf "%-18s %s %5d s\n" $$step $$result $$(( $$(date +%s) - start )) >> $(CI_DIR)/$(1).txt; \
+	done
+endef
+
 ci:
 	@mkdir -p $(CI_DIR)
-	@rm -f $(CI_DIR)/steps.txt
-	@failed=""; \
-	for step in $(CI_STEPS); do \
-	  echo "==== $$step"; \
-	  start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step THREADS=$(CI_THREADS); then result=PASS; else result=FAIL; failed="$$failed $$step"; fi; \
-	  printf "%-18s %s %5d s\n" $$step $$result $$(( $$(date +%s) - start )) | tee -a $(CI_DIR)/steps.txt; \
-	done; \
-	echo "==== summary"; cat $(CI_DIR)/steps.txt; \
-	if [ -n "$$failed" ]; then echo "CI FAIL:$$failed"; exit 1; fi; \
+	@rm -f $(CI_DIR)/function.txt $(CI_DIR)/flow.txt
+	@start=$$(date +%s); \
+	( $(call ci_lane,function,$(CI_FUNCTION_STEPS),$(CI_THREADS)) ) & function_lane=$$!; \
+	( $(call ci_lane,flow,$(CI_FLOW_STEPS),$(CI_FLOW_THREADS)) ) & flow_lane=$$!; \
+	wait $$function_lane $$flow_lane; \
+	for log in $(CI_DIR)/*.out; do echo "==== $$log"; tail -n 40 $$log; done; \
+	echo "==== summary"; cat $(CI_DIR)/function.txt $(CI_DIR)/flow.txt; \
+	echo "total $$(( $$(date +%s) - start )) s"; \
+	if grep -q " FAIL " $(CI_DIR)/function.txt $(CI_DIR)/flow.txt; then echo "CI FAIL"; exit 1; fi; \
+	if [ $$(cat $(CI_DIR)/function.txt $(CI_DIR)/flow.txt | wc -l) -ne 10 ]; then echo "CI FAIL: a step did not report"; exit 1; fi; \
 	echo "CI PASS"
 
 ci-model:
@@ -282,3 +295,37 @@ tile-routed-views: $(TILE_DIR)/6_final.odb flow/common/views.tcl
 tile-signoff: $(TILE_DIR)/6_final.gds
 	signoff run signoff/ola_tile.toml --out build/signoff_tile -j $(THREADS) > build/signoff_tile.log 2>&1; \
 	status=$$?; tail -n 40 build/signoff_tile.log; exit $$status
+
+.PHONY: top-cts top-grt top-route top-final top-gds top-signoff
+TOP_FLOW = DESIGN=ola_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) TILE_DIR=build/ola_tile
+
+top-cts: $(TOP_DIR)/4_1_cts.odb
+top-grt: $(TOP_DIR)/5_1_grt.odb
+top-route: $(TOP_DIR)/5_2_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
+
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_4_detail.odb flow/common/cts.tcl flow/common/built.tcl
+	$(TOP_FLOW) STAGE=tree $(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_0_tree.log 2>&1
+	$(TOP_FLOW) STAGE=repair $(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_1_cts.log 2>&1
+
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb flow/common/route.tcl
+	$(TOP_FLOW) STAGE=global $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_1_grt.log 2>&1
+
+$(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb
+	$(TOP_FLOW) STAGE=detail $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_2_route.log 2>&1
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb
+	$(TOP_FLOW) STAGE=final $(OPENROAD) flow/common/route.tcl > $(@D)/logs/6_final.log 2>&1
+
+# The fakeram macros have no layout, and the tile's GDS brings its own cells.
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/common/stream.py
+	$(STREAM) -rd def=$(@D)/6_final.def -rd out=$@ -rd allow_empty="fake.*" \
+	  -rd lefs="$(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	    $(addprefix $(KIT)/lef/,$(addsuffix .lef,fakeram_32x46 fakeram7_256x256 fakeram_256x64 fakeregfile_128x64)) $(TILE_DIR)/ola_tile.lef" \
+	  -rd gds="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds $(TILE_DIR)/6_final.gds" \
+	  > $(@D)/logs/6_gds.log 2>&1
+
+top-signoff: $(TOP_DIR)/6_final.gds
+	signoff run signoff/ola_top.toml --out build/signoff_top -j $(THREADS) > build/signoff_top.log 2>&1; \
+	status=$$?; tail -n 40 build/signoff_top.log; exit $$status
