@@ -9,12 +9,60 @@ switch $::env(STAGE) {
     load_stage 3_4_detail
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
+    # SRAM CLOCK PINS
+    # The tree builder would put the SRAMs on a macro tree, clocked well before the registers. Their
+    # clock pins are taken off before the tree and put on the leaf net of the nearest register
+    # that shared their clock net.
+    set block [ord::get_db_block]
+    set detached {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ni $sram_masters} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {clk rclk wclk}} {
+          continue
+        }
+        set registers {}
+        foreach other [$net getITerms] {
+          if {[regexp {^(SDF|DFF)} [[[$other getInst] getMaster] getName]]} {
+            lappend registers $other
+          }
+        }
+        lappend detached [list $iterm $net $registers]
+        $iterm disconnect
+      }
+    }
+    puts "SRAM clock pins detached: [llength $detached]"
+
     # CLOCK TREE
     # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M6, so it is
     # estimated on M5 (19 ohm/um) and built from BUFx12 alone, which keeps insertion short.
     set_wire_rc -clock -layer M5
     clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
       -sink_clustering_enable -repair_clock_nets
+
+    foreach entry $detached {
+      lassign $entry iterm net registers
+      lassign [$iterm getAvgXY] found x y
+      set nearest ""
+      set best 0
+      foreach register $registers {
+        lassign [$register getAvgXY] found rx ry
+        set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+        if {$nearest eq "" || $distance < $best} {
+          set nearest $register
+          set best $distance
+        }
+      }
+      if {$nearest ne ""} {
+        set net [$nearest getNet]
+      }
+      $iterm connect $net
+      puts "SRAM clock [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$net getName]"
+    }
+
     detailed_placement
     save_stage 4_0_tree
   }

@@ -40,9 +40,10 @@ switch $::env(STAGE) {
     set_routing_layers -signal $signal_layers -clock $clock_layers
 
     # DETAILED ROUTE
-    lassign [split $signal_layers -] bottom top
-    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
-      -droute_end_iter 64 -verbose 1 \
+    if {![grt::have_routes]} {
+      error "5_1_grt.odb holds no global routes"
+    }
+    detailed_route -droute_end_iter 64 -verbose 1 \
       -output_drc $build_dir/reports/5_2_route_drc.rpt
     save_stage 5_2_route
   }

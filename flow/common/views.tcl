@@ -1,7 +1,16 @@
 source [file dirname [info script]]/setup.tcl
 set_thread_count $::env(THREADS)
-load_stage $::env(VIEW_STAGE)
-estimate_parasitics -placement
+
+# A routed stage is timed with its tree and extracted wires, a placed one with estimates.
+if {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)} {
+  source $flow_dir/common/built.tcl
+  load_built_stage $::env(VIEW_STAGE)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+} else {
+  load_stage $::env(VIEW_STAGE)
+  estimate_parasitics -placement
+}
 
 # TIMING VIEW
 # write_timing_model counts source latency into the arcs, so it is taken out.
