@@ -329,3 +329,15 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/comm
 top-signoff: $(TOP_DIR)/6_final.gds
 	signoff run signoff/ola_top.toml --out build/signoff_top -j $(THREADS) > build/signoff_top.log 2>&1; \
 	status=$$?; tail -n 40 build/signoff_top.log; exit $$status
+
+# SCAN SHIFT SIMULATION
+# Each level is simulated from its latest database, and the top with the tile's latest as well.
+# The tile is placed first only if it has no database yet. The top is never placed here.
+.PHONY: scan-sim-tile scan-sim-top
+
+scan-sim-tile:
+	[ -f build/ola_tile/3_4_detail.odb ] || $(MAKE) build/ola_tile/3_4_detail.odb
+	python3 scripts/scan_sim.py ola_tile --self-test
+
+scan-sim-top:
+	python3 scripts/scan_sim.py ola_top
