@@ -241,7 +241,7 @@ def saturate(taps):
     # window sets: full scale, a taper, and random values
     windows = {
         0: ([4095] * model.ZONE, [4095] * model.ZONE),
-        1: ([taper(4095, a) for a in range(model.ZONE)], [taper(3000, a) for a in range(model.ZONE)]),
+        1: ([taper(2048, a) for a in range(model.ZONE)], [taper(2048, a) for a in range(model.ZONE)]),
         2: ([rng.randrange(4096) for _ in range(model.ZONE)], [rng.randrange(4096) for _ in range(model.ZONE)]),
     }
 
@@ -256,8 +256,81 @@ def saturate(taps):
         pixels = np.roll(pixels, 9 * zone, axis=0)
         raster.extend(model.raster_beats(pixels))
 
-    descriptors = strip_descriptors([2, 2], [24, 25, 26, 27], [0, 1, 2, 0])
+    # In zones 4 to 8 the row-pass, square and weight bounds reach the output. Elsewhere a later clamp
+    # hides them, because a full-scale row part alone takes the square past 65535. Over zones 4 to 7
+    # every tile meets each row bound. Window set 1 gives a window product of exactly 2048 inside the
+    # margins, so that eight half-weighted terms stay below the reduction bound.
+    row_bounds = [
+        ((high, low), (high, high)),     # real high, imag -12
+        ((high, low), (low, low)),       # real low, imag 12, square high
+        ((high, high), (high, high)),    # imag high, real 0
+        ((high, high), (low, low)),      # imag low, real 0, square high
+    ]
+    exposed = {}
+    for turn, kernel_set in enumerate((28, 29, 30, 31)):
+        exposed[kernel_set] = [row_bounds[(term + turn) % 4] + (64,) for term in range(model.TERMS)]
+    exposed[16] = [row_bounds[0] + (255 if term in (3, 6) else 0,) for term in range(model.TERMS)]
+    for kernel_set, terms in exposed.items():
+        sets[kernel_set] = [garbage_word(rng, model.kernel_word([column] * taps, [row] * taps, weight), taps)
+                            for column, row, weight in terms]
+    for zone in range(4, 9):
+        pixels = np.zeros((model.ZONE, model.ZONE), dtype=np.int64)
+        pixels[0:36] = 63
+        pixels[36:56] = [[rng.randrange(64) for _ in range(model.ZONE)] for _ in range(20)]
+        pixels = np.roll(pixels, 9 * zone, axis=0)
+        raster.extend(model.raster_beats(pixels))
+
+    descriptors = strip_descriptors([2, 2, 2, 2, 1], [24, 25, 26, 27, 28, 29, 30, 31, 16], [0, 1, 2, 0] + [1] * 5)
     return kernel_image(rng, taps, sets), window_image(rng, windows), descriptors, raster
+
+
+# BOUND VISIBILITY
+
+def render_with_moved_bound(case, taps, name, side, tile=None):
+    """Render a case with one saturation constant's bit 1 inverted, as a wrong constant in the RTL would.
+
+    Only values that pass the bound take the changed constant. Values inside the range are untouched.
+    With a tile given, only the terms of that tile (one per zone) see the change.
+    """
+    low, high = model.BOUNDS[name]
+    original_sat = model.sat
+    original_term = model.term_output
+    terms_seen = [0]
+
+    def moved(value, step, counts=None):
+        result = original_sat(value, step, counts)
+        if step != name:
+            return result
+        if side == "low":
+            return np.where(value < low, low ^ 2, result)
+        return np.where(value > high, high ^ 2, result)
+
+    # zone_intensity evaluates the terms in tile order
+    def term_of_one_tile(*args, **options):
+        current = terms_seen[0] % model.TERMS
+        terms_seen[0] += 1
+        if current != tile:
+            return original_term(*args, **options)
+        model.sat = moved
+        try:
+            return original_term(*args, **options)
+        finally:
+            model.sat = original_sat
+
+    if tile is None:
+        model.sat = moved
+    else:
+        model.term_output = term_of_one_tile
+    try:
+        return model.render(*case, taps)
+    finally:
+        model.sat = original_sat
+        model.term_output = original_term
+
+
+def changed_beats(case, taps, name, side, beats, tile=None):
+    moved = render_with_moved_bound(case, taps, name, side, tile).beats
+    return sum(1 for left, right in zip(beats, moved) if left != right)
 
 
 # OUTPUT
@@ -296,35 +369,59 @@ def main():
     start = time.monotonic()
 
     print(f"{'case':10} {'zones':>5} {'raster':>7} {'expect':>7} {'saturated':>10} {'zero':>7}")
-    saturate_counts = None
-    for name, (kernel, window, descriptors, raster) in build_cases(options.taps).items():
+    saturate_case = None
+    saturate_result = None
+    for name, case in build_cases(options.taps).items():
+        kernel, window, descriptors, raster = case
         result = model.render(kernel, window, descriptors, raster, options.taps)
         write_case(options.out / name, kernel, window, descriptors, raster, result.beats)
         sent = np.concatenate([pixels.ravel() for pixels in result.sent])
         print(f"{name:10} {len(descriptors):5} {len(raster):7} {len(result.beats):7} "
               f"{np.mean(sent == 65535):10.4f} {np.mean(sent == 0):7.4f}")
         if name == "saturate":
-            saturate_counts = result.counts
+            saturate_case, saturate_result = case, result
 
-    # every reachable bound must be hit by the saturate case
+    # Every reachable bound must be hit by the saturate case, and its exact value must reach some
+    # output beat, which moving the constant by 2 shows.
     reachable = model.reachable_bounds(options.taps)
-    print("\nsaturate case, bound hits (low, high; '-' cannot be reached):")
+    print("\nsaturate case, per bound: pixels or terms clamped, and beats changed when the constant's"
+          "\nbit 1 is inverted ('-' cannot be reached):")
+    print(f"  {'step':16} {'low hits':>9} {'changed':>8} {'high hits':>9} {'changed':>8}")
     missing = []
+    hidden = []
     for name in model.BOUNDS:
         cells = []
         for side in ("low", "high"):
             if (name, side) in reachable:
-                cells.append(f"{saturate_counts[name, side]:9}")
-                if saturate_counts[name, side] == 0:
+                hits = saturate_result.counts[name, side]
+                changed = changed_beats(saturate_case, options.taps, name, side, saturate_result.beats)
+                cells.append(f"{hits:9} {changed:8}")
+                if hits == 0:
                     missing.append(f"{name} {side}")
+                if changed == 0:
+                    hidden.append(f"{name} {side}")
             else:
-                cells.append(f"{'-':>9}")
+                cells.append(f"{'-':>9} {'-':>8}")
         print(f"  {name:16} {' '.join(cells)}")
+
+    # A wrong row-pass constant sits in one tile, so each tile must show each row-pass bound.
+    print("\nsaturate case, beats changed when one tile's row-pass constant is moved:")
+    print(f"  {'bound':16} " + " ".join(f"{f'tile {tile}':>8}" for tile in range(model.TERMS)))
+    for name in ("row real", "row imag"):
+        for side in ("low", "high"):
+            if (name, side) not in reachable:
+                continue
+            counts = [changed_beats(saturate_case, options.taps, name, side, saturate_result.beats, tile)
+                      for tile in range(model.TERMS)]
+            print(f"  {name + ' ' + side:16} " + " ".join(f"{count:8}" for count in counts))
+            hidden.extend(f"{name} {side} in tile {tile}" for tile, count in enumerate(counts) if count == 0)
+
     print(f"\nwritten to {options.out} in {time.monotonic() - start:.1f} s")
     if missing:
         print("FAIL: bounds never hit: " + ", ".join(missing))
-        return 1
-    return 0
+    if hidden:
+        print("FAIL: bounds that no output beat shows: " + ", ".join(hidden))
+    return 1 if missing or hidden else 0
 
 
 if __name__ == "__main__":

@@ -238,6 +238,37 @@ class Saturation(unittest.TestCase):
         finally:
             gen_cases.saturate, sys.argv = original_saturate, original_argv
 
+    def test_generator_fails_on_hidden_bound(self):
+        # Without zones 4 and 5 every row-pass bound is hit but hidden by a later clamp.
+        original_saturate, original_argv = gen_cases.saturate, sys.argv
+
+        def first_four_zones(taps):
+            kernel, window, descriptors, raster = original_saturate(taps)
+            return kernel, window, descriptors[:4], raster[:4 * model.RASTER_BEATS]
+
+        gen_cases.saturate = first_four_zones
+        sys.argv = ["gen_cases.py", "--out", str(BUILD / "hidden_bound")]
+        printed = io.StringIO()
+        try:
+            with contextlib.redirect_stdout(printed):
+                self.assertEqual(gen_cases.main(), 1)
+            self.assertNotIn("bounds never hit", printed.getvalue())
+            self.assertIn("FAIL: bounds that no output beat shows: row real low, row real high", printed.getvalue())
+        finally:
+            gen_cases.saturate, sys.argv = original_saturate, original_argv
+
+    def test_moved_bound_changes_only_clamped_values(self):
+        case = read_case("saturate")
+        moved = gen_cases.render_with_moved_bound(
+            (case["kernel"], case["window"], case["zones"], case["raster"]), model.TAPS, "window multiply", "high")
+        base = model.render(case["kernel"], case["window"], case["zones"], case["raster"])
+        before = np.concatenate([pixels[:, 16:64].ravel() for pixels in base.sent])
+        after = np.concatenate([pixels[:, 16:64].ravel() for pixels in moved.sent])
+        changed = before != after
+        self.assertTrue(changed.any())
+        self.assertTrue((before[changed] == 65535).all())
+        self.assertTrue((after[changed] == 65533).all())
+
     def test_reachability_at_four_taps(self):
         # the column pass peaks at 4 * 63 * 128 / 16 = 2016, inside its range
         reachable = model.reachable_bounds(4)

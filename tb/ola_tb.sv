@@ -357,6 +357,10 @@ module ola_tb;
     end while (!seen);
     s_axi_arvalid = 1'b0;
 
+    // The address is free to change after the handshake, and the read data
+    // must not follow it, so it moves to a register that reads otherwise.
+    s_axi_araddr = address[15:2] == ADDR_ID[15:2] ? ADDR_STATUS : ADDR_ID;
+
     // a held read keeps rready low until aresetn drops it
     if (hold) begin
       do begin
@@ -447,6 +451,7 @@ module ola_tb;
   int reads_accepted = 0;
   int worst_kernel_response = 0;
   int worst_window_response = 0;
+  longint response_cycle = 0;     // aclk edge that registered the latest BVALID
 
   function automatic bit is_kernel(input logic [15:0] address);
     return address >= ADDR_KERNEL && address < 16'h4000;
@@ -460,11 +465,11 @@ module ola_tb;
     return (is_kernel(address) && address[4:2] == 3'd7) || (is_window(address) && address[2]);
   endfunction
 
-  // Bound from the handshake to the clk edge that first samples BVALID: the
-  // slot wait, four clk cycles of crossing each way, and one aclk cycle for
-  // BVALID to be raised and sampled.
+  // Bound from the handshake to the aclk edge that registers BVALID: the slot
+  // wait and four clk cycles of crossing each way. The monitor fails at the
+  // first aclk edge past the bound that still samples BVALID low.
   function automatic int response_bound(input logic [15:0] address);
-    return (is_kernel(address) ? 8 : 79 + taps) + 8 + 2;
+    return (is_kernel(address) ? 8 : 79 + taps) + 8;
   endfunction
 
   // Nothing is judged before the first reset edge has acted, because a
@@ -504,6 +509,8 @@ module ola_tb;
           fail($sformatf("no response %0d clk cycles after the committing write to 0x%04h (bound %0d)",
                          latency, write_open_address, response_bound(write_open_address)));
       end
+      if (write_open && s_axi_bvalid && !bvalid_waiting)
+        response_cycle = cycle - 2;
       if (write_open && s_axi_bvalid && !bvalid_waiting && write_committing) begin
         latency = int'(cycle - write_open_cycle);
         if (is_kernel(write_open_address) && latency > worst_kernel_response)
@@ -866,20 +873,8 @@ module ola_tb;
       push_zone(slot, zone, 32'h0);
   endtask
 
-  // A core-side write may be refused in the first aclk cycle after rst_n
-  // rises, so a refusal with a handshake up to the end of that cycle is
-  // retried. aclk rises on odd clk cycles.
   task automatic push_zone_after_reset(input int slot, input int zone);
-    int response;
-    longint first_aclk_edge;
-    first_aclk_edge = rst_n_rise_cycle % 2 == 1 ? rst_n_rise_cycle : rst_n_rise_cycle + 1;
-    forever begin
-      axi_write(ADDR_DESC, 32'(zone_desc(slot, zone)), 4'hF, START_ANY, response);
-      if (response == OKAY)
-        break;
-      if (response != SLVERR || write_handshake_cycle > first_aclk_edge + 2)
-        fail($sformatf("descriptor of zone %0d after rst_n: %s", zone, response_name(response)));
-    end
+    write_after_reset(ADDR_DESC, 32'(zone_desc(slot, zone)));
     zones_pushed++;
   endtask
 
@@ -950,6 +945,96 @@ module ola_tb;
     rst_n = 1'b0;
     repeat (cycles) after_edge();
     rst_n = 1'b1;
+  endtask
+
+  // Moves to just after the clk edge with the given index.
+  task automatic after_cycle(input longint wanted);
+    if (cycle >= wanted)
+      fail($sformatf("clk edge %0d had passed when it was wanted", wanted));
+    while (cycle < wanted)
+      after_edge();
+  endtask
+
+  // Holds rst_n low on the given clk edges alone, with the streams restarted
+  // as in pulse_core_reset.
+  task automatic pulse_core_reset_at(input longint first_low, input int cycles, input int slot);
+    after_cycle(first_low - 2);
+    score_restart_slot = slot;
+    score_restart = 1'b1;
+    raster_restart_slot = slot;
+    raster_restart = 1'b1;
+    after_edge();
+    rst_n = 1'b0;
+    repeat (cycles) after_edge();
+    rst_n = 1'b1;
+  endtask
+
+  // TIMED MEMORY WRITES
+  // With the raster at full rate and iout_ready high, rows follow each other
+  // every 79 + TAPS cycles and the engine reads the window RAM in 81 slots of
+  // each, leaving the free slots of a row together. The response to a commit
+  // in a running zone marks them to within the crossing, so a commit can be
+  // placed to reach the core just after them and wait there about a row.
+  longint free_slots = 0;       // response edge of a commit written in the free slots
+  int cut_response = DROPPED;   // response of the write that a placed commit starts
+
+  task automatic mark_free_slots(input int word, input logic [63:0] data);
+    write_expect(ADDR_WINDOW + 16'(word * 8), data[31:0], 4'hF, OKAY);
+    write_expect(ADDR_WINDOW + 16'(word * 8 + 4), data[63:32], 4'hF, OKAY);
+    free_slots = response_cycle;
+  endtask
+
+  // Starts the committing half of a window word for a handshake about 8
+  // cycles after the marked free slots of some row, and returns the
+  // handshake and the earliest clk edge at which the next row's free slots
+  // can begin. Those lie at most 12 cycles before the edge that marks them.
+  task automatic place_commit(input int word, input logic [31:0] data, output longint handshake,
+                              output longint next_free);
+    longint target;
+    target = free_slots + 8;
+    while (target < cycle + 6)
+      target += 79 + taps;
+    after_cycle(target - 3);
+    cut_response = DROPPED;
+    fork
+      axi_write(ADDR_WINDOW + 16'(word * 8 + 4), data, 4'hF, START_NOW, cut_response);
+    join_none
+    wait_write_handshake(handshake);
+    if (handshake > target + 8)
+      fail($sformatf("commit placed for clk edge %0d was taken on edge %0d", target, handshake));
+    next_free = target - 8 + 79 + taps - 12;
+  endtask
+
+  // Returns just after the aclk edge of the next write handshake.
+  task automatic wait_write_handshake(output longint handshake);
+    bit seen;
+    do begin
+      before_edge(START_ACLK);
+      seen = s_axi_awvalid && s_axi_awready && s_axi_wvalid && s_axi_wready && aresetn;
+      after_edge();
+    end while (!seen);
+    handshake = cycle;
+  endtask
+
+  task automatic write_kernel_word(input int word, input logic [255:0] data);
+    for (int lane = 0; lane < 8; lane++)
+      write_expect(ADDR_KERNEL + 16'(word * 32 + lane * 4), data[32 * lane +: 32], 4'hF, OKAY);
+  endtask
+
+  // A core-side write in the first aclk cycle after rst_n rises may be
+  // refused, so a refusal with a handshake up to the end of that cycle is
+  // repeated. aclk rises on odd clk cycles.
+  task automatic write_after_reset(input logic [15:0] address, input logic [31:0] data);
+    int response;
+    longint first_aclk_edge;
+    first_aclk_edge = rst_n_rise_cycle % 2 == 1 ? rst_n_rise_cycle : rst_n_rise_cycle + 1;
+    forever begin
+      axi_write(address, data, 4'hF, START_ANY, response);
+      if (response == OKAY)
+        break;
+      if (response != SLVERR || write_handshake_cycle > first_aclk_edge + 2)
+        fail($sformatf("write of 0x%08h to 0x%04h after rst_n: %s", data, address, response_name(response)));
+    end
   endtask
 
   // RUN: STREAM CASES
@@ -1104,82 +1189,118 @@ module ola_tb;
   endtask
 
   // RUN: CORE RESET
-  // DR-7 (first zone after each reset bit-exact), DR-11 (raster held before
-  // columns 72 to 79 and output stalls in the first zone after a reset),
-  // DR-12 (no zone without a new descriptor after rst_n), DR-13 (one clk
-  // cycle of rst_n not ending at an aclk edge during a waiting window write).
+  // DR-13: one clk cycle of rst_n while a window write waits in the core for
+  // its slot, on each of the four clk edges of two aclk cycles (both clk
+  // phases and both values of the aclk toggle), then once during a kernel
+  // write; each ends with a response, and the commit that follows each is
+  // written (reset_b uses those words). DR-11: raster held before columns 72
+  // to 79 in the first zone after rst_n, then output stalls in the first zone
+  // after a long rst_n. DR-12: many descriptors used, then no zone without a
+  // new descriptor after rst_n. DR-7: first zone after each reset bit-exact.
   task automatic run_reset_core();
-    bit cut;
-    bit last;
-    int attempt;
-    int write_response;
-    int read_response;
-    int accepted;
     int word;
+    int read_response;
+    int write_response;
+    int following [5];
+    longint handshake;
+    longint next_free;
+    longint reset_edge;
     logic [31:0] data;
     logic [31:0] read_data;
     logic [63:0] junk;
     load_case(0, "reset_a");
     load_case(1, "reset_b");
     load_sets(0, 0, case_zones[0] - 1, 1'b0);
+    load_sets(1, 0, case_zones[1] - 1, 1'b1);
+
+    // words that the commits after the cuts must write, wrong until then
+    for (int cut = 0; cut < 4; cut++) begin
+      following[cut] = 80 * zone_window_set(1, 0) + 10 + 7 * cut;
+      load_window_word(1, following[cut], ~window_image[256 + following[cut]]);
+    end
+    following[4] = 8 * zone_kernel_set(1, 0) + 3;
+    write_kernel_word(following[4], ~kernel_image[256 + following[4]]);
+
     select_stream(0);
     push_zones(0, 0, case_zones[0] - 1);
     start_raster(0);
 
-    // One clk cycle of rst_n while a window write waits for its slot. The
-    // raster runs at full rate so that the engine reads the window RAM in
-    // most cycles. Attempts repeat until the write is cut, and one more
-    // reset follows with the stalls that the first zone after it needs.
-    cut = 1'b0;
-    last = 1'b0;
-    attempt = 0;
-    while (!last) begin
-      attempt++;
-      last = cut || attempt == 4;
-      while (score_next < 300)
+    for (int cut = 0; cut < 5; cut++) begin
+      while (score_next < 200)
         @(posedge clk);
-      word = 80 * zone_window_set(0, 0) + 40;
-      write_expect(ADDR_WINDOW + 16'(word * 8), window_image[word][31:0], 4'hF, OKAY);
-      accepted = writes_accepted;
-      fork
-        axi_write(ADDR_WINDOW + 16'(word * 8 + 4), window_image[word][63:32], 4'hF, START_ANY, write_response);
-      join_none
-      while (writes_accepted == accepted)
-        @(posedge clk);
-      repeat (8) @(posedge clk);
-      if (last) begin
-        raster_mode = RASTER_RANDOM;
-        raster_stall_percent = 3;
-        raster_stall_max = 5;
-        raster_row_hold = 12;
-        ready_mode = READY_RANDOM;
-        ready_percent = 85;
+      if (cut < 4) begin
+        word = 80 * zone_window_set(0, 0) + 60;
+        mark_free_slots(word, window_image[word]);
+        word = 80 * zone_window_set(0, 0) + 40 + cut;
+        write_expect(ADDR_WINDOW + 16'(word * 8), window_image[word][31:0], 4'hF, OKAY);
+        place_commit(word, window_image[word][63:32], handshake, next_free);
+        reset_edge = handshake + 20;
+        while (reset_edge % 4 != cut)
+          reset_edge++;
+        if (reset_edge > next_free - 10)
+          fail("no room for rst_n before the next free slots");
+        pulse_core_reset_at(reset_edge, 1, 0);
+        while (write_busy)
+          @(posedge clk);
+        if (cut_response != SLVERR || response_cycle <= reset_edge)
+          fail($sformatf("window write waiting in the core when rst_n fell on clk edge %0d: %s on edge %0d",
+                         reset_edge, response_name(cut_response), response_cycle));
+        $display("window write waiting in the core: rst_n on clk edge %0d (%0d mod 4), SLVERR on edge %0d",
+                 reset_edge, reset_edge % 4, response_cycle);
+        word = following[cut];
+        write_expect(ADDR_WINDOW + 16'(word * 8), window_image[256 + word][31:0], 4'hF, OKAY);
+        write_after_reset(ADDR_WINDOW + 16'(word * 8 + 4), window_image[256 + word][63:32]);
+      end else begin
+        word = 8 * zone_kernel_set(0, 0) + 5;
+        for (int lane = 0; lane < 7; lane++)
+          write_expect(ADDR_KERNEL + 16'(word * 32 + lane * 4), kernel_image[word][32 * lane +: 32], 4'hF, OKAY);
+        cut_response = DROPPED;
+        fork
+          axi_write(ADDR_KERNEL + 16'(word * 32 + 28), kernel_image[word][255:224], 4'hF, START_ANY, cut_response);
+        join_none
+        wait_write_handshake(handshake);
+        pulse_core_reset_at(handshake + 3, 1, 0);
+        while (write_busy)
+          @(posedge clk);
+        if (cut_response != OKAY && cut_response != SLVERR)
+          fail($sformatf("kernel write cut by rst_n: %s", response_name(cut_response)));
+        $display("kernel write met rst_n on clk edge %0d and ended with %s", handshake + 3,
+                 response_name(cut_response));
+        word = following[cut];
+        for (int lane = 0; lane < 7; lane++)
+          write_expect(ADDR_KERNEL + 16'(word * 32 + lane * 4), kernel_image[256 + word][32 * lane +: 32], 4'hF,
+                       OKAY);
+        write_after_reset(ADDR_KERNEL + 16'(word * 32 + 28), kernel_image[256 + word][255:224]);
       end
-      pulse_core_reset(START_ACLK, 1, 0);
-      fork
-        begin
-          axi_read(ADDR_ZONES, START_NOW, read_response, read_data);
-          if (!((read_response == OKAY || read_response == SLVERR) && read_data == 0))
-            fail($sformatf("ZONES read in the first cycle after rst_n: %s, 0x%08h",
-                           response_name(read_response), read_data));
-        end
-      join_none
-      while (write_busy)
-        @(posedge clk);
-      if (write_response != OKAY && write_response != SLVERR)
-        fail($sformatf("window write cut by rst_n: %s", response_name(write_response)));
-      $display("window write met one cycle of rst_n and ended with %s", response_name(write_response));
-      cut = cut || write_response == SLVERR;
       push_zone_after_reset(0, 0);
       for (int zone = 1; zone < case_zones[0]; zone++)
         push_zone(0, zone, 32'h0);
     end
-    if (!cut)
-      fail("no window write was still waiting when rst_n was pulsed");
 
-    // rst_n for many cycles in zone 1 of the zones that followed
+    // raster held before columns 72 to 79 in the first zone after rst_n
+    while (score_next < 300)
+      @(posedge clk);
+    raster_mode = RASTER_RANDOM;
+    raster_stall_percent = 3;
+    raster_stall_max = 5;
+    raster_row_hold = 8;
+    pulse_core_reset(START_ANY, 1, 0);
+    fork
+      begin
+        axi_read(ADDR_ZONES, START_NOW, read_response, read_data);
+        if (!((read_response == OKAY || read_response == SLVERR) && read_data == 0))
+          fail($sformatf("ZONES read in the first cycle after rst_n: %s, 0x%08h",
+                         response_name(read_response), read_data));
+      end
+    join_none
+    push_zone_after_reset(0, 0);
+    for (int zone = 1; zone < case_zones[0]; zone++)
+      push_zone(0, zone, 32'h0);
+
+    // rst_n for many cycles in zone 1
     while (score_next < zone_first[0][1] + 500)
       @(posedge clk);
+    raster_row_hold = 0;
     fork
       pulse_core_reset(START_ANY, random_range(40, 80), 1);
       begin
@@ -1203,9 +1324,11 @@ module ola_tb;
     if (data[3:0] != 0)
       fail($sformatf("STATUS 0x%08h after rst_n, expected an empty queue", data));
 
-    // reset_b raster waits with no descriptor while its sets load
-    load_sets(1, 0, case_zones[1] - 1, 1'b1);
-    repeat (200) @(posedge clk);
+    // reset_b raster waits with no descriptor
+    repeat (1500) @(posedge clk);
+    read_status(data);
+    if (data[3:0] != 0 || data[8])
+      fail($sformatf("STATUS 0x%08h with raster and no descriptor after rst_n", data));
 
     // reset with no traffic: core-side writes are refused and write nothing
     word = 256 + 80 * zone_window_set(1, 0) + 21;
@@ -1237,6 +1360,11 @@ module ola_tb;
           fail($sformatf("staging write in the first cycle after rst_n: %s", response_name(write_response)));
       end
     join
+
+    // output stalls that leave gaps anywhere in the rows of the first zone
+    ready_mode = READY_LONG_LOW;
+    ready_low_max = 60;
+    ready_high_max = 40;
     push_zone_after_reset(1, 0);
     for (int zone = 1; zone < case_zones[1]; zone++)
       push_zone(1, zone, 32'h0);
@@ -1245,39 +1373,58 @@ module ola_tb;
   endtask
 
   // RUN: AXI RESET
-  // aresetn alone while zone 0 runs: the queue empties, the zone and the
-  // taken descriptors finish bit-exact, a waiting read is dropped, and a
-  // window write taken by the core completes without a response.
+  // aresetn alone while zones run, four times, each while a window write
+  // waits in the core: the write completes with no response, the commit
+  // that follows at once is written before its OKAY, the queue empties, and
+  // the zones already taken finish bit-exact. DR-12: read pointer moved on by
+  // rst_n first, and no zone without a new descriptor after aresetn.
   task automatic run_reset_axi();
-    int write_response;
     int read_response;
     int held_response;
-    int accepted;
-    int word;
+    int write_response;
     int queued;
     int taken;
+    int cut_word [4];
+    int following [4];
+    longint handshake;
+    longint next_free;
     logic [31:0] status;
     logic [31:0] again;
     logic [31:0] held_data;
-    logic [63:0] right;
     load_case(0, "late");
     if (zone_window_set(0, 0) == zone_window_set(0, 2) || zone_window_set(0, 1) == zone_window_set(0, 2))
       fail("case late: zones 0 and 1 use the window set of zone 2");
-    raster_mode = RASTER_RANDOM;
-    raster_stall_percent = 5;
-    raster_stall_max = 4;
-    ready_mode = READY_RANDOM;
-    ready_percent = 95;
     load_sets(0, 0, case_zones[0] - 1, 1'b0);
-    word = 80 * zone_window_set(0, 2) + 37;
-    right = window_image[word];
-    load_window_word(0, word, ~right);
+
+    // Words of zones 2 and 3, wrong until written. An aresetn two or four
+    // clk cycles after the handshake can meet the request before the core
+    // takes it, so those cut words already hold their own value.
+    for (int cut = 0; cut < 4; cut++) begin
+      cut_word[cut] = 80 * zone_window_set(0, 2) + 30 + cut;
+      following[cut] = 80 * zone_window_set(0, 2) + 50 + cut;
+      if (cut >= 2)
+        load_window_word(0, cut_word[cut], ~window_image[cut_word[cut]]);
+      load_window_word(0, following[cut], ~window_image[following[cut]]);
+    end
+
+    // five descriptors dropped by rst_n move both queue pointers to 5
+    for (int zone = 0; zone < 5; zone++)
+      write_expect(ADDR_DESC, 32'(zone_desc(0, zone % 4)), 4'hF, OKAY);
+    after_edge();
+    rst_n = 1'b0;
+    repeat (20) after_edge();
+    rst_n = 1'b1;
+    repeat (8) @(posedge clk);
+    read_status(status);
+    if (status[3:0] != 0)
+      fail($sformatf("STATUS 0x%08h after rst_n dropped five descriptors", status));
+
     select_stream(0);
     push_zones(0, 0, case_zones[0] - 1);
     start_raster(0);
 
     // queue count, taken as steady when two reads agree
-    while (score_next < 640)
+    while (score_next < 160)
       @(posedge clk);
     read_status(status);
     forever begin
@@ -1290,46 +1437,63 @@ module ola_tb;
     queued = int'(status[3:0]);
     taken = case_zones[0] - queued;
     $display("aresetn with %0d descriptors queued and %0d taken", queued, taken);
-    if (taken < 1 || taken > case_zones[0])
+    if (taken < 1 || taken > 2)
       fail($sformatf("STATUS 0x%08h in zone 0", status));
 
-    // a waiting read and a window write in the core meet aresetn
-    fork
-      axi_read(ADDR_ID, START_ANY, held_response, held_data, 1'b1);
-    join_none
-    write_expect(ADDR_WINDOW + 16'(word * 8), right[31:0], 4'hF, OKAY);
-    accepted = writes_accepted;
-    fork
-      axi_write(ADDR_WINDOW + 16'(word * 8 + 4), right[63:32], 4'hF, START_ANY, write_response);
-    join_none
-    while (writes_accepted == accepted)
-      @(posedge clk);
-    repeat (6) @(posedge clk);
-    start_at(START_ACLK);
-    aresetn = 1'b0;
-    repeat (random_range(3, 12)) start_at(START_ACLK);
-    aresetn = 1'b1;
-    if (write_busy || read_busy)
-      fail("an AXI access outlasted aresetn");
-    $display("window write met aresetn with %s", response_name(write_response));
+    for (int cut = 0; cut < 4; cut++) begin
+      mark_free_slots(80 * zone_window_set(0, 0) + 70, window_image[80 * zone_window_set(0, 0) + 70]);
+      write_expect(ADDR_WINDOW + 16'(cut_word[cut] * 8), window_image[cut_word[cut]][31:0], 4'hF, OKAY);
+      if (cut == 0)
+        fork
+          axi_read(ADDR_ID, START_ANY, held_response, held_data, 1'b1);
+        join_none
+      place_commit(cut_word[cut], window_image[cut_word[cut]][63:32], handshake, next_free);
 
-    // accesses in the first cycle after the reset
-    fork
-      begin
-        axi_read(ADDR_STATUS, START_NOW, read_response, status);
-        if (read_response != OKAY || status[3:0] != 0)
-          fail($sformatf("STATUS read in the first cycle after aresetn: %s, 0x%08h",
-                         response_name(read_response), status));
-      end
-      begin
-        axi_write(ADDR_WINDOW + 16'(word * 8), right[31:0], 4'hF, START_NOW, write_response);
-        if (write_response != OKAY)
-          fail($sformatf("write in the first cycle after aresetn: %s", response_name(write_response)));
-      end
-    join
+      // aresetn on the aclk edge 2, 4, 6 or 8 clk cycles after the handshake
+      if (cut > 0)
+        after_cycle(handshake + 2 * cut);
+      aresetn = 1'b0;
+      repeat (1 + cut % 3)
+        start_at(START_ACLK);
+      aresetn = 1'b1;
+      zones_pushed = taken;
+      @(negedge clk);
+      if (write_busy || read_busy)
+        fail("an AXI access outlasted aresetn");
+      if (cut_response != DROPPED)
+        fail($sformatf("window write cut by aresetn: %s", response_name(cut_response)));
+
+      // accesses in the first cycle after the reset, then the commit
+      fork
+        begin
+          axi_read(ADDR_STATUS, START_NOW, read_response, status);
+          if (read_response != OKAY || status[3:0] != 0)
+            fail($sformatf("STATUS read in the first cycle after aresetn: %s, 0x%08h",
+                           response_name(read_response), status));
+        end
+        begin
+          axi_write(ADDR_WINDOW + 16'(following[cut] * 8), window_image[following[cut]][31:0], 4'hF, START_NOW,
+                    write_response);
+          if (write_response != OKAY)
+            fail($sformatf("write in the first cycle after aresetn: %s", response_name(write_response)));
+        end
+      join
+      write_expect(ADDR_WINDOW + 16'(following[cut] * 8 + 4), window_image[following[cut]][63:32], 4'hF, OKAY);
+      $display("aresetn %0d clk cycles after a window commit; the next commit answered on edge %0d",
+               2 * cut + 2, response_cycle);
+    end
+
+    // raster with no descriptor once the taken zones are done
+    while (score_zone < taken)
+      @(posedge clk);
+    repeat (1500) @(posedge clk);
+    read_status(status);
+    if (status[3:0] != 0 || status[8])
+      fail($sformatf("STATUS 0x%08h with raster and no descriptor after aresetn", status));
     for (int zone = taken; zone < case_zones[0]; zone++)
       push_zone(0, zone, 32'h0);
     finish_stream(case_zones[0]);
+    report_responses();
   endtask
 
   // MAIN
@@ -1383,7 +1547,7 @@ module ola_tb;
         run_stream_case("short", 1'b0);
       end
       "saturate": begin
-        watchdog_cycles = 60000;
+        watchdog_cycles = 100000;
         run_stream_case("saturate", 1'b0);
       end
       "axi": begin
