@@ -1,0 +1,155 @@
+Nileblue-OLA design review
+==========================
+
+The plan was reviewed before design work by reviewers who had no part in it and who had only the
+requirements and the plan. They worked concrete cases through it and reported the faults they could show.
+A second review of the plan added DR-11 to DR-15. Every finding below held for the plan as it stood, and
+the fix is now in the specification (the plan and the interface document). The last column names the
+testbench run, assertion or flow run that covers it, and the status column says whether that has been run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - DR-1
+     - Zones back to back at ``TAPS`` = 5: when column 0 of zone n+1 enters the tile, terms x = 74 to 79 of
+       row 79 of zone n are still in the row pass and weight stages. Switching every coefficient at once
+       gives them zone n+1's row taps and weight, and they come out wrong as columns 10 to 15 of row 79 of
+       the next zone. A gap of nine idle cycles hides it.
+     - high
+     - The zone-start marker travels with the valid bit, and each coefficient group is copied from its
+       shadow when the marker reaches its stage. The loader writes shadows only after the previous marker
+       has passed the weight stage of every tile.
+     - bench run ``workload`` (a different kernel set and weight every zone, no gap)
+     - run
+   * - DR-2
+     - The planned end-of-strip flush sent 320 beats after the last zone. With an output queue of about 8
+       beats the feeder stalls about 285 cycles, so a strip of one zone takes 7,005 cycles at ``TAPS`` = 5.
+     - high
+     - No flush. In a strip's last zone columns 64 to 79 go out with their row (20 beats a row). The
+       throughput figure is the worst zone.
+     - bench run ``workload`` (strips of one and of several zones, ``FIGURE zone_cycles``), run
+       ``backpressure``
+     - run
+   * - DR-3
+     - ``aclk`` rises on every second ``clk`` edge. A one-cycle ``clk`` pop strobe raised on the other edge
+       is never seen by ``aclk`` logic, so the next zone reuses an old descriptor, and a one-``aclk``-cycle
+       strobe is counted twice in ``clk``. A lost write completion leaves BVALID low for good.
+     - high
+     - Every transfer uses levels qualified by ``aclk_phase``. The queue uses pointers, and the memory write
+       uses a four-phase request and acknowledge.
+     - bench run ``axi`` (transfers on both ``clk`` phases, one BVALID per write)
+     - run
+   * - DR-4
+     - The AXI register file's clock gate is enabled by its write strobe, which is 0 during reset, so its
+       flip-flops never see ``aresetn``. The tile's coefficient registers fail the same way.
+     - medium
+     - A gate in front of flip-flops that reset is enabled while the reset is asserted. Coefficient and
+       staging registers have no reset and need none.
+     - four-state reset simulation (``scripts/reset_sim.py``, from an unknown start; a start from a
+       scan-shifted state needs the scan netlist and is not run), bench runs ``reset_core`` and
+       ``reset_axi``
+     - run
+   * - DR-5
+     - Pixel (5, 37) needs ``wx(5)`` from word 5 and ``wy(37)`` from word 37 of a one-port RAM in one cycle.
+     - medium
+     - ``wy(y)`` is read once a row in a zero-column slot and held. The engine reads 81 of ``79 + TAPS``
+       slots a row, and an AXI write waits at most ``79 + TAPS`` cycles.
+     - bench run ``axi`` (window writes during zones, the response bound checked)
+     - run
+   * - DR-6
+     - If every overlap pixel is a read-add-write, column 64 of zone 1 adds to the sum already sent in
+       columns 0 to 3, so zone 2 gets stale data plus the right sum.
+     - medium
+     - The buffer clears on read. Columns 0 to 15 write their lane back as 0, and columns 64 to 79 add into
+       the cleared word. Two write-back stages are forwarded.
+     - bench runs ``workload`` and ``short`` (strips of several zones, bit-exact), forwarding assertion in
+       ``ola_overlap``
+     - run
+   * - DR-7
+     - The zero columns come at the end of each row, so after ``rst_n`` or a scan shift outputs 0 and 1 of
+       the first row use stale or unknown window entries.
+     - low
+     - The zone-start column clears the window's older entries.
+     - bench runs ``reset_core`` and ``reset_axi`` (first zone after each reset bit-exact), four-state reset
+       simulation
+     - run
+   * - DR-8
+     - A line-buffer word holds only ``TAPS`` rows of one column, so the raster cannot run a whole zone
+       ahead.
+     - low
+     - Two word sets alternate between zones, and the plan sizes the column staging that sets the raster's
+       lead.
+     - bench run ``stalls`` (bursts and stalls), run ``workload`` at full raster rate
+     - run
+   * - DR-9
+     - The weight stage holds a 16 x 8 multiply, rounding and saturation in one stage, with about zero margin
+       at LVT.
+     - low
+     - The 12-cycle latency limit leaves room to split the stage.
+     - placed timing of the tile at SS
+     - run
+   * - DR-10
+     - The 30 um keep-out and the 84 um kernel RAM need 114 of the 116.5 um north of a centred spine.
+     - low
+     - The kernel RAM sits south of the spine, the window RAM below the keep-out.
+     - top floorplan and placement, ``scripts/check_floorplan.py``
+     - run
+   * - DR-11
+     - First zone after ``rst_n``, another zone following. The raster beat of columns 72 to 79 arrives ten
+       cycles late, so pixels 68 and 69 are written to bank 1 before pixel 70 reads it. If the whole zone
+       ignores read data, pixel 70 takes the word as 0 and writes it back, and pixels 68 and 69 are lost
+       from the next zone's columns 4 and 5. An output stall does the same.
+     - high
+     - Only columns 0 to 15 of an ignoring zone take the read word as 0. Columns 64 to 79 use the read data
+       and the forwarding.
+     - bench run ``reset_core`` (raster held before column 72 in rows of the first zone after the reset)
+     - run
+   * - DR-12
+     - The queue's write side is reset by ``aresetn`` and its read side by ``rst_n``. With both pointers at
+       5, ``rst_n`` alone sends the read pointer to 0, and five old descriptors are replayed. ``aresetn``
+       alone shows three stale entries.
+     - high
+     - Either reset empties the queue on both sides. Under ``rst_n`` the read pointer follows the write
+       pointer, and under ``aresetn`` the ``clk`` side clears its read pointer at the next ``aclk`` edge.
+     - bench runs ``reset_core`` and ``reset_axi`` (queue used, then reset, then no zone without a new
+       descriptor)
+     - run
+   * - DR-13
+     - An AXI window write waits in the ``clk`` domain for a slot when a one-cycle ``rst_n`` that does not end
+       at an ``aclk`` edge clears the request. ``ola_axi`` never sees the reset and waits for good.
+     - high
+     - A core reset flag is set by ``rst_n`` and held until an ``aclk`` edge has sampled it. ``ola_axi`` then
+       ends the access with SLVERR.
+     - bench run ``reset_core`` (one-cycle ``rst_n`` during a waiting window write)
+     - run
+   * - DR-14
+     - A descriptor arrives while the pipeline is idle and raster is waiting. Column 0 could issue about 44
+       cycles later, before the loader has sent the last tile's 48th coefficient word, and that tile uses old
+       or mixed taps for the whole zone.
+     - high
+     - The feeder issues a zone's first column only after the loader reports that the last word reached the
+       last tile's shadow, bus registers counted.
+     - bench run ``axi`` (raster sent before the first descriptor is pushed)
+     - run
+   * - DR-15
+     - The plan assumed ``aclk`` and ``clk`` edges coincide at the pins. With ``aclk`` 40 ps late, a ``clk``
+       signal held until the ``aclk`` edge fails hold by over 30 ps, and with ``aclk`` early the phase flop
+       fails. Block timing with ideal pin arrivals shows neither.
+     - medium
+     - The interface allows at most 30 ps between the two pins. The constraints add it to the setup and hold
+       uncertainty of every path between the clocks, in both directions, and the integration notes make it a
+       chip-level check.
+     - the constraints of ``ola_top`` (written); ``signoff run`` timing at each corner needs the routed
+       top and is not run yet; integration notes
+     - open
+
+The status column reads "run" where the covering run exists and has been run on the current design, and
+"open" where the test or run is not yet written or not yet run. The runs table in ``runs/`` gives the
+results.
