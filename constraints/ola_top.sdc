@@ -37,9 +37,10 @@ set_timing_derate -late 1.10 -cell_delay $sram_cells
 if {[info exists ::env(OLA_SCAN_FREE)] && $::env(OLA_SCAN_FREE)} {
   # The flow leaves scan_en free, so that placement and hold repair see the scan paths. It only
   # changes between shift and capture under the 5 ns test clock, so its paths get six cycles
-  # here. Sign-off holds it constant in each mode instead.
+  # here. Sign-off holds it constant in each mode instead. The hold cycles count in the
+  # capturing clock, or at aclk registers the hold edge lands 2.5 aclk cycles late.
   set_multicycle_path -setup 6 -from [get_ports scan_en]
-  set_multicycle_path -hold 5 -from [get_ports scan_en]
+  set_multicycle_path -hold -end 5 -from [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   # scan shift: every scan flip-flop takes SI and every clock gate is open
   set_case_analysis 1 [get_ports scan_en]

@@ -7,6 +7,12 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 
+# CLOCK BALANCE
+# aclk is divided 2:1 from clk outside the block, so the two are timed as one. The tree builder
+# balances each clock alone, and at the top the register tree of clk came out about 200 ps
+# later than that of aclk, so aclk gets buffers at its root until their mean arrivals meet.
+set clock_balance [dict get {ola_tile {} ola_top {aclk clk}} $design]
+
 # ROUTING
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 set rc_rules $platform_dir/rcx_patterns.rules

@@ -73,6 +73,27 @@ switch $::env(STAGE) {
     load_built_stage 4_0_tree
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
+
+    # CLOCK BALANCE
+    foreach {late early} $clock_balance {
+      set corner [lindex $corners 0]
+      set bterm [[ord::get_db_block] findBTerm $late]
+      set box [$bterm getBBox]
+      set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+      set location [list [expr {double([$box xCenter]) / $dbu}] [expr {double([$box yCenter]) / $dbu}]]
+      for {set count 0} {$count < 16} {incr count} {
+        set gap [expr {[mean_clock_arrival $early $corner] - [mean_clock_arrival $late $corner]}]
+        puts [format "clock balance: %s %.1f ps before %s with %d root buffers" $late $gap $early $count]
+        if {$gap < 15} {
+          break
+        }
+        insert_buffer -buffer_cell $clock_buffer -net [get_nets [[$bterm getNet] getName]] \
+          -location $location -buffer_name ${late}_balance_$count
+        estimate_parasitics -placement
+      }
+    }
+    detailed_placement
+    estimate_parasitics -placement
     report_clock_skew > $build_dir/reports/4_1_cts_skew.txt
     report_stage 4_1_cts_before_repair
 
