@@ -12,3 +12,6 @@ tile-5,ola_tile,detailed placement,48.6,0,10.7,,,1986,"input registers named aft
 tile-6,ola_tile,detailed placement,65.6,0,10.7,,,2255,"TAPS=6, 37.584 x 105.84 um, 58.6%, 15,179 cells, no SLVT"
 top-3,ola_top,detailed placement,-19.1,-39.7,-14.4,,,3706,"TAPS=6, 282.528 x 235.44 um; iout_ready to zones_done, rst_n to iout_valid; hold at the kernel RAM"
 ci-1,ola_tile,detailed placement,65.6,0,10.7,,,2255,"CI run 1 from a clean clone at 8 threads: the same figures as tile-6"
+tile-7,ola_tile,clock tree,57.1,0,8.8,,,2341,"BUFx12 tree on M5 wire RC, about 260 ps latency; 484 hold buffers at a 10 ps margin; slices kept"
+tile-7,ola_tile,global route,32.9,0,10.0,0,,2342,"adjustment 0.25 on M2-M6, M3 at 64%; 13 hold buffers"
+tile-7,ola_tile,detailed route,,,,0,0,2342,"three passes (2420, 286, 0 violations), 31 min at 4 threads; fill and GDS"
