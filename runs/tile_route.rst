@@ -170,6 +170,9 @@ because ``runs/signoff.csv`` had no row for the tile yet:
    * - Wire length, vias
      - 86,610 um (M3 49,899 um), 157,488
 
+A second run with ``--record`` (``build/signoff/ola_tile``) wrote the figures to
+``runs/signoff.csv`` and ended ``SIGNOFF PASS ola_tile: 26 passed``, with the same figures.
+
 Setup at SS came out 10 ps better than at global route. Hold at FF is 8.6 ps, 1.4 ps short of
 the flow's margin, and flat timing at the top can take 4 to 6 ps of it, which was not checked.
 
