@@ -18,3 +18,4 @@ tile-7,ola_tile,detailed route,,,,0,0,2342,"three passes (2420, 286, 0 violation
 top-4,ola_top,clock tree,-5.3,-11.9,7.8,,,4360,"routed tile views; SRAM clock pins on the register tree; aclk delayed by nine BUFx12 to clk's mean arrival; 5,276 hold buffers"
 top-4,ola_top,global route,-49.4,-880.4,-126.4,0,,4474,"stopped here: hold into the tiles (macro tree 140 ps late), iout_ready to the overlap queue's clock gates"
 tile-7,ola_tile,sign-off,42.8,0,8.6,0,0,2313,"SIGNOFF PASS with --record: SS setup, FF hold; 4.11 mW, IR drop 0.37%; 9,756 stock DRC markers not judged"
+top-5,ola_top,global route,-225.8,-5462,-238.0,0,,4316,"tiles' clock pins off the tree on one BUFx12: pins at 506 ps at FF; stopped before repair, not kept"
