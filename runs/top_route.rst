@@ -142,8 +142,8 @@ Next steps
 - Hold repair after the tree reached the 20% buffer limit (5,276 buffers), so global-route hold
   repair had nothing left. Traced from each hold buffer at global route to the first cell that is
   not one, they end at scan inputs of flip-flops (1,775 sinks), at other logic (1,073), at SRAM
-  inputs (447, mostly the kernel RAM's ``wd_in``) and at flip-flop D pins (89). Ordering the scan chains by
-  leaf cluster of the tree was not tried.
+  inputs (447, mostly the kernel RAM's ``wd_in``) and at flip-flop D pins (89). Ordering the
+  scan chains by leaf cluster of the tree was not tried.
 - The clock-gate enable from ``iout_ready`` needs a register ahead of the gate, or a smaller
   ``iout_ready`` budget. Both are outside the flow.
 - Detailed routing, fill, GDS and the top's sign-off run were not started.
