@@ -77,8 +77,8 @@ Timing-driven global placement inserts buffers (``place*``) after the floorplan'
 ``global_connect``, so 652 buffers of the tile have no VDD or VSS. Repair adds more, 752 in all at
 detailed placement, and the placed top has 977. The constraints, endpoints and macros of both levels
 pass. The fix is a ``global_connect`` before each stage of ``flow/common/place.tcl`` is saved. Run 2
-had it after global placement in the clone only, and the gate passed. Until the flow has it,
-``make ci`` fails at ``tile-gate``.
+had it after global placement in the clone only, and the gate passed. The flow has it since commit
+751ea3f.
 
 Top mutants
 -----------
@@ -93,3 +93,53 @@ on the RTL as Yosys reads it:
 The overlap unit's RTL changed between the two runs, and in run 2 the check passed with six survivors
 (three of the 30 drawn over all modules and three of the 20 in control logic). The tile's mutants
 passed in both runs, with one survivor in control logic in run 2.
+
+Two lanes
+---------
+
+The serial run was over the 20-minute aim, and the function checks, which use Verilator and one core
+most of the time, took 12 of its 22 minutes. From commit ec07342 ``make ci`` runs them in one lane with
+8 threads, beside a lane of the other steps with 4 threads. Both runs below were made from a clean clone
+with an empty home folder and no tool variables set, and ended in CI PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run 3 (s), commit ec07342
+     - Run 4 (s), commit edaff9d
+   * - ``ci-function-top``
+     - 580
+     - 504
+   * - ``ci-function-tile``
+     - 248
+     - 290
+   * - ``ci-model``
+     - 4
+     - 14
+   * - ``ci-tile-place``
+     - 331
+     - 299
+   * - ``tile-gate``
+     - 14
+     - 15
+   * - ``gate-self-test``
+     - 117
+     - 88
+   * - ``ci-early-tile``
+     - 61
+     - 38
+   * - ``ci-top-synth``
+     - 63
+     - 54
+   * - ``ci-early-top``
+     - 76
+     - 73
+   * - ``ci-floorplan``
+     - 2
+     - 2
+   * - total
+     - 828
+     - 794
+
+Both ran while other flow runs shared the machine, so the step times vary by up to a minute.

@@ -15,6 +15,7 @@ ci-1,ola_tile,detailed placement,65.6,0,10.7,,,2255,"CI run 1 from a clean clone
 tile-7,ola_tile,clock tree,57.1,0,8.8,,,2341,"BUFx12 tree on M5 wire RC, about 260 ps latency; 484 hold buffers at a 10 ps margin; slices kept"
 tile-7,ola_tile,global route,32.9,0,10.0,0,,2342,"adjustment 0.25 on M2-M6, M3 at 64%; 13 hold buffers"
 tile-7,ola_tile,detailed route,,,,0,0,2342,"three passes (2420, 286, 0 violations), 31 min at 4 threads; fill and GDS"
+top-4,ola_top,detailed placement,-0.1,-0.1,-44.3,,,3674,"current RTL, routed tile views, 30 ps pin skew on the crossings; worst path the queue read pointer (clk) to the queue entry enables (aclk); ideal clocks"
 top-4,ola_top,clock tree,-5.3,-11.9,7.8,,,4360,"routed tile views; SRAM clock pins on the register tree; aclk delayed by nine BUFx12 to clk's mean arrival; 5,276 hold buffers"
 top-4,ola_top,global route,-49.4,-880.4,-126.4,0,,4474,"stopped here: hold into the tiles (macro tree 140 ps late), iout_ready to the overlap queue's clock gates"
 tile-7,ola_tile,sign-off,42.8,0,8.6,0,0,2313,"SIGNOFF PASS with --record: SS setup, FF hold; 4.11 mW, IR drop 0.37%; 9,756 stock DRC markers not judged"
