@@ -14,46 +14,57 @@ a clean clone, with an empty home folder, 8 threads and ``-j 8`` for sign-off.
    * - ``ci-model``
      - the model's own tests
      - 4
+     - 11
      - 4
    * - ``ci-function-top``
      - ``signoff --only lock,design,bench,mutants`` on the top
      - 196 (fail)
+     - 489
      - 511
    * - ``ci-function-tile``
      - the same on the tile
      - 214
+     - 264
      - 235
    * - ``ci-tile-place``
      - tile synthesis, floorplan, slices and global placement
      - 279
+     - 291
      - 264
    * - ``tile-gate``
      - the gate on ``3_2_global.odb``
      - 13 (fail)
      - 14
+     - 14
    * - ``gate-self-test``
      - six gate cases, five of them broken
      - 71
+     - 76
      - 73
    * - ``ci-early-tile``
      - ``signoff --early`` on the placed tile
+     - 41
      - 41
      - 42
    * - ``ci-top-synth``
      - top synthesis with the tile as a black box
      - 59
+     - 50
      - 63
    * - ``ci-early-top``
      - ``signoff --early`` on the top's netlist
+     - 65
      - 65
      - 93
    * - ``ci-floorplan``
      - the floorplan check, its self-test and the placed tile
      - 75
      - 2
+     - 2
    * - total
      -
      - 1,017
+     - 753
      - 1,301
 
 Run 1 still took the tile through repair and detailed placement for the floorplan check, which
@@ -99,8 +110,9 @@ Two lanes
 
 The serial run was over the 20-minute aim, and the function checks, which use Verilator and one core
 most of the time, took 12 of its 22 minutes. From commit ec07342 ``make ci`` runs them in one lane with
-8 threads, beside a lane of the other steps with 4 threads. Both runs below were made from a clean clone
-with an empty home folder and no tool variables set, and ended in CI PASS.
+8 threads, beside a lane of the other steps with 4 threads. The runs below were made from a clean clone
+with an empty home folder, and ended in CI PASS. Run 3 was given the tool variables (``FLOW_HOME`` and
+the others), and runs 4 and 5 had none set, so they used the defaults of ``.ci/run``.
 
 .. list-table::
    :header-rows: 1
@@ -108,38 +120,50 @@ with an empty home folder and no tool variables set, and ended in CI PASS.
    * - Step
      - Run 3 (s), commit ec07342
      - Run 4 (s), commit edaff9d
+     - Run 5 (s), commit 3018267
    * - ``ci-function-top``
      - 580
      - 504
+     - 489
    * - ``ci-function-tile``
      - 248
      - 290
+     - 264
    * - ``ci-model``
      - 4
      - 14
+     - 11
    * - ``ci-tile-place``
      - 331
      - 299
+     - 291
    * - ``tile-gate``
      - 14
      - 15
+     - 14
    * - ``gate-self-test``
      - 117
      - 88
+     - 76
    * - ``ci-early-tile``
      - 61
      - 38
+     - 41
    * - ``ci-top-synth``
      - 63
      - 54
+     - 50
    * - ``ci-early-top``
      - 76
      - 73
+     - 65
    * - ``ci-floorplan``
+     - 2
      - 2
      - 2
    * - total
      - 828
      - 794
+     - 753
 
 Both ran while other flow runs shared the machine, so the step times vary by up to a minute.

@@ -75,6 +75,10 @@ Results
      - 30 of 30
      - 17 of 20
      - the same at commit 9792363
+   * - top
+     - 30 of 30
+     - 17 of 20
+     - the same at commit a1b5ecd, after the output queue change (the same three survivors)
    * - tile
      - 30 of 30
      - 19 of 20

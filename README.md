@@ -34,12 +34,12 @@ run beyond the function checks. Figures that rest on the SRAMs' typical-only vie
 | Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | tile-6, tile-7 |
 | Top setup at SS, 889 ps, placed | WNS >= -45 ps at placement | -0.1 ps, TNS -0.1 ps | top-4, ideal clocks |
 | Top setup and hold at global route | >= 0 | -49.4 ps setup, -126.4 ps hold | top-4, not met |
-| Worst zone | at most 7,000 cycles | 6,844 cycles | bench run workload (`signoff run signoff/ola_top.toml --only bench`) |
+| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload (`signoff run signoff/ola_top.toml --only bench`, commit a1b5ecd) |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
 | Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um (estimate until RTL freeze) | top-4 |
 | SLVT share | at most 32% | 0% tile, 0.2% top (placed) | tile sign-off, top-4 |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff run signoff/ola_top.toml --only coverage` |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 17, tile 30 and 19 | [runs/mutants.rst](runs/mutants.rst) |
+| Coverage | 90% lines and branches | 100% and 100% | `signoff run signoff/ola_top.toml --only coverage`, commit a1b5ecd |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 17, tile 30 and 19 | [runs/mutants.rst](runs/mutants.rst), top at commit a1b5ecd |
 | Scan shift | every chain flushes | 4 tile chains, 16 top chains pass | `make scan-sim-tile`, `make scan-sim-top` (top at its clock tree stage) |
 | Reset, four-state | no control output unknown | pass | `python3 scripts/reset_sim.py --self-test` |
 | Top IR drop, DRC, LVS, routing | per the limits | not run yet | |
@@ -51,9 +51,10 @@ Closed: the specification and review table, the bit-exact model and its cases, t
 mode, the tile and top placed on the designed floorplan, and the tile signed off (routed, GDS, whole
 sign-off run with SIGNOFF PASS). Our own scan shift and four-state reset simulations pass.
 
-Open: the top is not signed off. Its hold into the tiles (the tiles' clock pins arrive about 140 ps after
-the feeder's registers) and the path from `iout_ready` to the output queue's clock gates fail at global
-route, and it has not been detail-routed. Flat timing over the hierarchy, `make signoff` from a clean
+Open: the top is not signed off. At global route (run top-4) its hold into the tiles failed, because the
+tiles' clock pins arrive about 140 ps after the feeder's registers, and so did the path from `iout_ready`
+to the output queue's clock gates, which the RTL no longer has (commit a1b5ecd). The top has not been
+detail-routed. Flat timing over the hierarchy, `make signoff` from a clean
 checkout, RTL freeze and the outline are not done. Three mutants survive, listed in
 [runs/mutants.rst](runs/mutants.rst). Open sign-off items are listed in [signoff/pending](signoff/pending).
 
