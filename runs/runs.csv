@@ -20,3 +20,5 @@ top-4,ola_top,clock tree,-5.3,-11.9,7.8,,,4360,"routed tile views; SRAM clock pi
 top-4,ola_top,global route,-49.4,-880.4,-126.4,0,,4474,"stopped here: hold into the tiles (macro tree 140 ps late), iout_ready to the overlap queue's clock gates"
 tile-7,ola_tile,sign-off,42.8,0,8.6,0,0,2313,"SIGNOFF PASS with --record: SS setup, FF hold; 4.11 mW, IR drop 0.37%; 9,756 stock DRC markers not judged"
 top-5,ola_top,global route,-225.8,-5462,-238.0,0,,4316,"tiles' clock pins off the tree on one BUFx12: pins at 506 ps at FF; stopped before repair, not kept"
+top-6,ola_top,detailed placement,-154.2,-386.7,-44.2,,,3751,"every beat enters the overlap queue, output register ungated; worst path rst_n to rin_ready through a chain of wire buffers; ideal clocks"
+top-6,ola_top,clock tree,-135.0,-325.1,7.7,,,4469,"tiles' clock pins each on a register tree net near the mean arrival less 170 ps; aclk six root buffers; 7,125 hold buffers at a 30% limit; rst_n to rin_ready and iout_valid left"

@@ -7,6 +7,19 @@ set clock_buffer BUFx12_ASAP7_75t_L
 set setup_margin 10
 set hold_margin 10
 
+# Hold repair after the tree stopped the top's flow at 20% of the instances (RSZ-0060, 6,469
+# buffers), mostly on scan hops between leaf clusters and on the aclk writes into the kernel
+# RAM's 50 ps hold. It gets 30% there, and each later call counts its own buffers.
+set tree_hold_buffer_percent 30
+
+# TILE CLOCK BRANCH
+# The tile's slow view gives 170 ps from its clock pin to its registers (max_clock_tree_path).
+# A tree driver is chosen by its miss of that target in ps plus its distance in um times the
+# weight, so a driver 10 um closer may arrive 10 ps further off. No two tiles share a driver,
+# or one net would span the array.
+set tile_latency 170
+set tile_wire_weight 1.0
+
 # CLOCK BALANCE
 # aclk is divided 2:1 from clk outside the block, so the two are timed as one. The tree builder
 # balances each clock alone, and at the top the register tree of clk came out about 200 ps

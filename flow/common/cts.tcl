@@ -36,6 +36,20 @@ switch $::env(STAGE) {
     }
     puts "SRAM clock pins detached: [llength $detached]"
 
+    # TILE CLOCK PINS
+    # On the macro tree the tiles' clock pins came 140 ps after the feeder's registers, and
+    # their own tree adds its latency on top. They are left off the tree here and hung on an
+    # earlier branch at repair, once arrivals are known.
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "ola_tile"} {
+        continue
+      }
+      set iterm [$inst findITerm clk]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+      }
+    }
+
     # CLOCK TREE
     # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M6, so it is
     # estimated on M5 (19 ohm/um) and built from BUFx12 alone, which keeps insertion short.
@@ -74,6 +88,63 @@ switch $::env(STAGE) {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     estimate_parasitics -placement
 
+    # TILE CLOCK BRANCH
+    # Each tile's clock pin goes on the clk tree net whose driver arrives nearest the mean
+    # register arrival less the tile's own latency, favouring nearby drivers, so the tile's
+    # registers line up with the top's.
+    set corner [lindex $corners 0]
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tiles {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "ola_tile"} {
+        lappend tiles $inst
+      }
+    }
+    if {[llength $tiles]} {
+      sta::worst_slack -max
+      set target [expr {[mean_clock_arrival clk $corner] - $tile_latency}]
+      set drivers {}
+      foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $clock_buffer} {
+          continue
+        }
+        set pin [sta::find_pin [$inst getName]/Y]
+        set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+        if {![dict exists $arrivals clk $corner]} {
+          continue
+        }
+        set box [$inst getBBox]
+        lappend drivers [list [$inst findITerm Y] [expr {1e12 * [dict get $arrivals clk $corner]}] \
+          [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+      }
+      foreach inst $tiles {
+        set iterm [$inst findITerm clk]
+        lassign [$iterm getAvgXY] found x y
+        set x [expr {double($x) / $dbu}]
+        set y [expr {double($y) / $dbu}]
+        set best ""
+        foreach driver $drivers {
+          lassign $driver output arrival dx dy
+          set score [expr {abs($arrival - $target) + $tile_wire_weight * (abs($dx - $x) + abs($dy - $y))}]
+          if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $output $arrival [expr {abs($dx - $x) + abs($dy - $y)}]]
+          }
+        }
+        lassign $best score output arrival distance
+        set drivers [lsearch -all -inline -not -exact -index 0 $drivers $output]
+        $iterm connect [$output getNet]
+        puts [format "tile clock: %s/clk on %s, driver at %.1f ps and %.1f um, target %.1f ps" \
+          [$inst getName] [[$output getNet] getName] $arrival $distance $target]
+      }
+      estimate_parasitics -placement
+      sta::worst_slack -max
+      foreach inst $tiles {
+        set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [$inst getName]/clk] vertices] 0] rise]
+        puts "tile clock: [$inst getName]/clk arrives at $arrivals"
+      }
+    }
+
     # CLOCK BALANCE
     foreach {late early} $clock_balance {
       set corner [lindex $corners 0]
@@ -99,7 +170,8 @@ switch $::env(STAGE) {
 
     # TIMING REPAIR
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization $max_utilization
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $tree_hold_buffer_percent \
+      -max_utilization $max_utilization
     detailed_placement
     optimize_mirroring
     check_placement -verbose
