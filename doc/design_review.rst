@@ -146,10 +146,11 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - The interface allows at most 30 ps between the two pins. The constraints add it to the setup and hold
        uncertainty of every path between the clocks, in both directions, and the integration notes make it a
        chip-level check.
-     - the constraints of ``ola_top`` (written); ``signoff run`` timing at each corner needs the routed
+     - the constraints of ``ola_top``, timed at the top's placement and clock tree (run top-4: the worst
+       placed path is a crossing, at -0.1 ps); ``signoff run`` timing at each corner needs the routed
        top and is not run yet; integration notes
-     - open
+     - run at placement
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
-"open" where the test or run is not yet written or not yet run. The runs table in ``runs/`` gives the
+says how far it went where only part of it has run. The runs table in ``runs/`` gives the
 results.
