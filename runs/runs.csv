@@ -22,3 +22,4 @@ tile-7,ola_tile,sign-off,42.8,0,8.6,0,0,2313,"SIGNOFF PASS with --record: SS set
 top-5,ola_top,global route,-225.8,-5462,-238.0,0,,4316,"tiles' clock pins off the tree on one BUFx12: pins at 506 ps at FF; stopped before repair, not kept"
 top-6,ola_top,detailed placement,-154.2,-386.7,-44.2,,,3751,"every beat enters the overlap queue, output register ungated; worst path rst_n to rin_ready through a chain of wire buffers; ideal clocks"
 top-6,ola_top,clock tree,-135.0,-325.1,7.7,,,4469,"tiles' clock pins each on a register tree net near the mean arrival less 170 ps; aclk six root buffers; 7,125 hold buffers at a 30% limit; rst_n to rin_ready and iout_valid left"
+top-6,ola_top,global route,-397.7,-35194,-18.5,0,,4469,"before repair; stopped in setup repair by GRT-0229 in the incremental router, no database; every worst setup path starts at rst_n; hold into the tiles fixed"

@@ -133,6 +133,143 @@ Setup before repair was -225.8 ps and hold -238.0 ps, against -198.6 ps and -170
 tiles on the macro tree, so the run was stopped there and the script and databases went back to
 the first run's.
 
+Run 6: tiles on an earlier branch
+---------------------------------
+
+Run 6 took the top again from synthesis through global route at 8 threads, with the overlap
+queue's new RTL (every beat enters the queue, the output register is ungated) and two changes to
+the clock tree stage.
+
+The hold failures of run 4 were at the tiles' inputs, at FF. The feeder's registers are clocked at
+272 ps and the tile's clock pin at 405 ps on the macro tree, and the tile's view then asks 57 ps
+of hold, which already holds the tile's own latency:
+
+::
+
+   u_feeder.slot_col[3]_reg -> u_tile[0]/scan_in[0]
+     clk network delay 271.6 at the feeder, 404.9 at u_tile[0]/clk
+     library hold time 57.1, slack -126.4
+
+The tile's registers should be clocked with the top's, so the pin must arrive one tile latency
+ahead of the top's mean register arrival (170 ps at SS, the view's ``max_clock_tree_path``). The
+tree stage now takes the tiles' clock pins off before the tree, like the SRAMs'. The repair stage
+then puts each one on the ``clk`` tree net whose BUFx12 driver arrives nearest that target,
+counting 1 ps for every um of distance, with no two tiles on one net, so no net spans the array
+as the single buffer of run 5 did. The target was 228 ps at SS:
+
+::
+
+   tile clock: u_tile[4]/clk on clknet_0_clk_regs, driver at 215.7 ps and 82.8 um
+   tile clock: u_tile[0]/clk on clknet_3_1_0_clk_regs, driver at 319.4 ps and 66.0 um
+   u_tile[0..7]/clk arrive at 209 to 390 ps at SS, 129 to 244 ps at FF
+
+The tiles' pins now come 160 to 290 ps earlier at FF than on the macro tree. The spread of 180 ps
+between tiles comes from the 56 to 98 um of wire to the nearest good driver, because the tiles
+have few tree buffers near them.
+
+Hold repair after the tree then stopped the stage with RSZ-0060 at 6,469 buffers, the 20% of
+the instances that it was allowed. Before repair the worst hold was no longer at a tile but at
+the kernel RAM (``u_axi`` byte registers to ``u_kernel.u_macro``, -106.0 ps, 50 ps of library
+hold). The limit after the tree is now 30% and the stage inserted 7,125 buffers. Later calls
+keep 20%, since each call counts only its own buffers: run 4's global-route repair ended with
+RSZ-0064 (hold not met within the margin), not RSZ-0060.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - Cell area (um2)
+   * - Run 4, detailed placement
+     - -0.1
+     - -0.1
+     - -44.3
+     -
+     - 3,673.5
+   * - Run 6, detailed placement
+     - -154.2
+     - -386.7
+     - -44.2
+     -
+     - 3,750.9
+   * - Run 4, after tree repair
+     - -5.3
+     - -11.9
+     - +7.8
+     -
+     - 4,359.8
+   * - Run 6, tree before repair
+     - -158.7
+     - -633.0
+     - -106.0
+     -
+     - 3,949.0
+   * - Run 6, after tree repair
+     - -135.0
+     - -325.1
+     - +7.7
+     -
+     - 4,468.7
+   * - Run 4, global route
+     - -49.4
+     - -880.4
+     - -126.4
+     - 0
+     - 4,473.5
+   * - Run 6, global route, before repair
+     - -397.7
+     - -35,194
+     - -18.5
+     - 0
+     - 4,468.7
+
+The ``iout_ready`` paths to the queue's clock gates are gone. Run 6 fails setup elsewhere:
+
+::
+
+   rst_n -> rin_ready                               -135.0 (after the tree)
+   rst_n -> iout_valid                              -130.1
+   rst_n -> u_overlap.credit_pixel_reg               -54.3
+
+Placement put ``rst_n`` to ``rin_ready`` through seven repeaters of the reset trunk (310 ps) before
+the AND gate at the port, where run 4 had met it. The port-to-port budget is 374 ps. Repair
+could not split the gating load off the trunk. A buffer of its own from the ``rst_n`` input to
+the two AND gates, or a placement that keeps them by the pin, was not tried.
+
+Global route reached no overflow after 18 extra iterations (7 min 26 s, M3 the busiest layer at 24%),
+against 14 in run 4. Before repair, hold was -18.5 ps against -170.9 ps in run 4. No
+path from the feeder into a tile is among the five worst any longer. The worst hold at a tile
+is from the ``rst_n`` port:
+
+::
+
+   scan_in[2] -> u_feeder.hold_data[42]_reg         -18.5
+   rst_n -> u_tile[7]/rst_n                          -16.4
+     clk network delay 254.5 at the reference register, 260.1 at u_tile[7]/clk
+     library hold time 72.2
+
+Setup before repair was -397.7 ps, and every one of the 20 worst paths starts at ``rst_n``
+(``u_overlap.credit_pixel_reg``, ``u_overlap.zones_done[*]``, ``u_loader.coef_valid[*]``,
+``rin_ready`` at -309.4, ``iout_valid`` at -300.3). The reset trunk's repeaters lost about 250 ps
+to the global routes.
+
+The stage then stopped inside setup repair, at its first incremental reroute:
+
+::
+
+   0* | ... | -375.526 | -8678.5 | -30955.2 | 376 | u_overlap.zones_done\[10\]_reg/D
+   [ERROR GRT-0229] Vertical edge usage exceeds the maximum allowed. (214, 171) usage=65535 limit=3400
+
+No ``5_1_grt.odb`` was written, so the repaired figures are missing. A second try without the
+incremental router (repair on the global routes, then a full global route) needed about 20
+minutes and was not started, because it could not end before the session's deadline.
+
+Not run in run 6: global-route repair, detailed route, fill, GDS, sign-off. The tile was not
+rebuilt. Its routed views in ``build/ola_tile`` were used as they were.
+
 Next steps
 ----------
 
