@@ -239,8 +239,8 @@ the AND gate at the port, where run 4 had met it. The port-to-port budget is 374
 could not split the gating load off the trunk. A buffer of its own from the ``rst_n`` input to
 the two AND gates, or a placement that keeps them by the pin, was not tried.
 
-Global route reached no overflow after 18 extra iterations (7 min 26 s, M3 the busiest layer at 24%),
-against 14 in run 4. Before repair, hold was -18.5 ps against -170.9 ps in run 4. No
+Global route reached no overflow after 18 extra iterations (7 min 26 s, M3 the busiest layer at
+24%), against 14 in run 4. Before repair, hold was -18.5 ps against -170.9 ps in run 4. No
 path from the feeder into a tile is among the five worst any longer. The worst hold at a tile
 is from the ``rst_n`` port:
 
@@ -273,14 +273,11 @@ rebuilt. Its routed views in ``build/ola_tile`` were used as they were.
 Next steps
 ----------
 
-- The tiles' clock pins need their own buffered branch, built by the tree builder
-  (``clock_tree_synthesis -clk_nets`` on the net that feeds them) and then delayed to the top's
-  mean arrival less the tile's latency, rather than one buffer for all eight.
-- Hold repair after the tree reached the 20% buffer limit (5,276 buffers), so global-route hold
-  repair had nothing left. Traced from each hold buffer at global route to the first cell that is
-  not one, they end at scan inputs of flip-flops (1,775 sinks), at other logic (1,073), at SRAM
-  inputs (447, mostly the kernel RAM's ``wd_in``) and at flip-flop D pins (89). Ordering the
-  scan chains by leaf cluster of the tree was not tried.
-- The clock-gate enable from ``iout_ready`` needs a register ahead of the gate, or a smaller
-  ``iout_ready`` budget. Both are outside the flow.
+- The ``rst_n`` paths fail setup from placement on. The gating of ``rin_ready`` and
+  ``iout_valid`` needs its own buffer from the input, apart from the reset trunk, and the trunk
+  needs repeaters sized for the global routes.
+- Global-route repair needs a way past GRT-0229, for example repair on the global routes
+  without the incremental router, then a full global route.
+- The tiles' clock pins arrive 180 ps apart, because the drivers near them are far from the
+  target. Tree buffers placed beside each tile's clock pin would bring them together.
 - Detailed routing, fill, GDS and the top's sign-off run were not started.
