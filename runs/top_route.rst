@@ -280,4 +280,8 @@ Next steps
   without the incremental router, then a full global route.
 - The tiles' clock pins arrive 180 ps apart, because the drivers near them are far from the
   target. Tree buffers placed beside each tile's clock pin would bring them together.
+- Run 4's hold buffers at global route, traced to the first cell that is not one, ended at scan
+  inputs of flip-flops (1,775 sinks), at other logic (1,073), at SRAM inputs (447, mostly the
+  kernel RAM's ``wd_in``) and at flip-flop D pins (89). Ordering the scan chains by leaf cluster
+  of the tree was not tried.
 - Detailed routing, fill, GDS and the top's sign-off run were not started.
