@@ -78,7 +78,8 @@ Results
    * - top
      - 30 of 30
      - 17 of 20
-     - the same at commit a1b5ecd, after the output queue change (the same three survivors)
+     - the same at commit a1b5ecd, with an output queue change that was later taken back (the same
+       three survivors)
    * - tile
      - 30 of 30
      - 19 of 20

@@ -285,3 +285,12 @@ Next steps
   kernel RAM's ``wd_in``) and at flip-flop D pins (89). Ordering the scan chains by leaf cluster
   of the tree was not tried.
 - Detailed routing, fill, GDS and the top's sign-off run were not started.
+
+RTL after run 6
+---------------
+
+The output queue change of commit a1b5ecd, which run 6 placed, was taken back in commit 3b85e6a, so the
+RTL is again the one that run 4 placed at -0.1 ps. The change is still the fix for the path from
+``iout_ready`` to the queue's clock gates, and comes back once the ``rst_n`` net is distributed so that
+the port gating of ``rin_ready`` and ``iout_valid`` no longer hangs at the end of the synchronous reset
+trunk.

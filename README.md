@@ -32,14 +32,14 @@ run beyond the function checks. Figures that rest on the SRAMs' typical-only vie
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
 | Tile size | 27,000 cells planned | 15,304 cells synthesized, 15,934 routed at `TAPS` = 6 | tile-6, tile sign-off |
 | Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | tile-6, tile-7 |
-| Top setup at SS, 889 ps, placed | WNS >= -45 ps at placement | -0.1 ps, TNS -0.1 ps | top-4, ideal clocks |
+| Top setup at SS, 889 ps, placed | WNS >= -45 ps at placement | -0.1 ps, TNS -0.1 ps | top-4, ideal clocks, the RTL of this commit |
 | Top setup and hold at global route | >= 0 | -49.4 ps setup, -126.4 ps hold | top-4, not met |
-| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload (`signoff run signoff/ola_top.toml --only bench`, commit a1b5ecd) |
+| Worst zone | at most 7,000 cycles | 6,844 cycles | bench run workload (`signoff run signoff/ola_top.toml --only bench`, commit 9792363) |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
 | Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um (estimate until RTL freeze) | top-4 |
 | SLVT share | at most 32% | 0% tile, 0.2% top (placed) | tile sign-off, top-4 |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff run signoff/ola_top.toml --only coverage`, commit a1b5ecd |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 17, tile 30 and 19 | [runs/mutants.rst](runs/mutants.rst), top at commit a1b5ecd |
+| Coverage | 90% lines and branches | 100% and 100% | `signoff run signoff/ola_top.toml --only coverage` (commit 7d6e483, and again in the tile's sign-off) |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 17, tile 30 and 19 | [runs/mutants.rst](runs/mutants.rst), commit 9792363 |
 | Scan shift | every chain flushes | 4 tile chains, 16 top chains pass | `make scan-sim-tile`, `make scan-sim-top` (top at its clock tree stage) |
 | Reset, four-state | no control output unknown | pass | `python3 scripts/reset_sim.py --self-test` |
 | Top IR drop, DRC, LVS, routing | per the limits | not run yet | |
@@ -53,8 +53,10 @@ sign-off run with SIGNOFF PASS). Our own scan shift and four-state reset simulat
 
 Open: the top is not signed off. At global route (run top-4) its hold into the tiles failed, because the
 tiles' clock pins arrive about 140 ps after the feeder's registers, and so did the path from `iout_ready`
-to the output queue's clock gates, which the RTL no longer has (commit a1b5ecd). The top has not been
-detail-routed. Flat timing over the hierarchy, `make signoff` from a clean
+to the output queue's clock gates. Run top-6 moved the tiles' clock pins to an earlier branch of the tree
+(hold at global route -18.5 ps before repair) and tried an RTL fix for the `iout_ready` path, but its
+placement missed by 154 ps on the `rst_n` net, and the RTL fix was taken back
+([runs/top_route.rst](runs/top_route.rst)). The top has not been detail-routed. Flat timing over the hierarchy, `make signoff` from a clean
 checkout, RTL freeze and the outline are not done. Three mutants survive, listed in
 [runs/mutants.rst](runs/mutants.rst). Open sign-off items are listed in [signoff/pending](signoff/pending).
 
