@@ -57,7 +57,7 @@ to the output queue's clock gates. Run top-6 moved the tiles' clock pins to an e
 (hold at global route -18.5 ps before repair) and tried an RTL fix for the `iout_ready` path, but its
 placement missed by 154 ps on the `rst_n` net, and the RTL fix was taken back
 ([runs/top_route.rst](runs/top_route.rst)). The top has not been detail-routed. Flat timing over the hierarchy, `make signoff` from a clean
-checkout, RTL freeze and the outline are not done. Three mutants survive, listed in
+checkout, RTL freeze and the outline are not done. Four mutants survive, one of them equivalent and three not caught yet, listed in
 [runs/mutants.rst](runs/mutants.rst). Open sign-off items are listed in [signoff/pending](signoff/pending).
 
 ## Test
