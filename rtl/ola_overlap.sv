@@ -95,7 +95,6 @@ module ola_overlap
   logic        out_valid;
   logic        out_final;
   logic        out_free;
-  logic        out_load;
   logic        queue_empty;
   logic        store;
   logic        refill;
@@ -251,17 +250,16 @@ module ola_overlap
   end
 
   // OUTPUT QUEUE
-  // Fifteen words and the output register hold the 16 beats that the feeder's credit allows. A beat
-  // goes straight to the output register when the queue is empty. iout_ready arrives late in the
-  // cycle, so it only selects between results prepared from registers.
+  // Fifteen words and the output register hold the 16 beats that the feeder's credit allows. Every
+  // beat enters the queue, so the queue's clock gates never wait for iout_ready, which arrives late
+  // in the cycle. Only the output register's load follows the handshake.
   assign pop = iout_valid && iout_ready;
   assign queue_empty = (queue_count == '0);
   assign out_free = !out_valid || pop;
-  assign out_load = out_free && (beat_push || !queue_empty);
-  assign store = beat_push && !(out_free && queue_empty);
+  assign store = beat_push;
   assign refill = out_free && !queue_empty;
   assign count_kept = queue_count + 4'(beat_push);
-  assign count_freed = queue_empty ? 4'd0 : count_kept - 4'd1;
+  assign count_freed = count_kept - 4'd1;
 
   for (genvar i = 0; i < QUEUE_WORDS; i++) begin : g_queue
     logic        word_clk;
@@ -281,19 +279,8 @@ module ola_overlap
     assign queue_word[i] = word;
   end
 
-  logic out_clk;
-
-  ola_clock_gate u_out_gate (
-    .clk      (clk),
-    .enable   (out_load),
-    .scan_en  (scan_en),
-    .gated_clk(out_clk)
-  );
-
-  always_ff @(posedge out_clk) begin
-    if (queue_empty) begin
-      {out_final, iout_data} <= {beat_final, beat_lane[3], beat_lane[2], beat_lane[1], beat_lane[0]};
-    end else begin
+  always_ff @(posedge clk) begin
+    if (refill) begin
       {out_final, iout_data} <= queue_word[read_index];
     end
   end
@@ -306,9 +293,9 @@ module ola_overlap
       read_index <= '0;
     end else begin
       if (out_free) begin
-        out_valid <= beat_push || !queue_empty;
+        out_valid <= !queue_empty;
       end
-      queue_count <= out_free ? count_freed : count_kept;
+      queue_count <= refill ? count_freed : count_kept;
       if (store) begin
         write_index <= (write_index == 4'(QUEUE_WORDS - 1)) ? 4'd0 : write_index + 4'd1;
       end
