@@ -19,6 +19,8 @@ TILE_PACKAGE = $(TILE_DIR)/ola_pkg.sv
 endif
 TOP_DIR = build/ola_top
 
+include $(wildcard mk/*.mk)
+
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
 	check-floorplan early-tile early-top clean-tile clean-top tile-gate top-gate gate-self-test \
 	tile-picture top-picture ci $(CI_STEPS)
@@ -64,10 +66,18 @@ $(TILE_DIR)/3_4_detail.odb: $(TILE_DIR)/3_3_repair.odb flow/common/report.tcl
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) \
 	$(OPENROAD) flow/ola_tile/slice_report.tcl > $(@D)/logs/3_4_slice_report.log 2>&1
 
-# Views are written from the placed tile, one session a corner, without input drivers.
+# The top is built on the routed tile's views, written one session a corner without input drivers.
+# TILE_VIEWS=placed writes them from the placed tile instead, to start the top early.
+TILE_VIEWS ?= routed
+ifeq ($(TILE_VIEWS),placed)
 $(TILE_DIR)/ola_tile_%.lib: $(TILE_DIR)/3_4_detail.odb flow/common/views.tcl
 	DESIGN=ola_tile BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) CORNERS=$* VIEW_STAGE=3_4_detail \
 	OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/views.tcl > $(TILE_DIR)/logs/views_$*.log 2>&1
+else
+$(TILE_DIR)/ola_tile_%.lib: $(TILE_DIR)/6_final.odb flow/common/views.tcl
+	DESIGN=ola_tile BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) CORNERS=$* VIEW_STAGE=6_final VIEW_ROUTED=1 \
+	OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/views.tcl > $(TILE_DIR)/logs/views_$*.log 2>&1
+endif
 
 $(TILE_DIR)/ola_tile.lef: $(TILE_DIR)/ola_tile_slow.lib
 
@@ -285,12 +295,7 @@ $(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/common/stream.py
 	  -rd gds="$(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds" \
 	  > $(@D)/logs/6_gds.log 2>&1
 
-# Views of the routed tile for the top, in place of the placed tile's, one session a corner.
-tile-routed-views: $(TILE_DIR)/6_final.odb flow/common/views.tcl
-	for corner in slow typical fast; do \
-	  DESIGN=ola_tile BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) CORNERS=$$corner VIEW_STAGE=6_final VIEW_ROUTED=1 \
-	  OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/views.tcl > $(TILE_DIR)/logs/routed_views_$$corner.log 2>&1 || exit 1; \
-	done
+tile-routed-views: tile-views
 
 tile-signoff: $(TILE_DIR)/6_final.gds
 	signoff run signoff/ola_tile.toml --out build/signoff_tile -j $(THREADS) > build/signoff_tile.log 2>&1; \

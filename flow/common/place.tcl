@@ -4,6 +4,87 @@ source $flow_dir/common/report.tcl
 source $flow_dir/$design/setup.tcl
 set_thread_count $::env(THREADS)
 
+# Gives the gates that AND the input port `source` into the output ports `outputs` a buffer of
+# their own on the port's net, placed beside the port's input buffer. Each output's driver is
+# traced back through buffers to its gate, and each input of that gate back through buffers to
+# the port; an output whose gate is not found stops the stage.
+proc split_port_gating {source outputs} {
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm $source] getNet]
+  set pins {}
+  foreach output $outputs {
+    set gate [trace_gate [[$block findBTerm $output] getNet]]
+    set found 0
+    foreach iterm [$gate getITerms] {
+      if {[$iterm isInputSignal] && [reaches_net [$iterm getNet] $port_net]} {
+        lappend pins $iterm
+        set found 1
+      }
+    }
+    if {!$found} {
+      error "port gating: [$gate getName] ahead of $output has no input from $source"
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set buffer [odb::dbInst_create $block $master ${source}_gating_buffer]
+  set net [odb::dbNet_create $block ${source}_gating]
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  # Beside the input buffer that buffer_ports put at the port.
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lassign [[$iterm getInst] getLocation] x y
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "port gating: ${source}_gating_buffer drives [llength $pins] gate inputs:\
+    [lmap iterm $pins {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]"
+}
+
+# The first cell ahead of a net that is not a buffer.
+proc trace_gate {net} {
+  while 1 {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      error "port gating: net [$net getName] has no cell driver"
+    }
+    if {![string match BUF* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Whether net reaches target backwards through buffers alone.
+proc reaches_net {net target} {
+  while {$net ne "NULL" && $net ne ""} {
+    if {$net eq $target} {
+      return 1
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
 switch $::env(STAGE) {
   global {
     load_stage $::env(START)
@@ -30,6 +111,9 @@ switch $::env(STAGE) {
 
     # ELECTRICAL REPAIR
     buffer_ports -inputs -outputs
+    if {[info exists port_gating]} {
+      split_port_gating {*}$port_gating
+    }
     repair_design -slew_margin 10 -cap_margin 10
 
     # TIMING REPAIR

@@ -17,10 +17,18 @@ switch $::env(STAGE) {
     report_stage 5_1_grt_before_repair
 
     # REPAIR ON GLOBAL ROUTES
-    global_route -start_incremental
+    # The repairs reroute their own nets. Run inside one incremental session of ours, setup repair
+    # stopped the top at its first move with GRT-0229 (usage 65535 on an edge, run top-6), so the
+    # session brackets only the legalization after each repair.
     repair_design -slew_margin 10 -cap_margin 10
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_design.rpt
+
+    estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
     repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization $max_utilization
+    global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
     check_placement -verbose

@@ -33,3 +33,10 @@ set strap_pitch 5.4
 # PLACEMENT
 set place_density 0.62
 set max_utilization 80
+
+# PORT GATING
+# rin_ready and iout_valid are ANDed with rst_n at the ports (the interface holds them low while
+# rst_n is low). Placed as loads of the reset trunk, the two gates hung seven repeaters down it
+# (310 ps of a 374 ps port-to-port budget, run top-6), so they get a driver of their own from the
+# rst_n port.
+set port_gating {rst_n {rin_ready iout_valid}}
