@@ -346,3 +346,46 @@ scan-sim-tile:
 
 scan-sim-top:
 	python3 scripts/scan_sim.py ola_top
+
+# FOUR-STATE RESET SIMULATION
+.PHONY: reset-sim
+reset-sim:
+	python3 scripts/reset_sim.py --self-test
+
+# SIGN-OFF RUN
+# Every level from the RTL to GDS, the command at both levels and the own scripts. The tile is built
+# first, since the top is placed on its routed views. The tile's sign-off then runs beside the top's
+# flow, and the checks that read both levels come last. Each step runs in a make of its own and logs
+# to build/signoff_run/STEP.out. A failed step doesn't stop the others, and the run fails at the end
+# if any step failed.
+SIGNOFF_RUN = build/signoff_run
+SIGNOFF_TILE_STEPS = tile-gds tile-views
+SIGNOFF_LANE_TILE = tile-signoff scan-sim-tile
+SIGNOFF_LANE_TOP = top-gds top-signoff scan-sim-top
+SIGNOFF_LAST_STEPS = flat-timing targets reset-sim
+
+define signoff_lane
+	for step in $(2); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step THREADS=$(3) > $(SIGNOFF_RUN)/$$step.out 2>&1; then result=PASS; else result=FAIL; fi; \
+	  printf "%-14s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_RUN)/$(1).txt; \
+	done
+endef
+
+.PHONY: signoff
+signoff:
+	@mkdir -p $(SIGNOFF_RUN)
+	@rm -f $(SIGNOFF_RUN)/*.txt
+	@start=$$(date +%s); \
+	( $(call signoff_lane,first,$(SIGNOFF_TILE_STEPS),8) ); \
+	( $(call signoff_lane,tile,$(SIGNOFF_LANE_TILE),4) ) & tile_lane=$$!; \
+	( $(call signoff_lane,top,$(SIGNOFF_LANE_TOP),8) ) & top_lane=$$!; \
+	wait $$tile_lane $$top_lane; \
+	( $(call signoff_lane,last,$(SIGNOFF_LAST_STEPS),4) ); \
+	for log in $(SIGNOFF_RUN)/*.out; do echo "==== $$log"; tail -n 30 $$log; done; \
+	echo "==== summary"; cat $(SIGNOFF_RUN)/first.txt $(SIGNOFF_RUN)/tile.txt $(SIGNOFF_RUN)/top.txt $(SIGNOFF_RUN)/last.txt \
+	  | tee $(SIGNOFF_RUN)/summary.txt; \
+	echo "total $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RUN)/summary.txt; \
+	if grep -q " FAIL " $(SIGNOFF_RUN)/summary.txt; then echo "SIGN-OFF RUN FAIL"; exit 1; fi; \
+	if [ $$(grep -cE " (PASS|FAIL) " $(SIGNOFF_RUN)/summary.txt) -ne 10 ]; then echo "SIGN-OFF RUN FAIL: a step did not report"; exit 1; fi; \
+	echo "SIGN-OFF RUN PASS"

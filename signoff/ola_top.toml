@@ -42,6 +42,7 @@ name = "ola_tile"
 lef = "build/ola_tile/ola_tile.lef"
 gds = "build/ola_tile/6_final.gds"
 lib = { slow = "build/ola_tile/ola_tile_slow.lib", typical = "build/ola_tile/ola_tile_typical.lib", fast = "build/ola_tile/ola_tile_fast.lib" }
+report = "build/signoff_tile/report.json"
 
 # Budgets of the ports that the specification leaves to the implementation (constraints/ola_top.sdc
 # gives the reasons), and of every port in the shift mode.

@@ -25,7 +25,7 @@ proc split_port_gating {source outputs} {
       error "port gating: [$gate getName] ahead of $output has no input from $source"
     }
   }
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
   set buffer [odb::dbInst_create $block $master ${source}_gating_buffer]
   set net [odb::dbNet_create $block ${source}_gating]
   [$buffer findITerm A] connect $port_net
@@ -34,14 +34,21 @@ proc split_port_gating {source outputs} {
     $iterm disconnect
     $iterm connect $net
   }
-  # Beside the input buffer that buffer_ports put at the port.
+
+  # Both buffers on the port's net stand at its pin and the net is kept as it is, because timing
+  # repair otherwise took the input buffer out and left the port driving 35 fF across the die.
+  set pin_box [[$block findBTerm $source] getBBox]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 4000, [$pin_box xMin]))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $row_height, [$pin_box yMin]))}]
   foreach iterm [$port_net getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lassign [[$iterm getInst] getLocation] x y
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-    }
+    set inst [$iterm getInst]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    set_dont_touch [get_cells [$inst getName]]
   }
+  set_dont_touch [get_nets [$port_net getName]]
   puts "port gating: ${source}_gating_buffer drives [llength $pins] gate inputs:\
     [lmap iterm $pins {concat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]"
 }
@@ -89,6 +96,11 @@ switch $::env(STAGE) {
   global {
     load_stage $::env(START)
     set_routing_layers -signal $signal_layers -clock $clock_layers
+
+    # SYNTHESIS BUFFERS
+    if {[info exists remove_synthesis_buffers] && $remove_synthesis_buffers} {
+      remove_buffers
+    }
 
     # GLOBAL PLACEMENT
     # Timing-driven with ideal clocks, since the tree is not built yet.

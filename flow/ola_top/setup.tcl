@@ -40,3 +40,9 @@ set max_utilization 80
 # (310 ps of a 374 ps port-to-port budget, run top-6), so they get a driver of their own from the
 # rst_n port.
 set port_gating {rst_n {rin_ready iout_valid}}
+
+# SYNTHESIS BUFFERS
+# The synthesized fanout buffers of rst_n group loads from all over the die, so the placed reset
+# trunk crossed the die four times (1.1 ns from the port to u_overlap.zones_done at global route,
+# run top-7). They are taken out before placement and the nets are buffered again where the loads are.
+set remove_synthesis_buffers 1
