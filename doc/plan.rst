@@ -403,8 +403,8 @@ figures are from the trial netlist, and the outline is fixed at RTL freeze.
    * - cells after scan, with taps
      - 2,254 um2, 58.6% of the core
    * - grid
-     - both sides whole multiples of 0.432 um and 2.16 um, so that a mirrored copy stays on the
-       tracks of the top
+     - width a whole multiple of 0.432 um and height of 2.16 um, so that a mirrored copy stays on
+       the tracks of the top
 
 The pins are in bit order from the south, so that each bit meets its own row of the datapath:
 

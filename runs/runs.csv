@@ -23,3 +23,7 @@ top-5,ola_top,global route,-225.8,-5462,-238.0,0,,4316,"tiles' clock pins off th
 top-6,ola_top,detailed placement,-154.2,-386.7,-44.2,,,3751,"every beat enters the overlap queue, output register ungated; worst path rst_n to rin_ready through a chain of wire buffers; ideal clocks"
 top-6,ola_top,clock tree,-135.0,-325.1,7.7,,,4469,"tiles' clock pins each on a register tree net near the mean arrival less 170 ps; aclk six root buffers; 7,125 hold buffers at a 30% limit; rst_n to rin_ready and iout_valid left"
 top-6,ola_top,global route,-397.7,-35194,-18.5,0,,4469,"before repair; stopped in setup repair by GRT-0229 in the incremental router, no database; every worst setup path starts at rst_n; hold into the tiles fixed"
+top-7,ola_top,detailed placement,-5.2,-5.2,-44.2,,,,"RTL c824a18; own BUFx4 from rst_n for rin_ready and iout_valid; ideal clocks"
+top-7,ola_top,clock tree,12.5,0,7.7,,,,"7,125 hold buffers; tiles' clock pins 209 to 390 ps at SS"
+top-7,ola_top,global route,-434.1,-32656,-18.5,0,,,"before repair; repair stuck at -394.3 on rst_n to u_overlap.zones_done (trunk through synthesis buffers); stopped"
+top-8,ola_top,detailed placement,-65.6,,-44.4,,,,"synthesis buffers removed (1,834); rst_n to iout_valid, port driving 35 fF after the input buffer was removed; stopped"

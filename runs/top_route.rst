@@ -294,3 +294,54 @@ RTL is again the one that run 4 placed at -0.1 ps. The change is still the fix f
 ``iout_ready`` to the queue's clock gates, and comes back once the ``rst_n`` net is distributed so that
 the port gating of ``rin_ready`` and ``iout_valid`` no longer hangs at the end of the synchronous reset
 trunk.
+
+Run 7: a gating buffer of its own, repair outside the incremental router
+------------------------------------------------------------------------
+
+Run 7 placed the RTL of commit c824a18, in which every beat enters the overlap queue again and the
+output register is ungated. The flow gave ``rin_ready`` and ``iout_valid`` a BUFx4 of their own from
+the ``rst_n`` input, placed beside the input buffer, and ran the global-route repair outside the
+incremental router, which had stopped run 6 with GRT-0229.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+   * - detailed placement (ideal clocks)
+     - -5.2
+     - -5.2
+     - -44.2
+   * - clock tree, after repair
+     - 12.5
+     - 0
+     - 7.7
+   * - global route, before repair
+     - -434.1
+     - -32,656
+     - -18.5
+
+The tree stage added 7,125 hold buffers. ``aclk`` got six root buffers, and the tiles' clock pins
+arrived between 209 and 390 ps at SS. Global route reached no overflow after 18 extra iterations
+and passed the point where run 6 had stopped. Setup repair then stayed at -394.3 ps on
+``u_overlap.zones_done`` from ``rst_n``, and we stopped the stage.
+
+The cause lay in the reset trunk. Synthesis had buffered ``rst_n`` into groups of loads from all
+over the die, so the placed trunk ran (142, 1), (121, 55), (71, 55), (22, 84), (120, 83),
+(221, 84), (163, 93), (71, 93), (69, 66), (168, 65), (219, 64), (223, 62) in um, and the path
+from the port to ``zones_done`` took 1.1 ns on the global routes.
+
+Run 8: synthesis buffers taken out
+----------------------------------
+
+Run 8 removed the synthesized buffers (1,834) ahead of global placement, so that repair buffered
+the reset nets where their loads are. Placement repair went from -138.9 to +13.0 ps, but detailed
+placement ended at -65.6 ps on ``rst_n`` to ``iout_valid`` (a port-to-port budget of 329 ps) and
+-14.4 ps on ``rst_n`` to ``rin_ready``. The gating buffer had been legalized at (122, 54) and not
+at the pin, and repair had taken out the port's input buffer, so the port drove 35 fF (81 ps).
+Hold at the kernel RAM was -44.4 ps with ideal clocks. We stopped the run after placement.
+
+The flow now places both buffers on the ``rst_n`` port net at the pin, as a BUFx12f, and keeps
+them and the net from repair (``split_port_gating`` in the placement script).
