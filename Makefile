@@ -187,11 +187,12 @@ top-picture:
 # CONTINUOUS INTEGRATION
 # Two lanes run side by side, each a series of steps in its own make: the function checks with
 # 8 threads, and the model, flow and constraint checks with 4. Every step runs, and the run fails if
-# any of them failed. MUTANTS= leaves the mutants out for a quick local run.
+# any of them failed. Coverage is checked from the RTL freeze on. MUTANTS= leaves the mutants out for
+# a quick local run.
 CI_THREADS = 8
 CI_FLOW_THREADS = 4
 MUTANTS = ,mutants
-CI_CHECKS = lock,design,bench$(MUTANTS)
+CI_CHECKS = lock,design,bench,coverage$(MUTANTS)
 CI_FUNCTION_STEPS = ci-function-top ci-function-tile
 CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
 	ci-floorplan
@@ -360,9 +361,10 @@ reset-sim:
 # if any step failed.
 SIGNOFF_RUN = build/signoff_run
 SIGNOFF_TILE_STEPS = tile-gds tile-views
-SIGNOFF_LANE_TILE = tile-signoff scan-sim-tile
-SIGNOFF_LANE_TOP = top-gds top-signoff scan-sim-top
+SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
+SIGNOFF_LANE_TOP = top-gds top-signoff top-handoff scan-sim-top
 SIGNOFF_LAST_STEPS = flat-timing targets reset-sim
+SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_LAST_STEPS))
 
 define signoff_lane
 	for step in $(2); do \
@@ -387,5 +389,5 @@ signoff:
 	  | tee $(SIGNOFF_RUN)/summary.txt; \
 	echo "total $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RUN)/summary.txt; \
 	if grep -q " FAIL " $(SIGNOFF_RUN)/summary.txt; then echo "SIGN-OFF RUN FAIL"; exit 1; fi; \
-	if [ $$(grep -cE " (PASS|FAIL) " $(SIGNOFF_RUN)/summary.txt) -ne 10 ]; then echo "SIGN-OFF RUN FAIL: a step did not report"; exit 1; fi; \
+	if [ $$(grep -cE " (PASS|FAIL) " $(SIGNOFF_RUN)/summary.txt) -ne $(SIGNOFF_STEP_COUNT) ]; then echo "SIGN-OFF RUN FAIL: a step did not report"; exit 1; fi; \
 	echo "SIGN-OFF RUN PASS"

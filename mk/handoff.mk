@@ -1,0 +1,94 @@
+# This file is read ahead of the Makefile's targets, whose first must stay the default goal.
+handoff_default_goal := $(.DEFAULT_GOAL)
+
+# HAND-OFF VIEWS
+# Each level is handed off from the routed database that exists, and is never built here. The
+# Liberty views are written one corner a session, without input drivers, from the extracted layout.
+HANDOFF_DIR = build/handoff
+HANDOFF_CORNERS = slow fast
+
+.PHONY: tile-handoff top-handoff flat-timing flat-timing-self-test flat-timing-force
+
+# handoff: level, its build folder
+define handoff
+	@for file in 6_final.odb 6_final.gds; do \
+	  if [ ! -f $(2)/$$file ]; then echo "handoff: $(2)/$$file is missing"; exit 1; fi; \
+	done
+	@if [ $(2)/6_final.gds -ot $(2)/6_final.odb ]; then echo "handoff: $(2)/6_final.gds is older than its database"; exit 1; fi
+	rm -rf $(HANDOFF_DIR)/$(1)
+	mkdir -p $(HANDOFF_DIR)/$(1)/logs
+	sha256sum $(2)/6_final.odb > $(HANDOFF_DIR)/$(1)/6_final.sha256
+	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
+	cp constraints/$(1).sdc $(HANDOFF_DIR)/$(1)/$(1).sdc
+	$(if $(filter ola_tile,$(1)),cp flow/ola_tile/slices.tcl $(HANDOFF_DIR)/$(1)/slices.tcl)
+	@for corner in $(HANDOFF_CORNERS); do \
+	  echo "handoff: $(1) at $$corner"; \
+	  DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) THREADS=$(THREADS) \
+	  CORNERS=$$corner OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/handoff.tcl \
+	    > $(HANDOFF_DIR)/$(1)/logs/$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$(1)/logs/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/handoff_manifest.py $(1) $(2) $(HANDOFF_DIR)/$(1)
+endef
+
+tile-handoff:
+	$(call handoff,ola_tile,$(TILE_DIR))
+
+top-handoff:
+	$(call handoff,ola_top,$(TOP_DIR))
+
+# FLAT TIMING
+# The top's netlist with every tile copy expanded from the tile's netlist and annotated from the
+# tile's SPEF, in one sta session for each mode and corner. It reads the hand-off netlists and
+# SPEFs, so both levels are handed off first, from the databases that exist. A session passes
+# only if sta exits with 0, prints no error and ends on its PASS line, so a negative slack fails
+# the target as well and is listed with its figure. The self-test runs after the sessions, and
+# the target fails if it fails.
+FLAT_DIR = build/flat_timing
+FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
+FLAT_STA = FLAT_HANDOFF_DIR=$(HANDOFF_DIR) FLAT_TOP_DIR=$(TOP_DIR) FLAT_TILE_DIR=$(TILE_DIR) THREADS=$(THREADS) \
+	sta -no_init -no_splash -exit scripts/flat_timing.tcl
+FLAT_SHOW = grep '^flat:\|^Error'
+
+# The self-test leaves the SPEF of the last tile copy out (FLAT_SELF_TEST=1), and passes only if
+# the session then fails on that copy's parasitics and finds no unannotated driver elsewhere.
+FLAT_SELF_TEST_LOG = $(FLAT_DIR)/self_test/func_slow.log
+FLAT_SELF_TEST_RUN = mkdir -p $(FLAT_DIR)/self_test; \
+	SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_SELF_TEST=1 FLAT_DIR=$(FLAT_DIR)/self_test $(FLAT_STA) \
+	  > $(FLAT_SELF_TEST_LOG) 2>&1; status=$$?; \
+	$(FLAT_SHOW) $(FLAT_SELF_TEST_LOG); \
+	if [ $$status = 0 ]; then echo "FLAT SELF-TEST FAIL: the session passed"; exit 1; fi; \
+	if ! grep -Eq '^flat: func_slow [0-9]+ drivers without parasitics in u_tile\[7\]$$' $(FLAT_SELF_TEST_LOG); then \
+	  echo "FLAT SELF-TEST FAIL: the session failed, but not on the parasitics of u_tile[7]"; exit 1; fi; \
+	if grep 'drivers without parasitics in' $(FLAT_SELF_TEST_LOG) | grep -vq 'in u_tile\[7\]$$'; then \
+	  echo "FLAT SELF-TEST FAIL: parasitics are missing outside u_tile[7] too"; exit 1; fi; \
+	echo "FLAT SELF-TEST PASS"
+
+flat-timing: $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.status)
+	@status=0; \
+	for session in $(FLAT_SESSIONS); do \
+	  log=$(FLAT_DIR)/$$session.log; result=$$(cat $(FLAT_DIR)/$$session.status); \
+	  if [ "$$result" = 0 ] && ! grep -q '^Error' $$log && [ "$$(grep '^flat:' $$log | tail -n 1)" = "flat: $$session PASS" ]; \
+	  then echo "$$session PASS"; else echo "$$session FAIL (exit $$result)"; status=1; fi; \
+	  $(FLAT_SHOW) $$log | grep -v " PASS$$" | sed 's/^flat: [a-z]*_[a-z]* /  /; s/^Error/  Error/'; \
+	done > $(FLAT_DIR)/summary.txt; \
+	echo "flat timing: self-test"; \
+	( $(FLAT_SELF_TEST_RUN) ) > $(FLAT_DIR)/self_test.out 2>&1 || status=1; \
+	tail -n 1 $(FLAT_DIR)/self_test.out >> $(FLAT_DIR)/summary.txt; \
+	if [ $$status = 0 ]; then echo "FLAT TIMING PASS" >> $(FLAT_DIR)/summary.txt; \
+	else echo "FLAT TIMING FAIL" >> $(FLAT_DIR)/summary.txt; fi; \
+	cat $(FLAT_DIR)/summary.txt; exit $$status
+
+# A session always records its exit status, so that the summary judges every session.
+$(FLAT_DIR)/%.status: flat-timing-force
+	@mkdir -p $(@D)
+	@rm -f $@
+	@echo "flat timing: $*"
+	@SIGNOFF_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_SELF_TEST=0 \
+	FLAT_DIR=$(@D) $(FLAT_STA) > $(@D)/$*.log 2>&1; echo $$? > $@
+
+flat-timing-force:
+
+flat-timing-self-test:
+	@$(FLAT_SELF_TEST_RUN)
+
+.DEFAULT_GOAL := $(handoff_default_goal)
