@@ -31,6 +31,15 @@ switch $::env(STAGE) {
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt
+
+    # SETUP AFTER HOLD
+    # Hold buffers that the reroute stretched left the top at -189.8 ps on aclk writes into the
+    # kernel RAM (run top-9), so setup is repaired once more on the final global routes.
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_setup.rpt
     check_placement -verbose
 
     # ANTENNAS
