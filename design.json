@@ -61,7 +61,8 @@
       "+test=axi +seed=4",
       "+test=axi +seed=5",
       "+test=reset_core +seed=6",
-      "+test=reset_axi +seed=7"
+      "+test=reset_axi +seed=7",
+      "+test=reset_commit +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

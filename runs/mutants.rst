@@ -41,17 +41,20 @@ Survivors and the tests that answer them
      - ``read_fire`` stuck at 1 in ``ola_axi`` (read data reloaded every cycle)
      - the read address moves after every handshake while ``s_axi_rready`` is held low
    * - top
-     - ``in_bank == g`` stuck at 1 in the overlap read enables
+     - ``in_bank == g`` stuck at 1 in the overlap read enables (mutant 100)
      - none: every bank reads on any overlap access, but a bank's read data is used only in the cycle
        after its own read, so no output can change (equivalent)
    * - top
-     - ``aclk_edge_next`` stuck at 1 in ``ola_feeder`` (loader and apodize take requests in any cycle)
-     - none yet: the only visible effect is a memory write response up to 8 ``clk`` cycles earlier,
-       which the interface allows, since it gives a bound and not an exact time
+     - ``aclk_edge_next`` stuck at 1 in ``aclk_phase`` in ``ola_feeder`` (mutant 90: loader and apodize
+       take requests in any cycle, while the core reset flag and the queue still use the true phase)
+     - none: a request is taken one ``clk`` cycle early, which shows only when the cycle gained is the
+       last free window slot of a row. The RTL then waits a row and the mutant does not, and both answer
+       within the bound. The interface gives the response time as a bound, with no exact or least time,
+       so no test that follows it can catch this
    * - top
-     - ``window_req`` inverted in ``request_dropped`` in ``ola_apodize``
-     - none yet: a waiting window write is taken twice and answered one ``aclk`` cycle later, within the
-       interface's bound
+     - ``window_req`` inverted in ``request_dropped`` in ``ola_apodize`` (mutant 107)
+     - ``reset_commit`` cuts committing writes with ``aresetn`` and requires the next commit to be
+       answered within the bound and written
    * - tile
      - ``slot != SLOT_STOP`` stuck at 1 in the tile's slot counter
      - none yet: it acts only on a row longer than ``79 + TAPS`` columns, which the feeder never sends;
@@ -80,10 +83,61 @@ Results
      - 17 of 20
      - the same at commit a1b5ecd, with an output queue change that was later taken back (the same
        three survivors)
+   * - top, with ``reset_commit``
+     - 30 of 30
+     - 18 of 20
+     - ``signoff run signoff/ola_top.toml --only mutants -j 4``, working tree on top of commit 4a74907
+       (RTL as frozen at c824a18)
    * - tile
      - 30 of 30
      - 19 of 20
      - ``signoff run signoff/ola_tile.toml --only mutants`` at commit 9792363
 
-The three survivors marked "none yet" are listed as weaknesses of the bench. Two of them would be caught
-if the interface gave exact response times, and the third by a tile-level bench.
+Two mutants survive at the top. Mutant 100 is equivalent, and mutant 90 changes only a response time
+that stays within the bound, which the interface allows. The tile's survivor would need a tile-level
+bench.
+
+Run reset_commit
+----------------
+
+Mutant 107 turns ``request_dropped`` into "request still high". The acknowledge of a window write that
+``aresetn`` dropped is then never cleared, since the request stays low. The four-phase request of the
+next commit is never raised and that commit waits for good. The run ``reset_axi`` did not catch it,
+because there the next commit followed at once. Its request was already high while the dropped write
+waited for its slot, so the mutant withheld that write's acknowledge, as the RTL does.
+
+``reset_commit`` uses the case ``reset_b``, whose zone 1 reads every word that the run writes. Those
+words are loaded with wrong data first. The run then asserts ``aresetn`` on the ``aclk`` edge 2 or 4
+``clk`` cycles after the handshake of a committing write:
+
+- Four window commits with the engine idle. ``aresetn`` is held for one to three ``aclk`` cycles, and
+  the next commit starts in the first cycle after the reset or 200 cycles later.
+- One kernel commit with the engine idle, followed by a whole kernel word.
+- One window commit placed to wait about a row for its slot in zone 0. The next commit starts about two
+  rows after the slot in which the cut write reaches the RAM.
+
+Every cut write must end with no response. The cut words get the data that the RAM already holds, so
+the outcome does not depend on whether the core took the write before the reset. Each next commit must
+be answered within the bound, and zone 1 must be bit-exact, which shows that it was written. The run
+takes 19,001 ``clk`` cycles. With mutant 107 applied by hand to a copy of the RTL, and again in the
+mutation check, the run fails at the first cut::
+
+    BENCH FAIL: no response 94 clk cycles after the committing write to 0x4644 (bound 93) (clk cycle 4141)
+
+The idle-engine cuts and the waiting cut each catch it on their own. The other nine runs are
+unchanged, and ``bench_zone_cycles`` is still 6,845.
+
+Mutant 90
+---------
+
+The mutant makes ``aclk_phase`` depend only on the core reset flag, so the apodize and the loader take a
+request in the ``clk`` cycle that begins at the ``aclk`` edge that raised it, one cycle before the RTL
+does. A window write can then go to the RAM one cycle sooner, which matters only when that cycle is the
+last free slot of a row. We applied the mutant by
+hand and swept the handshake over every position in a row during a zone (a probe that was not kept).
+At one position the RTL waited for the next row and answered 88 ``clk`` cycles after the handshake,
+while the mutant answered after 6. Every other position gave the same response time in both, and all
+ten runs pass with the mutant. The bound is 93 cycles, and the interface states no exact or least
+response time, so both designs meet it. A test that required the answer in 6 cycles would test this
+RTL and not the interface. The loader changes in the same way, where a kernel write can at most skip a
+wait of 8 cycles. We did not sweep kernel writes.

@@ -1496,6 +1496,125 @@ module ola_tb;
     report_responses();
   endtask
 
+  // RUN: AXI RESET AFTER A COMMIT
+  // aresetn on the aclk edge 2 or 4 clk cycles after the handshake of a
+  // committing write: with the engine idle, then during zone 0 while the
+  // write waits for its slot. The core may or may not have taken the write by
+  // then, so it carries the data that the RAM already holds. It gets no
+  // response, and the next commit, made at once or after the cut write has
+  // reached the RAM, is answered within the bound and written. Zone 1 reads
+  // the words that those commits write.
+  task automatic aresetn_after(input longint handshake, input int offset, input int edges);
+    if (offset > 2)
+      after_cycle(handshake + offset - 2);
+    aresetn = 1'b0;
+    repeat (edges)
+      start_at(START_ACLK);
+    aresetn = 1'b1;
+    @(negedge clk);
+    if (write_busy || read_busy)
+      fail("an AXI access outlasted aresetn");
+    if (cut_response != DROPPED)
+      fail($sformatf("commit cut by aresetn %0d clk cycles after its handshake: %s", offset,
+                     response_name(cut_response)));
+  endtask
+
+  task automatic run_reset_commit();
+    int word;
+    int following;
+    int write_response;
+    int window_set;
+    int kernel_set;
+    longint handshake;
+    longint next_free;
+    logic [31:0] status;
+    logic [63:0] data;
+    int offsets [4] = '{2, 2, 4, 2};
+    int edges [4] = '{1, 3, 2, 1};
+    bit at_once [4] = '{1'b1, 1'b0, 1'b1, 1'b0};
+    load_case(0, "reset_b");
+    window_set = zone_window_set(0, 1);
+    kernel_set = zone_kernel_set(0, 1);
+    if (zone_window_set(0, 0) == window_set || zone_kernel_set(0, 0) == kernel_set)
+      fail("case reset_b: zones 0 and 1 share a set");
+    load_sets(0, 0, 1, 1'b0);
+
+    // words that the commits after the cuts write, wrong until then
+    for (int cut = 0; cut < 5; cut++) begin
+      word = 80 * window_set + 40 + cut;
+      load_window_word(0, word, ~window_image[word]);
+    end
+    word = 8 * kernel_set + 6;
+    write_kernel_word(word, ~kernel_image[word]);
+
+    // window commits cut with the engine idle
+    for (int cut = 0; cut < 4; cut++) begin
+      word = 80 * window_set + 20 + cut;
+      following = 80 * window_set + 40 + cut;
+      data = window_image[word];
+      write_expect(ADDR_WINDOW + 16'(word * 8), data[31:0], 4'hF, OKAY);
+      cut_response = DROPPED;
+      fork
+        axi_write(ADDR_WINDOW + 16'(word * 8 + 4), data[63:32], 4'hF, START_ANY, cut_response);
+      join_none
+      wait_write_handshake(handshake);
+      aresetn_after(handshake, offsets[cut], edges[cut]);
+      data = window_image[following];
+      if (at_once[cut]) begin
+        axi_write(ADDR_WINDOW + 16'(following * 8), data[31:0], 4'hF, START_NOW, write_response);
+        if (write_response != OKAY)
+          fail($sformatf("write in the first cycle after aresetn: %s", response_name(write_response)));
+      end else begin
+        repeat (200) @(posedge clk);
+        write_expect(ADDR_WINDOW + 16'(following * 8), data[31:0], 4'hF, OKAY);
+      end
+      write_expect(ADDR_WINDOW + 16'(following * 8 + 4), data[63:32], 4'hF, OKAY);
+      $display("idle engine, aresetn %0d clk cycles after a window commit; the next commit answered on edge %0d",
+               offsets[cut], response_cycle);
+    end
+
+    // kernel commit cut with the engine idle
+    word = 8 * kernel_set + 2;
+    following = 8 * kernel_set + 6;
+    for (int lane = 0; lane < 7; lane++)
+      write_expect(ADDR_KERNEL + 16'(word * 32 + lane * 4), kernel_image[word][32 * lane +: 32], 4'hF, OKAY);
+    cut_response = DROPPED;
+    fork
+      axi_write(ADDR_KERNEL + 16'(word * 32 + 28), kernel_image[word][255:224], 4'hF, START_ANY, cut_response);
+    join_none
+    wait_write_handshake(handshake);
+    aresetn_after(handshake, 2, 1);
+    write_kernel_word(following, kernel_image[following]);
+    $display("idle engine, aresetn 2 clk cycles after a kernel commit; the next commit answered on edge %0d",
+             response_cycle);
+
+    // window commit cut while it waits for its slot in zone 0
+    select_stream(0);
+    push_zone(0, 0, 32'h0);
+    start_raster(0);
+    while (score_next < 160)
+      @(posedge clk);
+    word = 80 * zone_window_set(0, 0) + 70;
+    mark_free_slots(word, window_image[word]);
+    word = 80 * window_set + 24;
+    following = 80 * window_set + 44;
+    data = window_image[word];
+    write_expect(ADDR_WINDOW + 16'(word * 8), data[31:0], 4'hF, OKAY);
+    place_commit(word, data[63:32], handshake, next_free);
+    aresetn_after(handshake, 2, 1);
+    read_status(status);
+    if (status[3:0] != 0)
+      fail($sformatf("STATUS 0x%08h after aresetn", status));
+    after_cycle(next_free + 2 * (79 + taps));
+    load_window_word(0, following, window_image[following]);
+    $display("aresetn 2 clk cycles after a waiting window commit; the next commit answered on edge %0d",
+             response_cycle);
+
+    push_zone(0, 1, 32'h0);
+    finish_stream(case_zones[0]);
+    report_responses();
+  endtask
+
   // MAIN
   initial begin
     string test;
@@ -1561,6 +1680,10 @@ module ola_tb;
       "reset_axi": begin
         watchdog_cycles = 70000;
         run_reset_axi();
+      end
+      "reset_commit": begin
+        watchdog_cycles = 70000;
+        run_reset_commit();
       end
       default:
         fail($sformatf("unknown test %s", test));
