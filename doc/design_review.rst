@@ -44,7 +44,9 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - high
      - Every transfer uses levels qualified by ``aclk_phase``. The queue uses pointers, and the memory write
        uses a four-phase request and acknowledge.
-     - bench run ``axi`` (transfers on both ``clk`` phases, one BVALID per write)
+     - bench runs ``axi`` (transfers on both ``clk`` phases, one BVALID per write) and ``reset_commit``
+       (a committing write cut by ``aresetn`` gets no response, and the next commit is answered
+       within the bound and written)
      - run
    * - DR-4
      - The AXI register file's clock gate is enabled by its write strobe, which is 0 during reset, so its
