@@ -45,7 +45,9 @@ for {set column 0} {$column < 4} {incr column} {
   place_fixed [tile_pattern [expr {2 * $column + 1}]] $x $south_row_y MX
 }
 
-# Positions are rounded to the site and row grid.
+# Positions are rounded to the site grid in x. An SRAM's y is a whole number of M4 tracks, so that
+# its M4 pins lie centered on the tracks: the router met pins off the grid with DRT-0418 at the
+# kernel RAM and four line buffers, and stopped with DRT-0255 at the line buffers (run top-9).
 proc down {value pitch} {
   expr {floor($value / $pitch + 1e-6) * $pitch}
 }
@@ -63,9 +65,10 @@ set east_edge [expr {$die_width - $core_margin - 0.5}]
 # Line buffers in the west band, four on each side of the spine with the raster's path between
 # them, mirrored so that their pins face the feeder and the array.
 lassign [macro_size u_line0.*] line_width line_height
-set line_pitch [expr {$line_height + 2.03}]
-set north_y [up [expr {$north_row_y + 0.5}] 0.27]
-set south_y [down [expr {$spine_bottom - 0.5 - $line_height}] 0.27]
+set track 0.048
+set line_pitch [up [expr {$line_height + 2.03}] $track]
+set north_y [up [expr {$north_row_y + 0.5}] $track]
+set south_y [down [expr {$spine_bottom - 0.5 - $line_height}] $track]
 for {set bank 0} {$bank < 4} {incr bank} {
   place_fixed "u_line$bank.*" 2.16 [expr {$north_y + $bank * $line_pitch}] MY
   place_fixed "u_line[expr {$bank + 4}].*" 2.16 [expr {$south_y - $bank * $line_pitch}] MY
@@ -77,16 +80,16 @@ for {set bank 0} {$bank < 4} {incr bank} {
 lassign [macro_size u_overlap_bank0.*] bank_width bank_height
 set bank_pitch 11.34
 set bank_x [down [expr {$east_edge - $bank_width - 3 * $bank_pitch}] 0.054]
-set bank_y [down [expr {$spine_center - $bank_height / 2}] 0.27]
+set bank_y [down [expr {$spine_center - $bank_height / 2}] $track]
 for {set bank 0} {$bank < 4} {incr bank} {
   place_fixed "u_overlap_bank$bank.*" [expr {$bank_x + $bank * $bank_pitch}] $bank_y R0
 }
 lassign [macro_size u_kernel.*] kernel_width kernel_height
 set kernel_x [down [expr {$east_edge - $kernel_width}] 0.054]
-place_fixed "u_kernel.*" $kernel_x [up [expr {$core_margin + 1.35}] 0.27] R0
+place_fixed "u_kernel.*" $kernel_x [up [expr {$core_margin + 1.35}] $track] R0
 lassign [macro_size u_window.*] window_width window_height
 place_fixed "u_window.*" [down [expr {$east_edge - $window_width}] 0.054] \
-  [down [expr {$die_height - $keepout - 2.0 - $window_height}] 0.27] R0
+  [down [expr {$die_height - $keepout - 2.0 - $window_height}] $track] R0
 
 # KEEP-OUT
 # Nothing of ours is placed or routed below M8 in the northeast corner, which the chip gives to
