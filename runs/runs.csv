@@ -27,3 +27,7 @@ top-7,ola_top,detailed placement,-5.2,-5.2,-44.2,,,,"RTL c824a18; own BUFx4 from
 top-7,ola_top,clock tree,12.5,0,7.7,,,,"7,125 hold buffers; tiles' clock pins 209 to 390 ps at SS"
 top-7,ola_top,global route,-434.1,-32656,-18.5,0,,,"before repair; repair stuck at -394.3 on rst_n to u_overlap.zones_done (trunk through synthesis buffers); stopped"
 top-8,ola_top,detailed placement,-65.6,,-44.4,,,,"synthesis buffers removed (1,834); rst_n to iout_valid, port driving 35 fF after the input buffer was removed; stopped"
+top-9,ola_top,detailed placement,9.6,0,-44.4,,,3678,"rst_n port buffers at the pin, kept from repair; synthesis buffers removed; ideal clocks"
+top-9,ola_top,clock tree,11.3,0,7.7,,,4414,"30,581 cells, 12,824 buffers"
+top-9,ola_top,global route,-53.7,-53.7,8.3,0,,4515,"setup repaired again after hold (-189.8 without); aclk writes into the kernel RAM through hold buffers"
+top-9,ola_top,detailed route,,,,,,,"stopped at 20% with DRT-0255 at the line buffers' pins, which were off the M4 grid (DRT-0418)"

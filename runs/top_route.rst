@@ -345,3 +345,65 @@ Hold at the kernel RAM was -44.4 ps with ideal clocks. We stopped the run after 
 
 The flow now places both buffers on the ``rst_n`` port net at the pin, as a BUFx12f, and keeps
 them and the net from repair (``split_port_gating`` in the placement script).
+
+Run 9: port buffers at the pin, first detailed route
+----------------------------------------------------
+
+Run 9 kept both buffers on the ``rst_n`` port net at the pin and out of repair. The reset paths
+now met timing from placement on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold (ps)
+   * - detailed placement (ideal clocks)
+     - 9.6
+     - 0
+     - -44.4
+   * - clock tree, after repair
+     - 11.3
+     - 0
+     - 7.7
+   * - global route, before repair
+     - -119.3
+     - -6,224
+     - -32.2
+   * - global route, after setup and hold repair
+     - -189.8
+     - -391.8
+     - 8.3
+   * - the same, setup repaired again
+     - -53.7
+     - -53.7
+     - 8.3
+
+Before repair, the worst paths ran from ``rst_n`` into ``u_overlap.iout_data`` through one long
+trunk wire (130 ps of wire delay at a 391 ps slew), which setup repair mended (+10.1 ps). Hold repair
+then added 1,093 buffers, and after its reroute the ``aclk`` writes into the kernel RAM missed setup
+by 189.8 ps through sixteen hold buffers, some of them BUFx2 on 25 fF wires:
+
+::
+
+   u_axi.g_kernel_byte[11].byte_data[7]_reg (aclk) -> u_kernel.u_macro/wd_in[95] (clk)
+     hold11045/Y  26.6 fF  slew 179.2  ...  hold4008/Y  24.3 fF  slew 122.0
+     data arrival 1422.5, required 1232.8, slack -189.8
+
+A setup repair on the saved database brought it to +10.1 ps with hold at +8.3 ps, so the stage now
+repairs setup once more after hold. Rerun with that step, the stage ended at -53.7 ps on the same
+writes, because the last reroute lengthened an inverter's net again (307 ps slew).
+
+Detailed route then stopped at 20% of its first pass:
+
+::
+
+   [WARNING DRT-0418] Term u_line0.u_macro/rd_out[0] has no pins on routing grid
+   [ERROR DRT-0255] Maze Route cannot find path of net _09293_ in worker of routeBox
+   ( 7980 63840 ) ( 11970 67830 ).
+
+DRT-0418 listed every M4 pin of the kernel RAM and of line buffers 0, 3, 5 and 7, and the eleven
+DRT-0255 failures lay at line buffers and their neighbours. Every SRAM pin has its lower edge on a
+multiple of 0.048 um in its LEF, but the macros' y had been rounded to the 0.27 um rows. The
+floorplan now puts each SRAM's y on a whole number of M4 tracks, which centres every pin on a track.
