@@ -167,3 +167,42 @@ the others), and runs 4 and 5 had none set, so they used the defaults of ``.ci/r
      - 753
 
 Both ran while other flow runs shared the machine, so the step times vary by up to a minute.
+
+Run at RTL freeze
+-----------------
+
+From the RTL freeze on, the function steps check coverage as well, and the top's bench has its
+tenth run (``reset_commit``). We ran ``.ci/run`` from a clean clone of commit b55c4ba with an empty
+home folder, beside the sign-off run's tile flow at 8 threads, and it ended in CI PASS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Time (s)
+   * - ``ci-function-top`` (coverage 278 s, mutants 732 s of it)
+     - 736
+   * - ``ci-function-tile`` (coverage 267 s, mutants 561 s)
+     - 564
+   * - ``ci-model``
+     - 15
+   * - ``ci-tile-place``
+     - 334
+   * - ``tile-gate``
+     - 16
+   * - ``gate-self-test``
+     - 91
+   * - ``ci-early-tile``
+     - 47
+   * - ``ci-top-synth``
+     - 76
+   * - ``ci-early-top``
+     - 84
+   * - ``ci-floorplan``
+     - 2
+   * - total
+     - 1,300
+
+The run took 21.7 minutes, over the 20 minutes that CI aims at. The sign-off checks run their
+groups in parallel, so the lane's time is set by the mutants, and the machine was shared. The
+mutants caught were 100% and 90% (control) at the top, and 100% and 95% at the tile.
