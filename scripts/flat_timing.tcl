@@ -123,7 +123,8 @@ strictly {
 }
 
 # The mean here counts the tiles' registers, which sign-off of the top sees only through the tile's
-# Liberty, so the register that the port delays count from may differ from sign-off's.
+# Liberty, and the SRAMs' clock pins, which sdc.tcl leaves out only in openroad. The register that
+# the port delays count from may therefore differ from sign-off's.
 foreach {key pin} [array get ::clock_arrival::chosen] {
   lassign [split $key ,] clock label
   puts "flat: $session port delays of $clock count from $label"
@@ -242,9 +243,13 @@ report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -d
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $out_dir/${session}_hold.rpt
 foreach {check side} {setup max hold min} {
+  set worst {}
   foreach path [find_timing_paths -path_delay $side -group_path_count 5 -unique_paths_to_endpoint] {
-    puts [format "flat: $session $check %.1f ps from %s to %s" [get_property $path slack] \
-      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+    lappend worst [list [get_property $path slack] [get_full_name [get_property $path startpoint]] \
+      [get_full_name [get_property $path endpoint]]]
+  }
+  foreach path [lrange [lsort -real -index 0 $worst] 0 4] {
+    puts [format "flat: $session $check %.1f ps from %s to %s" {*}$path]
   }
 }
 

@@ -7,6 +7,15 @@ if {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)} {
   load_built_stage $::env(VIEW_STAGE)
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rc_rules
+
+  # Extraction alone leaves the timer without wires: the views came out up to 126 ps fast on
+  # clock-to-output and 33 ps short on the tree. The SPEF is written and read back first.
+  set spef $build_dir/logs/views_$::env(CORNERS).spef
+  write_spef $spef
+  if {![file isfile $spef]} {
+    error "views: write_spef wrote nothing, since no parasitics were extracted"
+  }
+  read_spef $spef
 } else {
   load_stage $::env(VIEW_STAGE)
   estimate_parasitics -placement
