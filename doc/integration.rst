@@ -45,7 +45,7 @@ Test
 Physical
 --------
 
-- The outline is fixed at RTL freeze. Until then the figures in the plan are estimates.
+- The outline is 282.528 x 235.44 um, fixed at the RTL freeze (commit c824a18).
 - A 30 x 30 um area at the northeast corner is kept free of cells and of the macro's routing for the chip's
   process and temperature monitor.
 - Raster pins are on the west edge, intensity pins on the east edge and the AXI4-Lite pins on the south

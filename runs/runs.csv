@@ -31,3 +31,7 @@ top-9,ola_top,detailed placement,9.6,0,-44.4,,,3678,"rst_n port buffers at the p
 top-9,ola_top,clock tree,11.3,0,7.7,,,4414,"30,581 cells, 12,824 buffers"
 top-9,ola_top,global route,-53.7,-53.7,8.3,0,,4515,"setup repaired again after hold (-189.8 without); aclk writes into the kernel RAM through hold buffers"
 top-9,ola_top,detailed route,,,,,,,"stopped at 20% with DRT-0255 at the line buffers' pins, which were off the M4 grid (DRT-0418)"
+signoff-1,ola_tile,sign-off,43.3,0,7.6,0,0,2313,"make signoff from a clean clone of 6a8b21e: SIGNOFF PASS, 27 checks; 4.11 mW, IR drop 0.37%; 9,839 stock DRC markers not judged"
+signoff-1,ola_top,detailed placement,8.9,0,-44.5,,,3684,"SRAMs on the M4 track grid; ideal clocks"
+signoff-1,ola_top,clock tree,7.2,0,6.2,,,4336,"29,418 cells, 11,654 buffers"
+signoff-1,ola_top,global route,-8.3,-8.3,6.3,0,,4474,"setup repaired again after hold; no DRT-0418 in detailed route"

@@ -17,48 +17,56 @@ findings are in [doc/design_review.rst](doc/design_review.rst) and the integrati
 
 ## Targets and results
 
-Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The tile is
-routed and passes its whole sign-off run; the top is placed and globally routed, and has had no sign-off
-run beyond the function checks. Figures that rest on the SRAMs' typical-only views are estimates.
+Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The RTL is
+frozen at commit c824a18. `make signoff` on a clean checkout (run signoff-1,
+[runs/signoff_run.rst](runs/signoff_run.rst)) built the tile to GDS and passed its whole sign-off run,
+and took the top through global route into detailed routing, where it still was when these records
+were written. The top has had no sign-off run beyond the function checks. Figures that rest on the
+SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 26 checks | `signoff run signoff/ola_tile.toml --record`, figures in [runs/signoff.csv](runs/signoff.csv) (commit 77ff1b9) |
-| Tile setup at SS, 889 ps, OCV | >= 0 | +42.8 ps | tile sign-off (routed, extracted) |
-| Tile hold at FF | >= 0 | +8.6 ps | tile sign-off |
-| Tile static IR drop | at most 1% | 0.37% | tile sign-off |
-| Tile power at TT, workload | | 4.11 mW | tile sign-off |
-| Tile DRC, LVS | clean | 0 judged markers, LVS pass | tile sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff` at commit 6a8b21e (run signoff-1) |
+| Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | signoff-1, tile sign-off (routed, extracted) |
+| Tile hold at FF | >= 0 | +7.6 ps | signoff-1, tile sign-off |
+| Tile static IR drop | at most 1% | 0.37% | signoff-1, tile sign-off |
+| Tile power at TT, workload | | 4.11 mW | signoff-1, tile sign-off |
+| Tile DRC, LVS | clean | 0 judged markers, LVS pass | signoff-1, tile sign-off |
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
-| Tile size | 27,000 cells planned | 15,304 cells synthesized, 15,934 routed at `TAPS` = 6 | tile-6, tile sign-off |
-| Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | tile-6, tile-7 |
-| Top setup at SS, 889 ps, placed | WNS >= -45 ps at placement | -0.1 ps, TNS -0.1 ps | top-4, ideal clocks, the RTL of this commit |
-| Top setup and hold at global route | >= 0 | -49.4 ps setup, -126.4 ps hold | top-4, not met |
-| Worst zone | at most 7,000 cycles | 6,844 cycles | bench run workload (`signoff run signoff/ola_top.toml --only bench`, commit 9792363) |
+| Tile size | 27,000 cells planned | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | signoff-1 |
+| Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | signoff-1 |
+| Top sign-off | SIGNOFF PASS | not run yet | |
+| Top setup and hold at global route | >= 0 | -8.3 ps setup, +6.3 ps hold | signoff-1, flow's own timing with estimated wires |
+| Top detailed route | no violation | 13,081 after the first pass, 8,295 half-way through the second | signoff-1, not finished |
+| Top IR drop, DRC, LVS, power | per the limits | not run yet | |
+| Flat timing over both levels | >= 0 | not run yet on a routed top | `make flat-timing` |
+| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, commit c824a18 and later |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
-| Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um (estimate until RTL freeze) | top-4 |
-| SLVT share | at most 32% | 0% tile, 0.2% top (placed) | tile sign-off, top-4 |
-| Coverage | 90% lines and branches | 100% and 100% | `signoff run signoff/ola_top.toml --only coverage` (commit 7d6e483, and again in the tile's sign-off) |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 17, tile 30 and 19 | [runs/mutants.rst](runs/mutants.rst), commit 9792363 |
-| Scan shift | every chain flushes | 4 tile chains, 16 top chains pass | `make scan-sim-tile`, `make scan-sim-top` (top at its clock tree stage) |
-| Reset, four-state | no control output unknown | pass | `python3 scripts/reset_sim.py --self-test` |
-| Top IR drop, DRC, LVS, routing | per the limits | not run yet | |
+| Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um, fixed at the RTL freeze | [doc/plan.rst](doc/plan.rst), section Floorplan |
+| SLVT share | at most 32% | 0% tile, 0.6% top at global route | signoff-1 (the top's `make targets` needs its final database) |
+| Coverage | 90% lines and branches | 100% and 100% | signoff-1 tile sign-off, and in CI from the freeze on |
+| Mutants | 26 of 30, 14 of 20 | top 30 and 18, tile 30 and 19 | CI at commit b55c4ba, [runs/mutants.rst](runs/mutants.rst) |
+| Scan shift | every chain flushes | 4 tile chains of 309 flip-flops pass; top not run on its routed netlist | `make scan-sim-tile` (signoff-1) |
+| Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` at commit 7f8bdf7 |
 
 ## Status
 
 Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
-`TAPS` = 6, the testbench (nine runs, all passing at both levels), the mutation check, the constraints by
-mode, the tile and top placed on the designed floorplan, and the tile signed off (routed, GDS, whole
-sign-off run with SIGNOFF PASS). Our own scan shift and four-state reset simulations pass.
+`TAPS` = 6, frozen at commit c824a18, the testbench (ten runs, all passing at both levels), the mutation
+check, coverage in CI, the constraints by mode, the tile built from a clean checkout by `make signoff`
+and signed off (routed, GDS, whole sign-off run with SIGNOFF PASS, hand-off views), and our own scan
+shift and four-state reset simulations.
 
-Open: the top is not signed off. At global route (run top-4) its hold into the tiles failed, because the
-tiles' clock pins arrive about 140 ps after the feeder's registers, and so did the path from `iout_ready`
-to the output queue's clock gates. Run top-6 moved the tiles' clock pins to an earlier branch of the tree
-(hold at global route -18.5 ps before repair) and tried an RTL fix for the `iout_ready` path, but its
-placement missed by 154 ps on the `rst_n` net, and the RTL fix was taken back
-([runs/top_route.rst](runs/top_route.rst)). The top has not been detail-routed. Flat timing over the hierarchy, `make signoff` from a clean
-checkout, RTL freeze and the outline are not done. Four mutants survive, one of them equivalent and three not caught yet, listed in
-[runs/mutants.rst](runs/mutants.rst). Open sign-off items are listed in [signoff/pending](signoff/pending).
+Open: the top is not signed off. In run signoff-1 it met timing at global route within 8.3 ps, but its
+detailed routing started with 13,081 violations and had not finished when these records were written,
+so the top has no GDS, no sign-off run, no hand-off and no flat timing from this run yet. The tile's
+Liberty views that signoff-1 built the top on had no wire parasitics (the clock-to-output arcs up to
+126 ps fast); commit 7f8bdf7 fixed the view script, so the top must be built again on the new views.
+One mutant survives that the interface's bound cannot catch, and one is equivalent
+([runs/mutants.rst](runs/mutants.rst)). Open sign-off items are listed in [signoff/pending](signoff/pending).
+
+The RTL is frozen at commit c824a18 (outline 282.528 x 235.44 um). A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Test
 
@@ -66,15 +74,24 @@ The test command, which `.ci/run` calls, is
 
     make ci
 
-It runs two lanes side by side: `signoff run --only lock,design,bench,mutants` at both levels, and the
-model's own checks, the tile's flow through global placement with its gate (no unconstrained endpoint, no
-constraint that matches nothing, no illegal macro, no unconnected supply) and the gate's self-test,
-`signoff run --early` at both levels and the floorplan check script. A clean run took 13 minutes
-([runs/ci.rst](runs/ci.rst)).
+It runs two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` at both levels,
+and the model's own checks, the tile's flow through global placement with its gate (no unconstrained
+endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply) and the gate's
+self-test, `signoff run --early` at both levels and the floorplan check script. A clean run took 22
+minutes ([runs/ci.rst](runs/ci.rst)).
 
-The back end is run by make targets a stage at a time (`tile-place`, `tile-cts`, `tile-grt`,
-`tile-route`, `tile-gds`, `tile-routed-views`, `tile-signoff`, and the same for the top), and the own
-checks by `make scan-sim-tile`, `make scan-sim-top` and `python3 scripts/reset_sim.py --self-test`.
+    make signoff
+
+rebuilds both levels from the RTL to GDS and runs the sign-off command at both levels, the hand-off,
+the scan shift simulations, flat timing, the target checks and the four-state reset simulation. Each
+step logs to `build/signoff_run/`, and the run fails if any step failed. From a clean clone its tile
+steps took 80 minutes, and the top's detailed route alone takes over an hour
+([runs/signoff_run.rst](runs/signoff_run.rst)).
+
+The back end can also be run a stage at a time (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`,
+`tile-gds`, `tile-views`, `tile-signoff`, and the same for the top). `make tile-handoff` and
+`make top-handoff` write each level's GDS, LEF, netlist, SPEF, SDC and Liberty views at SS and FF
+(one OpenROAD session a corner, without input drivers) to `build/handoff/`.
 
 ## Tools
 
