@@ -206,3 +206,6 @@ home folder, beside the sign-off run's tile flow at 8 threads, and it ended in C
 The run took 21.7 minutes, over the 20 minutes that CI aims at. The sign-off checks run their
 groups in parallel, so the lane's time is set by the mutants, and the machine was shared. The
 mutants caught were 100% and 90% (control) at the top, and 100% and 95% at the tile.
+
+A second run from a clean clone of commit 4bed50d, beside the top's detailed routing, also ended in
+CI PASS, in 1,177 s (``ci-function-top`` 698 s, ``ci-function-tile`` 479 s).
