@@ -35,3 +35,4 @@ signoff-1,ola_tile,sign-off,43.3,0,7.6,0,0,2313,"make signoff from a clean clone
 signoff-1,ola_top,detailed placement,8.9,0,-44.5,,,3684,"SRAMs on the M4 track grid; ideal clocks"
 signoff-1,ola_top,clock tree,7.2,0,6.2,,,4336,"29,418 cells, 11,654 buffers"
 signoff-1,ola_top,global route,-8.3,-8.3,6.3,0,,4474,"setup repaired again after hold; no DRT-0418 in detailed route"
+signoff-1,ola_top,detailed route,,,,,3683,,"13,081, 3,610 and 3,683 violations after the first three passes (97 min at 8 threads); not finished when recorded"

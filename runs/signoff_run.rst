@@ -88,12 +88,14 @@ more violations than the tile did:
 ::
 
    [INFO DRT-0199]   Number of violations = 13081.
-       Completing 50% with 8295 violations.
-       elapsed time = 00:20:58, memory = 19653.02 (MB).
+   [INFO DRT-0195] Start 1st optimization iteration.
+   [INFO DRT-0199]   Number of violations = 3610.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [INFO DRT-0199]   Number of violations = 3683.
 
-The tile's first pass left 2,420. The first pass took 32 minutes at 8 threads and the second was
-half done after 21, so the run could not reach the top's GDS, sign-off, hand-off, scan simulation,
-flat timing and target checks before these records were written. Where the violations lie was not
+The tile's passes left 2,420, 286 and 0. At 8 threads the top's first pass took 32 minutes, the
+second 39 and the third 26, so the run could not reach the top's GDS, sign-off, hand-off, scan
+simulation, flat timing and target checks before these records were written. Where the violations lie was not
 read, because the router writes its report only at the end.
 
 Tile views without wires

@@ -37,7 +37,7 @@ SRAMs' typical-only views are estimates.
 | Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | signoff-1 |
 | Top sign-off | SIGNOFF PASS | not run yet | |
 | Top setup and hold at global route | >= 0 | -8.3 ps setup, +6.3 ps hold | signoff-1, flow's own timing with estimated wires |
-| Top detailed route | no violation | 13,081 after the first pass, 8,295 half-way through the second | signoff-1, not finished |
+| Top detailed route | no violation | 13,081, 3,610 and 3,683 after the first three passes | signoff-1, not finished |
 | Top IR drop, DRC, LVS, power | per the limits | not run yet | |
 | Flat timing over both levels | >= 0 | not run yet on a routed top | `make flat-timing` |
 | Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, commit c824a18 and later |
@@ -58,7 +58,7 @@ and signed off (routed, GDS, whole sign-off run with SIGNOFF PASS, hand-off view
 shift and four-state reset simulations.
 
 Open: the top is not signed off. In run signoff-1 it met timing at global route within 8.3 ps, but its
-detailed routing started with 13,081 violations and had not finished when these records were written,
+detailed routing had 13,081, 3,610 and 3,683 violations after its first three passes and had not finished when these records were written,
 so the top has no GDS, no sign-off run, no hand-off and no flat timing from this run yet. The tile's
 Liberty views that signoff-1 built the top on had no wire parasitics (the clock-to-output arcs up to
 126 ps fast); commit 7f8bdf7 fixed the view script, so the top must be built again on the new views.
