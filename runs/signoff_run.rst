@@ -1,8 +1,8 @@
 Sign-off run from a clean checkout
 ==================================
 
-Run signoff-1 is ``make signoff`` on a clean clone of commit 6a8b21e (RTL frozen at c824a18), with
-``../shared`` beside it as in CI. It built the tile from the RTL to GDS at 8 threads, then ran the
+Run signoff-1 is ``make signoff`` on a clean clone of commit 6a8b21e (RTL frozen at c824a18), laid
+out as CI lays it out. It built the tile from the RTL to GDS at 8 threads, then ran the
 tile's sign-off, hand-off and scan simulation at 4 threads beside the top's flow, sign-off, hand-off
 and scan simulation at 8, and last flat timing, the target checks and the four-state reset
 simulation.
