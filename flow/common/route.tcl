@@ -60,7 +60,10 @@ switch $::env(STAGE) {
     if {![grt::have_routes]} {
       error "5_1_grt.odb holds no global routes"
     }
-    detailed_route -droute_end_iter 64 -verbose 1 \
+    # A level may bound the router's passes (droute_end_iter in its setup); the rest is left to
+    # sign-off's drc and the router's own report.
+    set end_iter [expr {[info exists droute_end_iter] ? $droute_end_iter : 64}]
+    detailed_route -droute_end_iter $end_iter -verbose 1 \
       -output_drc $build_dir/reports/5_2_route_drc.rpt
     save_stage 5_2_route
   }

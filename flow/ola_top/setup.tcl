@@ -27,6 +27,12 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
+# DETAILED ROUTE
+# A pass of the router over the top took 28 to 47 minutes at 8 threads and left 3,610 and then
+# 3,683 violations after its second and third (sign-off run 1). The passes are bounded so that a
+# sign-off run ends; what the router leaves is judged by sign-off's drc.
+set droute_end_iter 12
+
 # POWER GRID
 set strap_pitch 5.4
 
