@@ -170,7 +170,7 @@ switch $::env(STAGE) {
 
     # TIMING REPAIR
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $tree_hold_buffer_percent \
+    repair_hold -hold_margin $hold_margin -max_buffer_percent $tree_hold_buffer_percent \
       -max_utilization $max_utilization
     detailed_placement
     optimize_mirroring

@@ -27,7 +27,7 @@ switch $::env(STAGE) {
 
     estimate_parasitics -global_routing
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization $max_utilization
+    repair_hold -hold_margin $hold_margin -max_buffer_percent 20 -max_utilization $max_utilization
     global_route -start_incremental
     detailed_placement
     global_route -end_incremental -congestion_report_file $build_dir/reports/5_1_congestion_repair.rpt

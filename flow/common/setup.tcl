@@ -67,6 +67,24 @@ proc allow_slvt {} {
   set_dont_use *xp*_ASAP7_75t_SL
 }
 
+# Hold repair may take a level's delay cells (hold_delay_cells in its setup), which the platform's
+# list of cells not to use bars with the rest of *xp*. They are barred again after the repair, so
+# that setup repair never picks them.
+proc repair_hold {args} {
+  global hold_delay_cells
+  if {[info exists hold_delay_cells]} {
+    foreach pattern $hold_delay_cells {
+      unset_dont_use $pattern
+    }
+  }
+  repair_timing -hold {*}$args
+  if {[info exists hold_delay_cells]} {
+    foreach pattern $hold_delay_cells {
+      set_dont_use $pattern
+    }
+  }
+}
+
 proc set_parasitics {} {
   global platform_dir
   source $platform_dir/setRC.tcl

@@ -27,11 +27,19 @@ set signal_layers M2-M7
 set clock_layers M4-M7
 set layer_adjustment 0.25
 
+# HOLD DELAY CELLS
+# At global route in sign-off run 1, 3,233 BUFx2 stood in the 25 x 60 um west of the kernel RAM,
+# whose cells there covered up to 87% of the area with 2,000 signal pins in 100 um2, and the
+# router's first pass left 13,081 violations. After the tree of sign-off run 2, hold repair put
+# 6,085 BUFx2 on 2,698 endpoints; with the kit's delay cells free for it, the same repair put
+# 3,013 cells at the same slack and the densest 100 um2 held 1,424 pins (a test on that run's tree).
+set hold_delay_cells {HB*xp67_ASAP7_75t_L}
+
 # DETAILED ROUTE
 # A pass of the router over the top took 28 to 47 minutes at 8 threads and left 3,610 and then
 # 3,683 violations after its second and third (sign-off run 1). The passes are bounded so that a
-# sign-off run ends; what the router leaves is judged by sign-off's drc.
-set droute_end_iter 12
+# sign-off run ends; what the router leaves is in its report and judged by sign-off's drc.
+set droute_end_iter 8
 
 # POWER GRID
 set strap_pitch 5.4
