@@ -1,5 +1,7 @@
 include = "signoff/ola_top.limits.toml"
 design = "design.json"
+# The top holds eight tiles and fourteen SRAMs: each tool gets three times its usual time.
+patience = 3
 # aclk is divided 2:1 from clk outside the block, with coinciding rising edges
 related_clocks = [["clk", "aclk"]]
 
