@@ -36,10 +36,12 @@ set layer_adjustment 0.25
 set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 
 # DETAILED ROUTE
-# A pass of the router over the top took 28 to 47 minutes at 8 threads and left 3,610 and then
-# 3,683 violations after its second and third (sign-off run 1). The passes are bounded so that a
-# sign-off run ends; what the router leaves is in its report and judged by sign-off's drc.
-set droute_end_iter 8
+# A pass of the router over the top took 28 to 47 minutes at 8 threads and left 13,081, 3,610 and
+# then 3,683 violations after its first three (sign-off run 1). With the delay cells, the first
+# pass took over 50 minutes at 4 threads (a test on the global routes of sign-off run 3). The top
+# gets the first pass alone, so that a whole sign-off run ends in under five hours; what it leaves is in
+# the router's report and judged by sign-off's drc and lvs.
+set droute_end_iter 0
 
 # POWER GRID
 set strap_pitch 5.4
