@@ -27,7 +27,9 @@ set tile_wire_weight 1.0
 set clock_balance [dict get {ola_tile {} ola_top {aclk clk}} $design]
 
 # ROUTING
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fillers of each flavour that repair may use: with LVT fillers alone the top's final stage stopped
+# at its SLVT cells (DPL-0050, sign-off run 3).
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 set rc_rules $platform_dir/rcx_patterns.rules
 
 # Reads a stage after the tree, with propagated clocks and the port budgets against the tree's
