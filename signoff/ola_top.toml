@@ -18,6 +18,20 @@ name = "fakeram_256x64"
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
+# Register and memory offsets are of 32-bit words, and s_axi_wstrb picks the byte lanes.
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "AXI4-Lite offsets address 32-bit words, so the two low address bits are not read"
+
+# Only the ID register (0x4F4C in bits 31:16) drives the upper half of a read; the status and
+# zone registers read zero there.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[20]", "s_axi_rdata[21]", "s_axi_rdata[23]",
+         "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "these read-data bits are 0 in the ID register and in every other register, so they never rise"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -47,3 +47,23 @@ proc load_built_stage {name} {
   restrict_cells
   allow_slvt
 }
+
+# PORT NAMES
+# write_verilog writes a net under its own name, so a net that carries a port's name without being
+# on that port is shorted to it. The top's constant net scan_out[0], named before the scan chains
+# were stitched, drives s_axi_rdata[16], and the netlist that sign-off wrote from the top's final
+# database shorted the two ports (structure, sign-off run 3). Such a net is renamed.
+proc rename_port_named_nets {} {
+  set block [ord::get_db_block]
+  foreach port [$block getBTerms] {
+    set net [$block findNet [$port getName]]
+    if {$net ne "NULL" && $net ne [$port getNet]} {
+      set name [$port getName]_net
+      for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
+        set name [$port getName]_net$index
+      }
+      $net rename $name
+      puts "net [$port getName] is not on its port, and is renamed $name"
+    }
+  }
+}

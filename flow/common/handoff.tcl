@@ -29,21 +29,8 @@ if {$drivers} {
 }
 
 # PORT NAMES
-# write_verilog writes a net under its own name, so a net that carries a port's name without
-# being on that port would be shorted to it. The top's constant net scan_out[0], named before
-# the scan chains were stitched, is one, so such a net is renamed in this session.
-set block [ord::get_db_block]
-foreach port [$block getBTerms] {
-  set net [$block findNet [$port getName]]
-  if {$net ne "NULL" && $net ne [$port getNet]} {
-    set name [$port getName]_net
-    for {set index 1} {[$block findNet $name] ne "NULL"} {incr index} {
-      set name [$port getName]_net$index
-    }
-    $net rename $name
-    puts "handoff: net [$port getName] is not on its port, and is written as $name"
-  }
-}
+# A final database from before the final stage renamed them may still hold nets with a port's name.
+rename_port_named_nets
 
 # PARASITICS
 # extract_parasitics leaves the timer without them, so the SPEF is written and read back. The

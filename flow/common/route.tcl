@@ -76,6 +76,7 @@ switch $::env(STAGE) {
     filler_placement $fill_cells
     global_connect
     check_placement -verbose
+    rename_port_named_nets
     save_stage 6_final
     write_def $build_dir/6_final.def
 
