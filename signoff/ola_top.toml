@@ -32,6 +32,12 @@ names = ["s_axi_rdata[16]", "s_axi_rdata[17]", "s_axi_rdata[20]", "s_axi_rdata[2
          "s_axi_rdata[28]", "s_axi_rdata[29]", "s_axi_rdata[31]"]
 reason = "these read-data bits are 0 in the ID register and in every other register, so they never rise"
 
+# Synthesis maps the eight 16-bit terms of the reduction as two 64-bit words, so their registers
+# are named term[0][0..63] and term[1][0..63] where the RTL has term[0..7][0..15].
+[[retimed]]
+registers = ["u_reduce.term*"]
+reason = "synthesis stores the reduction's terms as two 64-bit words, so their registers carry other names"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -67,3 +67,22 @@ proc rename_port_named_nets {} {
     }
   }
 }
+
+# SUPPLIES OF KEPT CELLS
+# global_connect skips cells marked dont_touch (ODB-0383), so the rst_n port buffers kept at their
+# pin had no supply nets in the top's final database (grid pins, sign-off run 3). They are freed
+# for the connection and marked again.
+proc connect_all_supplies {} {
+  set kept {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      lappend kept $inst
+      $inst setDoNotTouch 0
+    }
+  }
+  global_connect
+  foreach inst $kept {
+    $inst setDoNotTouch 1
+  }
+  puts "supplies: [llength $kept] kept cells connected"
+}

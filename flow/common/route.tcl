@@ -74,7 +74,7 @@ switch $::env(STAGE) {
     # FILL
     # Filler cells carry only the rails, which the routed wires already clear.
     filler_placement $fill_cells
-    global_connect
+    connect_all_supplies
     check_placement -verbose
     rename_port_named_nets
     save_stage 6_final
