@@ -356,15 +356,19 @@ reset-sim:
 # SIGN-OFF RUN
 # Every level from the RTL to GDS, the command at both levels and the own scripts. The tile is built
 # first, since the top is placed on its routed views. The tile's sign-off then runs beside the top's
-# flow, and the checks that read both levels come last. Each step runs in a make of its own and logs
+# flow, and the top's sign-off and the checks that read both levels come last: the top's sign-off
+# reads the tile's report, which a tile sign-off still running has emptied (power, ir and levels in
+# sign-off run 3). Each step runs in a make of its own and logs
 # to build/signoff_run/STEP.out. A failed step doesn't stop the others, and the run fails at the end
 # if any step failed.
 SIGNOFF_RUN = build/signoff_run
 SIGNOFF_TILE_STEPS = tile-gds tile-views
 SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
-SIGNOFF_LANE_TOP = top-gds top-signoff top-handoff scan-sim-top
+SIGNOFF_LANE_TOP = top-gds top-handoff scan-sim-top
+SIGNOFF_TOP_STEPS = top-signoff
 SIGNOFF_LAST_STEPS = flat-timing targets reset-sim
-SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_LAST_STEPS))
+SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_TOP_STEPS) \
+  $(SIGNOFF_LAST_STEPS))
 
 define signoff_lane
 	for step in $(2); do \
@@ -383,9 +387,11 @@ signoff:
 	( $(call signoff_lane,tile,$(SIGNOFF_LANE_TILE),4) ) & tile_lane=$$!; \
 	( $(call signoff_lane,top,$(SIGNOFF_LANE_TOP),8) ) & top_lane=$$!; \
 	wait $$tile_lane $$top_lane; \
+	( $(call signoff_lane,judge,$(SIGNOFF_TOP_STEPS),8) ); \
 	( $(call signoff_lane,last,$(SIGNOFF_LAST_STEPS),4) ); \
 	for log in $(SIGNOFF_RUN)/*.out; do echo "==== $$log"; tail -n 30 $$log; done; \
-	echo "==== summary"; cat $(SIGNOFF_RUN)/first.txt $(SIGNOFF_RUN)/tile.txt $(SIGNOFF_RUN)/top.txt $(SIGNOFF_RUN)/last.txt \
+	echo "==== summary"; cat $(SIGNOFF_RUN)/first.txt $(SIGNOFF_RUN)/tile.txt $(SIGNOFF_RUN)/top.txt $(SIGNOFF_RUN)/judge.txt \
+	  $(SIGNOFF_RUN)/last.txt \
 	  | tee $(SIGNOFF_RUN)/summary.txt; \
 	echo "total $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RUN)/summary.txt; \
 	if grep -q " FAIL " $(SIGNOFF_RUN)/summary.txt; then echo "SIGN-OFF RUN FAIL"; exit 1; fi; \
