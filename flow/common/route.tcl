@@ -83,8 +83,13 @@ switch $::env(STAGE) {
     # REPORTS
     # Extraction drops the router's patches from the session, so it runs after the database is
     # written.
+    # Extraction alone leaves the timer without wires (see views.tcl): the top's final report read
+    # +67.1 ps of setup and -105.8 ps of hold where sign-off read -43.8 and -0.7 (sign-off run 3),
+    # so the SPEF is written and read back.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rc_rules
+    write_spef $build_dir/6_final.spef
+    read_spef $build_dir/6_final.spef
     report_stage 6_final
   }
 }
