@@ -39,7 +39,9 @@ registers = ["u_reduce.term*"]
 reason = "synthesis stores the reduction's terms as two 64-bit words, so their registers carry other names"
 
 [[inserted]]
-hold = { scan_en = 0 }
+# The tiles' scan_in pins, tied low in the RTL, are driven by the stitched chains. With scan_en low
+# they are not read: each tile's own equivalence and RTL checks hold scan_en at 0 and pass.
+hold = { scan_en = 0, "u_tile*/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after synthesis, and scan_out is tied low until then"
