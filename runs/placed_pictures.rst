@@ -18,6 +18,10 @@ longer side. Routing, the clock tree and the power grid are not drawn.
    * - ``ola_top_placed.png``
      - ``build/ola_top/3_4_detail.odb``
      - top-3 (282.528 x 235.44 um)
+   * - ``ola_top_routed.png``
+     - ``build/ola_top/5_2_route.odb`` (after the router, before fill)
+     - signoff-3, drawn by ``scripts/layout_picture.py`` with the tile's LEF, as ``make top-picture``
+       draws the placed one
 
 .. list-table::
    :header-rows: 1
@@ -43,3 +47,6 @@ in the southeast corner.
 
 The top picture is of run top-3, which was placed before the latest change to the overlap unit's
 RTL. The floorplan has not changed since.
+
+In the routed top (signoff-3) the cells crowd the kernel RAM's west edge in a half disc, where most
+of the router's violations lie (``runs/signoff_run.rst``).

@@ -36,3 +36,11 @@ signoff-1,ola_top,detailed placement,8.9,0,-44.5,,,3684,"SRAMs on the M4 track g
 signoff-1,ola_top,clock tree,7.2,0,6.2,,,4336,"29,418 cells, 11,654 buffers"
 signoff-1,ola_top,global route,-8.3,-8.3,6.3,0,,4474,"setup repaired again after hold; no DRT-0418 in detailed route"
 signoff-1,ola_top,detailed route,,,,,3683,,"13,081, 3,610 and 3,683 violations after the first three passes (97 min at 8 threads); not finished when recorded"
+signoff-3,ola_tile,sign-off,43.3,0,7.6,0,0,2313,"make signoff from a clean clone of b7ea478, resumed at later commits: SIGNOFF PASS, 27 checks"
+signoff-3,ola_top,detailed placement,-6.1,-10.0,-44.2,,,3681,"new tile views with extracted wires; ideal clocks"
+signoff-3,ola_top,clock tree,10.5,0,6.4,,,4187,"hold repair with the delay cells HB1-4xp67: 3,013 cells on 2,698 endpoints (6,085 BUFx2 in signoff-2)"
+signoff-3,ola_top,global route,-42.6,-121.0,0.9,0,,4261,"worst u_feeder.next_loaded_reg to zones_issued[14] through a placement detour"
+signoff-3,ola_top,detailed route,,,,,9081,,"first pass only, 28 min at 8 threads; 7,087 violations in the east band, most at the kernel RAM's and overlap banks' pin edges"
+signoff-3,ola_top,sign-off,-43.8,-991.5,-0.7,,,4003,"SIGNOFF FAIL at 7ca7f70: mirrored tiles misplaced in the GDS, a constant net shorted to scan_out[0], kept cells without supplies (all mended since)"
+signoff-3,ola_top,flat timing,-60.1,-3638.5,-1.1,,,,"make flat-timing on the top's hand-off: rst_n to u_overlap.iout_data at SS; u_feeder.col_data to u_tile[0] at FF"
+signoff-4,ola_top,sign-off,-43.8,-991.5,-0.7,,,4003,"SIGNOFF FAIL at a91b739, 20 checks pass (equiv and rtl pass at 10bf515); 113.9 mW; IR drop 11.1% VDD; 974 routing shorts; misses in signoff/pending"

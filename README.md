@@ -9,7 +9,7 @@ against the previous zone. Raster enters as a 48-bit stream, intensity leaves as
 AXI4-Lite port loads the kernel and window tables and queues zone descriptors. The tile is signed off;
 the top is not.
 
-![Placed top level](runs/ola_top_placed.png)
+![Routed top level, run signoff-3](runs/ola_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review
 findings are in [doc/design_review.rst](doc/design_review.rst) and the integration notes in
@@ -18,35 +18,39 @@ findings are in [doc/design_review.rst](doc/design_review.rst) and the integrati
 ## Targets and results
 
 Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The RTL is
-frozen at commit c824a18. `make signoff` on a clean checkout (run signoff-1,
-[runs/signoff_run.rst](runs/signoff_run.rst)) built the tile to GDS and passed its whole sign-off run,
-and took the top through global route into detailed routing, where it still was when these records
-were written. The top has had no sign-off run beyond the function checks. Figures that rest on the
-SRAMs' typical-only views are estimates.
+frozen at commit c824a18. `make signoff` on a clean checkout (run signoff-3, resumed at later commits,
+[runs/signoff_run.rst](runs/signoff_run.rst)) built both levels to GDS, passed the tile's whole
+sign-off run, and judged the top, which fails. Run signoff-4 judged the same routed top again after
+the faults of our own that signoff-3 found were mended; its misses stand in
+[signoff/pending](signoff/pending). Figures that rest on the SRAMs' typical-only views are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff` at commit 6a8b21e (run signoff-1) |
-| Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | signoff-1, tile sign-off (routed, extracted) |
-| Tile hold at FF | >= 0 | +7.6 ps | signoff-1, tile sign-off |
-| Tile static IR drop | at most 1% | 0.37% | signoff-1, tile sign-off |
-| Tile power at TT, workload | | 4.11 mW | signoff-1, tile sign-off |
-| Tile DRC, LVS | clean | 0 judged markers, LVS pass | signoff-1, tile sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff` (runs signoff-1 and signoff-3) |
+| Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | signoff-3, tile sign-off (routed, extracted) |
+| Tile hold at FF | >= 0 | +7.6 ps | signoff-3, tile sign-off |
+| Tile static IR drop | at most 1% | 0.37% | signoff-3, tile sign-off |
+| Tile power at TT, workload | | 4.11 mW | signoff-3, tile sign-off |
+| Tile DRC, LVS | clean | 0 judged markers, LVS pass | signoff-3, tile sign-off |
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
-| Tile size | 27,000 cells planned | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | signoff-1 |
-| Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | signoff-1 |
-| Top sign-off | SIGNOFF PASS | not run yet | |
-| Top setup and hold at global route | >= 0 | -8.3 ps setup, +6.3 ps hold | signoff-1, flow's own timing with estimated wires |
-| Top detailed route | no violation | 13,081, 3,610 and 3,683 after the first three passes | signoff-1, not finished |
-| Top IR drop, DRC, LVS, power | per the limits | not run yet | |
-| Flat timing over both levels | >= 0 | not run yet on a routed top | `make flat-timing` |
+| Tile size | 27,000 cells planned | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | signoff-3 |
+| Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | signoff-3, `make targets` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; equiv and rtl pass at 10bf515 | signoff-4 |
+| Top setup at SS, 889 ps, OCV | >= 0 | -43.8 ps, 71 endpoints | signoff-4 |
+| Top hold at FF | >= 0 | -0.7 ps, 1 endpoint | signoff-4 |
+| Top detailed route | no violation | 9,081 after the router's one pass; 974 shorts read by sign-off | signoff-3, signoff-4 |
+| Top DRC, LVS | clean | 11 routing rules; 480 shorts | signoff-4 |
+| Top static IR drop | at most 2% | 11.1% VDD, 7.2% VSS | signoff-4 |
+| Top power at TT, workload | | 113.9 mW, tiles at 4.11 mW each | signoff-4 |
+| Flat timing over both levels | >= 0 | -60.1 ps setup at SS, -1.1 ps hold at FF | `make flat-timing`, signoff-3 |
 | Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, commit c824a18 and later |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
 | Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um, fixed at the RTL freeze | [doc/plan.rst](doc/plan.rst), section Floorplan |
-| SLVT share | at most 32% | 0% tile, 0.6% top at global route | signoff-1 (the top's `make targets` needs its final database) |
-| Coverage | 90% lines and branches | 100% and 100% | signoff-1 tile sign-off, and in CI from the freeze on |
+| SLVT share | at most 32% | 0% tile, 0.68% top, 0.12% with the tiles | `make targets` on signoff-4's databases |
+| Top utilization | | 13.3% placed, 15.5% routed (of the free core) | `make targets` on signoff-4's databases |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | signoff-3 and signoff-4, and in CI from the freeze on |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 18, tile 30 and 19 | CI at commit b55c4ba, [runs/mutants.rst](runs/mutants.rst) |
-| Scan shift | every chain flushes | 4 tile chains of 309 flip-flops pass; top not run on its routed netlist | `make scan-sim-tile` (signoff-1) |
+| Scan shift | every chain flushes | tile: 4 chains of 309; top: 16 chains, 14,790 flip-flops with the tiles | `make scan-sim-tile` (signoff-3), `scripts/scan_sim.py ola_top` on signoff-4's database |
 | Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` at commit 7f8bdf7 |
 
 ## Status
@@ -55,15 +59,17 @@ Closed: the specification and review table, the bit-exact model and its cases, t
 `TAPS` = 6, frozen at commit c824a18, the testbench (ten runs, all passing at both levels), the mutation
 check, coverage in CI, the constraints by mode, the tile built from a clean checkout by `make signoff`
 and signed off (routed, GDS, whole sign-off run with SIGNOFF PASS, hand-off views), and our own scan
-shift and four-state reset simulations.
+shift and four-state reset simulations. The top is built to GDS, handed off, and judged by the
+sign-off command, the scan shift simulation (which passes), flat timing and the target checks.
 
-Open: the top is not signed off. In run signoff-1 it met timing at global route within 8.3 ps, but its
-detailed routing had 13,081, 3,610 and 3,683 violations after its first three passes and had not finished when these records were written,
-so the top has no GDS, no sign-off run, no hand-off and no flat timing from this run yet. The tile's
-Liberty views that signoff-1 built the top on had no wire parasitics (the clock-to-output arcs up to
-126 ps fast); commit 7f8bdf7 fixed the view script, so the top must be built again on the new views.
-One mutant survives that the interface's bound cannot catch, and one is equivalent
-([runs/mutants.rst](runs/mutants.rst)). Open sign-off items are listed in [signoff/pending](signoff/pending).
+Open: the top is not signed off. Run signoff-3 built it to GDS from a clean clone, with its detailed
+router limited to one pass so that the run ends: that pass left 9,081 violations, most at the pin
+edges of the kernel RAM and the overlap banks, where the cells crowd. Routing, DRC and LVS fail on
+them (run signoff-4). Setup misses by 43.8 ps and hold by 0.7 ps, one port register's clock skew and
+ten clock pins' slew at TT are over their limits, and the static IR drop is 11.1% at the east edge,
+which has not been diagnosed yet. Flat timing misses by 60.1 ps at SS. There is no ECO stage on the
+routed top. Each miss is a row in [signoff/pending](signoff/pending). One mutant survives that the
+interface's bound cannot catch, and one is equivalent ([runs/mutants.rst](runs/mutants.rst)).
 
 The RTL is frozen at commit c824a18 (outline 282.528 x 235.44 um). A later RTL change needs a reason
 from a report, a review or a failing test.
@@ -84,8 +90,9 @@ minutes ([runs/ci.rst](runs/ci.rst)).
 
 rebuilds both levels from the RTL to GDS and runs the sign-off command at both levels, the hand-off,
 the scan shift simulations, flat timing, the target checks and the four-state reset simulation. Each
-step logs to `build/signoff_run/`, and the run fails if any step failed. From a clean clone its tile
-steps took 80 minutes, and the top's detailed route alone takes over an hour
+step logs to `build/signoff_run/`, and the run fails if any step failed. Its steps in run signoff-3
+add up to about two and a half hours at 8 threads: 30 minutes for the tile to GDS, 55 for the top to
+GDS, 25 for the top's scan simulation and 40 for the top's sign-off, which runs after both lanes
 ([runs/signoff_run.rst](runs/signoff_run.rst)).
 
 The back end can also be run a stage at a time (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`,
