@@ -50,6 +50,7 @@ proc box {b} {
   list [expr {[$b xMin] / $dbu}] [expr {[$b yMin] / $dbu}] [expr {[$b xMax] / $dbu}] [expr {[$b yMax] / $dbu}]
 }
 proc quote {text} { return "\"[string map {\\ {} \" {}} $text]\"" }
+write_def $::env(CHECK_DEF)
 set out [open $::env(CHECK_JSON) w]
 puts $out "\{\"design\": [quote [$block getName]], \"die\": \[[join [box [$block getDieArea]] ,]\],"
 puts $out "\"core\": \[[join [box [$block getCoreArea]] ,]\],"
@@ -166,13 +167,44 @@ def extract(odb):
         facts = os.path.join(folder, "facts.json")
         with open(script, "w") as handle:
             handle.write(DUMP_TCL)
-        env = dict(os.environ, CHECK_ODB=odb, CHECK_JSON=facts)
+        rails = os.path.join(folder, "layout.def")
+        env = dict(os.environ, CHECK_ODB=odb, CHECK_JSON=facts, CHECK_DEF=rails)
         result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                                 env=env, capture_output=True, text=True)
         if result.returncode != 0 or not os.path.exists(facts):
             sys.exit("openroad could not read %s:\n%s" % (odb, result.stdout[-2000:] + result.stderr[-2000:]))
         with open(facts) as handle:
-            return json.load(handle)
+            found = json.load(handle)
+        found["rail_gaps"] = rail_gaps(rails)
+        return found
+
+
+# Each row's lower rail (an M2 followpin) reaches the straps above through M2-M3 vias. The longest
+# stretch of each rail between two vias, or between a row's end and its nearest via, in um.
+def rail_gaps(path):
+    rows, cuts, special = [], {}, False
+    with open(path) as handle:
+        for line in handle:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("ROW "):
+                words = line.split()
+                x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
+                rows.append((y, x, x + count * step))
+            elif line.startswith("SPECIALNETS"):
+                special = True
+            elif line.startswith("END SPECIALNETS"):
+                break
+            elif special:
+                match = re.search(r"M2 \d+ \+ SHAPE \S+ \( (-?\d+) (-?\d+) \) VIA23", line)
+                if match:
+                    cuts.setdefault(int(match.group(2)), []).append(int(match.group(1)))
+    gaps = []
+    for y, start, end in rows:
+        points = [start] + sorted(x for x in cuts.get(y, []) if start <= x <= end) + [end]
+        gap = max(b - a for a, b in zip(points, points[1:])) if len(points) > 2 else end - start
+        gaps.append([y / units, start / units, end / units, gap / units, len(points) - 2])
+    return gaps
 
 
 # CHECKS
@@ -240,6 +272,17 @@ def check(level, facts):
     if not set(facts["supply_layers"]) <= set(target["supply_layers"]) or not facts["supply_layers"]:
         faults.append("supply wires on %s, allowed %s" % (sorted(facts["supply_layers"]), target["supply_layers"]))
 
+    # rails: a rail with no via for more than two strap pitches was fed from far away (11.1% of
+    # static drop on the rows within the SRAM grids' halo, sign-off run 4)
+    limit = 2 * float(facts["settings"].get("strap_pitch", 0))
+    if not facts.get("rail_gaps"):
+        faults.append("no rows found")
+    far = [gap for gap in facts.get("rail_gaps", []) if gap[3] > limit]
+    if far:
+        worst = max(far, key=lambda gap: gap[3])
+        faults.append("%d rows have a rail stretch of over %.1f um without an M2-M3 via, the longest %.1f um "
+                      "in the row at y %.3f um from x %.2f to %.2f" % (len(far), limit, worst[3], worst[0], worst[1], worst[2]))
+
     # macros and keep-out
     for macro in facts["macros"]:
         allowed = target["orientations"].get(macro["master"])
@@ -282,7 +325,8 @@ def good_tile():
     return {"design": "ola_tile", "die": [0, 0, 38, 97], "core": [0.4, 0.5, 37.6, 96.5],
             "cell_area": 0.6 * 37.2 * 96, "scan_flops": 8, "plain_flops": 0, "macros": [],
             "pins": pins, "supply_layers": ["M1", "M2", "M5", "M6"], "cells": [],
-            "settings": {"signal_layers": "M2-M6", "clock_layers": "M4-M6"},
+            "settings": {"signal_layers": "M2-M6", "clock_layers": "M4-M6", "strap_pitch": "5.4"},
+            "rail_gaps": [[0.5 + 0.27 * row, 0.4, 37.6, 5.4, 7] for row in range(4)],
             "chains": [{"in": "scan_in[%d]" % c, "out": "scan_out[%d]" % c, "flops": 2, "blocks": 0}
                        for c in range(4)]}
 
@@ -302,6 +346,7 @@ def self_test():
         "plain flop": lambda f: f.update(plain_flops=1),
         "chain": lambda f: f["chains"][1].update(out=""),
         "chain length": lambda f: f["chains"][2].update(flops=1),
+        "rail": lambda f: f["rail_gaps"][1].__setitem__(3, 47.9),
     }
     for name, mutate in mutations.items():
         bad = copy.deepcopy(good)
@@ -312,11 +357,12 @@ def self_test():
         print("self-test: bad %s fails: %s" % (name, faults[0]))
     top = {"design": "ola_top", "die": [0, 0, 260, 200], "core": [1, 1, 259, 199], "cell_area": 12000.0,
            "scan_flops": 0, "plain_flops": 0, "pins": [], "supply_layers": ["M8"], "cells": [[240, 180, 241, 181]],
-           "settings": {"signal_layers": "M2-M7", "clock_layers": "M4-M7"},
+           "settings": {"signal_layers": "M2-M7", "clock_layers": "M4-M7", "strap_pitch": "5.4"},
+           "rail_gaps": [[136.35, 213.03, 281.45, 47.9, 4]],
            "chains": [{"in": "scan_in[%d]" % c, "out": "scan_out[%d]" % c, "flops": 0, "blocks": 1} for c in range(16)],
            "macros": [{"name": "u_kernel", "master": "fakeram7_256x256", "orient": "MY", "box": [150, 10, 183, 94]}]}
     faults, _ = check("ola_top", top)
-    for expected in ("keep-out", "is MY", "1.2:1"):
+    for expected in ("keep-out", "is MY", "1.2:1", "M2-M3 via"):
         if not any(expected in fault for fault in faults):
             sys.exit("self-test: the top passes with a fault: %s" % expected)
         print("self-test: bad top fails: %s" % [fault for fault in faults if expected in fault][0])

@@ -126,9 +126,12 @@ for {set chain 0} {$chain < 16} {incr chain} {
 place_edge_pins north M5 $scan 30.0 110.0
 
 # ROWS AND TAPS
-# The halo leaves no rows in the 3 um gaps between the overlap banks, which the grid's straps
-# can't reach. Rows that run into the keep-out end at its west edge.
-cut_rows -halo_width_x 1.62 -halo_width_y 0.54
+# Rows stop where the macro grids' halo begins ($macro_halo, pdn.tcl), since the core grid puts no
+# via on a rail inside it: the rails of the five rows within 2 um above the overlap banks had no
+# M2-M3 via from x 240 um to the east edge, and their cells saw 11.1% of static drop (sign-off run
+# 4). The halo leaves no rows in the 3 um gaps between the overlap banks, which the straps can't
+# reach either. Rows that run into the keep-out end at its west edge.
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 set keepout_x [expr {round([lindex $keepout_box 0] * $dbu)}]
 set keepout_y [expr {round([lindex $keepout_box 1] * $dbu)}]
 foreach row [$block getRows] {
@@ -144,7 +147,7 @@ foreach row [$block getRows] {
   }
 }
 tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
-  -halo_width_x 1.62 -halo_width_y 0.54
+  -halo_width_x $macro_halo -halo_width_y $macro_halo
 
 # POWER GRID
 source $flow_dir/ola_top/pdn.tcl

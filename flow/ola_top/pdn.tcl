@@ -26,12 +26,12 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
 # The tiles' M6 straps are their supply pins, joined from the M7 straps that cross them.
-define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ola_tile -halo {1.0 1.0 1.0 1.0}
+define_pdn_grid -name tiles -voltage_domains CORE -macro -cells ola_tile -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid tiles -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS
 # Their supply pins are M4 bars, joined from the M5 straps that cross them.
-define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -halo {2.0 2.0 2.0 2.0}
+define_pdn_grid -name srams -voltage_domains CORE -macro -cells $sram_masters -halo [lrepeat 4 $macro_halo]
 add_pdn_connect -grid srams -layers {M4 M5}
 
 pdngen

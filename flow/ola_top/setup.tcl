@@ -45,6 +45,8 @@ set droute_end_iter 0
 
 # POWER GRID
 set strap_pitch 5.4
+# Halo of the macro grids around the tiles and SRAMs, and of the rows around every macro, in um.
+set macro_halo 2.0
 
 # PLACEMENT
 set place_density 0.62
