@@ -218,8 +218,7 @@ row in ``signoff/pending``:
      - scan inputs of ``u_loader``'s capture registers
    * - ir
      - 11.1% on VDD, 7.2% on VSS, for 2%
-     - the intensity output buffers at the east edge (281.2, 136.4 um), east of the last M9 strap;
-       not diagnosed further
+     - the intensity output buffers at the east edge (281.2, 136.4 um); see below
    * - record
      - no top row in ``runs/signoff.csv``
      - recorded once the routing is finished
@@ -227,6 +226,19 @@ row in ``signoff/pending``:
 Passed: lock, size, design, structure, grid, crossings, placement, bench, parasitics, corners,
 coverage, exceptions, constrained, sdc, power (113.9 mW at TT over the workload, the tiles counted
 with 4.11 mW each), macros, gatesim, mutants, levels and goals.
+
+IR drop
+~~~~~~~
+
+The drop of signoff-4 (``build/signoff_top/ir/VDD.voltage.csv``) rises steadily from west to east
+along three rows just above the overlap banks (y 135.27 to 136.35 um: 0.675 V at x 241 um, 0.622 V at
+x 280 um), while the row at y 136.89 um stays above 0.690 V. The rows' rails carried no M2-M3 via
+from x 240 um to the east edge: the core grid puts none inside the SRAM grid's 2 um halo, and the
+rows were cut at 0.54 um from the macros. The same held below the banks (y 99.36 to 99.90 um), in
+all 65 rows with a rail stretch of 47.9 um without a via. Commit 9713141 stops the rows, the taps
+and both macro grids at one halo of 2 um; a floorplan at that commit has no rail stretch over
+5.4 um, and ``scripts/check_floorplan.py`` now fails a stretch over two strap pitches (it fails
+signoff-3's top). The top has not been routed and judged at that commit.
 
 Own scripts on the routed top
 -----------------------------

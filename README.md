@@ -40,7 +40,7 @@ the faults of our own that signoff-3 found were mended; its misses stand in
 | Top hold at FF | >= 0 | -0.7 ps, 1 endpoint | signoff-4 |
 | Top detailed route | no violation | 9,081 after the router's one pass; 974 shorts read by sign-off | signoff-3, signoff-4 |
 | Top DRC, LVS | clean | 11 routing rules; 480 shorts | signoff-4 |
-| Top static IR drop | at most 2% | 11.1% VDD, 7.2% VSS | signoff-4 |
+| Top static IR drop | at most 2% | 11.1% VDD, 7.2% VSS (rows inside the SRAM grids' halo; floorplan mended since, not rebuilt) | signoff-4 |
 | Top power at TT, workload | | 113.9 mW, tiles at 4.11 mW each | signoff-4 |
 | Flat timing over both levels | >= 0 | -60.1 ps setup at SS, -1.1 ps hold at FF | `make flat-timing`, signoff-3 |
 | Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, commit c824a18 and later |
@@ -66,8 +66,9 @@ Open: the top is not signed off. Run signoff-3 built it to GDS from a clean clon
 router limited to one pass so that the run ends: that pass left 9,081 violations, most at the pin
 edges of the kernel RAM and the overlap banks, where the cells crowd. Routing, DRC and LVS fail on
 them (run signoff-4). Setup misses by 43.8 ps and hold by 0.7 ps, one port register's clock skew and
-ten clock pins' slew at TT are over their limits, and the static IR drop is 11.1% at the east edge,
-which has not been diagnosed yet. Flat timing misses by 60.1 ps at SS. There is no ECO stage on the
+ten clock pins' slew at TT are over their limits, and the static IR drop is 11.1% on rows whose
+rails had no via inside the overlap banks' grid halo; the floorplan now stops rows at that halo,
+but the top has not been rebuilt since. Flat timing misses by 60.1 ps at SS. There is no ECO stage on the
 routed top. Each miss is a row in [signoff/pending](signoff/pending). One mutant survives that the
 interface's bound cannot catch, and one is equivalent ([runs/mutants.rst](runs/mutants.rst)).
 
