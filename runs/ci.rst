@@ -209,3 +209,7 @@ mutants caught were 100% and 90% (control) at the top, and 100% and 95% at the t
 
 A second run from a clean clone of commit 4bed50d, beside the top's detailed routing, also ended in
 CI PASS, in 1,177 s (``ci-function-top`` 698 s, ``ci-function-tile`` 479 s).
+
+A run from a clean clone of commit 110d474 (the sign-off records of runs 3 and 4), with an empty home
+folder, beside a 4-thread test route of the top, ended in CI PASS in 1,155 s (``ci-function-top``
+613 s, ``ci-function-tile`` 542 s, the flow lane's steps as above).
