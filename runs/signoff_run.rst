@@ -142,6 +142,20 @@ the pin edges stayed crowded. A pass of
 the router over the top takes about half an hour, and signoff-1's second and third passes ended
 at 3,610 and 3,683; a whole sign-off run could not wait for more.
 
+Test: bands along the pin edges
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A test in a scratch copy of commit 1e84513, not in the repository, rebuilt the top from the
+floorplan at 4 threads with partial placement blockages (``create_blockage -max_density 40``) in a
+14 um band west of the kernel RAM, the first overlap bank and the window RAM, and a 6 um band east
+of each line buffer. They steered global placement and were removed before legalization, since the
+legalizer takes any blockage as closed (``DPL-0004 Placed in rows check failed (1103)`` when they
+stayed). Global route ended at -38.6 ps of setup and +9.4 ps of hold (signoff-3: -42.6 and +0.9),
+and the router's first pass, in 56 minutes at 4 threads, left 7,853 violations against 9,081:
+6,130 in the east band (7,087), 1,357 in the west band (1,590). The densest squares moved west of
+the bands (x 210 to 230 um), so the east band's logic is crowded as a whole, not only at the pin
+edges. The bands were not taken into the flow.
+
 Top sign-off (7ca7f70)
 ~~~~~~~~~~~~~~~~~~~~~~
 
