@@ -213,3 +213,7 @@ CI PASS, in 1,177 s (``ci-function-top`` 698 s, ``ci-function-tile`` 479 s).
 A run from a clean clone of commit 110d474 (the sign-off records of runs 3 and 4), with an empty home
 folder, beside a 4-thread test route of the top, ended in CI PASS in 1,155 s (``ci-function-top``
 613 s, ``ci-function-tile`` 542 s, the flow lane's steps as above).
+
+A run from a clean clone of commit 3f2290a (the top's floorplan with one macro halo and the
+floorplan check's rail test), beside the same test route, ended in CI PASS in 1,228 s
+(``ci-function-top`` 698 s, ``ci-function-tile`` 530 s, ``ci-floorplan`` 3 s with the new self-test).
