@@ -149,9 +149,10 @@ testbench run, assertion or flow run that covers it, and the status column says 
        uncertainty of every path between the clocks, in both directions, and the integration notes make it a
        chip-level check.
      - the constraints of ``ola_top``, timed at the top's placement and clock tree (run top-4: the worst
-       placed path is a crossing, at -0.1 ps); ``signoff run`` timing at each corner needs the routed
-       top and is not run yet; integration notes
-     - run at placement
+       placed path is a crossing, at -0.1 ps); ``signoff run`` timing of the routed top at each corner
+       (run signoff-4: worst setup path a crossing, ``u_axi.aclk_toggle_reg`` to
+       ``u_apodize.write_data[57]_reg``, at -43.8 ps); integration notes
+     - run; fails on the routed top (pending)
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the
