@@ -44,3 +44,4 @@ signoff-3,ola_top,detailed route,,,,,9081,,"first pass only, 28 min at 8 threads
 signoff-3,ola_top,sign-off,-43.8,-991.5,-0.7,,,4003,"SIGNOFF FAIL at 7ca7f70: mirrored tiles misplaced in the GDS, a constant net shorted to scan_out[0], kept cells without supplies (all mended since)"
 signoff-3,ola_top,flat timing,-60.1,-3638.5,-1.1,,,,"make flat-timing on the top's hand-off: rst_n to u_overlap.iout_data at SS; u_feeder.col_data to u_tile[0] at FF"
 signoff-4,ola_top,sign-off,-43.8,-991.5,-0.7,,,4003,"SIGNOFF FAIL at a91b739, 20 checks pass (equiv and rtl pass at 10bf515); 113.9 mW; IR drop 11.1% VDD; 974 routing shorts; misses in signoff/pending"
+halo-1,ola_top,detailed placement,5.5,0,-44.1,,,3679,"commit c8b297a, one 2 um macro halo for rows, taps and grids; check_floorplan.py PASS with the rail test (longest rail stretch without a via within 10.8 um)"

@@ -252,7 +252,9 @@ rows were cut at 0.54 um from the macros. The same held below the banks (y 99.36
 all 65 rows with a rail stretch of 47.9 um without a via. Commit 9713141 stops the rows, the taps
 and both macro grids at one halo of 2 um; a floorplan at that commit has no rail stretch over
 5.4 um, and ``scripts/check_floorplan.py`` now fails a stretch over two strap pitches (it fails
-signoff-3's top). The top has not been routed and judged at that commit.
+signoff-3's top). At commit c8b297a the top placed legally (run halo-1: +5.5 ps of setup with
+ideal clocks, 22,129 cells) and passed ``check_floorplan.py``, the rail test included; it has not
+been routed and judged at that commit.
 
 Own scripts on the routed top
 -----------------------------
