@@ -24,6 +24,12 @@ Parameters
 13,610 and 15,682 cells at ``TAPS`` = 4, 5 and 6 (``runs/taps.rst``), so ``TAPS`` is 6, the value nearest
 the planned 27,000 cells a tile. Everything below is written for any ``TAPS`` from 4 to 6.
 
+The planned size was corrected from that first synthesis. The first estimate was 231,000 cells in all
+(27,000 a tile and some 15,000 for the top's own logic); measured at ``TAPS`` = 6 the design is about
+145,000 (eight tiles of about 15,300 and the top's own cells). The function is complete at that size,
+and nothing is added to reach the first estimate. The size limit of each level is a ceiling at twice
+its planned size: 32,000 cells for the tile, 30,000 for the top's own cells.
+
 .. list-table::
    :header-rows: 1
 

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 54000
+cells = 32000
 
 [limits]
 ir_drop_pct = 1.0
@@ -20,3 +20,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+[[goal]]
+figure = "die_area_um2"
+min = 3977
+max = 3979

@@ -60,3 +60,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_zone_cycles"
 max = 7000
+
+[[goal]]
+figure = "die_area_um2"
+min = 66518
+max = 66519
