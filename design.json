@@ -11,6 +11,7 @@
     "rtl/ola_tile_compressor.sv",
     "rtl/ola_tile.sv",
     "rtl/ola_axi.sv",
+    "rtl/ola_aclk_phase.sv",
     "rtl/ola_feeder.sv",
     "rtl/ola_coef_loader.sv",
     "rtl/ola_reduce.sv",

@@ -273,24 +273,32 @@ Resets
 ``rst_n`` resets the ``clk`` logic and ``aresetn`` the ``aclk`` logic. Either can be asserted alone, for
 any number of its own cycles, and either can rise in any cycle.
 
-While ``rst_n`` is low
-~~~~~~~~~~~~~~~~~~~~~~~
+``rst_n`` is registered beside its pin and again beside each ``clk`` unit and each tile, so the ``clk``
+logic sees the pin two cycles late, all units in the same cycles. If ``rst_n`` is low at the pin in cycles
+t to p - 1 and high in cycle p, the core is in reset in cycles t + 2 to p + 1; a pulse of one cycle
+resets it for one cycle. Below, "the core reset" means these cycles. ``aresetn`` acts on the ``aclk``
+logic directly, in the ``aclk`` cycles in which it is low.
 
-- ``rin_ready`` and ``iout_valid`` are low, and a beat offered on either port is not taken.
+While the core is in reset
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- ``rin_ready`` and ``iout_valid`` are low, and a beat offered on either port is not taken. Each port
+  closes with its own unit's reset stage, so it is open in the two cycles between the pin falling and
+  the core reset, and a beat taken in them is dropped with the rest.
 - Everything in flight is dropped: raster not yet broadcast, columns, terms, pixels and intensity beats not
   yet sent. A zone cut by the reset sends no more beats.
 - The descriptor queue is emptied on both sides: the read pointer follows the write pointer, so a
   descriptor pushed before the reset is never used.
 - A memory write taken by the core is dropped. The ``aclk`` side ends it with SLVERR.
-- The core reset flag is set. It holds until an ``aclk`` edge has sampled it after ``rst_n`` rises, and
+- The core reset flag is set. It holds until an ``aclk`` edge has sampled it after the core reset ends, and
   the AXI port refuses core-side accesses (see Responses) while it is seen.
 - ``ZONES`` returns to 0. The first zone after the reset ignores its held margin.
 - Unchanged: the ``aclk`` registers, the staging words, the contents of all SRAMs.
 
-In the first cycle after ``rst_n`` rises, ``rin_ready`` and ``iout_valid`` are still low. ``rin_ready``
-rises within two cycles if the line buffers have room. Raster sent after the reset starts a new zone at
-its row 0. A core-side AXI access in the first ``aclk`` cycle after ``rst_n`` rises can still be refused;
-from the second ``aclk`` cycle on it is served.
+In the first cycle after the core reset ends (cycle p + 2), ``rin_ready`` and ``iout_valid`` are still
+low. ``rin_ready`` rises in cycle p + 3 or p + 4 if the line buffers have room. Raster sent after the reset starts a new zone at its row 0. A
+core-side AXI access in the first ``aclk`` cycle after the core reset ends can still be refused; from the
+second ``aclk`` cycle on it is served.
 
 While ``aresetn`` is low
 ~~~~~~~~~~~~~~~~~~~~~~~~

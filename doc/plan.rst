@@ -378,6 +378,25 @@ Resets are active low and synchronous to their own clock, and each can be assert
 front of flip-flops that reset is enabled while its reset is asserted. What each reset does is specified in
 the interface document.
 
+``rst_n`` reaches about 20,000 registers over the whole die, and from its pin there is too little of a
+cycle to cross the die and fan out. It is registered beside its pin (``rst_pin_n``) and again beside each
+``clk`` unit and each tile (``rst_feeder_n`` and the like), so every ``clk`` register enters and leaves
+reset two cycles after the pin, all in the same cycle, and each reset path is a short one inside a
+unit. Each port is closed by its own unit's stage, so no beat is taken while the logic behind the
+port is in reset, and the ready and valid registers come out of reset low. ``aresetn`` reaches only the
+AXI slave, beside its pins, and acts directly.
+
+The ``aclk`` phase is derived beside each unit that uses it (``ola_aclk_phase`` in the feeder, the
+coefficient loader and the window multiply), from the one ``aclk`` toggle and the unit's own reset
+stage, so that no phase path runs from the AXI slave to the feeder and back across the die. The copies
+have the same inputs and reset timing, so they agree in every cycle; a check in the top level's RTL
+compares them, and compares the phase with the ``aclk`` level, in every simulation.
+
+The kernel RAM's write word and address are copied into ``clk`` registers when the core takes the
+request, one cycle before the RAM write, as the window multiply already does for the window RAM. The
+``aclk`` crossing then ends at those registers, and the RAM's write pins are driven from ``clk``
+registers beside them.
+
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 200 MHz. Every
 flip-flop is a scan flip-flop, and scan chains never mix ``clk`` and ``aclk``. Clock gates are ICG cells
 behind ``ola_clock_gate``, with the test enable driven by ``scan_en``.

@@ -25,7 +25,8 @@ module ola_apodize
   input  logic        window_req,
   input  logic [7:0]  window_addr,
   input  logic [63:0] window_data,
-  input  logic        aclk_phase,
+  input  logic        aclk_toggle,
+  output logic        aclk_phase,            // this unit's copy, for the top level's check
   output logic        window_ack,
 
   output logic        pixel_valid,
@@ -151,8 +152,9 @@ module ola_apodize
   assign wy_read = wy_needed && head_valid && !capture_valid;
   assign write_slot = write_pending && !capture_valid && !wy_read;
 
-  assign window_ce = capture_valid || wy_read || write_slot;
-  assign window_we = write_slot;
+  // No write is made in a cycle of core reset.
+  assign window_ce = capture_valid || wy_read || (write_slot && rst_n);
+  assign window_we = write_slot && rst_n;
   assign window_ram_addr = write_slot ? write_addr : engine_addr;
   assign window_wdata = write_data;
 
@@ -173,6 +175,17 @@ module ola_apodize
   end
 
   // AXI WINDOW WRITE
+  ola_aclk_phase u_phase (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .aclk_toggle    (aclk_toggle),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .aclk_edge_next (),
+    .core_reset_flag(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .aclk_phase     (aclk_phase)
+  );
+
   // window_req is sampled only in aclk_phase cycles. The address and data are copied so that the
   // write completes even if aresetn clears the staging side meanwhile.
   // A request that aresetn drops while the write waits for its slot still writes, but gets no

@@ -23,7 +23,8 @@ module ola_coef_loader
   input  logic         kernel_req,
   input  logic [7:0]   kernel_addr,
   input  logic [255:0] kernel_data,
-  input  logic         aclk_phase,
+  input  logic         aclk_toggle,
+  output logic         aclk_phase,           // this unit's copy, for the top level's check
   output logic         kernel_ack,
 
   output logic [7:0]   coef_valid,
@@ -95,8 +96,22 @@ module ola_coef_loader
   end
 
   // AXI KERNEL WRITES
-  logic write_take;
-  logic write_now;
+  logic         write_take;
+  logic         write_now;
+  logic         write_clk;
+  logic [7:0]   write_addr;
+  logic [255:0] write_data;
+
+  ola_aclk_phase u_phase (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .aclk_toggle    (aclk_toggle),
+    /* verilator lint_off PINCONNECTEMPTY */
+    .aclk_edge_next (),
+    .core_reset_flag(),
+    /* verilator lint_on PINCONNECTEMPTY */
+    .aclk_phase     (aclk_phase)
+  );
 
   // A request is taken only when the next cycle is free of reads, so that the write follows at once
   // and never waits on a staging word that a later AXI access could change.
@@ -116,10 +131,27 @@ module ola_coef_loader
     end
   end
 
-  assign kernel_ce = reading || write_now;
-  assign kernel_we = write_now;
-  assign kernel_ram_addr = write_now ? kernel_addr : {read_set, read_term};
-  assign kernel_wdata = kernel_data;
+  // The staging word and its address are copied into clk registers when the request is taken, so
+  // that the RAM's write pins are driven from clk registers beside them and the aclk crossing ends
+  // at those registers. The staging word holds until the acknowledge, since the AXI side takes no
+  // write while a commit is active.
+  ola_clock_gate u_write_gate (
+    .clk      (clk),
+    .enable   (write_take),
+    .scan_en  (scan_en),
+    .gated_clk(write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_addr <= kernel_addr;
+    write_data <= kernel_data;
+  end
+
+  // No write is made in a cycle of core reset.
+  assign kernel_ce = reading || (write_now && rst_n);
+  assign kernel_we = write_now && rst_n;
+  assign kernel_ram_addr = write_now ? write_addr : {read_set, read_term};
+  assign kernel_wdata = write_data;
 
   // CAPTURE
   logic                    capture_valid;

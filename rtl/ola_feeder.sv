@@ -59,29 +59,16 @@ module ola_feeder
   localparam logic [6:0] CREDITS = 7'd64;              // pixels the output queue can take
 
   // ACLK PHASE AND CORE RESET FLAG
-  logic toggle_sample;
   logic aclk_edge_next;                                // this cycle ends at an aclk edge
 
-  // The sample has no reset, so that the phase stays true while rst_n is low and the reset flag
-  // below is always cleared at an aclk edge.
-  always_ff @(posedge clk) begin
-    toggle_sample <= aclk_toggle;
-  end
-
-  assign aclk_edge_next = toggle_sample == aclk_toggle;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      core_reset_flag <= 1'b1;
-    end else if (aclk_edge_next) begin
-      core_reset_flag <= 1'b0;
-    end
-  end
-
-  // The phase given to the memory write ports is held low while the flag is set. Otherwise a port
-  // leaving a short reset could take a request that the aclk side is ending with SLVERR at the same
-  // edge, and its late acknowledge would then answer the next request.
-  assign aclk_phase = aclk_edge_next && !core_reset_flag;
+  ola_aclk_phase u_phase (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .aclk_toggle    (aclk_toggle),
+    .aclk_edge_next (aclk_edge_next),
+    .core_reset_flag(core_reset_flag),
+    .aclk_phase     (aclk_phase)
+  );
 
   // DESCRIPTOR QUEUE READ SIDE
   logic       queue_follow;

@@ -40,9 +40,46 @@ module ola_top
   output logic [15:0] scan_out
 );
 
+  // RESET DISTRIBUTION
+  // rst_n is registered beside its pin and again beside each clk unit and each tile, so that no
+  // reset path crosses the die within a cycle. Every clk register enters and leaves reset two
+  // cycles after the pin, all in the same cycle, and each port closes with its own unit's stage.
+  // The stage registers are kept apart in synthesis (keep), since each is to stand by its loads.
+  (* keep *) logic              rst_pin_n;
+  (* keep *) logic              rst_feeder_n;
+  (* keep *) logic              rst_loader_n;
+  (* keep *) logic              rst_reduce_n;
+  (* keep *) logic              rst_apodize_n;
+  (* keep *) logic              rst_overlap_n;
+  logic [TERMS-1:0]             rst_tile_n;
+
+  always_ff @(posedge clk) begin
+    rst_pin_n <= rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    rst_feeder_n <= rst_pin_n;
+    rst_loader_n <= rst_pin_n;
+    rst_reduce_n <= rst_pin_n;
+    rst_apodize_n <= rst_pin_n;
+    rst_overlap_n <= rst_pin_n;
+  end
+
+  for (genvar t = 0; t < TERMS; t++) begin : g_tile_reset
+    (* keep *) logic stage_n;
+
+    always_ff @(posedge clk) begin
+      stage_n <= rst_pin_n;
+    end
+
+    assign rst_tile_n[t] = stage_n;
+  end
+
   // AXI AND QUEUE CROSSING
   logic                  aclk_toggle;
   logic                  aclk_phase;
+  logic                  loader_phase;
+  logic                  apodize_phase;
   logic                  axi_in_reset;
   logic [3:0]            queue_wr_ptr;
   logic [3:0]            queue_rd_ptr;
@@ -171,7 +208,7 @@ module ola_top
   // RASTER FEEDER
   ola_feeder u_feeder (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_feeder_n),
     .rin_valid      (rin_valid),
     .rin_ready      (rin_ready),
     .rin_data       (rin_data),
@@ -282,7 +319,7 @@ module ola_top
   // COEFFICIENT LOADER
   ola_coef_loader u_loader (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_loader_n),
     .scan_en        (scan_en),
     .kernel_ce      (kernel_ce),
     .kernel_we      (kernel_we),
@@ -297,7 +334,8 @@ module ola_top
     .kernel_req     (kernel_req),
     .kernel_addr    (kernel_addr),
     .kernel_data    (kernel_data),
-    .aclk_phase     (aclk_phase),
+    .aclk_toggle    (aclk_toggle),
+    .aclk_phase     (loader_phase),
     .kernel_ack     (kernel_ack),
     .coef_valid     (coef_valid),
     .coef_index     (coef_index),
@@ -317,7 +355,7 @@ module ola_top
   // One instance a kernel term, each with its own coefficient strobe and term slice
   ola_tile u_tile [TERMS-1:0] (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (rst_tile_n),
     .col_valid     (col_valid),
     .col_row_start (col_row_start),
     .col_zone_start(col_zone_start),
@@ -337,7 +375,7 @@ module ola_top
   // REDUCTION
   ola_reduce u_reduce (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_reduce_n),
     .term_valid   (term_valid),
     .term_data    (term_data),
     .capture_valid(capture_valid),
@@ -348,7 +386,7 @@ module ola_top
   // WINDOW MULTIPLY
   ola_apodize u_apodize (
     .clk            (clk),
-    .rst_n          (rst_n),
+    .rst_n          (rst_apodize_n),
     .capture_valid  (capture_valid),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
@@ -364,7 +402,8 @@ module ola_top
     .window_req     (window_req),
     .window_addr    (window_addr),
     .window_data    (window_data),
-    .aclk_phase     (aclk_phase),
+    .aclk_toggle    (aclk_toggle),
+    .aclk_phase     (apodize_phase),
     .window_ack     (window_ack),
     .pixel_valid    (pixel_valid),
     .pixel_data     (pixel_data),
@@ -386,7 +425,7 @@ module ola_top
   // OVERLAP AND OUTPUT
   ola_overlap u_overlap (
     .clk          (clk),
-    .rst_n        (rst_n),
+    .rst_n        (rst_overlap_n),
     .scan_en      (scan_en),
     .pixel_valid  (pixel_valid),
     .pixel_data   (pixel_data),
@@ -447,5 +486,33 @@ module ola_top
     .waddr(overlap_waddr),
     .wdata(overlap_wdata)
   );
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // The feeder, the loader and the window multiply each derive the aclk phase. The copies agree
+  // in every cycle from the first core reset on, and once aresetn has let the toggle run at the last aclk edge and the
+  // core reset flag is clear, the phase is high exactly in the clk cycles that end at a rising aclk
+  // edge, those in which aclk is low at the falling clk edge (aclk is clk divided by two).
+  // The copies start to agree at the first core reset, since their flags have no value before it.
+  bit phase_checked = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_feeder_n === 1'b0) begin
+      phase_checked <= 1'b1;
+    end
+  end
+
+  always @(negedge clk) begin
+    if (phase_checked && ^{aclk_phase, loader_phase, apodize_phase} !== 1'bx) begin
+      phase_copies: assert (loader_phase == aclk_phase && apodize_phase == aclk_phase)
+        else $error("aclk phase copies disagree: feeder %b loader %b apodize %b",
+                    aclk_phase, loader_phase, apodize_phase);
+    end
+    if (phase_checked && axi_in_reset === 1'b0 && core_reset_flag === 1'b0) begin
+      phase_clock: assert (aclk_phase === !aclk)
+        else $error("aclk phase %b in a cycle in which aclk is %b", aclk_phase, aclk);
+    end
+  end
+`endif
 
 endmodule

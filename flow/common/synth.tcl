@@ -28,6 +28,12 @@ read_slang {*}$slang_args {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $design
 
+# KEPT COPIES
+# A register whose wire is marked keep is a copy that stands beside its own loads (a reset stage, an
+# aclk phase sample). Its cell is marked too, or opt_merge folds the copies into one.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+
 # A blackboxed block is instantiated with its localparams as parameters, which its LEF and Liberty
 # don't know, so they are dropped.
 foreach module [env_list BLACKBOX] {
