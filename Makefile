@@ -257,11 +257,11 @@ ci-floorplan: $(TILE_DIR)/3_2_global.odb
 
 # CLOCK TREE, ROUTING AND GDS
 # Each stage restarts from the database of the one before.
-.PHONY: tile-cts tile-grt tile-route tile-final tile-gds tile-routed-views tile-signoff
+.PHONY: tile-cts tile-grt tile-route tile-eco tile-final tile-gds tile-routed-views tile-signoff
 
 tile-cts: $(TILE_DIR)/4_1_cts.odb
 
-$(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_4_detail.odb flow/common/cts.tcl flow/common/built.tcl
+$(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_4_detail.odb flow/common/cts.tcl flow/common/built.tcl flow/ola_tile/clock.tcl
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=tree \
 	$(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_0_tree.log 2>&1
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=repair \
@@ -271,10 +271,11 @@ $(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_4_detail.odb flow/common/cts.tcl flow/com
 
 tile-grt: $(TILE_DIR)/5_1_grt.odb
 tile-route: $(TILE_DIR)/5_2_route.odb
+tile-eco: $(TILE_DIR)/5_3_eco.odb
 tile-final: $(TILE_DIR)/6_final.odb
 tile-gds: $(TILE_DIR)/6_final.gds
 
-$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_1_cts.odb flow/common/route.tcl
+$(TILE_DIR)/5_1_grt.odb: $(TILE_DIR)/4_1_cts.odb flow/common/route.tcl flow/ola_tile/setup.tcl
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=global \
 	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_1_grt.log 2>&1
 
@@ -282,7 +283,11 @@ $(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=detail \
 	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_2_route.log 2>&1
 
-$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_2_route.odb
+$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_2_route.odb flow/ola_tile/eco.tcl
+	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=eco \
+	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_3_eco.log 2>&1
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_3_eco.odb
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=final \
 	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/6_final.log 2>&1
 
@@ -302,26 +307,30 @@ tile-signoff: $(TILE_DIR)/6_final.gds
 	signoff run signoff/ola_tile.toml --out build/signoff_tile -j $(THREADS) > build/signoff_tile.log 2>&1; \
 	status=$$?; tail -n 40 build/signoff_tile.log; exit $$status
 
-.PHONY: top-cts top-grt top-route top-final top-gds top-signoff
+.PHONY: top-cts top-grt top-route top-eco top-final top-gds top-signoff
 TOP_FLOW = DESIGN=ola_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) TILE_DIR=build/ola_tile
 
 top-cts: $(TOP_DIR)/4_1_cts.odb
 top-grt: $(TOP_DIR)/5_1_grt.odb
 top-route: $(TOP_DIR)/5_2_route.odb
+top-eco: $(TOP_DIR)/5_3_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
-$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_4_detail.odb flow/common/cts.tcl flow/common/built.tcl
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_4_detail.odb flow/common/cts.tcl flow/common/built.tcl flow/ola_top/clock.tcl
 	$(TOP_FLOW) STAGE=tree $(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_0_tree.log 2>&1
 	$(TOP_FLOW) STAGE=repair $(OPENROAD) flow/common/cts.tcl > $(@D)/logs/4_1_cts.log 2>&1
 
-$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb flow/common/route.tcl
+$(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb flow/common/route.tcl flow/ola_top/setup.tcl
 	$(TOP_FLOW) STAGE=global $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_1_grt.log 2>&1
 
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb
 	$(TOP_FLOW) STAGE=detail $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_2_route.log 2>&1
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_route.odb
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/ola_top/eco.tcl
+	$(TOP_FLOW) STAGE=eco $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_3_eco.log 2>&1
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb
 	$(TOP_FLOW) STAGE=final $(OPENROAD) flow/common/route.tcl > $(@D)/logs/6_final.log 2>&1
 
 # The fakeram macros have no layout, and the tile's GDS brings its own cells.

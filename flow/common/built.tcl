@@ -1,6 +1,3 @@
-# CLOCK TREE
-set clock_buffer BUFx12_ASAP7_75t_L
-
 # REPAIR MARGINS
 # Hold inside a block reads 4 to 6 ps worse in flat timing than alone, so hold is repaired with
 # 10 ps to spare.
@@ -11,20 +8,6 @@ set hold_margin 10
 # buffers), mostly on scan hops between leaf clusters and on the aclk writes into the kernel
 # RAM's 50 ps hold. It gets 30% there, and each later call counts its own buffers.
 set tree_hold_buffer_percent 30
-
-# TILE CLOCK BRANCH
-# The tile's slow view gives 170 ps from its clock pin to its registers (max_clock_tree_path).
-# A tree driver is chosen by its miss of that target in ps plus its distance in um times the
-# weight, so a driver 10 um closer may arrive 10 ps further off. No two tiles share a driver,
-# or one net would span the array.
-set tile_latency 170
-set tile_wire_weight 1.0
-
-# CLOCK BALANCE
-# aclk is divided 2:1 from clk outside the block, so the two are timed as one. The tree builder
-# balances each clock alone, and at the top the register tree of clk came out about 200 ps
-# later than that of aclk, so aclk gets buffers at its root until their mean arrivals meet.
-set clock_balance [dict get {ola_tile {} ola_top {aclk clk}} $design]
 
 # ROUTING
 # Fillers of each flavour that repair may use: with LVT fillers alone the top's final stage stopped
@@ -42,10 +25,14 @@ proc load_built_stage {name} {
   set ::clock_tree_built 1
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
+  if {[info procs clock_flow_constraints] ne ""} {
+    clock_flow_constraints
+  }
   set_parasitics
   set_wire_rc -clock -layer M5
   restrict_cells
   allow_slvt
+  pad_cells
 }
 
 # PORT NAMES
@@ -85,4 +72,83 @@ proc connect_all_supplies {} {
     $inst setDoNotTouch 1
   }
   puts "supplies: [llength $kept] kept cells connected"
+}
+
+# EXTRACTION
+# The routed database is extracted once and the SPEF read for each corner, as sign-off reads it:
+# with one read_spef the fast corner's hold read 6 ps off.
+proc read_extracted {name} {
+  global build_dir rc_rules corners
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rc_rules
+  write_spef $build_dir/$name.spef
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/$name.spef
+  }
+}
+
+# ECO ROUND
+# {net {inst/pin master x y orient ...}} for every signal net, to find the nets that an edit touched.
+proc net_signatures {} {
+  set signatures {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName]/[[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+        {*}[$inst getLocation] [$inst getOrient]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+
+# Repairs the routed design on its extracted parasitics and routes what changed again. Cells that
+# stay as they were are locked around legalization, so that only new and resized cells move, and
+# only the nets whose pins changed or moved lose their wires.
+proc eco_round {setup_margin hold_margin} {
+  global max_utilization
+  set block [ord::get_db_block]
+  set before [net_signatures]
+  set masters {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+  }
+
+  global_route -start_incremental
+  repair_design -slew_margin 10 -cap_margin 10
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
+  repair_hold -hold_margin $hold_margin -max_utilization $max_utilization
+
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name] \
+        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  set after [net_signatures]
+  set changed 0
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      set net [$block findNet $name]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr changed
+    }
+  }
+  global_route -end_incremental
+  puts "eco: $changed nets changed"
+  return $changed
 }

@@ -104,6 +104,11 @@ switch $::env(STAGE) {
 
     # GLOBAL PLACEMENT
     # Timing-driven with ideal clocks, since the tree is not built yet.
+    if {[info exists placement_layer_adjustments] && $placement_layer_adjustments} {
+      foreach {layer value} $layer_adjustments {
+        set_global_routing_layer_adjustment $layer $value
+      }
+    }
     global_placement -timing_driven -routability_driven -density $place_density \
       -pad_left 1 -pad_right 1
 

@@ -2,13 +2,16 @@ source [file dirname [info script]]/setup.tcl
 source $flow_dir/common/report.tcl
 source $flow_dir/common/built.tcl
 source $flow_dir/$design/setup.tcl
+source $flow_dir/$design/clock.tcl
 set_thread_count $::env(THREADS)
 
 switch $::env(STAGE) {
   global {
     load_built_stage 4_1_cts
     set_routing_layers -signal $signal_layers -clock $clock_layers
-    set_global_routing_layer_adjustment $signal_layers $layer_adjustment
+    foreach {layer value} $layer_adjustments {
+      set_global_routing_layer_adjustment $layer $value
+    }
 
     # GLOBAL ROUTE
     global_route -congestion_iterations 30 -verbose \
@@ -68,8 +71,27 @@ switch $::env(STAGE) {
     save_stage 5_2_route
   }
 
-  final {
+  eco {
+    source $flow_dir/$design/eco.tcl
     load_built_stage 5_2_route
+    set_routing_layers -signal $signal_layers -clock $clock_layers
+    read_extracted 5_2_route
+    report_stage 5_3_eco_before
+
+    # ECO ROUNDS
+    for {set round 1} {$round <= $eco_rounds} {incr round} {
+      if {![eco_round $eco_setup_margin $eco_hold_margin]} {
+        break
+      }
+      detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_eco_drc_$round.rpt
+      read_extracted 5_3_eco
+      report_stage 5_3_eco_round$round
+    }
+    save_stage 5_3_eco
+  }
+
+  final {
+    load_built_stage 5_3_eco
 
     # FILL
     # Filler cells carry only the rails, which the routed wires already clear.

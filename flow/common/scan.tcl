@@ -158,3 +158,63 @@ proc write_chains {file chains names} {
   }
   close $channel
 }
+
+# CHAIN ORDER BY CLOCK LEAF
+# Chains are stitched at global placement, before the tree, so consecutive flip-flops can sit on
+# different leaf nets, and each such hop needs hold repair for the skew between the leaves. Once the
+# tree is built, each chain's flip-flops are grouped by the net at their clock pin, in the order in
+# which the chain first reaches each leaf, and stitched again. A chain keeps its flip-flops, its
+# hardened blocks' segments and its ports.
+proc restitch_chains_by_leaf {file} {
+  set block [ord::get_db_block]
+  set chains {}
+  set names {}
+  set channel [open $file]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {^chain (\S+) (\S+) \d+} $line -> scan_in scan_out]} {
+      lappend names $scan_in $scan_out
+      lappend chains {}
+    } elseif {[regexp {^  (\S+)\s*(.*)$} $line -> name pins]} {
+      set inst [$block findInst $name]
+      if {$inst eq "NULL"} {
+        error "restitch: $name of $file is not in the design"
+      }
+      set element [concat [list $inst] $pins]
+      lset chains end [concat [lindex $chains end] [list $element]]
+    }
+  }
+  close $channel
+
+  set hops_before 0
+  set hops_after 0
+  set ordered {}
+  foreach chain $chains {
+    set leaves {}
+    set segments {}
+    set previous ""
+    foreach element $chain {
+      if {[llength $element] == 3} {
+        lappend segments $element
+        continue
+      }
+      set leaf [[[lindex $element 0] findITerm CLK] getNet]
+      if {$previous ne "" && $leaf ne $previous} {
+        incr hops_before
+      }
+      set previous $leaf
+      dict lappend leaves $leaf $element
+    }
+    set order {}
+    dict for {leaf elements} $leaves {
+      lappend order {*}$elements
+    }
+    incr hops_after [expr {[dict size $leaves] - 1}]
+    lappend ordered [concat $order $segments]
+  }
+
+  foreach chain $ordered {scan_in scan_out} $names {
+    stitch_chain $scan_in $scan_out $chain
+  }
+  write_chains $file $ordered $names
+  puts "restitch: [llength $ordered] chains, leaf changes between neighbours $hops_before before, $hops_after after"
+}

@@ -97,6 +97,14 @@ proc load_stage {name} {
   read_sdc $sdc_file
   set_parasitics
   restrict_cells
+  pad_cells
+}
+
+# A level may keep free sites beside every cell in detailed placement (placement_padding in its setup).
+proc pad_cells {} {
+  if {[info exists ::placement_padding]} {
+    set_placement_padding -global -left $::placement_padding -right $::placement_padding
+  }
 }
 
 proc save_stage {name} {

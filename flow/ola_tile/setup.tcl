@@ -11,7 +11,7 @@ set core_margin_y 0.54
 # The tile keeps to M1-M6, since the top's M7 straps and signals cross it.
 set signal_layers M2-M6
 set clock_layers M4-M6
-set layer_adjustment 0.25
+set layer_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
 
 # POWER GRID
 set strap_pitch 5.4

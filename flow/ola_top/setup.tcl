@@ -25,7 +25,17 @@ set east_band_x [expr {$west_band + 4 * $tile_width + 3 * $channel}]
 # M8 and M9 carry the supply, so top signals end at M7.
 set signal_layers M2-M7
 set clock_layers M4-M7
-set layer_adjustment 0.25
+
+# GLOBAL ROUTE CAPACITY
+# At 0.25 on every layer global route showed no overflow, yet the detailed router's first pass left
+# 9,081 violations, three quarters of them on M2 and M3 (end-of-line keep-out, spacing, shorts) in
+# the east band's densest cells (sign-off run 3). On that run's placement, global route still had no
+# overflow on any layer with M2 at 0.65, M3 at 0.5 and M4 at 0.35, so capacity is not what the
+# detailed router misses; what these values do is move 36% of the M2 demand and 25% of the M3
+# demand to M4 to M7, which stay under 20% used, and leave M2 and M3 to the cells' pin access
+# (run grt-calibration). The placer reads the same values.
+set layer_adjustments {M2 0.65 M3 0.5 M4 0.35 M5 0.25 M6 0.25 M7 0.25}
+set placement_layer_adjustments 1
 
 # HOLD DELAY CELLS
 # At global route in sign-off run 1, 3,233 BUFx2 stood in the 25 x 60 um west of the kernel RAM,
@@ -35,32 +45,24 @@ set layer_adjustment 0.25
 # 3,013 cells at the same slack and the densest 100 um2 held 1,424 pins (a test on that run's tree).
 set hold_delay_cells {HB*xp67_ASAP7_75t_L}
 
-# DETAILED ROUTE
-# A pass of the router over the top took 28 to 47 minutes at 8 threads and left 13,081, 3,610 and
-# then 3,683 violations after its first three (sign-off run 1). With the delay cells, the first
-# pass took over 50 minutes at 4 threads (a test on the global routes of sign-off run 3). The top
-# gets the first pass alone, so that a whole sign-off run ends in under five hours; what it leaves is in
-# the router's report and judged by sign-off's drc and lvs.
-set droute_end_iter 0
-
 # POWER GRID
 set strap_pitch 5.4
 # Halo of the macro grids around the tiles and SRAMs, and of the rows around every macro, in um.
 set macro_halo 2.0
 
 # PLACEMENT
-set place_density 0.62
+# The free core is 13% used, yet at a density of 0.62 the east band's cells packed into a half disc
+# at the kernel RAM's pin edge, up to 87% with the hold cells, while the north-east and the spine
+# stayed empty (sign-off run 3). At 0.40 no bin of the placer holds more than 40% of cells, and
+# detailed placement keeps one free site on each side of a cell, which gives the M2 and M3 pin
+# access of neighbours room.
+set place_density 0.40
+set placement_padding 1
 set max_utilization 80
 
-# PORT GATING
-# rin_ready and iout_valid are ANDed with rst_n at the ports (the interface holds them low while
-# rst_n is low). Placed as loads of the reset trunk, the two gates hung seven repeaters down it
-# (310 ps of a 374 ps port-to-port budget, run top-6), so they get a driver of their own from the
-# rst_n port.
-set port_gating {rst_n {rin_ready iout_valid}}
-
 # SYNTHESIS BUFFERS
-# The synthesized fanout buffers of rst_n group loads from all over the die, so the placed reset
-# trunk crossed the die four times (1.1 ns from the port to u_overlap.zones_done at global route,
-# run top-7). They are taken out before placement and the nets are buffered again where the loads are.
+# The synthesized fanout buffers of a wide net group loads from all over the die, so the placed
+# reset trunk crossed the die four times (1.1 ns from the port to u_overlap.zones_done at global
+# route, run top-7). They are taken out before placement and the nets are buffered again where the
+# loads are.
 set remove_synthesis_buffers 1

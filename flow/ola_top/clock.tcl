@@ -1,0 +1,397 @@
+# CLOCK STRUCTURE
+# clk reaches the top's registers through one tree from its pin, balanced among themselves. The
+# macros' clock pins are kept off that tree and hung on it afterwards, each through a clock buffer
+# of its own, on the tree net whose arrival suits it:
+# - each tile's clock pin where the tree arrives the tile's own insertion (tile_latency) before
+#   the mean register arrival, so that the tile's registers line up with the top's;
+# - each SRAM's clock pins where the tree arrives sram_clock_lead before the mean at the fast
+#   corner, so that the SRAMs' 50 ps input hold is met by the clock and not by delay cells.
+# Port registers further than port_register_window from the mean move to a nearby leaf net nearer
+# the mean, so that the port budgets hold. aclk has its own tree, and gets root buffers until its
+# mean arrival is within 15 ps of clk's, because the two are divided 2:1 outside the block and timed
+# as one.
+set clock_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+
+# TILES
+# The tile's slow view gives 170 ps from its clock pin to its registers (max_clock_tree_path), so a
+# tile's clock pin is to arrive that much before the mean register arrival at the slow corner. Each
+# tile gets a buffer of its own beside its pin, whose input may hang on any tree net: the tree's
+# early nets run in the spine and channels, up to 100 um from the pins. A driver is chosen by its
+# miss in ps plus 0.3 times its distance in um.
+set tile_latency 170
+set tile_wire_weight 0.3
+
+# SRAMS
+# The SRAM views ask 50 ps of hold at every input. The registers that drive those inputs stand
+# beside them, so at the fast corner their clock-to-output and wire give about 25 ps, and the
+# clock must come about 35 ps early for hold with the 8 ps uncertainty. It is asked 55 ps early,
+# which costs the inputs' setup about 90 ps at the slow corner, where they have over 500 ps to spare.
+# Each SRAM gets a buffer of its own, whose input hangs on a tree net within 40 um: a longer branch
+# slowed every sink of its net (run top-grt1).
+set sram_clock_lead 55
+set sram_wire_weight 0.3
+set sram_reach 40
+
+# PORT REGISTERS
+# Sign-off allows a port register 5% of the period (44.45 ps) from the mean arrival. Registers
+# further off than 25 ps move to a leaf net within 30 um whose sinks arrive at least 10 ps nearer
+# the mean.
+set port_register_window 25
+set port_register_reach 30
+# After the tree of run top-grt1, 47 registers moved onto two leaf nets, whose buffers then came
+# 170 ps late at the fast corner and left -85.7 ps of hold on the raster inputs. A leaf takes at
+# most two more registers.
+set port_register_load 2
+
+# SCAN CHAINS
+# After the tree of run top-grt1, hold repair put 2,656 cells on 2,601 endpoints, 1,752 of them scan
+# inputs, whose shift paths hop between leaf nets with the skew between them (2,036 of the cells in
+# the east band). The chains are stitched again after the tree, grouped by clock leaf.
+set restitch_after_tree 1
+
+# CLOCK BALANCE
+# At the top the register tree of clk came out about 200 ps later than that of aclk.
+set clock_balance {aclk clk}
+
+# FLOW-ONLY HOLD MARGIN AT THE TILES
+# Hold inside the top's flow is judged against the tiles' views, and flat timing read 1.1 ps of
+# hold missing at a tile's col_data pin where the view had met it (sign-off run 3). The tiles' clock
+# pins get 10 ps more hold uncertainty in the flow's sessions only, so repair leaves that margin.
+set tile_hold_margin 10
+
+proc clock_flow_constraints {} {
+  global tile_hold_margin
+  set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] [get_pins u_tile*/clk]
+}
+
+# Takes the SRAMs' and the tiles' clock pins off their nets before the tree.
+proc detach_clock_pins {} {
+  global sram_masters
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {($master in $sram_masters && $pin in {clk rclk wclk}) || ($master eq "ola_tile" && $pin eq "clk")} {
+        if {[$iterm getNet] ne "NULL"} {
+          $iterm disconnect
+          incr count
+        }
+      }
+    }
+  }
+  puts "clock: $count macro clock pins detached before the tree"
+}
+
+# {output arrival_ps x_um y_um} of every clock buffer of the clk tree at a corner.
+proc clock_drivers {corner} {
+  global clock_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer} {
+      continue
+    }
+    set pin [sta::find_pin [$inst getName]/Y]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk $corner]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend drivers [list [$inst findITerm Y] [expr {1e12 * [dict get $arrivals clk $corner]}] \
+      [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  }
+  return $drivers
+}
+
+# Connects each pin to the driver of the least miss of target_ps plus weight times distance in um,
+# among the drivers within reach. Drivers named in taken are skipped; the chosen one is returned.
+proc hang_on_tree {iterm drivers target weight reach taken label} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {double($x) / $dbu}]
+  set y [expr {double($y) / $dbu}]
+  set best ""
+  foreach driver $drivers {
+    lassign $driver output arrival dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$distance > $reach || $output in $taken} {
+      continue
+    }
+    set score [expr {abs($arrival - $target) + $weight * $distance}]
+    if {$best eq "" || $score < [lindex $best 0]} {
+      set best [list $score $output $arrival $distance]
+    }
+  }
+  if {$best eq ""} {
+    return ""
+  }
+  lassign $best score output arrival distance
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect [$output getNet]
+  puts [format "clock: %s %s/%s on %s, driver at %.1f ps and %.1f um, target %.1f ps" $label \
+    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$output getNet] getName] $arrival $distance $target]
+  return $output
+}
+
+# The arrival in ps at a corner of the first pin that a buffer drives.
+proc buffer_sink_arrival {buffer corner} {
+  foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$pin getInst] ne $buffer} {
+      set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
+      set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+      return [expr {1e12 * [dict get $arrivals clk $corner]}]
+    }
+  }
+  error "clock: [$buffer getName] drives nothing"
+}
+
+# Hangs each macro's clock pins on the tree through a clock buffer of their own beside them, so
+# that they arrive lead ps before the mean register arrival at the corner. A buffer's input goes on
+# the driver within reach that fits. Three passes then move each buffer whose pins miss by more
+# than 8 ps to a driver earlier or later by the miss. A macro that its own buffer makes later than
+# the mean is hung on the driver's net directly and the buffer removed. With exclusive, no two
+# macros share a driver, or one net would span the array.
+proc hang_macro_clocks {iterms corner lead weight reach exclusive label} {
+  global clock_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set groups {}
+  foreach iterm $iterms {
+    dict lappend groups [[$iterm getInst] getName] $iterm
+  }
+  set inputs {}
+  dict for {name pins} $groups {
+    set buffer [odb::dbInst_create $block $master ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    foreach iterm $pins {
+      $iterm connect $net
+    }
+    lassign [[lindex $pins 0] getAvgXY] found x y
+    $buffer setLocation [expr {$x - 2 * $dbu}] $y
+    $buffer setPlacementStatus PLACED
+    lappend inputs [$buffer findITerm A]
+  }
+
+  sta::worst_slack -max
+  set drivers [clock_drivers $corner]
+  set target [expr {[mean_clock_arrival clk $corner] - $lead}]
+  set chosen {}
+  foreach input $inputs {
+    set taken [expr {$exclusive ? [dict values $chosen] : {}}]
+    set output [hang_on_tree $input $drivers [expr {$target - 10}] $weight $reach $taken $label]
+    if {$output eq ""} {
+      set output [hang_on_tree $input $drivers [expr {$target - 10}] $weight 1e9 $taken $label]
+    }
+    dict set chosen $input $output
+  }
+
+  for {set pass 0} {$pass < 3} {incr pass} {
+    estimate_parasitics -placement
+    sta::worst_slack -max
+    set wanted [expr {[mean_clock_arrival clk $corner] - $lead}]
+    foreach input $inputs {
+      set miss [expr {[buffer_sink_arrival [$input getInst] $corner] - $wanted}]
+      if {abs($miss) <= 8} {
+        continue
+      }
+      set now [lindex [lsearch -inline -exact -index 0 $drivers [dict get $chosen $input]] 1]
+      set taken [expr {$exclusive ? [lsearch -all -inline -not -exact [dict values $chosen] [dict get $chosen $input]] : {}}]
+      set output [hang_on_tree $input $drivers [expr {$now - $miss}] $weight $reach $taken $label]
+      if {$output ne ""} {
+        dict set chosen $input $output
+      }
+    }
+  }
+
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  set mean [mean_clock_arrival clk $corner]
+  foreach input $inputs {
+    set buffer [$input getInst]
+    set arrival [buffer_sink_arrival $buffer $corner]
+    if {$arrival > $mean - 5} {
+      set output [[$buffer findITerm Y] getNet]
+      set net [$input getNet]
+      foreach pin [$output getITerms] {
+        if {[$pin getInst] ne $buffer} {
+          $pin disconnect
+          $pin connect $net
+        }
+      }
+      puts [format "clock: %s %s at %.1f ps through its buffer, mean %.1f ps: hung on %s directly" \
+        $label [$buffer getName] $arrival $mean [$net getName]]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
+  }
+}
+
+# Hangs the detached tile and SRAM clock pins on the tree.
+proc hang_clock_pins {} {
+  global sram_masters tile_latency tile_wire_weight sram_clock_lead sram_wire_weight sram_reach
+  set tiles {}
+  set srams {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL"} {
+        continue
+      }
+      set pin [[$iterm getMTerm] getName]
+      if {$master eq "ola_tile" && $pin eq "clk"} {
+        lappend tiles $iterm
+      } elseif {$master in $sram_masters && $pin in {clk rclk wclk}} {
+        lappend srams $iterm
+      }
+    }
+  }
+  hang_macro_clocks $tiles slow $tile_latency $tile_wire_weight 1e9 1 tile
+  hang_macro_clocks $srams fast $sram_clock_lead $sram_wire_weight $sram_reach 0 sram
+
+  estimate_parasitics -placement
+  sta::worst_slack -max
+  foreach iterm [concat $tiles $srams] {
+    set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
+    puts [format "clock: %s arrives at %.1f ps slow, %.1f ps fast" $name \
+      [expr {1e12 * [dict get $arrivals clk slow]}] [expr {1e12 * [dict get $arrivals clk fast]}]]
+  }
+  puts [format "clock: mean register arrival %.1f ps slow, %.1f ps fast" \
+    [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
+}
+
+# Registers that a data port reaches, or that reach a data port, through logic alone.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set registers {}
+  foreach direction {input output} {
+    set nets {}
+    foreach port [$block getBTerms] {
+      if {[string tolower [$port getIoType]] eq $direction && [regexp {^(rin_|iout_|s_axi_)} [$port getName]]} {
+        lappend nets [$port getNet]
+      }
+    }
+    set seen {}
+    while {[llength $nets]} {
+      set net [lindex $nets end]
+      set nets [lrange $nets 0 end-1]
+      if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {($direction eq "input") != [$iterm isInputSignal]} {
+          continue
+        }
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
+          lappend registers [$inst getName]
+        } elseif {![$master isBlock] && ![string match ICG* [$master getName]]} {
+          foreach other [$inst getITerms] {
+            if {($direction eq "input") ? [$other isOutputSignal] : [$other isInputSignal]} {
+              lappend nets [$other getNet]
+            }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $registers]
+}
+
+# Moves port registers far from the mean arrival to a nearby leaf net whose registers arrive
+# nearest the mean. A leaf net is one whose sinks are registers alone.
+proc center_port_registers {} {
+  global port_register_window port_register_reach port_register_load clock_buffer
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  sta::worst_slack -max
+  set mean [mean_clock_arrival clk slow]
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_buffer} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set times {}
+    set others 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      if {![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        incr others
+        continue
+      }
+      set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin [[$iterm getInst] getName]/CLK] vertices] 0] rise 1]
+      if {[dict exists $arrivals clk slow]} {
+        lappend times [expr {1e12 * [dict get $arrivals clk slow]}]
+      }
+    }
+    if {$others} {
+      continue
+    }
+    if {[llength $times]} {
+      set box [$inst getBBox]
+      lappend leaves [list $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+        [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+  }
+  set moved 0
+  set added {}
+  foreach name [port_registers] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [sta::find_pin $name/CLK]
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk slow]} {
+      continue
+    }
+    set arrival [expr {1e12 * [dict get $arrivals clk slow]}]
+    if {abs($arrival - $mean) <= $port_register_window} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set x [expr {double($x) / $dbu}]
+    set y [expr {double($y) / $dbu}]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net time lx ly
+      if {abs($lx - $x) + abs($ly - $y) > $port_register_reach} {
+        continue
+      }
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $port_register_load} {
+        continue
+      }
+      if {$best eq "" || abs($time - $mean) < abs([lindex $best 1] - $mean)} {
+        set best $leaf
+      }
+    }
+    if {$best eq "" || abs([lindex $best 1] - $mean) > abs($arrival - $mean) - 10} {
+      puts [format "clock: port register %s at %.1f ps, mean %.1f ps, no nearer leaf" $name $arrival $mean]
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    $iterm disconnect
+    $iterm connect [lindex $best 0]
+    dict incr added [[lindex $best 0] getName]
+    incr moved
+    puts [format "clock: port register %s at %.1f ps moves to %s at %.1f ps, mean %.1f ps" \
+      $name $arrival [[lindex $best 0] getName] [lindex $best 1] $mean]
+  }
+  puts "clock: $moved port registers moved"
+}

@@ -114,7 +114,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME/p
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/` | our model of `fakeregfile_128x64`, whose shipped model has the wrong ports |
+| `sim/` | simulation models of the SRAMs (`fakeram_32x46`, `fakeram7_256x256`, `fakeram_256x64`, and `fakeregfile_128x64`, whose shipped model has the wrong ports) and of the clock gate cell `ICGx1_ASAP7_75t_L` |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC for each level, both modes |
