@@ -33,6 +33,7 @@ module ola_tb;
   localparam int READY_HIGH = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LONG_LOW = 2;
+  localparam int READY_LOW = 3;
 
   // CLOCKS AND RESETS
   logic clk = 1'b0;
@@ -208,6 +209,7 @@ module ola_tb;
   int bready_delay_max = 0;
   int rready_delay_max = 0;
   longint write_handshake_cycle = 0;
+  longint read_handshake_cycle = 0;
 
   function automatic int pick_phase(input int start);
     if (start == START_ANY)
@@ -355,6 +357,7 @@ module ola_tb;
       if (waited > 4000)
         fail($sformatf("read of 0x%04h not accepted", address));
     end while (!seen);
+    read_handshake_cycle = cycle;
     s_axi_arvalid = 1'b0;
 
     // The address is free to change after the handshake, and the read data
@@ -563,6 +566,21 @@ module ola_tb;
                s_axi_awvalid, s_axi_awready, s_axi_wvalid, s_axi_wready, s_axi_bvalid, s_axi_bready, s_axi_bresp,
                s_axi_arvalid, s_axi_arready, s_axi_rvalid, s_axi_rready, s_axi_rresp, s_axi_rdata);
 
+  // CORE RESET TIMING
+  // The core sees rst_n two cycles after the pin. At a clk edge, bit k is
+  // the pin k cycles before the cycle that the edge ends, so bit 2 marks a
+  // cycle of the core reset and bit 3 the cycle before.
+  logic [3:1] rst_n_low_before = '0;
+
+  always @(posedge clk)
+    rst_n_low_before <= {rst_n_low_before[2:1], !rst_n};
+
+  // A beat taken while the pin is low, or in the cycle after, meets the core
+  // reset before it can be used.
+  function automatic bit beat_dropped();
+    return !rst_n || rst_n_low_before[1];
+  endfunction
+
   // RASTER DRIVER
   int raster_slot = 0;
   int raster_next = 0;          // beat on the port or next to go
@@ -579,6 +597,7 @@ module ola_tb;
   int raster_zone_gap = 0;      // idle cycles before every zone but the first
   int raster_row_hold = 0;      // idle cycles before the beat of columns 72 to 79
   longint raster_first_cycle = 0;
+  int raster_dropped = 0;       // beats taken just ahead of a core reset
 
   function automatic int raster_pick_gap();
     int gap;
@@ -604,8 +623,12 @@ module ola_tb;
   endfunction
 
   always @(posedge clk) begin : raster_driver
+    bit handshake;
     bit taken;
-    taken = rin_valid && rin_ready && rst_n;
+    handshake = rin_valid && rin_ready;
+    taken = handshake && !beat_dropped();
+    if (handshake && !taken)
+      raster_dropped++;
     if (taken) begin
       if (raster_first_cycle == 0)
         raster_first_cycle = cycle;
@@ -642,8 +665,7 @@ module ola_tb;
   int score_restart_slot = 0;
   int zones_pushed = 0;         // descriptors of the current stream accepted by the port
   longint zone_done_cycle [MAX_ZONES];
-  bit rst_n_last = 1'b0;
-  longint rst_n_rise_cycle = 0;  // edge that ends the first cycle after rst_n rises
+  longint core_release_cycle = 0;  // edge that ends the first cycle after the core reset
   bit rin_ready_after_reset = 1'b0;
   bit hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
@@ -701,6 +723,8 @@ module ola_tb;
         ready_run--;
         return ready_state;
       end
+      READY_LOW:
+        return 1'b0;
       default:
         return 1'b1;
     endcase
@@ -709,36 +733,38 @@ module ola_tb;
   always @(posedge clk) begin : intensity_monitor
 
     // reset rules
+    // Both ports may stay open in the two cycles after the pin falls, and a
+    // beat sent on the intensity port then still belongs to the old stream.
     if (cycle < 3)
       hold_pending = 1'b0;
-    else if (!rst_n) begin
+    else if (rst_n_low_before[2]) begin
       if (rin_ready)
-        fail("rin_ready high while rst_n is low");
+        fail("rin_ready high while the core is in reset");
       if (iout_valid)
-        fail("iout_valid high while rst_n is low");
-    end else if (!rst_n_last) begin
-      rst_n_rise_cycle = cycle;
+        fail("iout_valid high while the core is in reset");
+    end else if (rst_n_low_before[3]) begin
+      core_release_cycle = cycle;
       rin_ready_after_reset = 1'b0;
       if (rin_ready)
-        fail("rin_ready high in the first cycle after rst_n rises");
+        fail("rin_ready high in the first cycle after the core reset");
       if (iout_valid)
-        fail("iout_valid high in the first cycle after rst_n rises");
-    end else if (cycle <= rst_n_rise_cycle + 2) begin
+        fail("iout_valid high in the first cycle after the core reset");
+    end else if (cycle <= core_release_cycle + 2) begin
       rin_ready_after_reset = rin_ready_after_reset || rin_ready;
-      if (cycle == rst_n_rise_cycle + 2 && !rin_ready_after_reset)
-        fail("rin_ready not raised within two cycles after the first cycle out of reset");
+      if (cycle == core_release_cycle + 2 && !rin_ready_after_reset)
+        fail("rin_ready not raised within two cycles after the first cycle out of the core reset");
     end
 
     // held beat
-    if (hold_pending && rst_n && !(iout_valid && iout_data == hold_data))
+    if (hold_pending && !rst_n_low_before[2] && !(iout_valid && iout_data == hold_data))
       fail("iout_valid or iout_data changed while iout_ready was low");
-    hold_pending = iout_valid && !iout_ready && rst_n;
+    hold_pending = iout_valid && !iout_ready;
     hold_data = iout_data;
 
     // transfer
-    if (iout_valid && iout_ready && rst_n)
+    if (iout_valid && iout_ready)
       take_beat();
-    if (score_restart) begin
+    if (score_restart && rst_n_low_before[2]) begin
       score_restart = 1'b0;
       score_slot = score_restart_slot;
       score_next = 0;
@@ -747,7 +773,6 @@ module ola_tb;
     end
 
     iout_ready <= ready_pick();
-    rst_n_last = rst_n;
   end
 
   // WATCHDOG
@@ -873,8 +898,8 @@ module ola_tb;
       push_zone(slot, zone, 32'h0);
   endtask
 
-  task automatic push_zone_after_reset(input int slot, input int zone);
-    write_after_reset(ADDR_DESC, 32'(zone_desc(slot, zone)));
+  task automatic push_zone_after_reset(input int slot, input int zone, input int start = START_ANY);
+    write_after_reset(ADDR_DESC, 32'(zone_desc(slot, zone)), start);
     zones_pushed++;
   endtask
 
@@ -931,10 +956,19 @@ module ola_tb;
     repeat (8) @(posedge clk);
   endtask
 
+  // Releases rst_n and returns just after the clk edge that ends the core
+  // reset, so that whatever is driven then is seen in the first cycle after it.
+  task automatic release_core_reset();
+    rst_n = 1'b1;
+    repeat (2) after_edge();
+  endtask
+
   // Hold rst_n low from the next clk edge of the given phase for a number
-  // of clk cycles; the new streams start at the edge that asserts it, so
-  // their first beat is offered through the reset and in the first cycle
-  // after it.
+  // of clk cycles. The new raster stream starts at the edge before the pin
+  // falls, so its first beats can be taken and dropped while the port is
+  // still open, and are offered through the reset and in the first cycle
+  // after it. The scoreboard moves to the new stream once the core is in
+  // reset.
   task automatic pulse_core_reset(input int start, input int cycles, input int slot);
     before_edge(start);
     score_restart_slot = slot;
@@ -944,7 +978,29 @@ module ola_tb;
     after_edge();
     rst_n = 1'b0;
     repeat (cycles) after_edge();
-    rst_n = 1'b1;
+    release_core_reset();
+  endtask
+
+  // One cycle of rst_n in a cycle in which rin_ready is already high, as
+  // seen before the pin falls. The restarted stream offers its first beat
+  // from the cycle after the restart, and rin_ready is low until the pin
+  // falls, so no beat of it is taken ahead of the pin. The port must stay
+  // open in that cycle.
+  task automatic pulse_core_reset_open(input int slot);
+    before_edge(START_ANY);
+    score_restart_slot = slot;
+    score_restart = 1'b1;
+    raster_restart_slot = slot;
+    raster_restart = 1'b1;
+    after_edge();
+    while (!rin_ready)
+      after_edge();
+    rst_n = 1'b0;
+    @(negedge clk);
+    if (!rin_ready)
+      fail("rin_ready fell with rst_n, ahead of the core reset");
+    after_edge();
+    release_core_reset();
   endtask
 
   // Moves to just after the clk edge with the given index.
@@ -966,7 +1022,7 @@ module ola_tb;
     after_edge();
     rst_n = 1'b0;
     repeat (cycles) after_edge();
-    rst_n = 1'b1;
+    release_core_reset();
   endtask
 
   // TIMED MEMORY WRITES
@@ -1021,20 +1077,39 @@ module ola_tb;
       write_expect(ADDR_KERNEL + 16'(word * 32 + lane * 4), data[32 * lane +: 32], 4'hF, OKAY);
   endtask
 
-  // A core-side write in the first aclk cycle after rst_n rises may be
-  // refused, so a refusal with a handshake up to the end of that cycle is
-  // repeated. aclk rises on odd clk cycles.
-  task automatic write_after_reset(input logic [15:0] address, input logic [31:0] data);
-    int response;
+  // A core-side access taken in the first aclk cycle that starts after the
+  // core reset may still be refused, and from the next one on it is served.
+  // aclk rises on odd clk edges.
+  function automatic bit refusal_allowed(input longint handshake);
     longint first_aclk_edge;
-    first_aclk_edge = rst_n_rise_cycle % 2 == 1 ? rst_n_rise_cycle : rst_n_rise_cycle + 1;
+    first_aclk_edge = core_release_cycle % 2 == 1 ? core_release_cycle + 2 : core_release_cycle + 1;
+    return handshake <= first_aclk_edge;
+  endfunction
+
+  // The release edge is read after the write, since the task can start
+  // before the monitor has seen the core reset end.
+  task automatic write_after_reset(input logic [15:0] address, input logic [31:0] data,
+                                   input int start = START_ANY);
+    int response;
     forever begin
-      axi_write(address, data, 4'hF, START_ANY, response);
+      axi_write(address, data, 4'hF, start, response);
       if (response == OKAY)
         break;
-      if (response != SLVERR || write_handshake_cycle > first_aclk_edge + 2)
-        fail($sformatf("write of 0x%08h to 0x%04h after rst_n: %s", data, address, response_name(response)));
+      if (response != SLVERR || !refusal_allowed(write_handshake_cycle))
+        fail($sformatf("write of 0x%08h to 0x%04h after the core reset, handshake on clk edge %0d: %s", data,
+                       address, write_handshake_cycle, response_name(response)));
+      start = START_ANY;
     end
+  endtask
+
+  // ZONES read at once after the core reset, either refused or reading 0
+  task automatic read_zones_after_reset();
+    int response;
+    logic [31:0] data;
+    axi_read(ADDR_ZONES, START_NOW, response, data);
+    if (!(response == OKAY || response == SLVERR && refusal_allowed(read_handshake_cycle)) || data != 0)
+      fail($sformatf("ZONES read in the first cycle after the core reset, handshake on clk edge %0d: %s, 0x%08h",
+                     read_handshake_cycle, response_name(response), data));
   endtask
 
   // RUN: STREAM CASES
@@ -1190,18 +1265,22 @@ module ola_tb;
 
   // RUN: CORE RESET
   // DR-13: one clk cycle of rst_n while a window write waits in the core for
-  // its slot, on each of the four clk edges of two aclk cycles (both clk
-  // phases and both values of the aclk toggle), then once during a kernel
-  // write; each ends with a response, and the commit that follows each is
-  // written (reset_b uses those words). DR-11: raster held before columns 72
-  // to 79 in the first zone after rst_n, then output stalls in the first zone
-  // after a long rst_n. DR-12: many descriptors used, then no zone without a
-  // new descriptor after rst_n. DR-7: first zone after each reset bit-exact.
+  // its slot, with the core reset on each of the four clk edges of two aclk
+  // cycles (both clk phases and both values of the aclk toggle), then once
+  // during a kernel write; each ends with a response, and the commit that
+  // follows each is written (reset_b uses those words). DR-11: raster held
+  // before columns 72 to 79 in the first zone after a one-cycle rst_n, with
+  // a ZONES read and a descriptor push in the first cycle after the core
+  // reset. Then a long rst_n that meets a waiting intensity beat, output
+  // stalls in the first zone after it, and a one-cycle rst_n while the line
+  // buffers fill, whose first beat is taken ahead of the core reset and
+  // dropped. DR-12: many descriptors used, then no zone without a new
+  // descriptor after rst_n. DR-7: first zone after each reset bit-exact.
   task automatic run_reset_core();
     int word;
-    int read_response;
     int write_response;
     int following [5];
+    int dropped;
     longint handshake;
     longint next_free;
     longint reset_edge;
@@ -1237,16 +1316,16 @@ module ola_tb;
         reset_edge = handshake + 20;
         while (reset_edge % 4 != cut)
           reset_edge++;
-        if (reset_edge > next_free - 10)
-          fail("no room for rst_n before the next free slots");
+        if (reset_edge + 2 > next_free - 10)
+          fail("no room for the core reset before the next free slots");
         pulse_core_reset_at(reset_edge, 1, 0);
         while (write_busy)
           @(posedge clk);
-        if (cut_response != SLVERR || response_cycle <= reset_edge)
-          fail($sformatf("window write waiting in the core when rst_n fell on clk edge %0d: %s on edge %0d",
-                         reset_edge, response_name(cut_response), response_cycle));
-        $display("window write waiting in the core: rst_n on clk edge %0d (%0d mod 4), SLVERR on edge %0d",
-                 reset_edge, reset_edge % 4, response_cycle);
+        if (cut_response != SLVERR || response_cycle < reset_edge + 2)
+          fail($sformatf("window write waiting in the core, core reset on clk edge %0d: %s on edge %0d",
+                         reset_edge + 2, response_name(cut_response), response_cycle));
+        $display("window write waiting in the core: core reset on clk edge %0d (%0d mod 4), SLVERR on edge %0d",
+                 reset_edge + 2, (reset_edge + 2) % 4, response_cycle);
         word = following[cut];
         write_expect(ADDR_WINDOW + 16'(word * 8), window_image[256 + word][31:0], 4'hF, OKAY);
         write_after_reset(ADDR_WINDOW + 16'(word * 8 + 4), window_image[256 + word][63:32]);
@@ -1284,23 +1363,24 @@ module ola_tb;
     raster_stall_percent = 3;
     raster_stall_max = 5;
     raster_row_hold = 8;
-    pulse_core_reset(START_ANY, 1, 0);
+    // The core reset then ends at an aclk edge, so an access made at once
+    // is served unless it is taken in the aclk cycle that follows that edge.
+    pulse_core_reset(START_MID, 1, 0);
     fork
-      begin
-        axi_read(ADDR_ZONES, START_NOW, read_response, read_data);
-        if (!((read_response == OKAY || read_response == SLVERR) && read_data == 0))
-          fail($sformatf("ZONES read in the first cycle after rst_n: %s, 0x%08h",
-                         response_name(read_response), read_data));
-      end
+      read_zones_after_reset();
     join_none
-    push_zone_after_reset(0, 0);
+    push_zone_after_reset(0, 0, START_NOW);
     for (int zone = 1; zone < case_zones[0]; zone++)
       push_zone(0, zone, 32'h0);
 
-    // rst_n for many cycles in zone 1
+    // rst_n for many cycles in zone 1, with an intensity beat waiting
     while (score_next < zone_first[0][1] + 500)
       @(posedge clk);
     raster_row_hold = 0;
+    ready_mode = READY_LOW;
+    do
+      @(negedge clk);
+    while (!(iout_valid && !iout_ready));
     fork
       pulse_core_reset(START_ANY, random_range(40, 80), 1);
       begin
@@ -1319,6 +1399,7 @@ module ola_tb;
           fail("refused write outlasted the reset");
       end
     join
+    ready_mode = READY_HIGH;
     repeat (20) @(posedge clk);
     read_expect(ADDR_STATUS, OKAY, data);
     if (data[3:0] != 0)
@@ -1348,27 +1429,34 @@ module ola_tb;
 
     // accesses in the first cycle after the reset
     fork
-      begin
-        axi_read(ADDR_ZONES, START_NOW, read_response, read_data);
-        if (!((read_response == OKAY || read_response == SLVERR) && read_data == 0))
-          fail($sformatf("ZONES read in the first cycle after rst_n: %s, 0x%08h",
-                         response_name(read_response), read_data));
-      end
+      read_zones_after_reset();
       begin
         axi_write(ADDR_WINDOW + 16'((word - 256) * 8), window_image[word][31:0], 4'hF, START_NOW, write_response);
         if (write_response != OKAY)
-          fail($sformatf("staging write in the first cycle after rst_n: %s", response_name(write_response)));
+          fail($sformatf("staging write in the first cycle after the core reset: %s",
+                         response_name(write_response)));
       end
     join
+
+    // One cycle of rst_n while the line buffers fill, in a cycle in which
+    // rin_ready is high. The port stays open until the core reset, so the
+    // first beat is taken and dropped.
+    while (raster_next < 10)
+      @(posedge clk);
+    dropped = raster_dropped;
+    pulse_core_reset_open(1);
+    if (raster_dropped == dropped)
+      fail("no raster beat taken in the two cycles after rst_n fell with rin_ready high");
 
     // output stalls that leave gaps anywhere in the rows of the first zone
     ready_mode = READY_LONG_LOW;
     ready_low_max = 60;
     ready_high_max = 40;
-    push_zone_after_reset(1, 0);
+    push_zone_after_reset(1, 0, START_NOW);
     for (int zone = 1; zone < case_zones[1]; zone++)
       push_zone(1, zone, 32'h0);
     finish_stream(case_zones[1]);
+    $display("%0d raster beats taken ahead of a core reset and dropped", raster_dropped);
     report_responses();
   endtask
 
@@ -1413,7 +1501,7 @@ module ola_tb;
     after_edge();
     rst_n = 1'b0;
     repeat (20) after_edge();
-    rst_n = 1'b1;
+    release_core_reset();
     repeat (8) @(posedge clk);
     read_status(status);
     if (status[3:0] != 0)
