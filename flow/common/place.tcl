@@ -148,6 +148,16 @@ switch $::env(STAGE) {
     load_stage 3_3_repair
 
     # LEGALIZATION
+    # Where cells keep free sites beside them, registers fixed for global placement (the top's pin
+    # edge registers) are freed here, so that legalization pads them against the cells that repair
+    # put beside them.
+    if {[info exists placement_padding]} {
+      foreach inst [[ord::get_db_block] getInsts] {
+        if {[$inst getPlacementStatus] eq "FIRM" && ![[$inst getMaster] isBlock]} {
+          $inst setPlacementStatus PLACED
+        }
+      }
+    }
     detailed_placement
     optimize_mirroring
     check_placement -verbose

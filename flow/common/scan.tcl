@@ -164,7 +164,7 @@ proc write_chains {file chains names} {
 # different leaf nets, and each such hop needs hold repair for the skew between the leaves. Once the
 # tree is built, each chain's flip-flops are grouped by the net at their clock pin, in the order in
 # which the chain first reaches each leaf, and stitched again. A chain keeps its flip-flops, its
-# hardened blocks' segments and its ports.
+# hardened blocks' segments, its ends and its ports.
 proc restitch_chains_by_leaf {file} {
   set block [ord::get_db_block]
   set chains {}
@@ -189,10 +189,12 @@ proc restitch_chains_by_leaf {file} {
   set hops_after 0
   set ordered {}
   foreach chain $chains {
+    set first [lindex $chain 0]
+    set last [lindex $chain end]
     set leaves {}
     set segments {}
     set previous ""
-    foreach element $chain {
+    foreach element [lrange $chain 1 end-1] {
       if {[llength $element] == 3} {
         lappend segments $element
         continue
@@ -204,17 +206,33 @@ proc restitch_chains_by_leaf {file} {
       set previous $leaf
       dict lappend leaves $leaf $element
     }
-    set order {}
+    set order [list $first]
     dict for {leaf elements} $leaves {
       lappend order {*}$elements
     }
+    lappend order {*}$segments $last
     incr hops_after [expr {[dict size $leaves] - 1}]
-    lappend ordered [concat $order $segments]
+    lappend ordered $order
+
+    # The first element keeps its scan input and the last its scan output, with the port buffers
+    # that repair put on them.
+    for {set index 1} {$index < [llength $order]} {incr index} {
+      set from [lindex $order [expr {$index - 1}]]
+      set to [lindex $order $index]
+      set out_pin [expr {[llength $from] == 3 ? [lindex $from 2] : "QN"}]
+      set in_pin [expr {[llength $to] == 3 ? [lindex $to 1] : "SI"}]
+      set net [[[lindex $from 0] findITerm $out_pin] getNet]
+      set input [[lindex $to 0] findITerm $in_pin]
+      if {$net eq "NULL"} {
+        error "restitch: [[lindex $from 0] getName]/$out_pin drives no net"
+      }
+      if {[$input getNet] ne $net} {
+        $input disconnect
+        $input connect $net
+      }
+    }
   }
 
-  foreach chain $ordered {scan_in scan_out} $names {
-    stitch_chain $scan_in $scan_out $chain
-  }
   write_chains $file $ordered $names
   puts "restitch: [llength $ordered] chains, leaf changes between neighbours $hops_before before, $hops_after after"
 }

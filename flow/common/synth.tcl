@@ -33,6 +33,7 @@ hierarchy -check -top $design
 # aclk phase sample). Its cell is marked too, or opt_merge folds the copies into one.
 yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1 t:\$dff %i
+regexp {(\d+) objects} [yosys tee -q -s result.string select -count w:* a:keep %i %ci1 t:\$dff %i] -> kept_copies
 
 # A blackboxed block is instantiated with its localparams as parameters, which its LEF and Liberty
 # don't know, so they are dropped.
@@ -83,5 +84,12 @@ insbuf -buf BUFx2_ASAP7_75t_L A Y
 # REPORTS
 tee -o $out_dir/reports/synth_check.txt check -assert -mapped
 tee -o $out_dir/reports/synth_stat.txt stat {*}[concat {*}[lmap lib $libs {list -liberty $lib}]]
+
+# Every kept copy must still be a register of its own.
+regexp {(\d+) objects} [yosys tee -q -s result.string select -count a:keep t:*DFF* %i] -> mapped_copies
+puts "kept copies: $kept_copies before synthesis, $mapped_copies after"
+if {$mapped_copies != $kept_copies} {
+  error "synthesis kept $mapped_copies of $kept_copies register copies marked keep"
+}
 
 write_verilog -noattr -noexpr -nohex -nodec $out_dir/1_synth.v
