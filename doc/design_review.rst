@@ -3,7 +3,10 @@ Nileblue-OLA design review
 
 The plan was reviewed before design work by reviewers who had no part in it and who had only the
 requirements and the plan. They worked concrete cases through it and reported the faults they could show.
-A second review of the plan added DR-11 to DR-15. Every finding below held for the plan as it stood, and
+A second review of the plan added DR-11 to DR-15. A third review, of the changes that registered the
+core reset beside each unit, derived the ``aclk`` phase in each unit that uses it and copied the kernel
+write word into ``clk`` registers, added DR-16 to DR-21; its reviewer had the requirements, the plan and
+the change. Every finding below held for the plan as it stood, and
 the fix is now in the specification (the plan and the interface document). The last column names the
 testbench run, assertion or flow run that covers it, and the status column says whether that has been run.
 
@@ -153,6 +156,60 @@ testbench run, assertion or flow run that covers it, and the status column says 
        (run signoff-4: worst setup path a crossing, ``u_axi.aclk_toggle_reg`` to
        ``u_apodize.write_data[57]_reg``, at -43.8 ps); integration notes
      - run; fails on the routed top (pending)
+   * - DR-16
+     - The reset stages and the phase copies are registers with the same input and clock. Yosys merges
+       them after flattening in spite of ``keep`` on their wires (a reduced copy went from 7 stage
+       registers to 3 and from 3 reset flags to 1), so the reset would again fan out across the die from
+       one register.
+     - medium
+     - Synthesis marks the register cells of wires marked ``keep`` before any optimization, and fails if
+       fewer of them come out than went in.
+     - every synthesis of the top (``kept copies: 17 before synthesis, 17 after``); the check fails with
+       the marking taken out (0 of 17)
+     - run
+   * - DR-17
+     - A kernel write taken one cycle before the core reset is written to the RAM in the first cycle of
+       the reset, while its acknowledge is cleared, so the write is answered SLVERR with the word written.
+     - medium
+     - No RAM write is made in a cycle of core reset (the write enables are gated with the unit's reset
+       stage). A committing write whose acknowledge is lost to the reset is still answered SLVERR with the
+       word either old or new, as the Responses table says.
+     - bench run ``reset_core`` (one-cycle pulses during a kernel commit and while a window write waits,
+       at each clk and aclk alignment)
+     - run
+   * - DR-18
+     - A ready or valid register reset by the unit's stage takes its reset value one cycle into the core
+       reset, so in that cycle a raster beat could be taken or an intensity beat sent.
+     - medium
+     - ``rin_ready`` and ``iout_valid`` are ANDed with their unit's own reset stage (already so in the
+       RTL), and the interface numbers the reset cycles from the pin (t + 2 to p + 1).
+     - bench reset rules (ports low in exactly the core-reset cycles and the first cycle after), runs
+       ``reset_core`` and ``reset_axi``
+     - run
+   * - DR-19
+     - The phase-copy check is dead in Icarus (``$isunknown`` guard never true) and fires in two-state
+       simulation before the first reset, when the copies' flags hold random values.
+     - low
+     - The check starts at the first core reset and guards unknown values with a reduction.
+     - every bench run at RTL (no ``phase_copies`` or ``phase_clock`` message in the ten runs)
+     - run
+   * - DR-20
+     - The raw ``aclk`` toggle still reaches the feeder's queue logic through a comparison within one
+       ``clk`` cycle, from the AXI slave in the south-east, about 250 um.
+     - low
+     - The path is a timed crossing with the pins' 30 ps of skew in its uncertainty, judged by sign-off
+       timing of the routed top.
+     - ``signoff run`` timing of the routed top
+     - pending the routed top
+   * - DR-21
+     - The chip team must know that ``rst_n`` is registered, not synchronized (it must be synchronous to
+       ``clk``), that the core follows it by two cycles each way, that ``rin_ready`` rises no earlier than
+       p + 3, and that both resets are applied at power-up (the phase copies are unknown until ``aresetn``
+       has cleared the toggle).
+     - low
+     - The integration notes give each of these.
+     - integration notes, section Resets
+     - written
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

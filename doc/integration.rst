@@ -19,7 +19,14 @@ Resets
 ------
 
 - ``rst_n`` and ``aresetn`` are synchronous and active low. Each must be synchronized to its own clock
-  outside the macro, and each can be asserted alone.
+  outside the macro, and each can be asserted alone. ``rst_n`` reaches a register beside its pin, with
+  15% of the period as its input budget, so the synchronizer stands beside the macro.
+- The ``clk`` logic follows ``rst_n`` two cycles late in both directions: for a pin low in cycles t to
+  p - 1, the core is in reset in cycles t + 2 to p + 1. ``rin_ready`` and ``iout_valid`` are low in those
+  cycles and in p + 2, and ``rin_ready`` rises in p + 3 or p + 4. A raster beat taken in t or t + 1 is
+  dropped with the rest, so the raster source restarts its zone from row 0 after the reset.
+- Apply both resets at power-up. The ``aclk`` phase that each ``clk`` unit derives is unknown until
+  ``aresetn`` has cleared the ``aclk`` toggle.
 - After ``rst_n`` the first zone ignores the held margin, as a first zone of a strip does. Software should
   start a new strip after a core reset.
 - After ``aresetn`` the descriptor queue is empty. A zone that had started, and the one whose descriptor the

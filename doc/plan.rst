@@ -596,8 +596,21 @@ Scan
 Every flip-flop is an SDFH scan flip-flop from the floorplan on, and the chains are stitched by
 location after global placement. The tile has four chains of 308 or 309, one for each quarter of
 its height, running east and back west. At the top, chain 15 holds the 443 aclk flip-flops, and
-chains 0 to 14 share the 4,466 clk flip-flops and the tiles' 32 chains, about 960 flip-flops a
-chain.
+chains 0 to 14 share the 4,749 clk flip-flops and the tiles' 32 chains, about 976 flip-flops a
+chain. Once the top's clock tree is built, each chain's flip-flops between its two ends are grouped
+by the leaf net at their clock pins and stitched again, so that few shift paths cross between leaves.
+
+Clock trees
+~~~~~~~~~~~
+
+Each level's clock structure is written in ``flow/ola_tile/clock.tcl`` and ``flow/ola_top/clock.tcl``.
+The tile has one tree over all its registers. At the top, ``clk`` has one tree over the top's
+registers, and the macros are hung on it afterwards, each through a clock buffer of its own: a
+tile's clock pin where the tree arrives the tile's insertion (170 ps at SS) before the mean register
+arrival, and an SRAM's clock pins where the tree arrives 55 ps before the mean at FF, so that the
+SRAMs' 50 ps input hold is met by the clock. An SRAM with no early enough tree net within 40 um of
+its pins is hung on the nearest tree net instead. ``aclk`` has its own tree, balanced to the mean
+arrival of ``clk`` within 15 ps.
 
 Units
 -----
@@ -610,16 +623,16 @@ Units
      - Function
    * - ``ola_top``
      - clk, aclk
-     - top level, instances only
+     - top level, the reset stages beside each unit and tile, instances
    * - ``ola_axi``
      - aclk
      - AXI4-Lite slave, registers, descriptor queue write side, memory write staging, ``aclk`` toggle
    * - ``ola_feeder``
      - clk
-     - raster input, line buffers, column staging and broadcast, credit, zone sequencing, queue read side, ``aclk_phase``
+     - raster input, line buffers, column staging and broadcast, credit, zone sequencing, queue read side, core reset flag
    * - ``ola_coef_loader``
      - clk
-     - kernel RAM port, eight kernel words a zone onto the coefficient bus
+     - kernel RAM port and its write word, eight kernel words a zone onto the coefficient bus
    * - ``ola_tile``
      - clk
      - column pass, window, row pass, square, weight
@@ -632,6 +645,9 @@ Units
    * - ``ola_overlap``
      - clk
      - overlap read-add-write with forwarding, beat assembly, output queue, credit return
+   * - ``ola_aclk_phase``
+     - clk
+     - ``aclk`` phase and core reset flag, one copy in each of the feeder, the loader and the window multiply
    * - ``ola_sram_*``, ``ola_clock_gate``
      -
      - wrappers for the SRAM macros and the ICG cell
