@@ -91,4 +91,29 @@ flat-timing-force:
 flat-timing-self-test:
 	@$(FLAT_SELF_TEST_RUN)
 
+# HAND-OFF CHECKS
+# Our own checks of the views that sign-off does not judge: the top's LEF pins against its GDS,
+# database and floorplan, each level's Liberty arcs against sta on its hand-off netlist and SPEF at
+# SS and FF, and the hand-off SDC against what sign-off read. They judge the hand-off folders and
+# the sign-off outputs as they stand, and a missing one fails by name. The self-test makes bad
+# copies of both levels' views and passes only if each fails the check with its own message.
+HANDOFF_CHECK_DIR = build/handoff_check
+SIGNOFF_TILE_DIR = build/signoff_tile
+SIGNOFF_TOP_DIR = build/signoff_top
+CHECK_VIEWS = python3 scripts/check_views.py
+
+.PHONY: tile-handoff-check top-handoff-check handoff-check-self-test
+
+tile-handoff-check:
+	$(CHECK_VIEWS) ola_tile --handoff $(HANDOFF_DIR)/ola_tile --signoff $(SIGNOFF_TILE_DIR) \
+	  --scratch $(HANDOFF_CHECK_DIR)/ola_tile --jobs $(THREADS)
+
+top-handoff-check:
+	$(CHECK_VIEWS) ola_top --handoff $(HANDOFF_DIR)/ola_top --build $(TOP_DIR) --tile-dir $(TILE_DIR) \
+	  --signoff $(SIGNOFF_TOP_DIR) --scratch $(HANDOFF_CHECK_DIR)/ola_top --jobs $(THREADS)
+
+handoff-check-self-test:
+	python3 tests/cases/views/bad_views.py --handoff $(HANDOFF_DIR) --top-build $(TOP_DIR) --tile-dir $(TILE_DIR) \
+	  --signoff-tile $(SIGNOFF_TILE_DIR) --out $(HANDOFF_CHECK_DIR)/self_test --jobs $(THREADS)
+
 .DEFAULT_GOAL := $(handoff_default_goal)
