@@ -195,11 +195,13 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - run
    * - DR-20
      - The raw ``aclk`` toggle still reaches the feeder's queue logic through a comparison within one
-       ``clk`` cycle, from the AXI slave in the south-east, about 250 um.
+       ``clk`` cycle, from the AXI slave in the south-east, about 250 um, and the window multiply's
+       write word in the north-east.
      - low
-     - The path is a timed crossing with the pins' 30 ps of skew in its uncertainty, judged by sign-off
-       timing of the routed top.
-     - ``signoff run`` timing of the routed top
+     - Each phase copy has an ``aclk`` toggle of its own beside it. On the first routed top with one
+       toggle, the extracted worst setup was still this path, ``u_axi.aclk_toggle_reg`` to
+       ``u_apodize.write_data[16]_reg``, at -45.4 ps (run top-grt2, ECO stage).
+     - timing of the routed top (run top-r3)
      - pending the routed top
    * - DR-21
      - The chip team must know that ``rst_n`` is registered, not synchronized (it must be synchronous to

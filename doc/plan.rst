@@ -369,7 +369,7 @@ Clocks, resets and modes
 
 A strobe of one cycle in one domain would be lost or seen twice by the other, so every transfer is made
 with levels and the phase of ``aclk``. A toggle flip-flop on ``aclk``, cleared by ``aresetn``, is sampled
-by a ``clk`` flip-flop, and ``aclk_phase`` (the two equal) marks the ``clk`` cycles that end at an ``aclk``
+by a ``clk`` flip-flop beside it, and ``aclk_phase`` (the two equal) marks the ``clk`` cycles that end at an ``aclk``
 edge. The ``clk`` side takes an ``aclk`` signal once, in a cycle that ``aclk_phase`` marks, and holds a
 signal toward the ``aclk`` side until an ``aclk`` edge has sampled it. The descriptor queue, the memory
 write request and its acknowledge, and the core reset flag follow this rule.
@@ -387,10 +387,11 @@ port is in reset, and the ready and valid registers come out of reset low. ``are
 AXI slave, beside its pins, and acts directly.
 
 The ``aclk`` phase is derived beside each unit that uses it (``ola_aclk_phase`` in the feeder, the
-coefficient loader and the window multiply), from the one ``aclk`` toggle and the unit's own reset
-stage, so that no phase path runs from the AXI slave to the feeder and back across the die. The copies
-have the same inputs and reset timing, so they agree in every cycle; a check in the top level's RTL
-compares them, and compares the phase with the ``aclk`` level, in every simulation.
+coefficient loader and the window multiply), each from an ``aclk`` toggle of its own, cleared by
+``aresetn``, and the unit's own reset stage, so that no phase path crosses the die. The copies have
+the same inputs and reset timing, so they agree in every cycle from the first core reset on; a check
+in the top level's RTL compares them, and compares the phase with the ``aclk`` level, in every
+simulation.
 
 The kernel RAM's write word and address are copied into ``clk`` registers when the core takes the
 request, one cycle before the RAM write, as the window multiply already does for the window RAM. The
@@ -626,7 +627,7 @@ Units
      - top level, the reset stages beside each unit and tile, instances
    * - ``ola_axi``
      - aclk
-     - AXI4-Lite slave, registers, descriptor queue write side, memory write staging, ``aclk`` toggle
+     - AXI4-Lite slave, registers, descriptor queue write side, memory write staging
    * - ``ola_feeder``
      - clk
      - raster input, line buffers, column staging and broadcast, credit, zone sequencing, queue read side, core reset flag
@@ -647,7 +648,8 @@ Units
      - overlap read-add-write with forwarding, beat assembly, output queue, credit return
    * - ``ola_aclk_phase``
      - clk
-     - ``aclk`` phase and core reset flag, one copy in each of the feeder, the loader and the window multiply
+     - ``aclk`` toggle, its ``clk`` sample, the ``aclk`` phase and the core reset flag, one copy in each of
+       the feeder, the loader and the window multiply
    * - ``ola_sram_*``, ``ola_clock_gate``
      -
      - wrappers for the SRAM macros and the ICG cell

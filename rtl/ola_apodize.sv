@@ -25,7 +25,8 @@ module ola_apodize
   input  logic        window_req,
   input  logic [7:0]  window_addr,
   input  logic [63:0] window_data,
-  input  logic        aclk_toggle,
+  input  logic        aclk,
+  input  logic        aresetn,
   output logic        aclk_phase,            // this unit's copy, for the top level's check
   output logic        window_ack,
 
@@ -178,7 +179,8 @@ module ola_apodize
   ola_aclk_phase u_phase (
     .clk            (clk),
     .rst_n          (rst_n),
-    .aclk_toggle    (aclk_toggle),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
     /* verilator lint_off PINCONNECTEMPTY */
     .aclk_edge_next (),
     .core_reset_flag(),

@@ -28,7 +28,6 @@ module ola_axi
   output logic         s_axi_rvalid,
   input  logic         s_axi_rready,
 
-  output logic         aclk_toggle,
   output logic         axi_in_reset,
   output logic [3:0]   queue_wr_ptr,
   output logic [8:0]   queue_head,
@@ -56,15 +55,7 @@ module ola_axi
   localparam logic [1:0] REG_STATUS = 2'd1;
   localparam logic [1:0] REG_DESC = 2'd2;
 
-  // PHASE AND RESET STATE
-  always_ff @(posedge aclk) begin
-    if (!aresetn) begin
-      aclk_toggle <= 1'b0;
-    end else begin
-      aclk_toggle <= !aclk_toggle;
-    end
-  end
-
+  // RESET STATE
   // No reset of its own: it marks exactly the aclk cycles that follow a reset edge
   always_ff @(posedge aclk) begin
     axi_in_reset <= !aresetn;

@@ -23,7 +23,8 @@ module ola_coef_loader
   input  logic         kernel_req,
   input  logic [7:0]   kernel_addr,
   input  logic [255:0] kernel_data,
-  input  logic         aclk_toggle,
+  input  logic         aclk,
+  input  logic         aresetn,
   output logic         aclk_phase,           // this unit's copy, for the top level's check
   output logic         kernel_ack,
 
@@ -105,7 +106,8 @@ module ola_coef_loader
   ola_aclk_phase u_phase (
     .clk            (clk),
     .rst_n          (rst_n),
-    .aclk_toggle    (aclk_toggle),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
     /* verilator lint_off PINCONNECTEMPTY */
     .aclk_edge_next (),
     .core_reset_flag(),

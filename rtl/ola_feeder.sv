@@ -15,7 +15,8 @@ module ola_feeder
   output logic [8*46-1:0]     line_wdata,
   input  logic [8*46-1:0]     line_rdata,
 
-  input  logic                aclk_toggle,
+  input  logic                aclk,
+  input  logic                aresetn,
   output logic                aclk_phase,
 
   input  logic [3:0]          queue_wr_ptr,
@@ -64,7 +65,8 @@ module ola_feeder
   ola_aclk_phase u_phase (
     .clk            (clk),
     .rst_n          (rst_n),
-    .aclk_toggle    (aclk_toggle),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
     .aclk_edge_next (aclk_edge_next),
     .core_reset_flag(core_reset_flag),
     .aclk_phase     (aclk_phase)

@@ -76,7 +76,6 @@ module ola_top
   end
 
   // AXI AND QUEUE CROSSING
-  logic                  aclk_toggle;
   logic                  aclk_phase;
   logic                  loader_phase;
   logic                  apodize_phase;
@@ -187,7 +186,6 @@ module ola_top
     .s_axi_rresp    (s_axi_rresp),
     .s_axi_rvalid   (s_axi_rvalid),
     .s_axi_rready   (s_axi_rready),
-    .aclk_toggle    (aclk_toggle),
     .axi_in_reset   (axi_in_reset),
     .queue_wr_ptr   (queue_wr_ptr),
     .queue_head     (queue_head),
@@ -217,7 +215,8 @@ module ola_top
     .line_addr      (line_addr),
     .line_wdata     (line_wdata),
     .line_rdata     (line_rdata),
-    .aclk_toggle    (aclk_toggle),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
     .aclk_phase     (aclk_phase),
     .queue_wr_ptr   (queue_wr_ptr),
     .queue_head     (queue_head),
@@ -334,7 +333,8 @@ module ola_top
     .kernel_req     (kernel_req),
     .kernel_addr    (kernel_addr),
     .kernel_data    (kernel_data),
-    .aclk_toggle    (aclk_toggle),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
     .aclk_phase     (loader_phase),
     .kernel_ack     (kernel_ack),
     .coef_valid     (coef_valid),
@@ -402,7 +402,8 @@ module ola_top
     .window_req     (window_req),
     .window_addr    (window_addr),
     .window_data    (window_data),
-    .aclk_toggle    (aclk_toggle),
+    .aclk           (aclk),
+    .aresetn        (aresetn),
     .aclk_phase     (apodize_phase),
     .window_ack     (window_ack),
     .pixel_valid    (pixel_valid),
@@ -494,7 +495,9 @@ module ola_top
   // core reset flag is clear, the phase is high exactly in the clk cycles that end at a rising aclk
   // edge, those in which aclk is low at the falling clk edge (aclk is clk divided by two).
   // The copies start to agree at the first core reset, since their flags have no value before it.
+  /* verilator lint_off PROCASSINIT */
   bit phase_checked = 1'b0;
+  /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
     if (rst_feeder_n === 1'b0) begin
