@@ -283,7 +283,7 @@ $(TILE_DIR)/5_2_route.odb: $(TILE_DIR)/5_1_grt.odb
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=detail \
 	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_2_route.log 2>&1
 
-$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_2_route.odb flow/ola_tile/eco.tcl
+$(TILE_DIR)/5_3_eco.odb: $(TILE_DIR)/5_2_route.odb flow/ola_tile/eco.tcl flow/common/extract.tcl
 	DESIGN=ola_tile BUILD_DIR=$(@D) THREADS=$(THREADS) STAGE=eco \
 	$(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_3_eco.log 2>&1
 
@@ -327,7 +327,7 @@ $(TOP_DIR)/5_1_grt.odb: $(TOP_DIR)/4_1_cts.odb flow/common/route.tcl flow/ola_to
 $(TOP_DIR)/5_2_route.odb: $(TOP_DIR)/5_1_grt.odb
 	$(TOP_FLOW) STAGE=detail $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_2_route.log 2>&1
 
-$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/ola_top/eco.tcl
+$(TOP_DIR)/5_3_eco.odb: $(TOP_DIR)/5_2_route.odb flow/ola_top/eco.tcl flow/common/extract.tcl
 	$(TOP_FLOW) STAGE=eco $(OPENROAD) flow/common/route.tcl > $(@D)/logs/5_3_eco.log 2>&1
 
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_eco.odb

@@ -76,14 +76,23 @@ proc connect_all_supplies {} {
 
 # EXTRACTION
 # The routed database is extracted once and the SPEF read for each corner, as sign-off reads it:
-# with one read_spef the fast corner's hold read 6 ps off.
+# with one read_spef the fast corner's hold read 6 ps off. Extraction rewrites the session's wires
+# without the router's patches, and the tile's ECO stage saved them so, which gave 13,073 V1 end
+# caps without M2 in its GDS (V1.M2.EN.2 at sign-off). So a saved stage is extracted in an OpenROAD
+# session of its own, and this session only reads the SPEF.
 proc read_extracted {name} {
-  global build_dir rc_rules corners
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rc_rules
-  write_spef $build_dir/$name.spef
+  global build_dir corners flow_dir
+  set spef $build_dir/$name.spef
+  file delete $spef
+  set log $build_dir/logs/${name}_extract.log
+  exec env EXTRACT_DB=$build_dir/$name.odb EXTRACT_SPEF=$spef \
+    openroad -no_init -no_splash -exit -threads $::env(THREADS) $flow_dir/common/extract.tcl \
+    > $log 2>@1
+  if {![file isfile $spef]} {
+    error "extraction of $name.odb wrote no SPEF (see $log)"
+  }
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/$name.spef
+    read_spef -corner $corner $spef
   }
 }
 

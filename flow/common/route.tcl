@@ -84,6 +84,7 @@ switch $::env(STAGE) {
         break
       }
       detailed_route -verbose 1 -output_drc $build_dir/reports/5_3_eco_drc_$round.rpt
+      save_stage 5_3_eco
       read_extracted 5_3_eco
       report_stage 5_3_eco_round$round
     }
