@@ -65,5 +65,5 @@ if {$corner eq "slow"} {
 
 # TIMING VIEW
 # write_timing_model counts source latency into the arcs, so it is taken out.
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+source $flow_dir/common/model.tcl
+write_model $design $corner $handoff_dir/${design}_$corner.lib

@@ -23,9 +23,9 @@ if {[info exists ::env(VIEW_ROUTED)] && $::env(VIEW_ROUTED)} {
 
 # TIMING VIEW
 # write_timing_model counts source latency into the arcs, so it is taken out.
+source $flow_dir/common/model.tcl
 set corner [lindex $corners 0]
-set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner -cell_name $design $build_dir/${design}_$corner.lib
+write_model $design $corner $build_dir/${design}_$corner.lib
 
 # ABSTRACT
 if {$corner eq "slow"} {
