@@ -279,13 +279,30 @@ module ola_apodize
   end
 
   // CHECKS
-  p_sum_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Gate-level runs start every register at random. The unit's reset comes from a register stage,
+  // which can start low for one cycle, so the checks start once the reset has been low at two edges
+  // in a row, which only the reset pin gives.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_low <= rst_n === 1'b0;
+    if (rst_n === 1'b0 && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  p_sum_aligned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     sum_valid == stage_valid[SUM_STAGE]);
 
-  p_zone_known: assert property (@(posedge clk) disable iff (!rst_n)
+  p_zone_known: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !capture_valid || (head_valid && !wy_needed));
 
-  p_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  p_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !attr_valid || !queued_valid || zone_end);
+`endif
 
 endmodule

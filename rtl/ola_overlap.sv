@@ -326,22 +326,39 @@ module ola_overlap
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // Gate-level runs start every register at random. The unit's reset comes from a register stage,
+  // which can start low for one cycle, so the checks start once the reset has been low at two edges
+  // in a row, which only the reset pin gives.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_low <= rst_n === 1'b0;
+    if (rst_n === 1'b0 && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   p_reduce_to_write: assert property (@(posedge clk)
     REDUCE_TO_WRITE <= REDUCE_TO_WRITE_LIMIT);
 
-  p_write_latency: assert property (@(posedge clk)
+  p_write_latency: assert property (@(posedge clk) disable iff (!reset_seen)
     !($past(rst_n, 1) && $past(rst_n, 2)) || (add_write == $past(in_access, WRITE_LATENCY - 1)));
 
-  p_queue_room: assert property (@(posedge clk) disable iff (!rst_n)
+  p_queue_room: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !store || (queue_count != 4'(QUEUE_WORDS)) || refill);
 
-  p_held_consistent: assert property (@(posedge clk) disable iff (!rst_n)
+  p_held_consistent: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     !add_write || (add_held == base[16*add_lane +: 16]));
 
-  c_forward_newest: cover property (@(posedge clk) disable iff (!rst_n)
+  c_forward_newest: cover property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     add_write && !add_zero && add_forward_newest);
 
-  c_forward_older: cover property (@(posedge clk) disable iff (!rst_n)
+  c_forward_older: cover property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     add_write && !add_zero && add_forward_older && !add_forward_newest);
+`endif
 
 endmodule

@@ -67,7 +67,24 @@ module ola_reduce
   assign sum_valid = level_valid[REDUCE_LATENCY];
 
   // CHECKS
-  p_terms_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+`ifndef SYNTHESIS
+  // Gate-level runs start every register at random. The unit's reset comes from a register stage,
+  // which can start low for one cycle, so the checks start once the reset has been low at two edges
+  // in a row, which only the reset pin gives.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
+  always @(posedge clk) begin
+    reset_low <= rst_n === 1'b0;
+    if (rst_n === 1'b0 && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  p_terms_aligned: assert property (@(posedge clk) disable iff (!rst_n || !reset_seen)
     (term_valid == '0) || (&term_valid));
+`endif
 
 endmodule

@@ -544,10 +544,24 @@ module ola_tile
     end
   end
 
+`ifndef SYNTHESIS
+  // Gate-level runs of the top start every register at random. The tile's reset comes from a
+  // register stage there, which can start low for one cycle, so the check starts once the reset has
+  // been low at two edges in a row.
+  /* verilator lint_off PROCASSINIT */
+  bit reset_low = 1'b0;
+  bit reset_seen = 1'b0;
+  /* verilator lint_on PROCASSINIT */
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    reset_low <= rst_n === 1'b0;
+    if (rst_n === 1'b0 && reset_low) begin
+      reset_seen <= 1'b1;
+    end
+    if (rst_n && reset_seen) begin
       term_latency: assert (term_valid == check_term_q[TILE_LATENCY-1]);
     end
   end
+`endif
 
 endmodule

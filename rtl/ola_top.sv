@@ -495,12 +495,16 @@ module ola_top
   // core reset flag is clear, the phase is high exactly in the clk cycles that end at a rising aclk
   // edge, those in which aclk is low at the falling clk edge (aclk is clk divided by two).
   // The copies start to agree at the first core reset, since their flags have no value before it.
+  // A reset stage can start low for one cycle in a gate-level run, so the check starts once the
+  // feeder's reset has been low at two edges in a row.
   /* verilator lint_off PROCASSINIT */
+  bit feeder_reset_low = 1'b0;
   bit phase_checked = 1'b0;
   /* verilator lint_on PROCASSINIT */
 
   always @(posedge clk) begin
-    if (rst_feeder_n === 1'b0) begin
+    feeder_reset_low <= rst_feeder_n === 1'b0;
+    if (rst_feeder_n === 1'b0 && feeder_reset_low) begin
       phase_checked <= 1'b1;
     end
   end
