@@ -666,6 +666,7 @@ module ola_tb;
   int zones_pushed = 0;         // descriptors of the current stream accepted by the port
   longint zone_done_cycle [MAX_ZONES];
   longint core_release_cycle = 0;  // edge that ends the first cycle after the core reset
+  bit core_reset_seen = 1'b0;      // the first core reset cycle has been sampled
   bit rin_ready_after_reset = 1'b0;
   bit hold_pending = 1'b0;
   logic [63:0] hold_data = '0;
@@ -733,9 +734,12 @@ module ola_tb;
   always @(posedge clk) begin : intensity_monitor
 
     // reset rules
-    // Both ports may stay open in the two cycles after the pin falls, and a
-    // beat sent on the intensity port then still belongs to the old stream.
-    if (cycle < 3)
+    // Nothing is judged before the first core reset cycle, because a netlist
+    // starts from random values and there is no stream yet. After that, both
+    // ports may stay open in the two cycles after the pin falls, and a beat
+    // sent on the intensity port then still belongs to the old stream.
+    core_reset_seen = core_reset_seen || rst_n_low_before[2];
+    if (!core_reset_seen)
       hold_pending = 1'b0;
     else if (rst_n_low_before[2]) begin
       if (rin_ready)
@@ -762,7 +766,7 @@ module ola_tb;
     hold_data = iout_data;
 
     // transfer
-    if (iout_valid && iout_ready)
+    if (core_reset_seen && iout_valid && iout_ready)
       take_beat();
     if (score_restart && rst_n_low_before[2]) begin
       score_restart = 1'b0;
