@@ -956,12 +956,18 @@ def check_liberty(level, corner, handoff, tile_dir, scratch, findings):
             findings.fail(check, f"{name}: {pins[name]} in {lib_path.name}, {ports[name]} in {level}.v")
 
     # ARCS
+    # The views fold the SDC's derates into the setup and hold arcs, and the level above derates the
+    # delay arcs as cell delays, so a delay arc is held to sta without the derates.
     compared = 0
     for key in sorted(set(arcs) | set(timed["sdc"])):
         if key not in timed["sdc"]:
             findings.fail(check, f"{arc_text(key)}: {arcs[key]:.1f} ps in {lib_path.name}, no such path in sta")
             continue
-        figure, endpoint = timed["sdc"][key]
+        folded = key[1].startswith(("setup_", "hold_"))
+        if not folded and key not in timed["none"]:
+            findings.fail(check, f"{arc_text(key)}: no path in sta without the SDC's derates")
+            continue
+        figure, endpoint = timed["sdc" if folded else "none"][key]
         if key not in arcs:
             findings.fail(check, f"{arc_text(key)}: {figure:.1f} ps in sta{' at ' + endpoint if endpoint else ''}, "
                                  f"no arc in {lib_path.name}")
@@ -970,10 +976,14 @@ def check_liberty(level, corner, handoff, tile_dir, scratch, findings):
         allowed = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(figure))
         apart = arcs[key] - figure
         if abs(apart) > allowed:
-            plain = timed["none"].get(key)
-            without = f"; {plain[0]:.1f} ps without the SDC's derates" if plain else ""
+            if folded:
+                plain = timed["none"].get(key)
+                other = f"; {plain[0]:.1f} ps without the SDC's derates" if plain else ""
+            else:
+                derated = timed["sdc"][key]
+                other = f", without the SDC's derates; {derated[0]:.1f} ps with them"
             findings.fail(check, f"{arc_text(key)}: {arcs[key]:.1f} ps in {lib_path.name}, {figure:.1f} ps in sta "
-                                 f"({apart:+.1f} ps, {allowed:.1f} allowed{without})")
+                                 f"({apart:+.1f} ps, {allowed:.1f} allowed{other})")
 
     # PORTS WITHOUT TIMING
     allowed_ports = allowed_untimed(level)

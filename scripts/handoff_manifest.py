@@ -19,9 +19,9 @@ VARIABLES = {
 FILES = [
     ("{level}.gds", "layout, a copy of the routed level's GDS", None),
     ("{level}.lef", "abstract (write_abstract_lef -bloat_occupied_layers)", r"^MACRO {level}$"),
-    ("{level}_slow.lib", "timing model at SS (write_timing_model, extracted parasitics)",
+    ("{level}_slow.lib", "timing model at SS (write_timing_model, extracted parasitics, derates folded into the check arcs)",
      r'^\s*cell \("?{level}"?\)'),
-    ("{level}_fast.lib", "timing model at FF (write_timing_model, extracted parasitics)",
+    ("{level}_fast.lib", "timing model at FF (write_timing_model, extracted parasitics, derates folded into the check arcs)",
      r'^\s*cell \("?{level}"?\)'),
     ("{level}.v", "netlist without the physical-only cells (fill, decap and tap cells)", r"^module {level}\b"),
     ("{level}_physical.v", "netlist with every cell and the supply connections, for LVS", r"^module {level}\b"),

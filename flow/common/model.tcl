@@ -5,8 +5,9 @@
 # check in sta here, and scripts/fold_derates.py writes the view with it.
 proc write_model {design corner path} {
   global root_dir
+  set scratch [file dirname $path]/logs/[file tail $path]
   set_clock_latency -source 0 [all_clocks]
-  write_timing_model -library_name ${design}_$corner -cell_name $design $path.raw
+  write_timing_model -library_name ${design}_$corner -cell_name $design $scratch.raw
 
   set clock_ports {}
   foreach clock [all_clocks] {
@@ -22,7 +23,7 @@ proc write_model {design corner path} {
   unset_timing_derate
   set without [model_checks $inputs]
 
-  set stream [open $path.derates w]
+  set stream [open $scratch.derates w]
   dict for {key value} $with {
     if {![dict exists $without $key]} {
       close $stream
@@ -31,7 +32,7 @@ proc write_model {design corner path} {
     puts $stream "[join $key \t]\t[format %.4f [expr {$value - [dict get $without $key]}]]"
   }
   close $stream
-  exec python3 $root_dir/scripts/fold_derates.py $path.raw $path.derates $path >@ stdout 2>@ stderr
+  exec python3 $root_dir/scripts/fold_derates.py $scratch.raw $scratch.derates $path >@ stdout 2>@ stderr
 }
 
 # Worst setup and hold of each input and data edge against each capturing clock edge, counted as
