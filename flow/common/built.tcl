@@ -129,6 +129,7 @@ proc eco_round {setup_margin hold_margin} {
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
+  size_slew_drivers 10
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
   repair_hold -hold_margin $hold_margin -max_utilization $max_utilization
 
@@ -160,4 +161,62 @@ proc eco_round {setup_margin hold_margin} {
   global_route -end_incremental
   puts "eco: $changed nets changed"
   return $changed
+}
+
+# SLEW BY SIZING
+# With only extracted parasitics in the session, repair_design finds slew misses but changes
+# nothing (EST-0027): place3524, a BUFx3 on four tiles' col_data[27], stayed at 325 ps for the
+# kit's 320 ps at SS (run top-r3). A driver whose output is within the margin of that limit is sized
+# up in its family, up to three steps, until it clears or the family ends.
+proc size_slew_drivers {margin} {
+  set target [expr {320.0 * (1 - $margin / 100.0)}]
+  set sized 0
+  for {set pass 0} {$pass < 3} {incr pass} {
+    set drivers {}
+    foreach inst [get_cells *] {
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.*x)p?\d+f?(_ASAP7_75t_SL|_ASAP7_75t_L)$} $master -> family flavour]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net ne "" && [net_slew $pin] > $target} {
+          lappend drivers [list $inst $master $family $flavour]
+          break
+        }
+      }
+    }
+    if {![llength $drivers]} {
+      break
+    }
+    foreach driver $drivers {
+      lassign $driver inst master family flavour
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      set candidates {}
+      foreach cell [get_lib_cells -quiet */${family}*${flavour}] {
+        set name [get_name $cell]
+        if {[regexp "^${family}p?\\d+f?${flavour}\$" $name] && [get_property $cell area] > $area} {
+          lappend candidates [list [get_property $cell area] $name]
+        }
+      }
+      if {[llength $candidates]} {
+        replace_cell [get_full_name $inst] [lindex [lsort -real -index 0 $candidates] 0 1]
+        incr sized
+      }
+    }
+  }
+  puts "slew: $sized drivers sized up"
+}
+
+proc net_slew {pins} {
+  set worst 0.0
+  foreach pin $pins {
+    foreach property {slew_max_rise slew_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value > $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
 }

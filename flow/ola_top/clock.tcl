@@ -13,6 +13,14 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 
+# LEAF WIRES
+# The loader's capture words are gated in eight groups of 200 registers spread over the east band,
+# and a leaf buffer of their trees drove registers 45 um away: sign-off read clock slews up to
+# 184 ps at TT for 60 ps on 193 pins (run top-r3). A smaller cluster diameter left those trees as
+# they were. Clock wires longer than 25 um are buffered after the tree, which on that run's tree
+# took the worst estimated slew at SS from 102 to 49 ps with 356 buffers on 137 nets.
+set clock_max_wire 25
+
 # TILES
 # The tile's slow view gives 170 ps from its clock pin to its registers (max_clock_tree_path), so a
 # tile's clock pin is to arrive that much before the mean register arrival at the slow corner. Each
@@ -43,6 +51,7 @@ set port_register_reach 30
 # 170 ps late at the fast corner and left -85.7 ps of hold on the raster inputs. A leaf takes at
 # most two more registers.
 set port_register_load 2
+set port_register_weight 0.3
 
 # SCAN CHAINS
 # After the tree of run top-grt1, hold repair put 2,656 cells on 2,601 endpoints, 1,752 of them scan
@@ -60,9 +69,42 @@ set clock_balance {aclk clk}
 # pins get 10 ps more hold uncertainty in the flow's sessions only, so repair leaves that margin.
 set tile_hold_margin 10
 
+# FLOW-ONLY HOLD MARGIN AT THE PORT REGISTERS
+# The port budgets count from the register nearest the mean clock arrival. Sign-off picks it with
+# extracted wires and one corner loaded, and the flow with the session's parasitics at both corners,
+# so the two can count from registers some picoseconds apart: scan_in[4] into u_reduce held +5.7 ps
+# of hold in the ECO stage and -0.2 ps at sign-off (run top-r3). The registers that an input reaches
+# get 10 ps more hold uncertainty in the flow. An input that reaches 20 registers or more (scan_en,
+# aresetn, iout_ready) has a buffer tree of its own, whose delay covers the difference, and is left
+# out.
+set port_hold_margin 10
+
 proc clock_flow_constraints {} {
-  global tile_hold_margin
+  global tile_hold_margin port_hold_margin
   set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] [get_pins u_tile*/clk]
+
+  set clock_pins {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {[get_full_name $port] in {clk aclk scan_en aresetn}} {
+      continue
+    }
+    set ends [find_timing_paths -from $port -path_delay min -group_path_count 20 -endpoint_path_count 1]
+    if {[llength $ends] >= 20} {
+      continue
+    }
+    foreach end $ends {
+      if {[$end is_check] && ![$end is_output_delay]} {
+        set inst [get_cells -of_objects [$end pin]]
+        if {![get_property $inst is_macro]} {
+          lappend clock_pins {*}[get_pins -of_objects $inst -filter "is_clock"]
+        }
+      }
+    }
+  }
+  if {[llength $clock_pins]} {
+    set_clock_uncertainty -hold [expr {8 + $port_hold_margin}] [lsort -unique $clock_pins]
+  }
+  puts "port hold margin: [llength [lsort -unique $clock_pins]] register clock pins"
 }
 
 # Takes the SRAMs' and the tiles' clock pins off their nets before the tree.
@@ -275,7 +317,7 @@ proc port_registers {} {
   foreach direction {input output} {
     set nets {}
     foreach port [$block getBTerms] {
-      if {[string tolower [$port getIoType]] eq $direction && [regexp {^(rin_|iout_|s_axi_)} [$port getName]]} {
+      if {[string tolower [$port getIoType]] eq $direction && [regexp {^(rin_|iout_|s_axi_|rst_n$)} [$port getName]]} {
         lappend nets [$port getNet]
       }
     }
@@ -311,7 +353,7 @@ proc port_registers {} {
 # Moves port registers far from the mean arrival to a nearby leaf net whose registers arrive
 # nearest the mean. A leaf net is one whose sinks are registers alone.
 proc center_port_registers {} {
-  global port_register_window port_register_reach port_register_load clock_buffer
+  global port_register_window port_register_reach port_register_load port_register_weight clock_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::worst_slack -max
@@ -351,6 +393,7 @@ proc center_port_registers {} {
   }
   set moved 0
   set added {}
+  set far {}
   foreach name [port_registers] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
@@ -383,6 +426,7 @@ proc center_port_registers {} {
     }
     if {$best eq "" || abs([lindex $best 1] - $mean) > abs($arrival - $mean) - 10} {
       puts [format "clock: port register %s at %.1f ps, mean %.1f ps, no nearer leaf" $name $arrival $mean]
+      lappend far [$inst findITerm CLK]
       continue
     }
     set iterm [$inst findITerm CLK]
@@ -394,4 +438,15 @@ proc center_port_registers {} {
       $name $arrival [[lindex $best 0] getName] [lindex $best 1] $mean]
   }
   puts "clock: $moved port registers moved"
+
+  # A register with no leaf near enough gets a clock buffer of its own, hung for 10 ps before the
+  # mean on any tree net, at 0.3 ps a micron: rst_pin_n_reg beside its pin in the middle of the
+  # south edge had only late leaves within 30 um, and sign-off read it 118 ps from the mean at SS
+  # (run top-r3).
+  if {[llength $far]} {
+    foreach iterm $far {
+      $iterm disconnect
+    }
+    hang_macro_clocks $far slow 10 $port_register_weight 1e9 0 port
+  }
 }
