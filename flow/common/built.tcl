@@ -129,7 +129,9 @@ proc eco_round {setup_margin hold_margin} {
 
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  size_slew_drivers 10
+  if {[info exists ::eco_slew_sizing] && $::eco_slew_sizing} {
+    size_slew_drivers 10
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
   repair_hold -hold_margin $hold_margin -max_utilization $max_utilization
 

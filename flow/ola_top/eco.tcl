@@ -5,3 +5,7 @@
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_rounds 2
+
+# Drivers within 10% of the slew limit are sized up, since repair_design changes nothing on
+# extracted parasitics (built.tcl). The tile's ECO stays a pass-through on its signed-off database.
+set eco_slew_sizing 1
