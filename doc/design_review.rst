@@ -154,8 +154,9 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - the constraints of ``ola_top``, timed at the top's placement and clock tree (run top-4: the worst
        placed path is a crossing, at -0.1 ps); ``signoff run`` timing of the routed top at each corner
        (run signoff-4: worst setup path a crossing, ``u_axi.aclk_toggle_reg`` to
-       ``u_apodize.write_data[57]_reg``, at -43.8 ps); integration notes
-     - run; fails on the routed top (pending)
+       ``u_apodize.write_data[57]_reg``, at -43.8 ps; run top-r3 with a toggle for each phase copy:
+       +36.6 ps at SS); integration notes
+     - run
    * - DR-16
      - The reset stages and the phase copies are registers with the same input and clock. Yosys merges
        them after flattening in spite of ``keep`` on their wires (a reduced copy went from 7 stage
@@ -190,8 +191,11 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - The phase-copy check is dead in Icarus (``$isunknown`` guard never true) and fires in two-state
        simulation before the first reset, when the copies' flags hold random values.
      - low
-     - The check starts at the first core reset and guards unknown values with a reduction.
-     - every bench run at RTL (no ``phase_copies`` or ``phase_clock`` message in the ten runs)
+     - The check starts once the feeder's reset stage has been low at two edges in a row, and guards
+       unknown values with a reduction. The units' own assertions wait in the same way, because a reset
+       stage that starts low for one cycle in a gate-level run resets one unit ahead of the others.
+     - every bench run at RTL (no ``phase_copies`` or ``phase_clock`` message in the ten runs), and the
+       gate-level runs of ``signoff run`` gatesim from random and all-ones starts (runs gs_tile2, top-r3)
      - run
    * - DR-20
      - The raw ``aclk`` toggle still reaches the feeder's queue logic through a comparison within one
@@ -201,8 +205,9 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - Each phase copy has an ``aclk`` toggle of its own beside it. On the first routed top with one
        toggle, the extracted worst setup was still this path, ``u_axi.aclk_toggle_reg`` to
        ``u_apodize.write_data[16]_reg``, at -45.4 ps (run top-grt2, ECO stage).
-     - timing of the routed top (run top-r3)
-     - pending the routed top
+     - ``signoff run`` timing of the routed top (run top-r3: worst setup +36.6 ps at SS, no path from a
+       toggle among the worst; +33.3 ps extracted before the ECO)
+     - run
    * - DR-21
      - The chip team must know that ``rst_n`` is registered, not synchronized (it must be synchronous to
        ``clk``), that the core follows it by two cycles each way, that ``rin_ready`` rises no earlier than

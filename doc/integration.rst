@@ -2,35 +2,170 @@ Nileblue-OLA integration notes
 ==============================
 
 The macro is one of four render engines of the processor, one per sensor channel. Each instance needs its
-own raster source, intensity sink and AXI4-Lite port, and the four share nothing inside the macro.
+own raster source, intensity sink and AXI4-Lite port, and the four share nothing inside the macro. The
+macro is ``ola_top``, which holds eight copies of the hardened tile ``ola_tile`` and the fourteen SRAMs.
+Its outline is 282.528 x 235.44 um, fixed at the RTL freeze (commit c824a18).
+
+Hand-off views
+--------------
+
+``make top-handoff`` writes the views from the routed top's final database, and ``make tile-handoff``
+writes the tile's in the same way. We hand over:
+
+- GDS of the routed top, streamed together with the tile's GDS. The SRAMs have no layout in it.
+- LEF, an abstract of the routed top with its occupied layers bloated. It is the reference for pin
+  positions, supply pins and obstructions. The figures below come from the floorplan scripts.
+- Liberty at SS and FF, written in one OpenROAD session a corner. The views are written without input
+  drivers, because write_timing_model adds a driver's delay to every arc, and with the clock source
+  latency taken out. write_timing_model also leaves out the SDC's OCV derates, so we measure the share
+  that the derates add to each setup and hold check in sta and fold it into that arc. The delay arcs
+  carry no derate, and the chip's own timing derates them as cell delays.
+- Netlist, once without the physical-only cells and once with supply pins.
+- SPEF of the routed top. One set of extraction rules serves every corner, so the hand-off keeps one.
+- SDC for modes ``func`` and ``shift``, one file that reads the mode from ``SIGNOFF_MODE`` (``func``
+  when unset). It places each port budget at the mean clock arrival of the port registers with the
+  sign-off command's ``at_mean_arrival``, so a session that reads it needs that command installed.
+
+The top's netlist holds the tile as a macro. Flat timing or a netlist simulation of the whole block
+also needs the tile's netlist and SPEF, as our own flat timing does. The tile's hand-off also contains
+its slice placement script.
+
+Pins
+----
+
+Each group is spread evenly over its span, in the order below from the south or west end, with every pin
+on a track of its layer. The supply pins are the M9 straps (see Power).
+
+======  =====  ==================  ======================================================================
+Edge    Layer  Span (um)           Pins, south to north or west to east
+======  =====  ==================  ======================================================================
+west    M4     y 112.2 to 123.2    ``rin_valid``, ``rin_ready``, ``rin_data[0]`` to ``rin_data[47]``
+east    M4     y 111.7 to 123.7    ``iout_valid``, ``iout_ready``, ``iout_data[0]`` to ``iout_data[63]``
+south   M5     x 212.4 to 245.7    ``aclk``, ``aresetn``, then the 114 ``s_axi_*`` bits sorted by name
+south   M5     x 138.3 to 144.3    ``clk``, ``rst_n``
+north   M5     x 30 to 110         ``scan_en``, then ``scan_in[c]``, ``scan_out[c]`` for c = 0 to 15
+======  =====  ==================  ======================================================================
+
+The raster and intensity spans are centred on the spine between the two tile rows (y 117.708 um). The
+AXI group sits under the east band, west of the kernel RAM, and ``clk`` and ``rst_n`` sit at the middle
+of the south edge. The AXI order is ``araddr[0]`` to ``[15]``, ``arready``, ``arvalid``, ``awaddr[0]``
+to ``[15]``, ``awready``, ``awvalid``, ``bready``, ``bresp[0]`` and ``[1]``, ``bvalid``, ``rdata[0]``
+to ``[31]``, ``rready``, ``rresp[0]`` and ``[1]``, ``rvalid``, ``wdata[0]`` to ``[31]``, ``wready``,
+``wstrb[0]`` to ``[3]`` and ``wvalid``.
+
+Keep-out
+--------
+
+The northeast corner, x 252.528 to 282.528 um and y 205.44 to 235.44 um, is left to the chip's process
+and temperature monitor. It holds a placement blockage and routing obstructions on M1 to M7, and the
+rows that run into it stop at its west edge. M8 and M9 are not blocked there, and the macro's power
+straps on those layers run over it. The window RAM sits 2 um below the keep-out.
+
+Power
+-----
+
+The top's own cells have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, as in the tile. M7
+straps (0.544 um wide at 10.8 um) cross the tiles and join their M6 straps. M8 and M9 carry the supply
+in straps 1.6 um wide, 1.6 um apart and at a 21.6 um pitch, joined by vias wherever they cross. The M9
+straps are the macro's VDD and VSS pins, and the chip's grid joins them from above. Signals stay on M7
+and below.
+
+The static IR-drop limit is 3% a rail, of which 2% is the top's and 1% the tile's, because the drops of
+the two levels add. The analysis feeds the supply at the M9 straps, so the drop in the chip's grid
+ahead of them is outside these shares. The SRAM currents come from their typical-only views and are
+estimates. The tile reads 0.37% (run signoff-3). The top reads 4.47% on VDD and 4.39% on VSS (run
+top-r3), worst at the line RAMs in the west band, and standard cells there reach 2.5%. This is over
+the top's share and not mended yet.
+
+Run signoff-4 read 113.9 mW for the routed top at TT over the testbench's ``workload`` run, and run
+top-r3 114.3 mW. We split the first by group from the power check's table of instances:
+
+==================================  =========  ==============================
+Group                               Instances  Power (mW)
+==================================  =========  ==============================
+SRAMs                               14         56.35, estimate
+tiles                               8          48.85 (6.1 a tile), estimate
+clock buffers of the top            839        3.58
+registers of the top                4,910      3.11
+combinational cells of the top      21,069     2.00
+clock gates of the top              63         0.02
+==================================  =========  ==============================
+
+The SRAM figure rests on typical-only views that charge 1.345 pJ on both edges of every SRAM clock pin
+whether or not the macro is selected, so the SRAMs and the total are estimates. The tiles have no figure
+of their own in the table, and their share is the macro power less the SRAMs, so it is an estimate
+too. Of the SRAMs, the line buffers take 25.3 mW, the overlap banks 24.7 mW and the window and kernel
+RAMs 3.2 mW each. The tile read 4.11 mW at TT in its own sign-off (run signoff-3), with another workload
+and other views, and the difference has not been traced.
 
 Clocks
 ------
 
-- ``clk`` runs at 1.125 GHz. ``aclk`` is ``clk`` divided by two outside the macro, with its rising edges on
-  rising edges of ``clk``.
+- ``clk`` runs at 889 ps (1.125 GHz). ``aclk`` runs at 1,778 ps and is divided 2:1 from ``clk`` outside
+  the macro, with its rising edges on rising edges of ``clk``. The two clocks are timed together, and
+  every crossing inside the macro is a synchronous path.
 - The two rising edges must arrive at the macro's pins within 30 ps of each other, in either direction.
-  The macro's own timing charges that skew to every path between the clocks, so the chip checks only the
-  pin skew, at every corner, after its clock tree is built.
-- The port budgets count from the mean clock arrival at the macro's port registers. The Liberty views give
-  the clock pin to port arcs at SS and FF.
+  The SDC adds those 30 ps to the setup (27 ps) and hold (8 ps) uncertainty of every path between the
+  clocks, so the block's own timing already covers the skew. After its clock tree is built, the chip
+  checks at every corner that the skew between the ``clk`` and ``aclk`` pins stays within 30 ps. It need
+  not time the crossings again.
+- Inside the macro, ``aclk`` has its own tree, balanced to the mean register arrival of ``clk`` within
+  15 ps. The Liberty views give the clock pin to port arcs at SS and FF.
+- In ``shift`` both clocks run at 5 ns (200 MHz) or slower, and the SDC defines them with coinciding
+  edges.
+
+Port budgets
+------------
+
+The block was closed to these budgets, counted from the mean clock arrival at the port registers. Each
+stream's budget holds for both directions of its handshake (``rin_ready`` has the raster's). The table
+gives the maximum input or output delay of each mode in ps, and every minimum delay is 0. Every
+input was driven by a ``BUFx4_ASAP7_75t_R`` and every port loaded with 10 fF. Cell and wire delays carry
+5% OCV, and the SRAMs 10%.
+
+================================  ===  =====  ========  =========  ==================================
+Ports                             Dir  Clock  func max  shift max  Reason
+================================  ===  =====  ========  =========  ==================================
+``rin_valid``, ``rin_data``       in   clk    355       355        raster budget
+``rin_ready``                     out  clk    355       355        raster budget, on both sides
+``iout_ready``                    in   clk    400       400        intensity budget, on both sides
+``iout_valid``, ``iout_data``     out  clk    400       400        intensity budget
+``s_axi_*`` inputs                in   aclk   890       890        AXI4-Lite budget
+``s_axi_*`` outputs               out  aclk   890       890        AXI4-Lite budget
+``rst_n``                         in   clk    133       750        15%, synchronizer beside the macro
+``aresetn``                       in   aclk   267       750        15% of the period
+``scan_en``, ``scan_in[0:14]``    in   clk    356       2,000      40% for the test controller
+``scan_out[0:14]``                out  clk    356       2,000      40% for the test controller
+``scan_in[15]``                   in   aclk   711       2,000      chain 15, 40% of the period
+``scan_out[15]``                  out  aclk   711       2,000      chain 15, 40% of the period
+================================  ===  =====  ========  =========  ==================================
 
 Resets
 ------
 
 - ``rst_n`` and ``aresetn`` are synchronous and active low. Each must be synchronized to its own clock
-  outside the macro, and each can be asserted alone. ``rst_n`` reaches a register beside its pin, with
-  15% of the period as its input budget, so the synchronizer stands beside the macro.
-- The ``clk`` logic follows ``rst_n`` two cycles late in both directions: for a pin low in cycles t to
-  p - 1, the core is in reset in cycles t + 2 to p + 1. ``rin_ready`` and ``iout_valid`` are low in those
-  cycles and in p + 2, and ``rin_ready`` rises in p + 3 or p + 4. A raster beat taken in t or t + 1 is
-  dropped with the rest, so the raster source restarts its zone from row 0 after the reset.
+  outside the macro, and each can be asserted alone, for any number of its own cycles. ``rst_n`` is
+  registered beside its pin, not synchronized, with 15% of the period as its input budget, so the
+  synchronizer stands beside the macro. ``aresetn`` acts directly on the AXI slave beside its pins.
+- The ``clk`` logic follows ``rst_n`` two cycles late in both directions. For a pin low in cycles t to
+  p - 1, the core is in reset in cycles t + 2 to p + 1, and a one-cycle pulse resets it for one cycle.
+  ``rin_ready`` and ``iout_valid`` are low in those cycles and in p + 2, and ``rin_ready`` rises in p + 3
+  or p + 4. A raster beat taken in t or t + 1 is dropped with the rest, so the raster source restarts its
+  zone from row 0 after the reset.
+- While the core is in reset, everything in flight is dropped and the descriptor queue is emptied.
+  ``STATUS[9]`` shows the core reset, and the AXI port answers ``DESC`` writes, committing memory writes
+  and reads of ``ZONES`` with SLVERR. Such an access can still be refused in the first ``aclk`` cycle
+  after the core reset ends and is served from the second. The ``aclk`` registers and the SRAM contents
+  are kept.
+- While ``aresetn`` is low, the AXI port takes no access, a waiting response is dropped and the
+  descriptor queue is emptied. The ``clk`` units carry on, so a zone that had started, and the one whose
+  descriptor the core had already taken, complete. The AXI ready outputs stay low in the first ``aclk``
+  cycle after ``aresetn`` rises and can rise from the second.
 - Apply both resets at power-up. The ``aclk`` phase that each ``clk`` unit derives is unknown until
-  ``aresetn`` has cleared the ``aclk`` toggle.
+  ``aresetn`` has cleared the ``aclk`` toggles. When both resets are low together, they can be released
+  in either order.
 - After ``rst_n`` the first zone ignores the held margin, as a first zone of a strip does. Software should
   start a new strip after a core reset.
-- After ``aresetn`` the descriptor queue is empty. A zone that had started, and the one whose descriptor the
-  core had already taken, complete.
 
 Software sequence
 -----------------
@@ -40,23 +175,45 @@ Software sequence
 2. Push one descriptor a zone to ``DESC``, keeping ``STATUS[3:0]`` below 8.
 3. Send the raster of each zone, 800 beats, and take 16 or 20 intensity beats a row.
 4. Rewrite a kernel or window set only when no queued or running zone uses it. ``ZONES`` counts completed
-  zones.
+   zones.
 
-Test
+Scan
 ----
 
-- In ``shift`` mode ``scan_en`` is 1 and both clocks run at 200 MHz or slower. The sixteen scan chains never
-  mix ``clk`` and ``aclk`` flip-flops.
-- ``scan_en`` also holds every clock gate open.
+- Every flip-flop is a scan flip-flop, in 16 chains from ``scan_in[c]`` to ``scan_out[c]``. No chain
+  mixes ``clk`` and ``aclk``.
+- The counts below are from the plan (section Floorplan, Scan) unless a run is named. Chain 15 holds
+  the ``aclk`` flip-flops (445) and is timed on ``aclk``. Chains 0 to 14 hold the top's ``clk``
+  flip-flops (4,749) and the tiles' 32 chains, four a tile, with tile chain k on chain k mod 15. The
+  top's flip-flops, taken from west to east, bring chains 0 to 14 to the same length, about 978. A tile
+  chain holds 308 or 309, and the tile's scan shift simulation found four chains of 309 (run signoff-3).
+- After the clock tree the chains are stitched again by clock leaf between their fixed ends, so the
+  order inside a chain is that of the final database, as the scan step's chain report gives it.
+- In ``shift``, ``scan_en`` is 1, both clocks run at 200 MHz or slower, and every clock gate is held open,
+  because ``scan_en`` is the test enable of every clock gate.
+- The SDC holds ``scan_en`` at 1 in ``shift`` and at 0 in ``func``, so sign-off times no path from it.
+  Its input budget is 40% of the ``clk`` period, 356 ps in ``func`` and 2,000 ps in ``shift``. The flow
+  gives its paths six cycles at 889 ps, because it only changes between shift and capture under the 5 ns
+  test clock. The chip must therefore switch ``scan_en`` only while the clocks run at the test period,
+  and hold it low in functional operation.
+- The scan shift simulation on the database of run top-r3 flushed all 16 chains, 15,074 flip-flops
+  with the tiles (5,194 in the top and 1,235 in each tile). Chains 0 to 14 hold 978 flip-flops each
+  and chain 15 holds 445.
 
-Physical
---------
+What was not checked
+--------------------
 
-- The outline is 282.528 x 235.44 um, fixed at the RTL freeze (commit c824a18).
-- A 30 x 30 um area at the northeast corner is kept free of cells and of the macro's routing for the chip's
-  process and temperature monitor.
-- Raster pins are on the west edge, intensity pins on the east edge and the AXI4-Lite pins on the south
-  edge. The scan pins are on the west half of the north edge.
-- Signals route up to M7. M8 and M9 carry the macro's power grid, which the chip grid joins from above.
-- Of the 3% static IR drop budget, 2% is the top level's and 1% the tile's. The figures in the plan count
-  3 mW for the kernel RAM and 1 mW for each other SRAM, which are estimates.
+- The top is not signed off. SIGNOFF PASS has not been reached at ``ola_top``, and the table of targets
+  in the README (section Targets and results) holds the current status, with each miss in the sign-off
+  pending list. Until it passes, the views are written from the best routed top. The tile is signed off
+  (run signoff-3).
+- The SRAMs are the platform's fakeram abstracts. They have no layout in our GDS and typical-only
+  timing views, which are timed with a 10% derate at SS and FF. Every figure that rests on them is an
+  estimate, among them the power above and the SRAM share of the IR-drop analysis.
+- Nothing has been made or measured in silicon.
+- The 30 ps between ``clk`` and ``aclk`` is assumed by our constraints. The chip's check after its clock
+  tree is the only check of it.
+- The four-state reset simulation starts from an unknown state. A start from a scan-shifted state needs
+  the scan netlist and has not been run.
+- Test patterns must come from the chain report written with the hand-off database, since the chains
+  are stitched again after the clock tree.

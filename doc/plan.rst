@@ -596,8 +596,8 @@ Scan
 
 Every flip-flop is an SDFH scan flip-flop from the floorplan on, and the chains are stitched by
 location after global placement. The tile has four chains of 308 or 309, one for each quarter of
-its height, running east and back west. At the top, chain 15 holds the 443 aclk flip-flops, and
-chains 0 to 14 share the 4,749 clk flip-flops and the tiles' 32 chains, about 976 flip-flops a
+its height, running east and back west. At the top, chain 15 holds the 445 aclk flip-flops, and
+chains 0 to 14 share the 4,749 clk flip-flops and the tiles' 32 chains, about 978 flip-flops a
 chain. Once the top's clock tree is built, each chain's flip-flops between its two ends are grouped
 by the leaf net at their clock pins and stitched again, so that few shift paths cross between leaves.
 

@@ -45,3 +45,23 @@ signoff-3,ola_top,sign-off,-43.8,-991.5,-0.7,,,4003,"SIGNOFF FAIL at 7ca7f70: mi
 signoff-3,ola_top,flat timing,-60.1,-3638.5,-1.1,,,,"make flat-timing on the top's hand-off: rst_n to u_overlap.iout_data at SS; u_feeder.col_data to u_tile[0] at FF"
 signoff-4,ola_top,sign-off,-43.8,-991.5,-0.7,,,4003,"SIGNOFF FAIL at a91b739, 20 checks pass (equiv and rtl pass at 10bf515); 113.9 mW; IR drop 11.1% VDD; 974 routing shorts; misses in signoff/pending"
 halo-1,ola_top,detailed placement,5.5,0,-44.1,,,3679,"commit c8b297a, one 2 um macro halo for rows, taps and grids; check_floorplan.py PASS with the rail test (longest rail stretch without a via within 10.8 um)"
+grt-calibration,ola_top,global route,,,,0,,,"signoff-3 placement routed again with M2/M3/M4 adjustments 0.25, 0.5/0.4/0.3 and 0.65/0.5/0.35: no overflow in any; M2 demand 94,519, 77,552 and 60,551"
+tile-eco,ola_tile,eco,43.3,0,7.6,,,2341,"ECO stage on the signed-off tile: no repair, 0 nets changed"
+top-grt1,ola_top,detailed placement,0.7,0,,,,,"RTL 043ebd8 (reset stages, phase copies); 23,049 cells"
+top-grt1,ola_top,global route,,,-85.7,0,,,"47 port registers moved onto two leaf nets, 170 ps late at FF; stopped"
+top-grt2,ola_top,detailed placement,9.1,0,,,,,"23,003 cells; ideal clocks"
+top-grt2,ola_top,clock tree,-39.4,,7.7,,,,"restitch by clock leaf: 4,635 leaf changes to 1,270; 1,368 hold cells on 997 endpoints"
+top-grt2,ola_top,global route,10.0,0,10.0,0,,,"25,550 cells; M2 23%, M3 28%; 1,532 hold cells in the east band (3,307 in signoff-3)"
+top-grt2,ola_top,detailed route,,,,,0,,"router unbounded: 6,040, 542, 180, 2 and 0 violations, 68:50 at 8 threads"
+top-grt2,ola_top,eco,-45.4,,-26.8,,,,"before repair, extracted: u_axi.aclk_toggle_reg to u_apodize.write_data[16]_reg; the ECO's detailed route read wires that extraction had rewritten and was stopped at 293,024 violations"
+edges,ola_top,global route,8.0,,,0,,,"registers in bit order at the SRAM pin edges: M2 25.2% against 23.0%; not adopted"
+top-r3,ola_top,detailed placement,6.1,0,-13.6,,,3798,"RTL 70d30e8 (an aclk toggle for each phase copy); 22,815 cells; ideal clocks"
+top-r3,ola_top,clock tree,12.7,0,-5.8,,,4125,"1,457 hold cells on 1,086 endpoints; 25,025 cells"
+top-r3,ola_top,global route,10.3,0,10.1,0,,4196,"25,612 cells; M2 23.8%, M3 28.8%; 462 hold cells on 596 endpoints"
+top-r3,ola_top,detailed route,,,,,0,,"router unbounded: 5,656, 441, 194 and 0 violations, 33 min at 8 threads"
+top-r3,ola_top,eco,33.8,0,5.7,,0,4199,"extracted before: +33.3 and -5.9 ps; round 1: 33 slew, 13 hold endpoints, 73 nets, -2.6 ps after routing; round 2: 1 hold cell; each round's detailed route about 25 min"
+tile-r3,ola_tile,sign-off,43.3,0,7.6,0,0,2313,"same database as signoff-3 (rebuilt byte for byte at 3 threads); drc, lvs and routing pass with the ECO stage's wires from its own session; gatesim passes with the checks' reset rule (run gs_tile2)"
+top-r3,ola_top,sign-off,36.6,0,-0.2,,0,3938,"SIGNOFF FAIL, 21 checks pass; hold scan_in[4] to u_reduce SI; port skew 118 ps at rst_pin_n_reg; clock slew 184 ps at TT on 193 pins; one pin at 325 ps; IR drop 4.47% VDD; 114.3 mW; LVS, DRC and routing pass"
+top-r3,ola_top,flat timing,12.9,0,5.7,,,,"make flat-timing on the hand-off of top-r3 and tile-r3: PASS in func and shift at SS and FF, with the self-test"
+top-r3,ola_top,scan shift,,,,,,,"make scan-sim-top: SCAN PASS, 16 chains, 15,074 flip-flops, 2,080 cycles simulated in 1,060 s"
+tile-r3,ola_tile,views,,,,,,,"make tile-handoff-check: Liberty at SS and FF 366 arcs each within tolerance with the derates folded; SDC PASS"

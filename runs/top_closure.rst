@@ -2,8 +2,9 @@ Closing the top
 ===============
 
 These runs followed the routed top of sign-off run 4, whose misses stand in ``signoff/pending``. The
-tile in every run below is the one that sign-off run 3 built and signed off (the same GDS); its RTL and
-its stages are unchanged, so it was not built again in the work tree.
+tile in every run below has the database that sign-off run 3 built and signed off. In run tile-r3 it
+was built again on a new machine, at 8 threads and once more at 3, and both final databases had the
+same SHA-256 as the first.
 
 Global route calibration (run grt-calibration)
 ----------------------------------------------
@@ -119,3 +120,101 @@ registers). It placed at +8.0 ps with 22,722 cells, against +9.1 ps without, and
 chains' port buffers, so its timing at global route is not comparable). The capture words of one bit go to eight different
 multiplexers spread over the whole pin edge, so lining them up at their pin lengthens their outputs. It
 was not taken into the flow.
+
+Routed top with the toggle copies (run top-r3)
+----------------------------------------------
+
+The top was built again on a new machine at commit 70d30e8, whose only change to the function is
+an ``aclk`` toggle of its own beside each phase copy. Detailed routing ran unbounded from a global
+route without overflow and converged in 33 minutes at 8 threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup
+     - Hold
+     - Cells
+     - Note
+   * - detailed placement
+     - +6.1 ps
+     - (ideal clocks)
+     - 22,815
+     -
+   * - after the tree
+     - +12.7 ps
+     - -5.8 ps
+     - 25,025
+     - 1,457 hold cells on 1,086 endpoints
+   * - global route
+     - +10.3 ps
+     - +10.1 ps
+     - 25,612
+     - no overflow, M2 23.8%, M3 28.8%
+   * - detailed route
+     -
+     -
+     -
+     - 5,656, 441, 194 and 0 violations after the four passes
+   * - ECO, before repair (extracted)
+     - +33.3 ps
+     - -5.9 ps
+     - 25,612
+     - worst hold ``g_tile_reset[7].stage_n_reg/SI``; 33 slew misses within the 10% margin
+   * - ECO round 1
+     - +33.8 ps
+     - -2.6 ps
+     - 25,634
+     - 13 hold cells, 9 buffers and 11 resized cells on 73 nets, routed again
+   * - ECO round 2
+     - +33.8 ps
+     - +5.7 ps
+     - 25,635
+     - one hold cell on ``u_loader.write_data[185]_reg/D``
+   * - sign-off
+     - +36.6 ps
+     - -0.2 ps
+     - 25,635
+     - SIGNOFF FAIL, 21 checks pass
+
+The worst setup path of run top-grt2, the shared toggle into ``u_apodize.write_data``, is gone: the
+extracted worst setup before the ECO went from -45.4 ps to +33.3 ps.
+
+The ECO's first detailed route in run top-grt2 had been stopped at 293,024 violations at 30% of its
+first pass. The cause was the extraction in the same session, which rewrites the session's wires
+without the router's patches: the router then found every stacked via without its end caps. The tile's
+ECO stage had saved such wires without routing at all, and the tile's sign-off read 13,073 markers of
+``V1.M2.EN.2`` and a lost M2 wire in its GDS (``gds/wires``). The ECO stage now extracts a saved stage
+in an OpenROAD session of its own and reads the SPEF. With it the tile's drc, lvs and routing passed
+again, and each ECO round of the top routed in about 25 minutes with up to 769 violations after the
+first pass and none at the end.
+
+The sign-off run read these misses (``signoff run`` at the top, 21 checks passing, 114.3 mW):
+
+- Hold -0.2 ps at FF from ``scan_in[4]`` to ``u_reduce.term[3][13]_reg/SI``. The ECO had held that
+  path at +5.7 ps or more. The port budgets count from the register nearest the mean clock arrival,
+  which sign-off picks with extracted wires and one corner loaded, and the flow with both corners, so
+  the two count from different registers. The registers that an input reaches now get 10 ps more
+  hold uncertainty in the flow (481 registers on this run's tree).
+- Slew 325 ps for 320 ps at SS on ``place3524/Y``, a BUFx3 that drives ``col_data[27]`` of the four
+  south tiles. With only extracted parasitics in the session, ``repair_design`` finds such misses but
+  changes nothing (``EST-0027``, 17 nets "repaired" without a move). The ECO now sizes up each driver
+  within 10% of the limit in its family. On this run's database that took ``place3524`` to BUFx6f
+  and its slew to 159 ps.
+- Port skew 118 ps at SS for 44.45 ps at ``rst_pin_n_reg``, the register beside the ``rst_n`` pin,
+  which the port-register step did not count as one. It now does, and a port register with no leaf
+  near the mean within reach gets a clock buffer of its own.
+- Clock slew up to 184 ps at TT for 60 ps on 193 register clock pins, on the trees of the loader's
+  eight gated capture words, whose leaf buffers drove registers up to 45 um away. A smaller cluster
+  diameter for the tree builder left those trees as they were (a tree-stage test). Buffering every
+  clock wire over 25 um after the tree took the worst estimated clock slew at SS from 102 ps to 49 ps
+  with 356 buffers on 137 nets, and the mean register arrival from 445 ps to 597 ps at SS.
+- Static IR drop 4.47% on VDD and 4.39% on VSS for 2%. The worst node of each SRAM is one node inside
+  the macro, and the line RAMs in the west band are the eight worst (4.3 to 4.5%). Standard cells
+  reach 2.45% on VDD and 2.49% on VSS in the west band at x = 22.5 um, between the line RAMs and the
+  tiles: 98 cell nodes on VDD and 391 on VSS are over 2%. The west band's grid carries the line RAMs'
+  estimated 25.3 mW (typical-only views). The fix is not made yet.
+
+The scan shift simulation of this database (``make scan-sim-top``) passed all 16 chains with 15,074
+flip-flops, which matches the plan's counts (5,194 in the top and 1,235 in each tile), and the
+four-state reset simulation passed 303 cycles.

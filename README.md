@@ -11,7 +11,7 @@ from the first synthesis: 231,000 cells in all were estimated, and about 145,000
 with the function complete. The tile is signed off;
 the top is not.
 
-![Routed top level, run signoff-3](runs/ola_top_routed.png)
+![Routed top level, run top-r3](runs/ola_top_routed.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review
 findings are in [doc/design_review.rst](doc/design_review.rst) and the integration notes in
@@ -19,63 +19,63 @@ findings are in [doc/design_review.rst](doc/design_review.rst) and the integrati
 
 ## Targets and results
 
-Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The RTL is
-frozen at commit c824a18. `make signoff` on a clean checkout (run signoff-3, resumed at later commits,
-[runs/signoff_run.rst](runs/signoff_run.rst)) built both levels to GDS, passed the tile's whole
-sign-off run, and judged the top, which fails. Run signoff-4 judged the same routed top again after
-the faults of our own that signoff-3 found were mended; its misses stand in
-[signoff/pending](signoff/pending). Figures that rest on the SRAMs' typical-only views are estimates.
+Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The tile's
+figures come from its database of sign-off run 3 (commit 6a8b21e and later, built again byte for byte in
+run tile-r3), and the top's from run top-r3 at commit 70d30e8, judged by `signoff run` in the work tree
+([runs/top_closure.rst](runs/top_closure.rst)). `make signoff` has not yet run in one piece from a clean
+clone at a commit where both levels pass. Figures that rest on the SRAMs' typical-only views are
+estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make signoff` (runs signoff-1 and signoff-3) |
-| Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | signoff-3, tile sign-off (routed, extracted) |
-| Tile hold at FF | >= 0 | +7.6 ps | signoff-3, tile sign-off |
-| Tile static IR drop | at most 1% | 0.37% | signoff-3, tile sign-off |
-| Tile power at TT, workload | | 4.11 mW | signoff-3, tile sign-off |
-| Tile DRC, LVS | clean | 0 judged markers, LVS pass | signoff-3, tile sign-off |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks (signoff-3); in tile-r3 all checks but gatesim pass, and gatesim passes alone with the reset rule of the checks (run gs_tile2) | signoff-3, tile-r3 |
+| Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | tile-r3 |
+| Tile hold at FF | >= 0 | +7.6 ps | tile-r3 |
+| Tile static IR drop | at most 1% | 0.37% | tile-r3 |
+| Tile power at TT, workload | | 4.11 mW | tile-r3 |
+| Tile DRC, LVS | clean | 0 judged markers, LVS pass | tile-r3 |
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
-| Tile size | at most 32,000 cells (twice the planned 15,300) | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | signoff-3 |
-| Tile utilization | 58% at the start | 58.6% placed, 60.9% routed | signoff-3, `make targets` |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 checks pass; equiv and rtl pass at 10bf515 | signoff-4 |
-| Top setup at SS, 889 ps, OCV | >= 0 | -43.8 ps, 71 endpoints | signoff-4 |
-| Top hold at FF | >= 0 | -0.7 ps, 1 endpoint | signoff-4 |
-| Top detailed route | no violation | 9,081 after the router's one pass; 974 shorts read by sign-off | signoff-3, signoff-4 |
-| Top DRC, LVS | clean | 11 routing rules; 480 shorts | signoff-4 |
-| Top static IR drop | at most 2% | 11.1% VDD, 7.2% VSS (rows inside the SRAM grids' halo; floorplan mended since, not rebuilt) | signoff-4 |
-| Top power at TT, workload | | 113.9 mW, tiles at 4.11 mW each | signoff-4 |
-| Flat timing over both levels | >= 0 | -60.1 ps setup at SS, -1.1 ps hold at FF | `make flat-timing`, signoff-3 |
-| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, commit c824a18 and later |
+| Tile size | at most 32,000 cells (twice the planned 15,300) | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | tile-r3 |
+| Tile views | arcs within 5 ps or 5% of sta | 366 arcs at SS and at FF, derates folded into the check arcs | `make tile-handoff-check` on tile-r3 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL, 21 checks pass | top-r3 |
+| Top setup at SS, 889 ps, OCV | >= 0 | +36.6 ps | top-r3 |
+| Top hold at FF | >= 0 | -0.2 ps, 1 of 12,096 endpoints (`scan_in[4]`) | top-r3 |
+| Top detailed route | no violation, router unbounded | 0 after four passes (33 min at 8 threads) and after each ECO round | top-r3 |
+| Top DRC, LVS | clean | 0 judged markers, LVS pass | top-r3 |
+| Top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 118 ps at `rst_pin_n_reg`; 184 ps on 193 pins | top-r3 |
+| Top slew | 320 ps | 325 ps on one pin | top-r3 |
+| Top static IR drop | at most 2% | 4.47% VDD, 4.39% VSS, worst at the line RAMs (estimate) | top-r3 |
+| Top power at TT, workload | | 114.3 mW (estimate: SRAMs from typical views) | top-r3 |
+| Flat timing over both levels | >= 0 | see the run record | `make flat-timing` on top-r3 |
+| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, every run since commit c824a18 |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
-| Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um, fixed at the RTL freeze | [doc/plan.rst](doc/plan.rst), section Floorplan |
-| SLVT share | at most 32% | 0% tile, 0.68% top, 0.12% with the tiles | `make targets` on signoff-4's databases |
-| Top utilization | | 13.3% placed, 15.5% routed (of the free core) | `make targets` on signoff-4's databases |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | signoff-3 and signoff-4, and in CI from the freeze on |
+| Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um | [doc/plan.rst](doc/plan.rst), section Floorplan |
+| SLVT share | at most 32% | 0% tile, 1.5% top | tile-r3, top-r3 (ECO summary) |
+| Top utilization | | 14.8% of the free core after the ECO | top-r3 |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | tile-r3 and top-r3 |
 | Mutants | 26 of 30, 14 of 20 | top 30 and 18, tile 30 and 19 | CI at commit b55c4ba, [runs/mutants.rst](runs/mutants.rst) |
-| Scan shift | every chain flushes | tile: 4 chains of 309; top: 16 chains, 14,790 flip-flops with the tiles | `make scan-sim-tile` (signoff-3), `scripts/scan_sim.py ola_top` on signoff-4's database |
-| Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` at commit 7f8bdf7 |
+| Scan shift | every chain flushes | tile: 4 chains of 309; top: 16 chains, 15,074 flip-flops with the tiles | `make scan-sim-tile` (signoff-3), `make scan-sim-top` on top-r3 |
+| Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` at commit bc957f3 |
 
 ## Status
 
 Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
-`TAPS` = 6, frozen at commit c824a18, the testbench (ten runs, all passing at both levels), the mutation
-check, coverage in CI, the constraints by mode, the tile built from a clean checkout by `make signoff`
-and signed off (routed, GDS, whole sign-off run with SIGNOFF PASS, hand-off views), and our own scan
-shift and four-state reset simulations. The top is built to GDS, handed off, and judged by the
-sign-off command, the scan shift simulation (which passes), flat timing and the target checks.
+`TAPS` = 6, the testbench (ten runs, all passing at both levels, on RTL and on netlists from random
+starts), the mutation check, coverage, the constraints by mode, the tile (routed, GDS, sign-off,
+hand-off views that pass our view checks), and our own scan shift and four-state reset simulations.
+The top routes to completion with the router unbounded, and its ECO stage closes setup and DRC, LVS
+and routing pass.
 
-Open: the top is not signed off. Run signoff-3 built it to GDS from a clean clone, with its detailed
-router limited to one pass so that the run ends: that pass left 9,081 violations, most at the pin
-edges of the kernel RAM and the overlap banks, where the cells crowd. Routing, DRC and LVS fail on
-them (run signoff-4). Setup misses by 43.8 ps and hold by 0.7 ps, one port register's clock skew and
-ten clock pins' slew at TT are over their limits, and the static IR drop is 11.1% on rows whose
-rails had no via inside the overlap banks' grid halo; the floorplan now stops rows at that halo,
-but the top has not been rebuilt since. Flat timing misses by 60.1 ps at SS. There is no ECO stage on the
-routed top. Each miss is a row in [signoff/pending](signoff/pending). One mutant survives that the
-interface's bound cannot catch, and one is equivalent ([runs/mutants.rst](runs/mutants.rst)).
+Open: the top is not signed off. Run top-r3 misses hold by 0.2 ps at one scan input, the port skew of
+`rst_pin_n_reg`, the clock slew on the loader's gated capture trees, the slew of one pin and the static
+IR drop. The flow changes for the first four are committed and are being judged in run top-r4; the IR
+drop needs a stronger grid in the west band. Each miss is a row in [signoff/pending](signoff/pending).
+One mutant survives that the interface's bound cannot catch, and one is equivalent
+([runs/mutants.rst](runs/mutants.rst)).
 
-The RTL is frozen at commit c824a18 (outline 282.528 x 235.44 um). A later RTL change needs a reason
-from a report, a review or a failing test.
+The RTL's function is frozen at commit c824a18 (outline 282.528 x 235.44 um). Later RTL changes came
+from reports and reviews: the reset stages and phase copies (design review DR-16 to DR-21), an `aclk`
+toggle for each phase copy, and the checks' reset rule for gate-level runs.
 
 ## Test
 
@@ -93,15 +93,18 @@ minutes ([runs/ci.rst](runs/ci.rst)).
 
 rebuilds both levels from the RTL to GDS and runs the sign-off command at both levels, the hand-off,
 the scan shift simulations, flat timing, the target checks and the four-state reset simulation. Each
-step logs to `build/signoff_run/`, and the run fails if any step failed. Its steps in run signoff-3
-add up to about two and a half hours at 8 threads: 30 minutes for the tile to GDS, 55 for the top to
-GDS, 25 for the top's scan simulation and 40 for the top's sign-off, which runs after both lanes
-([runs/signoff_run.rst](runs/signoff_run.rst)).
+step logs to `build/signoff_run/`, and the run fails if any step failed. With the router unbounded
+and the ECO stage, the steps of runs tile-r3 and top-r3 add up to about three and a half hours at
+8 threads: 30 minutes for the tile to GDS, about 2 hours for the top to GDS (33 minutes of detailed
+routing and about 25 for each ECO round), 20 for the top's scan simulation and 25 for the top's
+sign-off, which runs after both lanes.
 
 The back end can also be run a stage at a time (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`,
 `tile-gds`, `tile-views`, `tile-signoff`, and the same for the top). `make tile-handoff` and
 `make top-handoff` write each level's GDS, LEF, netlist, SPEF, SDC and Liberty views at SS and FF
-(one OpenROAD session a corner, without input drivers) to `build/handoff/`.
+(one OpenROAD session a corner, without input drivers, with the SDC's derates folded into the setup
+and hold arcs) to `build/handoff/`, and `make tile-handoff-check`, `make top-handoff-check` and
+`make handoff-check-self-test` check them against their databases.
 
 ## Tools
 
@@ -118,8 +121,8 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME/p
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC for each level, both modes |
-| `flow/` | synthesis, floorplan, power grid, slice placement, scan and placement scripts |
+| `flow/` | synthesis, floorplan, power grid, slice placement, scan, placement, clock tree, routing, ECO, view and hand-off scripts, by level (`flow/ola_tile`, `flow/ola_top`) and shared (`flow/common`) |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | own checks that `signoff` does not make |
+| `scripts/` | own checks that `signoff` does not make, and the timing views' derate fold |
 | `doc/` | specification, interface, review and integration notes |
 | `runs/` | run table, run records and layout pictures |
