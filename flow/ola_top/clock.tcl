@@ -126,14 +126,16 @@ proc detach_clock_pins {} {
   puts "clock: $count macro clock pins detached before the tree"
 }
 
-# {output arrival_ps x_um y_um} of every clock buffer of the clk tree at a corner.
+# {output arrival_ps x_um y_um} of every clock buffer of the clk tree at a corner, leaving out the
+# buffers behind a clock gate: in run top-r4's first tree the reset register's own buffer was hung on
+# a leaf of the loader's gated capture clock 100 um away.
 proc clock_drivers {corner} {
   global clock_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} {
+    if {[[$inst getMaster] getName] ne $clock_buffer || [behind_clock_gate $inst]} {
       continue
     }
     set pin [sta::find_pin [$inst getName]/Y]
@@ -146,6 +148,34 @@ proc clock_drivers {corner} {
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
   return $drivers
+}
+
+# Whether a clock gate drives the buffer's input, through buffers and inverters.
+proc behind_clock_gate {inst} {
+  for {set step 0} {$step < 64} {incr step} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![regexp {^(BUF|INV|CKINV|HB)} $master] || [$driver findITerm A] eq "NULL"} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
 }
 
 # Connects each pin to the driver of the least miss of target_ps plus weight times distance in um,
