@@ -176,7 +176,8 @@ def rail_drops(report):
     check = report.get("checks", {}).get("ir")
     if not check:
         raise Unmeasured("no ir check")
-    if check.get("status") not in ("pass", "fail"):
+    # A failing check on the pending list reads "open", and its figures stand.
+    if check.get("status") not in ("pass", "fail", "open"):
         raise Unmeasured("the ir check did not run (%s)" % check.get("status"))
     drops = {}
     for item in check.get("items", []):
