@@ -70,11 +70,11 @@ $(TILE_DIR)/3_4_detail.odb: $(TILE_DIR)/3_3_repair.odb flow/common/report.tcl
 # TILE_VIEWS=placed writes them from the placed tile instead, to start the top early.
 TILE_VIEWS ?= routed
 ifeq ($(TILE_VIEWS),placed)
-$(TILE_DIR)/ola_tile_%.lib: $(TILE_DIR)/3_4_detail.odb flow/common/views.tcl
+$(TILE_DIR)/ola_tile_%.lib: $(TILE_DIR)/3_4_detail.odb flow/common/views.tcl flow/common/model.tcl scripts/fold_derates.py
 	DESIGN=ola_tile BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) CORNERS=$* VIEW_STAGE=3_4_detail \
 	OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/views.tcl > $(TILE_DIR)/logs/views_$*.log 2>&1
 else
-$(TILE_DIR)/ola_tile_%.lib: $(TILE_DIR)/6_final.odb flow/common/views.tcl
+$(TILE_DIR)/ola_tile_%.lib: $(TILE_DIR)/6_final.odb flow/common/views.tcl flow/common/model.tcl scripts/fold_derates.py
 	DESIGN=ola_tile BUILD_DIR=$(TILE_DIR) THREADS=$(THREADS) CORNERS=$* VIEW_STAGE=6_final VIEW_ROUTED=1 \
 	OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/views.tcl > $(TILE_DIR)/logs/views_$*.log 2>&1
 endif

@@ -22,9 +22,6 @@ switch $::env(STAGE) {
     set_wire_rc -clock -layer $clock_wire_layer
     clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
       -sink_clustering_enable -repair_clock_nets
-    if {[info exists clock_max_wire]} {
-      repair_clock_nets -max_wire_length $clock_max_wire
-    }
 
     detailed_placement
     save_stage 4_0_tree

@@ -13,14 +13,6 @@
 set clock_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 
-# LEAF WIRES
-# The loader's capture words are gated in eight groups of 200 registers spread over the east band,
-# and a leaf buffer of their trees drove registers 45 um away: sign-off read clock slews up to
-# 184 ps at TT for 60 ps on 193 pins (run top-r3). A smaller cluster diameter left those trees as
-# they were. Clock wires longer than 25 um are buffered after the tree, which on that run's tree
-# took the worst estimated slew at SS from 102 to 49 ps with 356 buffers on 137 nets.
-set clock_max_wire 25
-
 # TILES
 # The tile's slow view gives 170 ps from its clock pin to its registers (max_clock_tree_path), so a
 # tile's clock pin is to arrive that much before the mean register arrival at the slow corner. Each
@@ -469,7 +461,7 @@ proc center_port_registers {} {
   }
   puts "clock: $moved port registers moved"
 
-  # A register with no leaf near enough gets a clock buffer of its own, hung for 10 ps before the
+  # A register with no leaf near enough gets a clock buffer of its own, hung for 20 ps before the
   # mean on any tree net, at 0.3 ps a micron: rst_pin_n_reg beside its pin in the middle of the
   # south edge had only late leaves within 30 um, and sign-off read it 118 ps from the mean at SS
   # (run top-r3).
@@ -477,6 +469,6 @@ proc center_port_registers {} {
     foreach iterm $far {
       $iterm disconnect
     }
-    hang_macro_clocks $far slow 10 $port_register_weight 1e9 0 port
+    hang_macro_clocks $far slow 20 $port_register_weight 1e9 0 port
   }
 }

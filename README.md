@@ -46,7 +46,7 @@ estimates.
 | Top slew | 320 ps | 325 ps on one pin | top-r3 |
 | Top static IR drop | at most 2% | 4.47% VDD, 4.39% VSS, worst at the line RAMs (estimate) | top-r3 |
 | Top power at TT, workload | | 114.3 mW (estimate: SRAMs from typical views) | top-r3 |
-| Flat timing over both levels | >= 0 | see the run record | `make flat-timing` on top-r3 |
+| Flat timing over both levels | >= 0 | +12.9 ps setup at SS, +5.7 ps hold at FF, PASS in both modes | `make flat-timing` on top-r3 |
 | Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, every run since commit c824a18 |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
 | Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um | [doc/plan.rst](doc/plan.rst), section Floorplan |
