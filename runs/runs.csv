@@ -65,3 +65,9 @@ top-r3,ola_top,sign-off,36.6,0,-0.2,,0,3938,"SIGNOFF FAIL, 21 checks pass; hold 
 top-r3,ola_top,flat timing,12.9,0,5.7,,,,"make flat-timing on the hand-off of top-r3 and tile-r3: PASS in func and shift at SS and FF, with the self-test"
 top-r3,ola_top,scan shift,,,,,,,"make scan-sim-top: SCAN PASS, 16 chains, 15,074 flip-flops, 2,080 cycles simulated in 1,060 s"
 tile-r3,ola_tile,views,,,,,,,"make tile-handoff-check: Liberty at SS and FF 366 arcs each within tolerance with the derates folded; SDC PASS"
+tile-r3,ola_tile,sign-off,43.3,0,7.6,0,0,2313,"signoff run on the current RTL and bench: SIGNOFF PASS, 28 checks"
+top-r3,ola_top,views,,,,,,,"make top-handoff-check: pins (267 LEF pins), Liberty at SS and FF (796 arcs each) and SDC pass; make handoff-check-self-test passes"
+top-r3,ola_top,targets,,,,,,,"make targets: 11 of 13 lines pass; static IR drop over both levels 4.84% VDD and 4.68% VSS for 3%"
+cts-diameter,ola_top,clock tree,,,,,,,"tree-stage test with a 20 um cluster diameter: the loader's capture trees unchanged (worst estimated clock slew at SS 102 ps), the reset stages worse; not taken"
+top-r4,ola_top,clock tree,2.4,0,-4.1,,,4301,"clock wires over 25 um buffered after the tree and after the macro clock pins were hung: mean register arrival 445 to 597 ps at SS; -284.0 ps of hold before repair"
+top-r4,ola_top,global route,-53.5,-610.9,-35.0,0,,4386,"worst setup u_feeder.queue_rd_ptr to u_axi.queue_entry (clk to aclk); stopped in detailed route, buffering taken out"

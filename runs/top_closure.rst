@@ -218,3 +218,23 @@ The sign-off run read these misses (``signoff run`` at the top, 21 checks passin
 The scan shift simulation of this database (``make scan-sim-top``) passed all 16 chains with 15,074
 flip-flops, which matches the plan's counts (5,194 in the top and 1,235 in each tile), and the
 four-state reset simulation passed 303 cycles.
+
+Clock and port fixes (runs cts-diameter, top-r4 and top-r5)
+------------------------------------------------------------
+
+For the clock slew on the loader's capture trees, a tree-stage test with a cluster diameter of 20 um
+left those trees as they were (worst estimated clock slew at SS 102 ps, as before) and made the reset
+stages' leaves worse, so it was not taken. Run top-r4 then buffered every clock wire over 25 um after
+the tree and again after the macro and port clock pins were hung. The worst estimated clock slew fell
+to 49 ps, but the buffers added about 150 ps of insertion (mean register arrival 597 ps against 445 ps
+at SS), hold before repair fell to -284.0 ps, and global route ended at -53.5 ps of setup and -35.0 ps
+of hold on the ``clk`` to ``aclk`` crossing of the descriptor queue. The buffering was taken out again.
+The capture trees need buffering of their own leaf nets alone, which is not written yet.
+
+Run top-r4's first tree also showed that the reset register's own clock buffer could be hung on a
+leaf of a gated clock, since the list of tree drivers held the gated trees' buffers. Such buffers are
+now left out of the list. The port registers without a near leaf are hung 20 ps before the mean, so
+that their buffer stays.
+
+Run top-r5 builds the top again from run top-r3's placement with the port-register clock buffer, the
+port hold margin and the ECO's slew sizing, and without the wire buffering.

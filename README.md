@@ -68,8 +68,10 @@ and routing pass.
 
 Open: the top is not signed off. Run top-r3 misses hold by 0.2 ps at one scan input, the port skew of
 `rst_pin_n_reg`, the clock slew on the loader's gated capture trees, the slew of one pin and the static
-IR drop. The flow changes for the first four are committed and are being judged in run top-r4; the IR
-drop needs a stronger grid in the west band. Each miss is a row in [signoff/pending](signoff/pending).
+IR drop. The flow changes for the hold, the port skew and the slew are committed and are judged in run
+top-r5. Two attempts at the clock slew failed (run cts-diameter, run top-r4), and the IR drop needs a
+stronger grid in the west band. The hand-off views of both levels pass our view checks and their
+self-test, and flat timing passes on run top-r3. Each miss is a row in [signoff/pending](signoff/pending).
 One mutant survives that the interface's bound cannot catch, and one is equivalent
 ([runs/mutants.rst](runs/mutants.rst)).
 
