@@ -217,3 +217,7 @@ folder, beside a 4-thread test route of the top, ended in CI PASS in 1,155 s (``
 A run from a clean clone of commit 3f2290a (the top's floorplan with one macro halo and the
 floorplan check's rail test), beside the same test route, ended in CI PASS in 1,228 s
 (``ci-function-top`` 698 s, ``ci-function-tile`` 530 s, ``ci-floorplan`` 3 s with the new self-test).
+
+A run of ``.ci/run`` from a clean clone of commit 06e5c16 on the new machine, with an empty home
+folder, beside the top's detailed routing of run top-r5, ended in CI PASS in 819 s
+(``ci-function-top`` 482 s, ``ci-function-tile`` 337 s, ``ci-tile-place`` 152 s).

@@ -71,3 +71,5 @@ top-r3,ola_top,targets,,,,,,,"make targets: 11 of 13 lines pass; static IR drop 
 cts-diameter,ola_top,clock tree,,,,,,,"tree-stage test with a 20 um cluster diameter: the loader's capture trees unchanged (worst estimated clock slew at SS 102 ps), the reset stages worse; not taken"
 top-r4,ola_top,clock tree,2.4,0,-4.1,,,4301,"clock wires over 25 um buffered after the tree and after the macro clock pins were hung: mean register arrival 445 to 597 ps at SS; -284.0 ps of hold before repair"
 top-r4,ola_top,global route,-53.5,-610.9,-35.0,0,,4386,"worst setup u_feeder.queue_rd_ptr to u_axi.queue_entry (clk to aclk); stopped in detailed route, buffering taken out"
+top-r5,ola_top,clock tree,12.7,0,-13.0,,,4144,"placement of top-r3; port-register buffers (49 registers, rst_pin_n_reg among them), 10 ps flow hold margin on 481 port registers"
+top-r5,ola_top,global route,10.2,0,10.0,0,,4216,"25,749 cells; detailed routing unbounded in progress at the end of the session (5,741 violations after the first pass)"
