@@ -238,3 +238,10 @@ that their buffer stays.
 
 Run top-r5 builds the top again from run top-r3's placement with the port-register clock buffer, the
 port hold margin and the ECO's slew sizing, and without the wire buffering.
+
+A third attempt at the capture trees' clock slew splits only the leaves behind a clock gate: a
+register further than 15 um from its leaf buffer moves to a new buffer for each 15 um square (261
+buffers on run top-r3's tree). Its tree-stage test stopped in the next step, where the port registers
+without a near leaf are hung, with ``ODB-0440 Attempt to connect iterm
+rst_overlap_n_reg_clock_buffer/A to a null net``, so it was not committed and its timing is not
+judged yet.
