@@ -72,4 +72,6 @@ cts-diameter,ola_top,clock tree,,,,,,,"tree-stage test with a 20 um cluster diam
 top-r4,ola_top,clock tree,2.4,0,-4.1,,,4301,"clock wires over 25 um buffered after the tree and after the macro clock pins were hung: mean register arrival 445 to 597 ps at SS; -284.0 ps of hold before repair"
 top-r4,ola_top,global route,-53.5,-610.9,-35.0,0,,4386,"worst setup u_feeder.queue_rd_ptr to u_axi.queue_entry (clk to aclk); stopped in detailed route, buffering taken out"
 top-r5,ola_top,clock tree,12.7,0,-13.0,,,4144,"placement of top-r3; port-register buffers (49 registers, rst_pin_n_reg among them), 10 ps flow hold margin on 481 port registers"
-top-r5,ola_top,global route,10.2,0,10.0,0,,4216,"25,749 cells; detailed routing unbounded in progress at the end of the session (5,741 violations after the first pass)"
+top-r5,ola_top,global route,10.2,0,10.0,0,,4216,"25,749 cells"
+top-r5,ola_top,detailed route,,,,,0,,"router unbounded: 5,741, 415, 122 and 0 violations, 34 min at 8 threads"
+top-r5,ola_top,eco,37.2,0,-13.2,,,4216,"extracted before repair, with the flow's 10 ps hold margins on 481 port registers and the tiles; round 1: 34 slew misses, 21 drivers sized up, 11 hold endpoints, 105 nets changed; its routing was cut by the end of the session"

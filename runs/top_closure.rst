@@ -236,8 +236,15 @@ leaf of a gated clock, since the list of tree drivers held the gated trees' buff
 now left out of the list. The port registers without a near leaf are hung 20 ps before the mean, so
 that their buffer stays.
 
-Run top-r5 builds the top again from run top-r3's placement with the port-register clock buffer, the
-port hold margin and the ECO's slew sizing, and without the wire buffering.
+Run top-r5 built the top again from run top-r3's placement with the port-register clock buffer, the
+port hold margin and the ECO's slew sizing, and without the wire buffering. Global route ended at
++10.2 ps of setup and +10.0 ps of hold with 25,749 cells, and the router converged in four passes
+(5,741, 415, 122 and 0 violations, 34 minutes). The ECO read +37.2 ps of setup and -13.2 ps of hold
+before repair, counted with the flow's extra 10 ps at 481 port registers and at the tiles, sized up
+21 drivers and repaired 11 hold endpoints, 105 nets in all. The end of the session cut its routing,
+so the run has no sign-off figures. The port-register step also gave 49 registers a buffer of their
+own, the raster inputs' hold registers among them, which sat 25 to 44 ps from the mean: its window
+should move closer to sign-off's 44.45 ps.
 
 A third attempt at the capture trees' clock slew splits only the leaves behind a clock gate: a
 register further than 15 um from its leaf buffer moves to a new buffer for each 15 um square (261
