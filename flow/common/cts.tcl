@@ -22,6 +22,9 @@ switch $::env(STAGE) {
     set_wire_rc -clock -layer $clock_wire_layer
     clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
       -sink_clustering_enable -repair_clock_nets
+    if {[info procs split_far_sinks] ne ""} {
+      split_far_sinks
+    }
 
     detailed_placement
     save_stage 4_0_tree

@@ -35,15 +35,18 @@ set sram_reach 40
 
 # PORT REGISTERS
 # Sign-off allows a port register 5% of the period (44.45 ps) from the mean arrival. Registers
-# further off than 25 ps move to a leaf net within 30 um whose sinks arrive at least 10 ps nearer
-# the mean.
-set port_register_window 25
+# further off than 35 ps move to a leaf net within 30 um whose sinks arrive at least 10 ps nearer
+# the mean. With 25 ps, 49 registers between 25 and 44 ps off, which sign-off allows, got a clock
+# buffer of their own (run top-r5); 35 ps leaves about 10 ps for the difference between the tree's
+# estimate and the extracted wires.
+set port_register_window 35
 set port_register_reach 30
 # After the tree of run top-grt1, 47 registers moved onto two leaf nets, whose buffers then came
 # 170 ps late at the fast corner and left -85.7 ps of hold on the raster inputs. A leaf takes at
 # most two more registers.
 set port_register_load 2
 set port_register_weight 0.3
+set port_register_cluster 10
 
 # SCAN CHAINS
 # After the tree of run top-grt1, hold repair put 2,656 cells on 2,601 endpoints, 1,752 of them scan
@@ -119,15 +122,17 @@ proc detach_clock_pins {} {
 }
 
 # {output arrival_ps x_um y_um} of every clock buffer of the clk tree at a corner, leaving out the
-# buffers behind a clock gate: in run top-r4's first tree the reset register's own buffer was hung on
-# a leaf of the loader's gated capture clock 100 um away.
+# buffers behind a clock gate (in run top-r4's first tree the reset register's own buffer was hung on
+# a leaf of the loader's gated capture clock 100 um away) and the tree builder's dummy loads, whose
+# output drives no net (ODB-0440 in the first test of the gated leaves' split).
 proc clock_drivers {corner} {
   global clock_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set drivers {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer || [behind_clock_gate $inst]} {
+    if {[[$inst getMaster] getName] ne $clock_buffer || [behind_clock_gate $inst]
+        || [[$inst findITerm Y] getNet] eq "NULL"} {
       continue
     }
     set pin [sta::find_pin [$inst getName]/Y]
@@ -140,6 +145,98 @@ proc clock_drivers {corner} {
       [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
   }
   return $drivers
+}
+
+# FAR SINKS
+# The loader's eight capture groups of 200 registers each spread over the east band's south half,
+# and the tree builder put some registers on a leaf whose buffer stood up to 70 um away: sign-off
+# read clock slews up to 184 ps at TT for 60 ps on 193 pins, 191 of them on those gated trees and two
+# on u_reduce's term registers in a channel, 50 and 57 um from their drivers (run top-r3). Buffering
+# every long clock wire added 150 ps of insertion (run top-r4). So only the registers far from the
+# buffer that drives their clock get a buffer of their own, one for each group within
+# far_sink_group of each other, beside the group: behind a clock gate from gated_sink_reach on, and
+# elsewhere from clock_sink_reach on, which leaves the balanced trees of clk and aclk alone but for
+# the registers that missed the limit. The new buffer hangs on the net that drives the old one, so
+# the registers keep their depth in the tree.
+set gated_sink_reach 20
+set clock_sink_reach 40
+set far_sink_group 10
+
+proc split_far_sinks {} {
+  global clock_buffer gated_sink_reach clock_sink_reach far_sink_group
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set master [[ord::get_db] findMaster $clock_buffer]
+  set drivers {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $clock_buffer} {
+      lappend drivers $inst
+    }
+  }
+  set count 0
+  set moved 0
+  foreach inst $drivers {
+    set net [[$inst findITerm Y] getNet]
+    set parent [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || $parent eq "NULL"} {
+      continue
+    }
+    set reach [expr {[behind_clock_gate $inst] ? $gated_sink_reach : $clock_sink_reach}]
+    set box [$inst getBBox]
+    set x0 [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y0 [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    set far {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] ne "CLK"
+          || ![regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      set x [expr {double($x) / $dbu}]
+      set y [expr {double($y) / $dbu}]
+      if {abs($x - $x0) + abs($y - $y0) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    set groups {}
+    foreach sink $far {
+      lassign $sink iterm x y
+      set joined 0
+      for {set index 0} {$index < [llength $groups]} {incr index} {
+        lassign [lindex [lindex $groups $index] 0] seed sx sy
+        if {abs($x - $sx) + abs($y - $sy) <= $far_sink_group} {
+          lset groups $index [concat [lindex $groups $index] [list $sink]]
+          set joined 1
+          break
+        }
+      }
+      if {!$joined} {
+        lappend groups [list $sink]
+      }
+    }
+    foreach group $groups {
+      set name far_sink_[incr count]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
+      set split [odb::dbNet_create $block ${name}_clock]
+      $split setSigType CLOCK
+      [$buffer findITerm A] connect $parent
+      [$buffer findITerm Y] connect $split
+      set sx 0.0
+      set sy 0.0
+      foreach sink $group {
+        lassign $sink iterm x y
+        $iterm disconnect
+        $iterm connect $split
+        set sx [expr {$sx + $x}]
+        set sy [expr {$sy + $y}]
+        incr moved
+      }
+      set n [llength $group]
+      $buffer setLocation [expr {round(($sx / $n - 1.0) * $dbu)}] [expr {round($sy / $n * $dbu)}]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  puts "clock: $moved far registers on $count buffers of their own"
 }
 
 # Whether a clock gate drives the buffer's input, through buffers and inverters.
@@ -217,17 +314,31 @@ proc buffer_sink_arrival {buffer corner} {
 # Hangs each macro's clock pins on the tree through a clock buffer of their own beside them, so
 # that they arrive lead ps before the mean register arrival at the corner. A buffer's input goes on
 # the driver within reach that fits. Three passes then move each buffer whose pins miss by more
-# than 8 ps to a driver earlier or later by the miss. A macro that its own buffer makes later than
-# the mean is hung on the driver's net directly and the buffer removed. With exclusive, no two
-# macros share a driver, or one net would span the array.
-proc hang_macro_clocks {iterms corner lead weight reach exclusive label} {
+# than 8 ps to a driver earlier or later by the miss, and a macro that is not exclusive then goes
+# back to the driver of its least miss. With unbuffer, a macro that its own buffer
+# makes later than the mean is hung on the driver's net directly and the buffer removed. With
+# exclusive, no two macros share a driver, or one net would span the array. With cluster, pins
+# within that many um of a group's first pin share its buffer, placed at their centre.
+proc hang_macro_clocks {iterms corner lead weight reach exclusive label {unbuffer 1} {cluster 0}} {
   global clock_buffer
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set master [[ord::get_db] findMaster $clock_buffer]
   set groups {}
+  set seeds {}
   foreach iterm $iterms {
-    dict lappend groups [[$iterm getInst] getName] $iterm
+    set name [[$iterm getInst] getName]
+    lassign [$iterm getAvgXY] found x y
+    foreach {seed place} $seeds {
+      if {(abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])) / double($dbu) <= $cluster} {
+        set name $seed
+        break
+      }
+    }
+    if {![dict exists $groups $name]} {
+      lappend seeds $name [list $x $y]
+    }
+    dict lappend groups $name $iterm
   }
   set inputs {}
   dict for {name pins} $groups {
@@ -235,10 +346,20 @@ proc hang_macro_clocks {iterms corner lead weight reach exclusive label} {
     set net [odb::dbNet_create $block ${name}_clock]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
+    set xs {}
+    set ys {}
     foreach iterm $pins {
       $iterm connect $net
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
     }
-    lassign [[lindex $pins 0] getAvgXY] found x y
+    if {$cluster > 0} {
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    } else {
+      lassign [[lindex $pins 0] getAvgXY] found x y
+    }
     $buffer setLocation [expr {$x - 2 * $dbu}] $y
     $buffer setPlacementStatus PLACED
     lappend inputs [$buffer findITerm A]
@@ -257,13 +378,17 @@ proc hang_macro_clocks {iterms corner lead weight reach exclusive label} {
     dict set chosen $input $output
   }
 
-  for {set pass 0} {$pass < 3} {incr pass} {
+  set best {}
+  for {set pass 0} {$pass <= 3} {incr pass} {
     estimate_parasitics -placement
     sta::worst_slack -max
     set wanted [expr {[mean_clock_arrival clk $corner] - $lead}]
     foreach input $inputs {
       set miss [expr {[buffer_sink_arrival [$input getInst] $corner] - $wanted}]
-      if {abs($miss) <= 8} {
+      if {![dict exists $best $input] || abs($miss) < abs([lindex [dict get $best $input] 0])} {
+        dict set best $input [list $miss [dict get $chosen $input]]
+      }
+      if {$pass == 3 || abs($miss) <= 8} {
         continue
       }
       set now [lindex [lsearch -inline -exact -index 0 $drivers [dict get $chosen $input]] 1]
@@ -275,13 +400,29 @@ proc hang_macro_clocks {iterms corner lead weight reach exclusive label} {
     }
   }
 
+  # Where the passes swung between two drivers, the one of the least miss measured is kept: a
+  # port register's buffer ended 40 ps before the mean, between drivers that gave -40 and -13 ps
+  # (test cts-far-sinks). Tiles keep the last pass's drivers, since no two may share one.
+  if {!$exclusive} {
+    foreach input $inputs {
+      lassign [dict get $best $input] miss output
+      if {$output ne [dict get $chosen $input]} {
+        $input disconnect
+        $input connect [$output getNet]
+        dict set chosen $input $output
+        puts [format "clock: %s %s back on %s, %.1f ps from its target" $label \
+          [[$input getInst] getName] [[$output getNet] getName] $miss]
+      }
+    }
+  }
+
   estimate_parasitics -placement
   sta::worst_slack -max
   set mean [mean_clock_arrival clk $corner]
   foreach input $inputs {
     set buffer [$input getInst]
     set arrival [buffer_sink_arrival $buffer $corner]
-    if {$arrival > $mean - 5} {
+    if {$unbuffer && $arrival > $mean - 5} {
       set output [[$buffer findITerm Y] getNet]
       set net [$input getNet]
       foreach pin [$output getITerms] {
@@ -373,16 +514,17 @@ proc port_registers {} {
 }
 
 # Moves port registers far from the mean arrival to a nearby leaf net whose registers arrive
-# nearest the mean. A leaf net is one whose sinks are registers alone.
+# nearest the mean. A leaf net is one whose sinks are registers alone, and none behind a clock gate.
 proc center_port_registers {} {
   global port_register_window port_register_reach port_register_load port_register_weight clock_buffer
+  global port_register_cluster
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   sta::worst_slack -max
   set mean [mean_clock_arrival clk slow]
   set leaves {}
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_buffer} {
+    if {[[$inst getMaster] getName] ne $clock_buffer || [behind_clock_gate $inst]} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
@@ -461,14 +603,20 @@ proc center_port_registers {} {
   }
   puts "clock: $moved port registers moved"
 
-  # A register with no leaf near enough gets a clock buffer of its own, hung for 20 ps before the
-  # mean on any tree net, at 0.3 ps a micron: rst_pin_n_reg beside its pin in the middle of the
+  # A register with no leaf near enough gets a clock buffer of its own, hung for the mean on any
+  # tree net, at 0.3 ps a micron: rst_pin_n_reg beside its pin in the middle of the
   # south edge had only late leaves within 30 um, and sign-off read it 118 ps from the mean at SS
-  # (run top-r3).
+  # (run top-r3). The buffer stays even where it comes late: without it, rst_overlap_n_reg hung
+  # directly on a net 76 um away and its estimated clock slew was 132 ps at SS (test cts-far-sinks).
+  # Aimed 20 ps before the mean, the raster inputs' hold registers ended 40 ps before it, where the
+  # next driver would have put them 8 ps after it (the same test). Aimed at the mean with a buffer
+  # each, 23 buffers on the west band's tree nets made its leaves later, and six hold registers
+  # that had moved to those leaves ended 48 ps after the mean (the same test): the registers within
+  # port_register_cluster of each other share one buffer.
   if {[llength $far]} {
     foreach iterm $far {
       $iterm disconnect
     }
-    hang_macro_clocks $far slow 20 $port_register_weight 1e9 0 port
+    hang_macro_clocks $far slow 0 $port_register_weight 1e9 0 port 0 $port_register_cluster
   }
 }
