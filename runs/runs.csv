@@ -75,3 +75,6 @@ top-r5,ola_top,clock tree,12.7,0,-13.0,,,4144,"placement of top-r3; port-registe
 top-r5,ola_top,global route,10.2,0,10.0,0,,4216,"25,749 cells"
 top-r5,ola_top,detailed route,,,,,0,,"router unbounded: 5,741, 415, 122 and 0 violations, 34 min at 8 threads"
 top-r5,ola_top,eco,37.2,0,-13.2,,,4216,"extracted before repair, with the flow's 10 ps hold margins on 481 port registers and the tiles; round 1: 34 slew misses, 21 drivers sized up, 11 hold endpoints, 105 nets changed; its routing was cut by the end of the session"
+ir-grid,ola_top,power grid,,,,,,,"top-r3's database and currents solved again with each grid: 4.47/4.39% as built; denser M5/M6 over SRAMs and an M5 pair at the west band's edge 3.76% VDD; with M8 every 10.8 um 1.60/1.43%; committed grid (line RAMs M5/M6/M7, banks M5/M7, M8 every 10.8 um) 1.20% VDD, 1.40% VSS"
+cts-far-sinks,ola_top,clock tree,12.2,0,-2.9,,,4173,"placement of top-r3, 4 threads; 270 far registers on 97 buffers; worst estimated clock slew at SS 61.9 ps (102 ps on top-r3's tree); port registers within 36.5 ps of the mean; 4 shared port-register buffers"
+record-r3,ola_top,sign-off,36.6,,-0.2,,,3938,"top-r3's database judged again with --record at 8 threads: SIGNOFF FAIL, 25 checks pass; 13 figures written to runs/signoff.csv"

@@ -252,3 +252,121 @@ buffers on run top-r3's tree). Its tree-stage test stopped in the next step, whe
 without a near leaf are hung, with ``ODB-0440 Attempt to connect iterm
 rst_overlap_n_reg_clock_buffer/A to a null net``, so it was not committed and its timing is not
 judged yet.
+
+Power grid (run ir-grid)
+------------------------
+
+Run top-r3's sign-off read 4.47% of static drop on VDD and 4.39% on VSS. Its IR step is an OpenROAD
+script in the sign-off folder (``ir/VDD.tcl``), which reads the final database, the instance powers
+of the workload and the kit's resistances, and feeds each net over its M9 pins. Copies of it solved
+the same database again with its grid ripped up (``pdngen -ripup``) and built from a changed
+``pdn.tcl``, one net at a time, about a minute each. The unchanged grid gave 4.47% again.
+
+The current paths showed two causes. Each line RAM (6.08 um wide, MY, at x = 2.16 um) met one VDD
+strap of M5 and one of M7, and its current ran about 10 um along that M7 strap from the nearest
+M8 strap, which came every 21.6 um. The band's standard cells shared that M7 and read 1.9%, and
+those at the band's east edge 2.45%: the last M5 strap of VDD stood at x = 17.7 um, since the next
+one fell into the tiles' halo, and the rows end at 22.95 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grid
+     - VDD
+     - VSS
+     - Worst node
+   * - Run top-r3's
+     - 4.47%
+     - 4.39%
+     - line RAMs
+   * - Every SRAM with M5 every 1.08 um and M6 every 2.16 um, M5 pair at the west band's edge
+     - 3.76%
+     -
+     - line RAMs; west band cells at most 0.46%
+   * - and M8 every 10.8 um
+     - 1.60%
+     - 1.43%
+     - line RAMs
+   * - and M7 every 2.72 um over every SRAM
+     - 1.12%
+     - 1.18%
+     - overlap bank 3
+   * - Dense grid over the line RAMs only, M8 every 10.8 um
+     - 2.57%
+     - 3.00%
+     - overlap banks 3 and 2
+   * - and M5 every 2.16 um over the banks
+     - 1.89%
+     -
+     - overlap bank 3
+   * - and M5 every 1.08 um over the banks instead
+     - 1.72%
+     -
+     - overlap bank 3
+   * - Banks with M5 every 2.16 um and M7 every 2.72 um
+     - 1.60%
+     - 1.40%
+     - line RAMs
+   * - and M7 every 2.72 um over the line RAMs (committed)
+     - 1.20%
+     - 1.40%
+     - line RAMs
+
+Dense M5 and M6 over every SRAM would have taken room where the east band's wires cross the overlap
+banks: run top-r3 had 3,734 um of M5 and 3,435 um of M6 over the banks, and 365 um of M7. So the banks
+get M5 every 2.16 um and M7 every 2.72 um and keep the core grid's M6, and the line RAMs, which
+little crosses (323 um of M5, 57 um of M7), get M5, M6 and M7. M8 carries no signals, so its straps
+come every 10.8 um. The kernel and window RAMs keep the core grid. The committed ``pdn.tcl`` gave
+the last row again (1.20% and 1.40%). The solve keeps run top-r3's placement and currents; the
+closing run judges the grid on its own database.
+
+Far clock sinks and port registers (test cts-far-sinks)
+-------------------------------------------------------
+
+Run top-r3's sign-off read clock slews over 60 ps at TT on 193 register clock pins: 191 on the
+loader's gated capture trees and two on ``u_reduce.term[0][3]`` and ``term[0][4]`` (64.9 and 74.6 ps).
+Each capture group's 200 registers spread over 80 x 87 um of the east band's south half, and the tree
+builder put some on a buffer 45 to 70 um away. ``term[0][4]`` hung on a tree net 50 um from its
+driver, and ``term[0][3]`` on a leaf 57 um away.
+
+The tree stage now gives each register that lies far from the buffer driving its clock a buffer of
+its own for each group within 10 um, beside the group, hung on the net that drives the old buffer, so
+the registers keep their depth. Far is 20 um behind a clock gate and 40 um elsewhere, so that the
+balanced trees of ``clk`` and ``aclk`` stay as built. The third attempt's failure (``ODB-0440``) came
+from the tree builder's dummy loads (``clkload4``), clock buffers whose output drives no net, which
+the list of tree drivers held; they are now left out.
+
+A tree-stage test on run top-r3's placement (4 threads):
+
+- 270 registers on 97 new buffers;
+- worst estimated clock slew at SS 61.9 ps, at ``u_axi``'s clock gates (102 ps at the capture
+  registers on run top-r3's tree, which sign-off read as 184 ps at TT); with only the gated leaves
+  split, ``u_reduce.term[0][4]`` stayed at 82 ps, so the rule took in the other trees at 40 um;
+- after the tree's repair: +12.2 ps setup, -2.9 ps hold, 25,381 cells (run top-r5's tree: +12.7 ps
+  and -13.0 ps).
+
+The same test showed three faults of the port-register step, each mended:
+
+- A port register with its own buffer that came later than the mean was hung on its driver's net
+  directly, 76 um away: ``rst_overlap_n_reg`` read 132 ps of estimated clock slew. Port registers
+  keep their buffer.
+- Aimed 20 ps before the mean, the raster inputs' hold registers swung between two drivers and ended
+  40 ps before it, where the other driver gave 8 ps after it. A macro's or register's buffer now goes
+  back to the driver of the least miss measured over the passes (tiles aside, which share no
+  driver), and port registers are aimed at the mean.
+- With a buffer for each register, 23 buffers loaded the west band's tree nets, and six hold
+  registers that had moved to leaves there ended 48 ps after the mean. Port registers within 10 um
+  of each other now share a buffer: four buffers, and the worst port register 36.5 ps from the mean
+  at SS (the limit is 44.45 ps).
+
+The port-register window is 35 ps: with 25 ps, 49 registers between 25 and 44 ps, which sign-off
+allows, got a buffer of their own in run top-r5.
+
+Reference figures for the record check
+--------------------------------------
+
+``runs/signoff.csv`` had no top figures, so the ``record`` check could not pass at the top. Run top-r3's
+database was judged again with ``signoff run signoff/ola_top.toml --record`` (8 threads, work tree at
+commit 5038542): SIGNOFF FAIL with 25 checks passing, and its 13 main figures written to
+``runs/signoff.csv`` (setup +36.6 ps, hold -0.2 ps, power 114.3 mW, 3,938 um2 of cells, 299,925 um of
+wire). The closing run's figures are held to these within 2%. Its misses are those of run top-r3 above.

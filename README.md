@@ -67,11 +67,15 @@ The top routes to completion with the router unbounded, and its ECO stage closes
 and routing pass.
 
 Open: the top is not signed off. Run top-r3 misses hold by 0.2 ps at one scan input, the port skew of
-`rst_pin_n_reg`, the clock slew on the loader's gated capture trees, the slew of one pin and the static
-IR drop. The flow changes for the hold, the port skew and the slew are committed and are judged in run
-top-r5. Two attempts at the clock slew failed (run cts-diameter, run top-r4), and the IR drop needs a
-stronger grid in the west band. The hand-off views of both levels pass our view checks and their
-self-test, and flat timing passes on run top-r3. Each miss is a row in [signoff/pending](signoff/pending).
+`rst_pin_n_reg`, the clock slew on the loader's gated capture trees and at two reduction registers, the
+slew of one pin and the static IR drop. The flow now carries a fix for each: the flow's hold margin at
+the port registers, the port-register step that counts `rst_n` and gives far registers shared buffers,
+a buffer for each group of far clock sinks (test cts-far-sinks, after two failed attempts in runs
+cts-diameter and top-r4), the ECO's slew sizing, and a denser grid over the line RAMs and the overlap
+banks with M8 every 10.8 um (run ir-grid: 1.20% VDD and 1.40% VSS on run top-r3's database). They are
+judged by the closing `make signoff` run, and [signoff/pending](signoff/pending) is empty for it. The
+hand-off views of both levels pass our view checks and their self-test, and flat timing passes on run
+top-r3.
 One mutant survives that the interface's bound cannot catch, and one is equivalent
 ([runs/mutants.rst](runs/mutants.rst)).
 
