@@ -23,7 +23,7 @@ include $(wildcard mk/*.mk)
 
 .PHONY: tile-synth tile-floorplan tile-place tile-views top-synth top-floorplan top-place \
 	check-floorplan early-tile early-top clean-tile clean-top tile-gate top-gate gate-self-test \
-	tile-picture top-picture ci $(CI_STEPS)
+	tile-picture top-picture top-congestion ci $(CI_STEPS)
 
 # TILE
 tile-synth: $(TILE_DIR)/1_synth.v
@@ -183,6 +183,16 @@ top-picture:
 	[ -f $(TOP_DIR)/3_4_detail.odb ] || $(MAKE) top-place
 	$(PICTURE_PYTHON) scripts/layout_picture.py $(TOP_DIR)/3_4_detail.odb $(TOP_DIR)/layout.png \
 	  --lef build/ola_tile/ola_tile.lef
+
+# The global router's congestion map of the top's final global route. OpenROAD fills its heat maps
+# only in the GUI, so the dump runs under xvfb-run (Debian package xvfb).
+top-congestion: $(TOP_DIR)/5_1_grt.odb flow/common/congestion.tcl scripts/congestion_picture.py
+	DESIGN=ola_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) MAP_CSV=$(TOP_DIR)/reports/congestion.csv \
+	  MAP_MACROS=$(TOP_DIR)/reports/congestion_macros.txt \
+	  xvfb-run -a openroad -gui -no_init -no_splash -threads $(THREADS) flow/common/congestion.tcl \
+	  > $(TOP_DIR)/logs/5_1_congestion_map.log 2>&1
+	python3 scripts/congestion_picture.py $(TOP_DIR)/reports/congestion.csv \
+	  $(TOP_DIR)/reports/congestion_macros.txt $(TOP_DIR)/congestion.png --scale 3
 
 # CONTINUOUS INTEGRATION
 # Two lanes run side by side, each a series of steps in its own make: the function checks with
