@@ -10,15 +10,15 @@ Hand-off views
 --------------
 
 ``make top-handoff`` writes the views from the routed top's final database, and ``make tile-handoff``
-writes the tile's in the same way. We hand over:
+writes the tile's in the same way. The hand-off holds:
 
 - GDS of the routed top, streamed together with the tile's GDS. The SRAMs have no layout in it.
 - LEF, an abstract of the routed top with its occupied layers bloated. It is the reference for pin
   positions, supply pins and obstructions. The figures below come from the floorplan scripts.
 - Liberty at SS and FF, written in one OpenROAD session a corner. The views are written without input
   drivers, because write_timing_model adds a driver's delay to every arc, and with the clock source
-  latency taken out. write_timing_model also leaves out the SDC's OCV derates, so we measure the share
-  that the derates add to each setup and hold check in sta and fold it into that arc. The delay arcs
+  latency taken out. write_timing_model also leaves out the SDC's OCV derates, so the share
+  that the derates add to each setup and hold check is measured in sta and folded into that arc. The delay arcs
   carry no derate, and the chip's own timing derates them as cell delays.
 - Netlist, once without the physical-only cells and once with supply pins.
 - SPEF of the routed top. One set of extraction rules serves every corner, so the hand-off keeps one.
@@ -78,7 +78,7 @@ top-r3), worst at the line RAMs in the west band, and standard cells there reach
 the top's share and not mended yet.
 
 Run signoff-4 read 113.9 mW for the routed top at TT over the testbench's ``workload`` run, and run
-top-r3 114.3 mW. We split the first by group from the power check's table of instances:
+top-r3 114.3 mW. The first is split by group from the power check's table of instances:
 
 ==================================  =========  ==============================
 Group                               Instances  Power (mW)

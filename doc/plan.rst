@@ -414,7 +414,7 @@ Tile
 
 At ``TAPS`` = 6 the tile synthesizes to 15,304 cells (2,136 um2, run tile-6 in ``runs/runs.csv``).
 With every flip-flop swapped for a scan flip-flop and the taps inserted it takes 2,254 um2, so a core of
-about 3,890 um2 gives 58%. We take the height from the top (below) and the width from the area. These
+about 3,890 um2 gives 58%. The height comes from the top (below) and the width from the area. These
 figures are from the trial netlist. The frozen RTL (commit c824a18) synthesizes to the same 15,304
 cells and places at 58.6%, so the tile outline and the die below are the outline of the RTL freeze.
 

@@ -1,7 +1,7 @@
 Continuous integration
 ======================
 
-``make ci`` runs ten steps, each in its own make, and fails if any step failed. We ran it twice from
+``make ci`` runs ten steps, each in its own make, and fails if any step failed. It ran twice from
 a clean clone, with an empty home folder, 8 threads and ``-j 8`` for sign-off.
 
 .. list-table::
@@ -172,7 +172,7 @@ Run at RTL freeze
 -----------------
 
 From the RTL freeze on, the function steps check coverage as well, and the top's bench has its
-tenth run (``reset_commit``). We ran ``.ci/run`` from a clean clone of commit b55c4ba with an empty
+tenth run (``reset_commit``). ``.ci/run`` ran from a clean clone of commit b55c4ba with an empty
 home folder, beside the sign-off run's tile flow at 8 threads, and it ended in CI PASS.
 
 .. list-table::

@@ -2,7 +2,7 @@ Mutation check
 ==============
 
 The mutation check draws 30 mutants over all modules and 20 more in control logic, and the benches
-must catch 26 and 14 of them. We ran it at both levels with ``signoff run CONFIG --only mutants``.
+must catch 26 and 14 of them. It ran at both levels with ``signoff run CONFIG --only mutants``.
 
 First run
 ---------
@@ -17,7 +17,7 @@ An access trace of the overlap banks in both simulations showed that the held wo
 lane 0. The held word was built with a variable part-select (``word_new[16*add_lane +: 16] = ...``),
 which Yosys turns into a ``$bwmux`` cell, the only one in the design. The RTL in Verilator, and a netlist
 that Yosys itself wrote after the same passes, both passed, so the fault lies in the mutation check's
-own netlist. We rewrote the lane choice with constant part-selects, which changes no function, and the
+own netlist. The lane choice was rewritten with constant part-selects, which changes no function, and the
 baseline passed.
 
 Survivors and the tests that answer them
@@ -133,11 +133,11 @@ Mutant 90
 The mutant makes ``aclk_phase`` depend only on the core reset flag, so the apodize and the loader take a
 request in the ``clk`` cycle that begins at the ``aclk`` edge that raised it, one cycle before the RTL
 does. A window write can then go to the RAM one cycle sooner, which matters only when that cycle is the
-last free slot of a row. We applied the mutant by
-hand and swept the handshake over every position in a row during a zone (a probe that was not kept).
+last free slot of a row. The mutant was applied by
+hand and the handshake swept over every position in a row during a zone (a probe that was not kept).
 At one position the RTL waited for the next row and answered 88 ``clk`` cycles after the handshake,
 while the mutant answered after 6. Every other position gave the same response time in both, and all
 ten runs pass with the mutant. The bound is 93 cycles, and the interface states no exact or least
 response time, so both designs meet it. A test that required the answer in 6 cycles would test this
 RTL and not the interface. The loader changes in the same way, where a kernel write can at most skip a
-wait of 8 cycles. We did not sweep kernel writes.
+wait of 8 cycles. Kernel writes were not swept.

@@ -2,7 +2,7 @@ Power of the top by group and by unit
 =====================================
 
 Sign-off run 4 read 113.9 mW for the routed top at TT over the ``workload`` test (``power`` check,
-``figures.power_mw``). We split it with the check's own per-instance table
+``figures.power_mw``). It is split here with the check's own per-instance table
 (``power/instances.tsv`` of that run, 692,036 rows, read by a short Python sum; no other tool ran).
 The tiles appear there as macros with no figure of their own, so their share is the check's
 ``macro_power_mw`` (105.2 mW) less the SRAMs.

@@ -10,7 +10,7 @@ Global route calibration (run grt-calibration)
 ----------------------------------------------
 
 Sign-off run 3's global route had no overflow, yet its detailed router's first pass left 9,081
-violations. We routed that run's placement (``5_1_grt.odb``) again with three sets of layer
+violations. That run's placement (``5_1_grt.odb``) was routed again with three sets of layer
 adjustments, four threads, 35 s each:
 
 .. list-table::

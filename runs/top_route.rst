@@ -326,7 +326,7 @@ incremental router, which had stopped run 6 with GRT-0229.
 The tree stage added 7,125 hold buffers. ``aclk`` got six root buffers, and the tiles' clock pins
 arrived between 209 and 390 ps at SS. Global route reached no overflow after 18 extra iterations
 and passed the point where run 6 had stopped. Setup repair then stayed at -394.3 ps on
-``u_overlap.zones_done`` from ``rst_n``, and we stopped the stage.
+``u_overlap.zones_done`` from ``rst_n``, and the stage was stopped.
 
 The cause lay in the reset trunk. Synthesis had buffered ``rst_n`` into groups of loads from all
 over the die, so the placed trunk ran (142, 1), (121, 55), (71, 55), (22, 84), (120, 83),
@@ -341,7 +341,7 @@ the reset nets where their loads are. Placement repair went from -138.9 to +13.0
 placement ended at -65.6 ps on ``rst_n`` to ``iout_valid`` (a port-to-port budget of 329 ps) and
 -14.4 ps on ``rst_n`` to ``rin_ready``. The gating buffer had been legalized at (122, 54) and not
 at the pin, and repair had taken out the port's input buffer, so the port drove 35 fF (81 ps).
-Hold at the kernel RAM was -44.4 ps with ideal clocks. We stopped the run after placement.
+Hold at the kernel RAM was -44.4 ps with ideal clocks. The run was stopped after placement.
 
 The flow now places both buffers on the ``rst_n`` port net at the pin, as a BUFx12f, and keeps
 them and the net from repair (``split_port_gating`` in the placement script).
