@@ -78,3 +78,6 @@ top-r5,ola_top,eco,37.2,0,-13.2,,,4216,"extracted before repair, with the flow's
 ir-grid,ola_top,power grid,,,,,,,"top-r3's database and currents solved again with each grid: 4.47/4.39% as built; denser M5/M6 over SRAMs and an M5 pair at the west band's edge 3.76% VDD; with M8 every 10.8 um 1.60/1.43%; committed grid (line RAMs M5/M6/M7, banks M5/M7, M8 every 10.8 um) 1.20% VDD, 1.40% VSS"
 cts-far-sinks,ola_top,clock tree,12.2,0,-2.9,,,4173,"placement of top-r3, 4 threads; 270 far registers on 97 buffers; worst estimated clock slew at SS 61.9 ps (102 ps on top-r3's tree); port registers within 36.5 ps of the mean; 4 shared port-register buffers"
 record-r3,ola_top,sign-off,36.6,,-0.2,,,3938,"top-r3's database judged again with --record at 8 threads: SIGNOFF FAIL, 25 checks pass; 13 figures written to runs/signoff.csv"
+closing-1,ola_top,detailed route,,,,,0,,"clean clone of 6d9e46c, make signoff in one piece, 7,690 s; router 5,352, 474, 160, 0 violations; ECO 85 then 9 nets, each to 0"
+closing-1,ola_top,sign-off,7.9,0,5.1,,0,3977,"SIGNOFF FAIL on record alone (setup +7.9 ps against +36.6 ps recorded); port skew 35.0 ps, clock slew 38.1 ps, IR 1.20%/1.40%, 114.4 mW; flat timing -17.5 ps (iout_ready); tile SIGNOFF PASS 28 checks"
+record-closing-1,ola_top,sign-off,7.9,0,5.1,,0,3977,"closing-1's database judged with --record: SIGNOFF PASS, 29 checks, figures written to runs/signoff.csv"

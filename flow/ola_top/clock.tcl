@@ -74,9 +74,36 @@ set tile_hold_margin 10
 # out.
 set port_hold_margin 10
 
+# FLOW-ONLY SETUP MARGIN AT THE INPUT REGISTERS
+# The same difference holds for setup, and flat timing counts from a third register, since its mean
+# takes in the tiles' registers. From iout_ready to u_overlap.iout_data, the ECO read +24.3 ps,
+# sign-off +7.9 ps and flat timing -17.5 ps at SS, while the OR3x1 on the path took 112 ps (the
+# first closing run). The registers that a data input reaches get 35 ps more setup uncertainty in
+# the flow, so that repair leaves the input paths the difference of both.
+set port_setup_margin 35
+
 proc clock_flow_constraints {} {
-  global tile_hold_margin port_hold_margin
+  global tile_hold_margin port_hold_margin port_setup_margin
   set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] [get_pins u_tile*/clk]
+
+  set setup_pins {}
+  foreach port [get_ports -filter "direction == input"] {
+    if {![regexp {^(rin_|iout_|s_axi_)} [get_full_name $port]]} {
+      continue
+    }
+    foreach end [find_timing_paths -from $port -path_delay max -group_path_count 4000 -endpoint_path_count 1] {
+      if {[$end is_check] && ![$end is_output_delay]} {
+        set inst [get_cells -of_objects [$end pin]]
+        if {![get_property $inst is_macro]} {
+          lappend setup_pins {*}[get_pins -of_objects $inst -filter "is_clock"]
+        }
+      }
+    }
+  }
+  if {[llength $setup_pins]} {
+    set_clock_uncertainty -setup [expr {27 + $port_setup_margin}] [lsort -unique $setup_pins]
+  }
+  puts "port setup margin: [llength [lsort -unique $setup_pins]] register clock pins"
 
   set clock_pins {}
   foreach port [get_ports -filter "direction == input"] {
