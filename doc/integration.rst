@@ -64,21 +64,23 @@ straps on those layers run over it. The window RAM sits 2 um below the keep-out.
 Power
 -----
 
-The top's own cells have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, as in the tile. M7
-straps (0.544 um wide at 10.8 um) cross the tiles and join their M6 straps. M8 and M9 carry the supply
-in straps 1.6 um wide, 1.6 um apart and at a 21.6 um pitch, joined by vias wherever they cross. The M9
-straps are the macro's VDD and VSS pins, and the chip's grid joins them from above. Signals stay on M7
-and below.
+The top's own cells have M1 and M2 rails and M5 and M6 straps at a 5.4 um pitch, as in the tile, with
+one more pair of M5 straps at the west band's east edge. M7 straps (0.544 um wide at 10.8 um) cross the
+tiles and join their M6 straps. M8 carries the supply in straps 1.6 um wide and 1.6 um apart at a
+10.8 um pitch, and M9 in the same straps at a 21.6 um pitch, joined by vias wherever they cross. The line
+RAMs have M5 straps every 1.08 um, M6 every 2.16 um and M7 every 2.72 um over them, and the overlap banks
+M5 every 2.16 um and M7 every 2.72 um; the kernel and window RAMs are joined by the core grid's M5
+straps. The M9 straps are the macro's VDD and VSS pins, and the chip's grid joins them from above.
+Signals stay on M7 and below.
 
 The static IR-drop limit is 3% a rail, of which 2% is the top's and 1% the tile's, because the drops of
 the two levels add. The analysis feeds the supply at the M9 straps, so the drop in the chip's grid
 ahead of them is outside these shares. The SRAM currents come from their typical-only views and are
-estimates. The tile reads 0.37% (run signoff-3). The top reads 4.47% on VDD and 4.39% on VSS (run
-top-r3), worst at the line RAMs in the west band, and standard cells there reach 2.5%. This is over
-the top's share and not mended yet.
+estimates. In the closing run (run closing-2) the tile reads 0.37% and the top 1.20% on VDD and 1.40%
+on VSS, worst at overlap bank 3; with the tile's share the drops are 1.57% and 1.69%.
 
-Run signoff-4 read 113.9 mW for the routed top at TT over the testbench's ``workload`` run, and run
-top-r3 114.3 mW. The first is split by group from the power check's table of instances:
+Run signoff-4 read 113.9 mW for the routed top at TT over the testbench's ``workload`` run, and the
+closing run 114.4 mW. The first is split by group from the power check's table of instances:
 
 ==================================  =========  ==============================
 Group                               Instances  Power (mW)
@@ -196,17 +198,16 @@ Scan
   gives its paths six cycles at 889 ps, because it only changes between shift and capture under the 5 ns
   test clock. The chip must therefore switch ``scan_en`` only while the clocks run at the test period,
   and hold it low in functional operation.
-- The scan shift simulation on the database of run top-r3 flushed all 16 chains, 15,074 flip-flops
+- The scan shift simulation on the database of the closing run flushed all 16 chains, 15,074 flip-flops
   with the tiles (5,194 in the top and 1,235 in each tile). Chains 0 to 14 hold 978 flip-flops each
   and chain 15 holds 445.
 
 What was not checked
 --------------------
 
-- The top is not signed off. SIGNOFF PASS has not been reached at ``ola_top``, and the table of targets
-  in the README (section Targets and results) holds the current status, with each miss in the sign-off
-  pending list. Until it passes, the views are written from the best routed top. The tile is signed off
-  (run signoff-3).
+- Both levels are signed off in one ``make signoff`` run from a clean clone (run closing-2), and the
+  views are written from its databases. The README's table of targets (section Targets and results)
+  gives its figures.
 - The SRAMs are the platform's fakeram abstracts. They have no layout in our GDS and typical-only
   timing views, which are timed with a 10% derate at SS and FF. Every figure that rests on them is an
   estimate, among them the power above and the SRAM share of the IR-drop analysis.

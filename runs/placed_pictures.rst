@@ -17,11 +17,14 @@ longer side. Routing, the clock tree and the power grid are not drawn.
      - tile-6 (``TAPS`` = 6, 37.584 x 105.84 um, 58.6%)
    * - ``ola_top_placed.png``
      - ``build/ola_top/3_4_detail.odb``
-     - top-3 (282.528 x 235.44 um)
+     - closing-2 (282.528 x 235.44 um)
    * - ``ola_top_routed.png``
      - ``build/ola_top/5_2_route.odb`` (after the router, before fill)
-     - signoff-3, drawn by ``scripts/layout_picture.py`` with the tile's LEF, as ``make top-picture``
+     - closing-2, drawn by ``scripts/layout_picture.py`` with the tile's LEF, as ``make top-picture``
        draws the placed one
+   * - ``ola_top_congestion.png``
+     - ``build/ola_top/5_1_grt.odb``, routed globally again
+     - closing-2, drawn by ``make top-congestion`` (``scripts/congestion_picture.py``)
 
 .. list-table::
    :header-rows: 1
@@ -45,8 +48,8 @@ The top shows the four by two tile array around the spine, the line-buffer banks
 the overlap banks at the east end of the spine, the window RAM below the keep-out and the kernel RAM
 in the southeast corner.
 
-The top picture is of run top-3, which was placed before the latest change to the overlap unit's
-RTL. The floorplan has not changed since.
-
-In the routed top (signoff-3) the cells crowd the kernel RAM's west edge in a half disc, where most
-of the router's violations lie (``runs/signoff_run.rst``).
+In the routed top of run closing-2 the east band's cells spread over the band at a placement density
+of 0.40, where those of sign-off run 3 crowded the kernel RAM's west edge in a half disc. The
+congestion map shows the global router's demand against capacity in each gcell: white 0%, yellow 50%,
+red 100% and black over 100%. No gcell overflows; the macros are grey, and the keep-out reads 100% as
+fully blocked.

@@ -81,3 +81,8 @@ record-r3,ola_top,sign-off,36.6,,-0.2,,,3938,"top-r3's database judged again wit
 closing-1,ola_top,detailed route,,,,,0,,"clean clone of 6d9e46c, make signoff in one piece, 7,690 s; router 5,352, 474, 160, 0 violations; ECO 85 then 9 nets, each to 0"
 closing-1,ola_top,sign-off,7.9,0,5.1,,0,3977,"SIGNOFF FAIL on record alone (setup +7.9 ps against +36.6 ps recorded); port skew 35.0 ps, clock slew 38.1 ps, IR 1.20%/1.40%, 114.4 mW; flat timing -17.5 ps (iout_ready); tile SIGNOFF PASS 28 checks"
 record-closing-1,ola_top,sign-off,7.9,0,5.1,,0,3977,"closing-1's database judged with --record: SIGNOFF PASS, 29 checks, figures written to runs/signoff.csv"
+closing-2,ola_tile,sign-off,43.3,0,7.6,,0,2313,"clean clone of eeac00b, make signoff in one piece; SIGNOFF PASS, 28 checks; database SHA-256 as tile-r3"
+closing-2,ola_top,global route,10.6,0,7.4,0,,4229,"flow view with 35 ps setup margin at 607 input registers; 25,823 cells"
+closing-2,ola_top,detailed route,,,,,0,,"router unbounded: 5,403, 442, 154, 0 violations; ECO 86 then 6 nets, each to 0"
+closing-2,ola_top,sign-off,13.1,0,5.0,,0,3971,"SIGNOFF PASS, 30 checks; port skew 40.7 ps, clock slew 37.2 ps, IR 1.20%/1.40%, 114.4 mW; flat timing +7.3/+5.0 ps; scan, reset sim and targets pass; make signoff 7,320 s, SIGN-OFF RUN PASS"
+release-1.0,both,sign-off,,,,,,,"signoff run --release on closing-2's build: SIGNOFF PASS at ola_tile (28 checks) and ola_top (30 checks); view checks and self-test pass"

@@ -427,7 +427,66 @@ run's tree the flow then reads -23.8 ps on the path, which repair works on.
 
 The run's database was judged again with ``signoff run signoff/ola_top.toml --record`` (8 threads):
 SIGNOFF PASS with 29 checks, ``record`` not applicable, and its figures replace run top-r3's in
-``runs/signoff.csv``. The pictures of the placed and routed top (``runs/ola_top_placed.png``,
-``runs/ola_top_routed.png``) and the global router's congestion map (``runs/ola_top_congestion.png``,
-``make top-congestion``: demand against capacity, white 0%, yellow 50%, red 100%, no overflow
-anywhere; the macros grey, the keep-out red as fully blocked) are of this run.
+``runs/signoff.csv``.
+
+Closing run (run closing-2)
+---------------------------
+
+``make signoff`` ran in one piece from a clean clone of commit eeac00b, with an empty build folder,
+from 22:50 to 00:52 (7,320 s at the Makefile's 8 and 4 threads), and ended ``SIGN-OFF RUN PASS``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-gds, tile-views
+     - PASS
+     - 618, 61
+   * - tile-signoff
+     - PASS: SIGNOFF PASS, 28 checks (setup +43.3 ps, hold +7.6 ps, IR 0.37%, 4.11 mW)
+     - 909
+   * - tile-handoff, scan-sim-tile
+     - PASS (four chains of 309)
+     - 36, 31
+   * - top-gds
+     - PASS
+     - 4,481
+   * - top-handoff, scan-sim-top
+     - PASS (16 chains, 15,074 flip-flops)
+     - 143, 659
+   * - top-signoff
+     - PASS: SIGNOFF PASS, 30 checks
+     - 976
+   * - flat-timing
+     - PASS: setup +7.3 ps at SS, hold +5.0 ps at FF in ``func``, both modes, self-test
+     - 361
+   * - targets
+     - PASS: 0 of 13 lines failed; IR 1.57% on VDD and 1.69% on VSS with the tile's share
+     - 20
+   * - reset-sim
+     - PASS
+     - 1
+
+The tile's final database had the SHA-256 of run tile-r3 again. The top's router converged in four
+passes (5,403, 442, 154 and 0 violations), and its ECO in two rounds (86 nets, then 6; 0 violations
+after each). The top's sign-off figures:
+
+- setup +13.1 ps at SS (``u_loader.send_tile[0]`` to ``u_loader.coef_data[17]``); the input paths
+  from ``iout_ready`` and ``rin_valid`` now have more than that;
+- hold +5.0 ps at FF (a scan hop in ``u_axi``);
+- port skew 40.7 ps at SS for 44.45 ps (``rst_overlap_n_reg``, 0 of 142 port registers over);
+- clock slew 37.2 ps at TT for 60 ps (0 of 5,194 clock pins over), worst slew 286 ps for 320 ps;
+- static drop 1.20% on VDD and 1.40% on VSS for 2%, worst at overlap bank 3;
+- 114.4 mW at TT over the workload (estimate: the SRAMs' typical-only views);
+- DRC (258 rules), LVS and routing clean; 21,291 cells (buffers and ties aside), 302,238 um of wire;
+- ``record`` within 2% of run closing-1's figures.
+
+Flat timing read +7.3 ps of setup at SS from ``rin_valid`` to ``u_feeder.hold_data[0]`` (-17.5 ps in
+run closing-1 from ``iout_ready``) and +5.0 ps of hold at FF. The pictures of the placed and routed
+top (``runs/ola_top_placed.png``, ``runs/ola_top_routed.png``) and the global router's congestion map
+(``runs/ola_top_congestion.png``, ``make top-congestion``: demand against capacity per gcell, white 0%,
+yellow 50%, red 100%, black over 100%; the macros grey, the keep-out red as fully blocked) are of this
+run; no gcell overflows. The view checks passed on this run's hand-off: ``make tile-handoff-check``
+(366 arcs at SS and FF).
