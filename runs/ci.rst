@@ -221,3 +221,11 @@ floorplan check's rail test), beside the same test route, ended in CI PASS in 1,
 A run of ``.ci/run`` from a clean clone of commit 06e5c16 on the new machine, with an empty home
 folder, beside the top's detailed routing of run top-r5, ended in CI PASS in 819 s
 (``ci-function-top`` 482 s, ``ci-function-tile`` 337 s, ``ci-tile-place`` 152 s).
+
+CI at commit eeac00b
+--------------------
+
+``make ci CI_THREADS=2 CI_FLOW_THREADS=1`` ran from a clean clone of commit eeac00b with an empty home
+folder, at low priority beside the closing run, and ended in CI PASS in 1,031 s. The thread counts
+were lowered so as not to slow that run; ``.ci/run`` uses the Makefile's 8 and 4. The commits after it
+change records, pictures and documents only.
