@@ -203,7 +203,7 @@ CI_THREADS = 8
 CI_FLOW_THREADS = 4
 MUTANTS = ,mutants
 CI_CHECKS = lock,design,bench,coverage$(MUTANTS)
-CI_FUNCTION_STEPS = ci-function-top ci-function-tile
+CI_FUNCTION_STEPS = ci-function-top ci-function-tile ci-function-clip
 CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
 	ci-floorplan
 
@@ -236,7 +236,8 @@ ci:
 	echo "==== summary"; cat $(CI_DIR)/function.txt $(CI_DIR)/flow.txt; \
 	echo "total $$(( $$(date +%s) - start )) s"; \
 	if grep -q " FAIL " $(CI_DIR)/function.txt $(CI_DIR)/flow.txt; then echo "CI FAIL"; exit 1; fi; \
-	if [ $$(cat $(CI_DIR)/function.txt $(CI_DIR)/flow.txt | wc -l) -ne 10 ]; then echo "CI FAIL: a step did not report"; exit 1; fi; \
+	if [ $$(cat $(CI_DIR)/function.txt $(CI_DIR)/flow.txt | wc -l) -ne $(words $(CI_FUNCTION_STEPS) $(CI_FLOW_STEPS)) ]; then \
+	  echo "CI FAIL: a step did not report"; exit 1; fi; \
 	echo "CI PASS"
 
 ci-model:
@@ -247,6 +248,11 @@ ci-function-top:
 
 ci-function-tile:
 	$(call signoff_run,signoff/ola_tile.toml --only $(CI_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS),$(CI_DIR)/tile.log,PARTIAL|PASS)
+
+# The ECO of release 1.1: its patched sources and bench. Coverage and mutants of the patched RTL
+# run in its sign-off.
+ci-function-clip: clip-src
+	$(call signoff_run,signoff/ola_top_clip.toml --only lock,design,bench --out $(CI_DIR)/clip -j $(CI_THREADS),$(CI_DIR)/clip.log,PARTIAL|PASS)
 
 ci-tile-place: $(TILE_DIR)/3_2_global.odb
 
@@ -373,27 +379,31 @@ reset-sim:
 	python3 scripts/reset_sim.py --self-test
 
 # SIGN-OFF RUN
-# Every level from the RTL to GDS, the command at both levels and the own scripts. The tile is built
-# first, since the top is placed on its routed views. The tile's sign-off then runs beside the top's
-# flow, and the top's sign-off and the checks that read both levels come last: the top's sign-off
-# reads the tile's report, which a tile sign-off still running has emptied (power, ir and levels in
-# sign-off run 3). Each step runs in a make of its own and logs
-# to build/signoff_run/STEP.out. A failed step doesn't stop the others, and the run fails at the end
-# if any step failed.
+# Every level from the RTL to GDS, the ECO of release 1.1 on the routed top, the command at every
+# level and the own scripts. The tile is built first, since the top is placed on its routed views.
+# The tile's sign-off then runs beside the top's flow. Once the top is routed, the ECO runs beside
+# the 1.0 top's sign-off and checks, and the ECO top is judged last. A sign-off that reads the tile's
+# report runs only after the tile's sign-off has ended, since a run empties its folder first (power,
+# ir and levels in sign-off run 3). Each step runs in a make of its own and logs to
+# build/signoff_run/STEP.out. A failed step doesn't stop the others, and the run fails at the end if
+# any step failed.
 SIGNOFF_RUN = build/signoff_run
 SIGNOFF_TILE_STEPS = tile-gds tile-views
 SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
-SIGNOFF_LANE_TOP = top-gds top-handoff scan-sim-top
-SIGNOFF_TOP_STEPS = top-signoff
-SIGNOFF_LAST_STEPS = flat-timing targets reset-sim
-SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_TOP_STEPS) \
-  $(SIGNOFF_LAST_STEPS))
+SIGNOFF_LANE_TOP = top-gds
+SIGNOFF_LANE_ECO = clip-gds
+SIGNOFF_LANE_JUDGE = top-handoff top-signoff scan-sim-top flat-timing targets reset-sim
+SIGNOFF_LANE_CLIP = clip-signoff clip-handoff clip-handoff-check flat-timing-clip targets-clip reset-sim-clip
+SIGNOFF_LANE_CLIP_SCAN = scan-sim-clip
+SIGNOFF_LANES = first tile top eco judge clip clip_scan
+SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_LANE_ECO) \
+  $(SIGNOFF_LANE_JUDGE) $(SIGNOFF_LANE_CLIP) $(SIGNOFF_LANE_CLIP_SCAN))
 
 define signoff_lane
 	for step in $(2); do \
 	  start=$$(date +%s); \
 	  if $(MAKE) --no-print-directory $$step THREADS=$(3) > $(SIGNOFF_RUN)/$$step.out 2>&1; then result=PASS; else result=FAIL; fi; \
-	  printf "%-14s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_RUN)/$(1).txt; \
+	  printf "%-18s %s %6d s\n" $$step $$result $$(( $$(date +%s) - start )) >> $(SIGNOFF_RUN)/$(1).txt; \
 	done
 endef
 
@@ -406,11 +416,14 @@ signoff:
 	( $(call signoff_lane,tile,$(SIGNOFF_LANE_TILE),4) ) & tile_lane=$$!; \
 	( $(call signoff_lane,top,$(SIGNOFF_LANE_TOP),8) ) & top_lane=$$!; \
 	wait $$tile_lane $$top_lane; \
-	( $(call signoff_lane,judge,$(SIGNOFF_TOP_STEPS),8) ); \
-	( $(call signoff_lane,last,$(SIGNOFF_LAST_STEPS),4) ); \
+	( $(call signoff_lane,eco,$(SIGNOFF_LANE_ECO),8) ) & eco_lane=$$!; \
+	( $(call signoff_lane,judge,$(SIGNOFF_LANE_JUDGE),6) ) & judge_lane=$$!; \
+	wait $$eco_lane $$judge_lane; \
+	( $(call signoff_lane,clip,$(SIGNOFF_LANE_CLIP),8) ) & clip_lane=$$!; \
+	( $(call signoff_lane,clip_scan,$(SIGNOFF_LANE_CLIP_SCAN),4) ) & clip_scan_lane=$$!; \
+	wait $$clip_lane $$clip_scan_lane; \
 	for log in $(SIGNOFF_RUN)/*.out; do echo "==== $$log"; tail -n 30 $$log; done; \
-	echo "==== summary"; cat $(SIGNOFF_RUN)/first.txt $(SIGNOFF_RUN)/tile.txt $(SIGNOFF_RUN)/top.txt $(SIGNOFF_RUN)/judge.txt \
-	  $(SIGNOFF_RUN)/last.txt \
+	echo "==== summary"; for lane in $(SIGNOFF_LANES); do cat $(SIGNOFF_RUN)/$$lane.txt; done \
 	  | tee $(SIGNOFF_RUN)/summary.txt; \
 	echo "total $$(( $$(date +%s) - start )) s" | tee -a $(SIGNOFF_RUN)/summary.txt; \
 	if grep -q " FAIL " $(SIGNOFF_RUN)/summary.txt; then echo "SIGN-OFF RUN FAIL"; exit 1; fi; \

@@ -75,30 +75,44 @@ Signals stay on M7 and below.
 
 The static IR-drop limit is 3% a rail, of which 2% is the top's and 1% the tile's, because the drops of
 the two levels add. The analysis feeds the supply at the M9 straps, so the drop in the chip's grid
-ahead of them is outside these shares. The SRAM currents come from their typical-only views and are
-estimates. In the closing run (run closing-2) the tile reads 0.37% and the top 1.20% on VDD and 1.40%
-on VSS, worst at overlap bank 3; with the tile's share the drops are 1.57% and 1.69%.
+ahead of them is outside these shares. The SRAM currents come from their typical-only views plus the
+specification's fixed figures (below), so they are estimates. In the closing run (run closing-2) the
+tile reads 0.37% and the top 1.20% on VDD and 1.40% on VSS, worst at overlap bank 3; with the tile's
+share the drops are 1.57% and 1.69%.
 
-Run signoff-4 read 113.9 mW for the routed top at TT over the testbench's ``workload`` run, and the
-closing run 114.4 mW. The first is split by group from the power check's table of instances:
+The sign-off of run closing-2 read 114.4 mW for the routed 1.0 top at TT over the testbench's
+``workload`` run. Its power check adds two fixed figures for macros to what the Liberty views give:
+each tile copy counts with the power of the tile's own sign-off run, and each SRAM gets the
+specification's estimate (3 mW for the kernel RAM, 1 mW for each other SRAM) on top of its view's
+figure. Split by what the check counts (``runs/power.rst``, from that run's
+``build/signoff_top/report.json``, ``build/signoff_top/power/instances.tsv`` and
+``build/signoff_tile/report.json``):
 
-==================================  =========  ==============================
-Group                               Instances  Power (mW)
-==================================  =========  ==============================
-SRAMs                               14         56.35, estimate
-tiles                               8          48.85 (6.1 a tile), estimate
-clock buffers of the top            839        3.58
-registers of the top                4,910      3.11
-combinational cells of the top      21,069     2.00
-clock gates of the top              63         0.02
-==================================  =========  ==============================
+==================================  =========  ======================================
+Part                                Instances  Power (mW)
+==================================  =========  ======================================
+SRAMs, from their views             14         56.35, estimate
+SRAMs, fixed figures                14         16.00, estimate
+tiles                               8          32.85 (4.106 a tile, the tile's run)
+clock network of the top                       4.18
+registers of the top                5,194      3.08
+combinational cells of the top                 1.98
+total                                          114.45
+==================================  =========  ======================================
 
-The SRAM figure rests on typical-only views that charge 1.345 pJ on both edges of every SRAM clock pin
-whether or not the macro is selected, so the SRAMs and the total are estimates. The tiles have no figure
-of their own in the table, and their share is the macro power less the SRAMs, so it is an estimate
-too. Of the SRAMs, the line buffers take 25.3 mW, the overlap banks 24.7 mW and the window and kernel
-RAMs 3.2 mW each. The tile read 4.11 mW at TT in its own sign-off (run signoff-3), with another workload
-and other views, and the difference has not been traced.
+The SRAM views charge 1.345 pJ on both edges of every SRAM clock pin whether or not the macro is
+selected, and the fixed figures come on top of that, so the SRAMs' 72.35 mW and the total are
+estimates. With both parts, the line buffers take 33.31 mW, the overlap banks 28.73 mW, the kernel RAM
+6.16 mW and the window RAM 4.16 mW.
+
+The report gives the macros as one figure (``macro_power_mw``, 105.20 mW), and its internal, switching
+and leakage figures cover only the instance table (65.60 mW), not the tiles or the fixed SRAM figures.
+The tile figure is that of ``u_tile[0]`` in the top's workload, counted for all eight copies, so the
+copies' own differences are not measured. Earlier notes gave the tiles 48.85 mW (6.1 mW a tile) as the
+macro power less the SRAMs' view figures. That share also held the 16 mW of fixed SRAM figures.
+
+The split of the release 1.1 ECO top will come from the power check of its own sign-off run, and is
+not given here.
 
 Clocks
 ------

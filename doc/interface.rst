@@ -4,6 +4,10 @@ Nileblue-OLA interface
 This is what is seen at the ports and registers of ``ola_top`` and ``ola_tile``. The formats and the
 arithmetic are in the plan.
 
+It holds for release 1.0 and release 1.1, which ``ID[7:0]`` tells apart. Release 1.1 adds the register
+``CLIPPED`` and counts a zone in ``ZONES`` later than 1.0 does. The ports, the tile and everything else
+are the same in both, and every difference below names its release.
+
 Top ports
 ---------
 
@@ -157,8 +161,18 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
    * - 0x0000
      - ``ID``
      - RO
-     - [31:0]
-     - 0x4F4C_0001 plus ``TAPS`` in bits [11:8] (0x4F4C_0601 at ``TAPS`` = 6)
+     - [7:0]
+     - revision: 0x01 in release 1.0, 0x02 in release 1.1
+   * -
+     -
+     -
+     - [11:8]
+     - ``TAPS``
+   * -
+     -
+     -
+     - [31:16]
+     - 0x4F4C
    * - 0x0004
      - ``STATUS``
      - RO
@@ -168,7 +182,7 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      -
      -
      - [8]
-     - a zone is in progress in the core
+     - a zone is in progress in the core: it has started and ``ZONES`` has not counted it yet
    * -
      -
      -
@@ -198,7 +212,13 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      - ``ZONES``
      - RO
      - [15:0]
-     - zones completed since ``rst_n``, counted at the last intensity beat of each zone, wrapping
+     - zones completed since the core reset, wrapping (see Zone and clip counts)
+   * - 0x0010
+     - ``CLIPPED``
+     - RO
+     - [15:0]
+     - release 1.1: pixel results clipped at the top's narrowings in the zones that ``ZONES`` has
+       counted since the core reset, wrapping (see Zone and clip counts); unlisted in release 1.0
    * - 0x2000 to 0x3FFF
      - kernel RAM
      - WO
@@ -210,9 +230,61 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      - [31:0]
      - word ``addr[10:3]``, lane ``addr[2]``
 
-Unlisted bits read 0. A write to ``DESC`` pushes one descriptor onto the queue, and the feeder takes the
+Unlisted bits read 0. At ``TAPS`` = 6 ``ID`` reads 0x4F4C_0601 in release 1.0 and 0x4F4C_0602 in
+release 1.1. A write to ``DESC`` pushes one descriptor onto the queue, and the feeder takes the
 descriptors in order, one a zone. Write data bits outside the fields, and ``s_axi_wstrb``, are ignored by
-``DESC``.
+``DESC``. Addresses 0x0014 to 0x001C are unlisted in both releases, and 0x0010 is unlisted in
+release 1.0.
+
+Zone and clip counts
+~~~~~~~~~~~~~~~~~~~~
+
+``ZONES`` counts completed zones. Release 1.0 counts a zone on the ``clk`` edge after the one that takes
+the zone's last intensity beat. Release 1.1 counts it on that edge or on the edge on
+which the zone's last result (row 79, column 79) leaves the overlap add, whichever is later. In the last
+zone of a strip the two coincide, because the last result is sent in the last beat. Any other zone holds
+columns 64 to 79, and its last beat can leave before the held results of row 79 reach the overlap add.
+Without backpressure such a zone is counted up to about 16 ``clk`` cycles after its last beat.
+``STATUS[8]`` follows ``ZONES`` in both releases: it falls one ``clk`` cycle after ``ZONES`` counts the
+last zone that has started.
+
+In release 1.1, ``CLIPPED`` counts pixel results. A zone computes 80 x 80 of them, the values ``V`` or
+``O`` of the plan's arithmetic, whether they are sent or held. A result counts once, in the zone that
+computes it, if any of these narrowings of the top saturated for it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Narrowing
+     - Saturated when
+     - Results
+   * - reduction ``S``
+     - ``rnd(W[0] + ... + W[7], 2)`` is above 65,535
+     - all
+   * - window product ``G``
+     - ``rnd(wx(x) * wy(y), 11)`` is above 4,095
+     - all
+   * - window multiply ``V``
+     - ``rnd(S * G, 11)`` is above 65,535
+     - all
+   * - overlap add ``O``
+     - ``V + H`` is above 65,535
+     - columns 0 to 15 of a zone that adds its held margin (not a first zone, and not the first zone
+       after the core reset)
+
+Held results (columns 64 to 79 of a zone that is not last) count as well as sent ones, so a margin pixel
+can count once in each of its two zones: in the zone that holds it for its ``S``, ``G`` or ``V``, and in
+the next zone for that zone's own ``S``, ``G``, ``V`` or ``O``. The narrowings inside the tiles (the
+column pass, row pass, square and term weight) are not counted, because the tile is that of release 1.0.
+
+A zone's total joins ``CLIPPED`` on the edge on which ``ZONES`` counts that zone. Results of the next zone
+that clip before then, for example while the zone's last beat waits for ``iout_ready``, join only when
+``ZONES`` counts the next zone. So a read of ``ZONES``, then ``CLIPPED``, then ``ZONES`` gives a
+consistent pair whenever the two reads of ``ZONES`` agree: ``CLIPPED`` then counts the clipped results
+of exactly the zones that ``ZONES`` has counted.
+
+``CLIPPED`` wraps at 65,536, as ``ZONES`` does. A zone has at most 6,400 results, so software must read
+``CLIPPED`` at least once every ten zones and take the difference between reads modulo 65,536.
 
 Memory writes
 ~~~~~~~~~~~~~
@@ -239,21 +311,22 @@ Responses
 
    * - Access
      - Response
-   * - read of ``ID``, ``STATUS``, ``ZONES``
+   * - read of ``ID``, ``STATUS``, ``ZONES``, and of ``CLIPPED`` in release 1.1
      - OKAY, with the data
    * - read of ``DESC``
      - OKAY, data 0
    * - read of kernel or window RAM
      - SLVERR, data 0
-   * - write of ``ID``, ``STATUS``, ``ZONES``
+   * - write of ``ID``, ``STATUS``, ``ZONES``, and of ``CLIPPED`` in release 1.1
      - SLVERR, nothing written
    * - write of ``DESC`` with window set 3, or with the queue full
      - SLVERR, nothing pushed
-   * - write of ``DESC``, a committing memory write, or a read of ``ZONES``, while the core reset flag is seen
+   * - write of ``DESC``, a committing memory write, or a read of ``ZONES`` (or of ``CLIPPED`` in
+       release 1.1), while the core reset flag is seen
      - SLVERR, nothing pushed and nothing written, not even the staging lane
    * - committing memory write that meets a core reset before its response
      - SLVERR; the RAM word may or may not have been written
-   * - any access to an unlisted address
+   * - any access to an unlisted address (0x0010 in release 1.0, 0x0014 to 0x001C in both)
      - DECERR (``2'b11``), data 0
 
 Handshakes
@@ -293,6 +366,8 @@ While the core is in reset
 - The core reset flag is set. It holds until an ``aclk`` edge has sampled it after the core reset ends, and
   the AXI port refuses core-side accesses (see Responses) while it is seen.
 - ``ZONES`` returns to 0. The first zone after the reset ignores its held margin.
+- In release 1.1 ``CLIPPED`` returns to 0 as well, and the clipped results of every zone that ``ZONES``
+  has not counted yet are dropped with that zone.
 - Unchanged: the ``aclk`` registers, the staging words, the contents of all SRAMs.
 
 In the first cycle after the core reset ends (cycle p + 2), ``rin_ready`` and ``iout_valid`` are still
@@ -308,8 +383,9 @@ While ``aresetn`` is low
 - A write or read whose response was waiting is dropped with it.
 - The descriptor queue is emptied on both sides: the write pointer returns to 0, and the ``clk`` side sets
   its read pointer to 0 at the next ``aclk`` edge.
-- Unchanged: every ``clk`` unit. The zone in progress, and a descriptor that the feeder has already taken,
-  complete as usual. A memory write already taken by the core completes, with no response.
+- Unchanged: every ``clk`` unit, ``ZONES`` and ``CLIPPED`` included. The zone in progress, and a
+  descriptor that the feeder has already taken, complete as usual. A memory write already taken by the
+  core completes, with no response.
 - The staging words keep their contents.
 
 In the first ``aclk`` cycle after ``aresetn`` rises the ready outputs are still low. They can rise from the
@@ -337,5 +413,9 @@ Meeting requests
      - the newest write-back copy is used (forwarding)
    * - overlap read and write of the same word in one cycle
      - the RAM returns the old word, and forwarding supplies the new one
+   * - release 1.1: a zone's last beat waits for ``iout_ready`` while results of the next zone clip
+     - the next zone's clipped results join ``CLIPPED`` when ``ZONES`` counts the next zone, not before
+   * - release 1.1: a zone's last beat leaves before its held results of row 79 are added
+     - ``ZONES`` and ``CLIPPED`` take the zone together, on the edge on which its last result is added
    * - ``rst_n`` and ``aresetn`` together
      - both sets of rules apply, the order is free

@@ -16,6 +16,13 @@ levels: the tile ``ola_tile``, hardened once and placed eight times, and the top
 the feeder, the coefficient loader, the reduction, the window multiply, the overlap unit, the AXI4-Lite
 port and all fourteen SRAMs.
 
+Release 1.0 (tag ``v1.0``) is signed off. Release 1.1 adds a count of the pixel results that clipped at
+the top's narrowings, read as register ``CLIPPED``, and counts a zone in ``ZONES`` once its last result
+has been added as well as its last beat sent. It is made as a functional ECO on the routed 1.0 top, and
+the tile does not change. ``ID[7:0]`` gives the revision, 0x01 in release 1.0 and 0x02 in release 1.1.
+The plan holds for both releases except where it names one, and section Release 1.1 gives the
+differences.
+
 Parameters
 ----------
 
@@ -114,6 +121,9 @@ The complex product is ``(a + ib)(c + id) = (ac - bd) + i(ad + bc)``. Column res
 values at ``TAPS`` = 5 and 6 (for example, all pixels 63 and every real tap -128 drive the column pass to
 -2048 after rounding), and the testbench drives each of them. At ``TAPS`` = 4 the column pass, row pass and
 square bounds cannot be reached.
+
+Release 1.1 counts the pixel results for which the reduction, the window product, the window multiply
+or the overlap add saturated (section Release 1.1). The tile's own saturations are not counted.
 
 Data flow
 ---------
@@ -227,7 +237,8 @@ From the reduction's input registers to the overlap bank write takes at most 10 
 nine: capture of the eight terms, three adder levels with the final rounding, two stages of window
 multiply, the bank read with forwarding, and the add and write. The ninth is a register on the window RAM
 output, because the macro's 218 ps clock-to-output left no time for the first multiply stage. The window
-product ``G`` is formed ahead, in parallel with the reduction.
+product ``G`` is formed ahead, in parallel with the reduction. In release 1.1 a clip flag travels beside
+each pixel through these stages, and the nine cycles stay.
 
 Throughput
 ~~~~~~~~~~
@@ -600,6 +611,8 @@ its height, running east and back west. At the top, chain 15 holds the 445 aclk 
 chains 0 to 14 share the 4,749 clk flip-flops and the tiles' 32 chains, about 978 flip-flops a
 chain. Once the top's clock tree is built, each chain's flip-flops between its two ends are grouped
 by the leaf net at their clock pins and stitched again, so that few shift paths cross between leaves.
+These counts are those of release 1.0. The release 1.1 ECO adds its flip-flops to the chains nearest
+them.
 
 Clock trees
 ~~~~~~~~~~~
@@ -639,13 +652,15 @@ Units
      - column pass, window, row pass, square, weight
    * - ``ola_reduce``
      - clk
-     - adder tree over the eight terms and term position counters
+     - adder tree over the eight terms and term position counters; in release 1.1 the clip flag of ``S``
    * - ``ola_apodize``
      - clk
-     - window RAM port, window product, window multiply, zone attribute queue
+     - window RAM port, window product, window multiply, zone attribute queue; in release 1.1 the clip
+       flags of ``G`` and ``V``
    * - ``ola_overlap``
      - clk
-     - overlap read-add-write with forwarding, beat assembly, output queue, credit return
+     - overlap read-add-write with forwarding, beat assembly, output queue, credit return, ``ZONES``; in
+       release 1.1 the clip flag of ``O`` and ``CLIPPED``
    * - ``ola_aclk_phase``
      - clk
      - ``aclk`` toggle, its ``clk`` sample, the ``aclk`` phase and the core reset flag, one copy in each of
@@ -653,3 +668,122 @@ Units
    * - ``ola_sram_*``, ``ola_clock_gate``
      -
      - wrappers for the SRAM macros and the ICG cell
+
+Release 1.1
+-----------
+
+A clipped pixel and a bright one both leave the block near 65,535, so software cannot tell from the
+intensity whether a zone clipped. Release 1.1 counts the clipped pixel results of every zone in
+``CLIPPED`` (0x0010). The interface document (section Registers, Zone and clip counts) gives what is
+seen at the port. This section gives how it is made and built.
+
+Clip flags
+~~~~~~~~~~
+
+Each narrowing of the top already ends in a saturating mux, whose select is the overflow bit of the
+rounded value. That select is registered as a flag in the stage that registers the value, and the flag
+travels beside the pixel through the reduction, window and overlap pipelines:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Value
+     - Flag register
+     - Set from
+   * - ``ola_reduce``
+     - ``sum_data`` (``S``)
+     - ``sum_clip``
+     - ``rounded[16]``
+   * - ``ola_apodize``
+     - ``gain`` (``G``)
+     - ``gain_clip``
+     - ``gain_rounded[12]``
+   * - ``ola_apodize``
+     - ``sum``
+     - ``sum_clip_held``
+     - ``sum_clip``
+   * - ``ola_apodize``
+     - ``product_high``, ``product_low``
+     - ``product_clip``
+     - ``sum_clip_held`` or ``gain_clip``
+   * - ``ola_apodize``
+     - ``pixel_data`` (``V``)
+     - ``pixel_clip``
+     - ``product_clip`` or ``product_rounded[16]``
+   * - ``ola_overlap``
+     - ``add_value``
+     - ``add_clip``
+     - ``pixel_clip``
+
+At the add stage a result is clipped when ``add_valid`` is high and ``add_clip`` or ``total[16]`` (the
+select of ``O``) is set. ``total[16]`` can be set only where a held word is added. ``add_held`` is 0 in
+columns 16 to 63, in the sent columns 64 to 79 of a last zone and in the ignored columns of a first zone,
+and the held columns add into a lane that columns 0 to 15 of the same row have cleared. A flag only ORs
+selects that the stage already has and feeds only flag registers, so no latency changes and no stage
+gains an input to its critical cone. The tile is not touched, and its saturations are not counted.
+
+Zone count and clipped count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 counts a zone in ``zones_done`` from ``zone_sent``, the cycle after its last beat left.
+In a zone that is not last, the held results of row 79 reach the add stage after that beat, so a count
+taken there would miss their clips. Release 1.1 marks the zone's last result (row 79, column 79, held or
+sent) with ``in_end``, carried as ``read_end`` and ``add_end``, and counts the zone (``zone_counted``)
+once both have happened:
+
+- ``zone_sent``, or ``beats_waiting`` if the last beat left earlier, and
+- ``zone_added`` (``add_valid`` with ``add_end``), or ``results_waiting`` if the last result was added
+  earlier.
+
+``zone_clips`` (13 bits, for up to 6,400 results) counts the zone's clipped results at the add stage.
+When the last result is added, the zone's total moves to ``finished_clips`` and ``zone_clips`` starts
+again for the next zone. On the ``zone_counted`` edge ``zones_done`` steps by one and ``clipped`` adds
+the zone's total, ``finished_clips`` if the last result was added earlier and ``zone_clips_next`` if it
+is added in that cycle. Results of the next zone keep counting in ``zone_clips`` meanwhile, so they never
+join ``clipped`` ahead of their own zone. ``finished_clips`` holds at most one total: the feeder's credit
+lets no more than 16 beats wait in the output queue, so a zone is counted long before the next zone's
+last result is added. The core reset clears ``zone_clips``, ``finished_clips``, ``clipped`` and both
+waiting flags with ``zones_done``. ``STATUS[8]`` compares ``zones_done`` with the zones started, so it
+follows the new count.
+
+``ola_axi`` decodes the registers on address bits [4:2]. ``REG_ZONES`` and ``REG_CLIPPED`` are named
+cases, because ``ZONES`` was the decoder's default branch in release 1.0, and the default now answers
+DECERR for 0x0014 to 0x001C. ``write_regs`` covers 0x0000 to 0x0010, so a write of ``CLIPPED`` gets
+SLVERR as every RO register does. ``ID_VALUE`` carries revision 0x02.
+
+Building release 1.1
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.0 RTL, scripts and database stay as they are, and make still rebuilds release 1.0 from them. The
+changes to the RTL, model, testbench and cases are patches in ``eco/clip/``, which make applies to a
+copy of the released sources (``make clip-src``, into ``build/ola_top_clip/src``). The patched RTL is
+synthesized with the 1.0 settings.
+
+The ECO is a scripted stage on the routed 1.0 top, ``flow/ola_top/eco_clip.tcl``, with make targets of
+its own and its results in ``build/ola_top_clip/``. It copies the fan-in cones of the changed registers
+into the 1.0 database and sweeps the gates left without a load:
+
+- Every 1.0 cell that stays keeps its place. New cells go on free sites next to the cells they connect
+  to, with the old cells locked during legalization. Every removed cell (a swept gate, or fill taken out
+  for a new cell) is listed with its reason as an exception of the frozen check. Address 0x0010 sets
+  bit 4, which both 1.0 decoders compare with 0, and the revision changes ``ID`` bits 0 and 1, so gates
+  are swept in those cones.
+- The new flip-flops are scan flip-flops, stitched into the chain nearest each of them.
+- A new flip-flop's clock pin goes on an existing ``clk`` leaf net of the same depth as the leaves
+  around it, at most two on a leaf, and never on the leaf of a port register. Where that cannot be done,
+  the flip-flops get a clock buffer of their own, hung on the net that drives a leaf so that their depth
+  stays. Run top-grt1 showed why: 47 registers put on two leaves made those leaves 170 ps late at FF.
+  The count lies in the overlap unit beside ``rst_overlap_n_reg``, whose port skew was 40.7 ps of the
+  44.45 ps allowed in run closing-2.
+- The router is given the changed nets. Timing is judged on the new extraction as in 1.0, and fill and
+  GDS follow as in 1.0.
+
+The ECO has its own sign-off configuration, ``signoff/ola_top_clip.toml``. It includes the same limits
+as the 1.0 top and adds a ``[frozen]`` table against the routed 1.0 top (ports, pins, pin order,
+outline, placement and clock tree, with the new and removed cells as exceptions) and goals on the cells
+added, removed and moved and the nets routed again. The ECO top must reach SIGNOFF PASS, and flat
+timing, both scan shift simulations, the four-state reset simulation and the target checks must pass on
+it. The tile's database keeps its 1.0 SHA-256. ``make signoff`` builds and judges release 1.0 and then
+the ECO, and the hand-off views of release 1.1 come from the ECO database. The ECO's figures are given
+in its run records.

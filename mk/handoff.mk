@@ -4,37 +4,46 @@ handoff_default_goal := $(.DEFAULT_GOAL)
 # HAND-OFF VIEWS
 # Each level is handed off from the routed database that exists, and is never built here. The
 # Liberty views are written one corner a session, without input drivers, from the extracted layout.
+# Each mode's SDC is then written in a session of its own, from the constraints as sign-off reads
+# them, so that it holds the port delays against their reference registers in plain SDC.
 HANDOFF_DIR = build/handoff
 HANDOFF_CORNERS = slow fast
+HANDOFF_MODES = func shift
 
 .PHONY: tile-handoff top-handoff flat-timing flat-timing-self-test flat-timing-force
 
-# handoff: level, its build folder
+# handoff: level, its build folder, its hand-off folder
 define handoff
 	@for file in 6_final.odb 6_final.gds; do \
 	  if [ ! -f $(2)/$$file ]; then echo "handoff: $(2)/$$file is missing"; exit 1; fi; \
 	done
 	@if [ $(2)/6_final.gds -ot $(2)/6_final.odb ]; then echo "handoff: $(2)/6_final.gds is older than its database"; exit 1; fi
-	rm -rf $(HANDOFF_DIR)/$(1)
-	mkdir -p $(HANDOFF_DIR)/$(1)/logs
-	sha256sum $(2)/6_final.odb > $(HANDOFF_DIR)/$(1)/6_final.sha256
-	cp $(2)/6_final.gds $(HANDOFF_DIR)/$(1)/$(1).gds
-	cp constraints/$(1).sdc $(HANDOFF_DIR)/$(1)/$(1).sdc
-	$(if $(filter ola_tile,$(1)),cp flow/ola_tile/slices.tcl $(HANDOFF_DIR)/$(1)/slices.tcl)
+	rm -rf $(3)
+	mkdir -p $(3)/logs
+	sha256sum $(2)/6_final.odb > $(3)/6_final.sha256
+	cp $(2)/6_final.gds $(3)/$(1).gds
+	$(if $(filter ola_tile,$(1)),cp flow/ola_tile/slices.tcl $(3)/slices.tcl)
 	@for corner in $(HANDOFF_CORNERS); do \
 	  echo "handoff: $(1) at $$corner"; \
-	  DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE_DIR) HANDOFF_DIR=$(HANDOFF_DIR)/$(1) THREADS=$(THREADS) \
+	  DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE_DIR) HANDOFF_DIR=$(3) THREADS=$(THREADS) \
 	  CORNERS=$$corner OLA_NO_DRIVERS=1 $(OPENROAD) flow/common/handoff.tcl \
-	    > $(HANDOFF_DIR)/$(1)/logs/$$corner.log 2>&1 || { tail -n 5 $(HANDOFF_DIR)/$(1)/logs/$$corner.log; exit 1; }; \
+	    > $(3)/logs/$$corner.log 2>&1 || { tail -n 5 $(3)/logs/$$corner.log; exit 1; }; \
 	done
-	python3 scripts/handoff_manifest.py $(1) $(2) $(HANDOFF_DIR)/$(1)
+	@for mode in $(HANDOFF_MODES); do \
+	  echo "handoff: $(1) SDC of mode $$mode"; \
+	  DESIGN=$(1) BUILD_DIR=$(2) TILE_DIR=$(TILE_DIR) HANDOFF_DIR=$(3) THREADS=$(THREADS) \
+	  SIGNOFF_MODE=$$mode $(OPENROAD) flow/common/handoff_sdc.tcl \
+	    > $(3)/logs/sdc_$$mode.log 2>&1 || { tail -n 5 $(3)/logs/sdc_$$mode.log; exit 1; }; \
+	  grep '^handoff:' $(3)/logs/sdc_$$mode.log; \
+	done
+	python3 scripts/handoff_manifest.py $(1) $(2) $(3) $(HANDOFF_MODES)
 endef
 
 tile-handoff:
-	$(call handoff,ola_tile,$(TILE_DIR))
+	$(call handoff,ola_tile,$(TILE_DIR),$(HANDOFF_DIR)/ola_tile)
 
 top-handoff:
-	$(call handoff,ola_top,$(TOP_DIR))
+	$(call handoff,ola_top,$(TOP_DIR),$(HANDOFF_DIR)/ola_top)
 
 # FLAT TIMING
 # The top's netlist with every tile copy expanded from the tile's netlist and annotated from the
@@ -44,23 +53,38 @@ top-handoff:
 # the target as well and is listed with its figure. The self-test runs after the sessions, and
 # the target fails if it fails.
 FLAT_DIR = build/flat_timing
+FLAT_HANDOFF_DIR = $(HANDOFF_DIR)
+FLAT_TOP_DIR = $(TOP_DIR)
+FLAT_PACKAGE = $(PACKAGE)
 FLAT_SESSIONS = func_slow func_fast shift_slow shift_fast
-FLAT_STA = FLAT_HANDOFF_DIR=$(HANDOFF_DIR) FLAT_TOP_DIR=$(TOP_DIR) FLAT_TILE_DIR=$(TILE_DIR) THREADS=$(THREADS) \
+FLAT_STA = FLAT_HANDOFF_DIR=$(FLAT_HANDOFF_DIR) FLAT_TOP_DIR=$(FLAT_TOP_DIR) FLAT_TILE_DIR=$(TILE_DIR) THREADS=$(THREADS) \
 	sta -no_init -no_splash -exit scripts/flat_timing.tcl
 FLAT_SHOW = grep '^flat:\|^Error'
 
 # The self-test leaves the SPEF of the last tile copy out (FLAT_SELF_TEST=1), and passes only if
-# the session then fails on that copy's parasitics and finds no unannotated driver elsewhere.
+# the session then fails on that copy's parasitics and finds no unannotated driver elsewhere. A
+# second session reads a package with one term fewer, and must fail on the count of tile copies.
 FLAT_SELF_TEST_LOG = $(FLAT_DIR)/self_test/func_slow.log
-FLAT_SELF_TEST_RUN = mkdir -p $(FLAT_DIR)/self_test; \
-	SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_SELF_TEST=1 FLAT_DIR=$(FLAT_DIR)/self_test $(FLAT_STA) \
-	  > $(FLAT_SELF_TEST_LOG) 2>&1; status=$$?; \
+FLAT_SELF_TEST_TERMS_LOG = $(FLAT_DIR)/self_test/terms/func_slow.log
+FLAT_SELF_TEST_RUN = mkdir -p $(FLAT_DIR)/self_test/terms; \
+	SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_SELF_TEST=1 FLAT_DIR=$(FLAT_DIR)/self_test FLAT_PACKAGE=$(FLAT_PACKAGE) \
+	  $(FLAT_STA) > $(FLAT_SELF_TEST_LOG) 2>&1; status=$$?; \
 	$(FLAT_SHOW) $(FLAT_SELF_TEST_LOG); \
 	if [ $$status = 0 ]; then echo "FLAT SELF-TEST FAIL: the session passed"; exit 1; fi; \
 	if ! grep -Eq '^flat: func_slow [0-9]+ drivers without parasitics in u_tile\[7\]$$' $(FLAT_SELF_TEST_LOG); then \
 	  echo "FLAT SELF-TEST FAIL: the session failed, but not on the parasitics of u_tile[7]"; exit 1; fi; \
 	if grep 'drivers without parasitics in' $(FLAT_SELF_TEST_LOG) | grep -vq 'in u_tile\[7\]$$'; then \
 	  echo "FLAT SELF-TEST FAIL: parasitics are missing outside u_tile[7] too"; exit 1; fi; \
+	terms=$$(sed -nE 's/.*localparam int TERMS = ([0-9]+);.*/\1/p' $(FLAT_PACKAGE)); \
+	sed -E "s/(localparam int TERMS = )[0-9]+;/\1$$((terms - 1));/" $(FLAT_PACKAGE) > $(FLAT_DIR)/self_test/terms/ola_pkg.sv; \
+	if [ -z "$$terms" ] || cmp -s $(FLAT_PACKAGE) $(FLAT_DIR)/self_test/terms/ola_pkg.sv; then \
+	  echo "FLAT SELF-TEST FAIL: no TERMS to change in $(FLAT_PACKAGE)"; exit 1; fi; \
+	SIGNOFF_MODE=func FLAT_CORNER=slow FLAT_SELF_TEST=0 FLAT_DIR=$(FLAT_DIR)/self_test/terms \
+	  FLAT_PACKAGE=$(FLAT_DIR)/self_test/terms/ola_pkg.sv $(FLAT_STA) > $(FLAT_SELF_TEST_TERMS_LOG) 2>&1; status=$$?; \
+	$(FLAT_SHOW) $(FLAT_SELF_TEST_TERMS_LOG); \
+	if [ $$status = 0 ]; then echo "FLAT SELF-TEST FAIL: the session with TERMS $$((terms - 1)) passed"; exit 1; fi; \
+	if ! grep -q "holds $$terms copies of ola_tile, not $$((terms - 1)) " $(FLAT_SELF_TEST_TERMS_LOG); then \
+	  echo "FLAT SELF-TEST FAIL: the session with TERMS $$((terms - 1)) failed, but not on the tile copies"; exit 1; fi; \
 	echo "FLAT SELF-TEST PASS"
 
 flat-timing: $(FLAT_SESSIONS:%=$(FLAT_DIR)/%.status)
@@ -84,7 +108,7 @@ $(FLAT_DIR)/%.status: flat-timing-force
 	@rm -f $@
 	@echo "flat timing: $*"
 	@SIGNOFF_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_SELF_TEST=0 \
-	FLAT_DIR=$(@D) $(FLAT_STA) > $(@D)/$*.log 2>&1; echo $$? > $@
+	FLAT_DIR=$(@D) FLAT_PACKAGE=$(FLAT_PACKAGE) $(FLAT_STA) > $(@D)/$*.log 2>&1; echo $$? > $@
 
 flat-timing-force:
 
@@ -94,9 +118,10 @@ flat-timing-self-test:
 # HAND-OFF CHECKS
 # Our own checks of the views that sign-off does not judge: the top's LEF pins against its GDS,
 # database and floorplan, each level's Liberty arcs against sta on its hand-off netlist and SPEF at
-# SS and FF, and the hand-off SDC against what sign-off read. They judge the hand-off folders and
-# the sign-off outputs as they stand, and a missing one fails by name. The self-test makes bad
-# copies of both levels' views and passes only if each fails the check with its own message.
+# SS and FF, and each mode's hand-off SDC, read by plain sta, against the SDCs and the worst slack
+# of sign-off. They judge the hand-off folders and the sign-off outputs as they stand, and a missing
+# one fails by name. The self-test makes bad copies of both levels' views and passes only if each
+# fails the check with its own message.
 HANDOFF_CHECK_DIR = build/handoff_check
 SIGNOFF_TILE_DIR = build/signoff_tile
 SIGNOFF_TOP_DIR = build/signoff_top

@@ -1,54 +1,135 @@
-Power of the top by group and by unit
-=====================================
+Power of the top by group
+=========================
 
-Sign-off run 4 read 113.9 mW for the routed top at TT over the ``workload`` test (``power`` check,
-``figures.power_mw``). It is split here with the check's own per-instance table
-(``power/instances.tsv`` of that run, 692,036 rows, read by a short Python sum; no other tool ran).
-The tiles appear there as macros with no figure of their own, so their share is the check's
-``macro_power_mw`` (105.2 mW) less the SRAMs.
+The sign-off of run closing-2 read 114.4 mW for the routed 1.0 top at TT over the ``workload`` test
+(``power`` check, figure ``power_mw``). The check's total is more than its per-instance table. It adds
+two fixed figures for macros to what the Liberty views give, and this split follows them. The files
+below were read, the first four from the build of run closing-2, and a short Python sum was run over
+the table. No other tool ran.
+
+- ``build/signoff_top/report.json``: the figures and notes of the ``power`` check.
+- ``build/signoff_top/power/instances.tsv``: one row an instance, with internal, switching and leakage
+  power (620,393 rows), and ``power.tcl`` beside it, which wrote the table.
+- ``build/signoff_top/ir/VDD.tcl``: the power of each instance that the ``ir`` check was given.
+- ``build/signoff_tile/report.json``: the tile's own ``power`` check.
+- ``signoff/ola_top.limits.toml``, table ``[power.macro_mw]``, and ``signoff help layout`` (section
+  power), which says that each instance of a macro named there gets that figure added, and that a
+  hardened block counts with its own run's power.
 
 .. list-table::
    :header-rows: 1
 
-   * - Group
+   * - Part
      - Instances
-     - Power
-   * - SRAMs
+     - Power (mW)
+     - Where the check takes it from
+   * - SRAMs, from their views
      - 14
-     - 56.35 mW
+     - 56.35, estimate
+     - the SRAM rows of ``instances.tsv`` (typical-only Liberty)
+   * - SRAMs, fixed figures
+     - 14
+     - 16.00, estimate
+     - ``[power.macro_mw]``: 3 mW for the kernel RAM and 1 mW for each of the other 13, as the
+       specification gives them
    * - tiles
      - 8
-     - 48.85 mW (6.1 mW a tile)
-   * - clock buffers of the top
-     - 839
-     - 3.58 mW
+     - 32.85 (4.106 a tile)
+     - the tile's own sign-off, ``power_mw`` of ``build/signoff_tile/report.json``, for every copy
+   * - clock network of the top
+     -
+     - 4.18
+     - ``clock_power_mw``
    * - registers of the top
-     - 4,910
-     - 3.11 mW
+     - 5,194
+     - 3.08
+     - ``sequential_power_mw``
    * - combinational cells of the top
-     - 21,069
-     - 2.00 mW
-   * - clock gates of the top
-     - 63
-     - 0.02 mW
+     -
+     - 1.98
+     - ``combinational_power_mw``
+   * - total
+     -
+     - 114.45
+     - ``power_mw``
 
-By unit, the named cells give the line buffers 25.3 mW (eight SRAMs), the overlap banks 24.7 mW (four
-register files), the window and kernel RAMs 3.2 mW each, the clock tree 3.7 mW, and the logic of the
-feeder 1.1 mW, the overlap unit 0.8 mW, the window multiply 0.6 mW, the reduction 0.4 mW, the loader
-0.1 mW and the AXI slave 0.1 mW. Synthesized gates without a unit name take 1.9 mW.
+The check's ``macro_power_mw`` (105.20 mW) is the first three rows together. The top's own cells
+(25,851 placed cells, figure ``placed_cells``; tap and fill cells read 0) take 9.25 mW. The check
+counts nothing else, and its pad power is 0.
+
+The split closes exactly. The table sums to 65.60 mW, which equals the report's internal (60.63),
+switching (3.12) and leakage (1.85) power. The remaining 48.85 mW is 8 x 4.106 mW for the tiles plus the
+16.00 mW of fixed SRAM figures. The ``ir`` check's list of instance power in ``VDD.tcl`` shows the same
+parts instance by instance: 4.106 mW at each ``u_tile[k]``, and at each SRAM its view's figure plus its
+fixed figure (``u_kernel.u_macro`` 3.16 + 3 mW, each line buffer 3.16 + 1 mW, each overlap bank
+6.18 + 1 mW, ``u_window.u_macro`` 3.16 + 1 mW). The tile rows of ``instances.tsv`` read 0, because the
+tile's Liberty view carries no power.
+
+By kind, with both SRAM parts, the line buffers take 33.31 mW (25.31 from the views), the overlap banks
+28.73 mW (24.73), the kernel RAM 6.16 mW (3.16) and the window RAM 4.16 mW (3.16).
+
+What the report does not separate
+---------------------------------
+
+- ``macro_power_mw`` is one figure for the 22 macros. The report does not split it into the SRAMs'
+  view figures, their fixed figures and the tiles. The split above rests on the table, the limits file
+  and the check's note "each ola_tile counts with the 4.106 mW of its own run".
+- Internal, switching and leakage power cover only the table (65.60 mW). The 48.85 mW that is added for
+  the tiles and the fixed SRAM figures has no such split at the top. The tile's own report splits its
+  4.106 mW into 2.69 mW internal, 1.40 mW switching and 0.02 mW leakage.
+- The tile figure is that of one copy. The tile's sign-off measures ``dut.u_tile[0]`` in the top's
+  ``workload`` run (``designs/ola_tile.json``), and the top counts that figure for all eight copies.
+  The other seven copies compute other kernel terms, and their own power was not measured.
+- The switching of the top's nets that the tiles drive would appear in the tile rows, which read 0 in
+  every column. It is counted only as the 10 fF port load of the tile's own run.
+- The clock network is one figure, not split by clock or between the registers' tree and the macros'
+  clock buffers.
+
+Correction of the earlier split
+-------------------------------
+
+The earlier record of this table, from run signoff-4 (113.9 mW), took the tiles' share as
+``macro_power_mw`` less the SRAM rows of the table, 48.85 mW or 6.1 mW a tile. That share also held the
+16 mW of fixed SRAM figures, which that record did not name, and the difference against the tile's
+4.11 mW was left open. In run closing-2 the check counts the tiles at exactly 4.106 mW each:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Earlier split (mW)
+     - Check's own parts, closing-2 (mW)
+   * - SRAMs
+     - 56.35
+     - 72.35 (56.35 from the views, 16.00 fixed)
+   * - tiles
+     - 48.85
+     - 32.85
+   * - top's own cells
+     - 8.71
+     - 9.25
+
+The two columns come from different runs (113.9 mW in signoff-4, 114.4 mW in closing-2), so only the
+split is compared here.
 
 Cause
 -----
 
-The top's own 27,000 cells take 8.7 mW, about 0.32 uW a cell against 0.26 uW in a tile (4.11 mW for
-15,928 cells in the tile's own run). What makes the top large is the SRAMs. Their views charge 1.345 pJ
+The SRAMs take 72.35 of the 114.45 mW, and both of their parts are estimates. Their views charge 1.345 pJ
 on each edge of the clock pin, rising and falling, whether or not the macro is selected, so every clock
 pin costs 2.69 pJ a cycle, 3.03 mW at 1.125 GHz. Ten RAMs with one clock pin and four register files
-with two give 18 pins and 54.5 mW, and leakage 1.8 mW more. The figure is an estimate from typical-only
-views that have no enable condition on their clock power. It is not a fault of the design, and nothing
-was changed for it. Gating the clock of an idle SRAM (the kernel RAM is read eight times a zone) would
-lower the estimate by about 3 mW a macro, but it puts a clock gate in front of each macro clock pin and
-was not taken up.
+with two give 18 pins and 54.5 mW, and leakage adds 1.8 mW. The check then adds the specification's
+fixed figures on top of the views' figures instead of in their place. Neither part follows the
+workload, and the design was not changed for them. Gating the clock of an idle SRAM (the kernel RAM is
+read eight times a zone) would lower the view figure by about 3 mW a macro, but it puts a clock gate in
+front of each macro clock pin and was not taken up.
 
-The tiles read 6.1 mW each at the top against 4.11 mW in their own run. The two runs use different
-workloads and views, and the difference has not been traced.
+The top's own cells take about 0.36 uW a cell (9.25 mW for 25,851 cells) against 0.26 uW in the tile
+(4.106 mW for 15,928 cells in its own run). Of the top's 9.25 mW, 4.18 mW is the clock network, which
+spans the whole die and the macros' clock pins.
+
+Release 1.1
+-----------
+
+The split of the ECO top will be taken in the same way from the ``power`` check of its own sign-off run
+and entered here. No such run has been read for this record, so no figure is given.

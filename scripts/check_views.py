@@ -1,7 +1,6 @@
 #!/usr/bin/env python3
 import argparse
 import concurrent.futures
-import difflib
 import hashlib
 import json
 import os
@@ -663,14 +662,26 @@ source $::env(VIEWS_ROOT)/flow/common/platform.tcl
 sta::suppress_msg 1212 1140
 set design $::env(VIEWS_LEVEL)
 set corner $::env(VIEWS_CORNER)
-set kit [dict get {slow SS fast FF} $corner]
+set kit [dict get {slow SS typical TT fast FF} $corner]
 set handoff $::env(VIEWS_HANDOFF)
 
 # LIBRARIES
-foreach lib [concat [cell_libs $kit L] [cell_libs $kit SL]] {
-  read_liberty $lib
+# A kit library of which VIEWS_LIB_COPIES holds a copy under its own path is read from there.
+proc kit_lib {path} {
+  if {[info exists ::env(VIEWS_LIB_COPIES)] && [file isfile $::env(VIEWS_LIB_COPIES)$path]} {
+    set path $::env(VIEWS_LIB_COPIES)$path
+  }
+  record library $path
+  read_liberty $path
 }
-read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit}_nldm_220122.lib.gz
+set out [open $::env(VIEWS_RECORDS) w]
+proc record {args} {
+  puts $::out [join $args \t]
+}
+foreach lib [concat [cell_libs $kit L] [cell_libs $kit SL]] {
+  kit_lib $lib
+}
+kit_lib $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit}_nldm_220122.lib.gz
 if {$design eq "ola_top"} {
   read_liberty $::env(VIEWS_TILE_DIR)/ola_tile_$corner.lib
   foreach name $sram_masters {
@@ -682,10 +693,6 @@ if {$design eq "ola_top"} {
 read_verilog $handoff/$design.v
 link_design $design
 
-set out [open $::env(VIEWS_RECORDS) w]
-proc record {args} {
-  puts $::out [join $args \t]
-}
 source $::env(VIEWS_STEP)
 puts $out done
 close $out
@@ -704,7 +711,7 @@ rename set_driving_cell views_set_driving_cell
 proc set_driving_cell {args} {
   incr ::dropped
 }
-read_sdc $handoff/$design.sdc
+read_sdc $::env(VIEWS_CONSTRAINTS)
 rename set_driving_cell {}
 rename views_set_driving_cell set_driving_cell
 set_propagated_clock [all_clocks]
@@ -840,15 +847,32 @@ unset_timing_derate
 sweep none
 """
 
-# Each mode as sign-off reads it: no flow variables and the clock tree built, written in the units
-# of each of sign-off's SDCs.
+# One mode's SDC read by plain sta, which knows no flow variable and sources no helper. The SDC is
+# read in the units given (sign-off writes its own in ns), every warning of the read is recorded,
+# and what sta then holds is written back in the units of each of sign-off's SDCs.
 SDC_STEP = r"""
-set ::env(SIGNOFF_MODE) $::env(VIEWS_MODE)
-set ::clock_tree_built 1
-read_sdc $handoff/$design.sdc
-foreach {time capacitance file} $::env(VIEWS_SDC_OUT) {
-  set_cmd_units -time $time -capacitance $capacitance
-  write_sdc -no_timestamp -digits 6 $file
+read_spef $handoff/$design.spef
+set_cmd_units -time $::env(VIEWS_SDC_TIME) -capacitance fF
+sta::redirect_string_begin
+set failed [catch {read_sdc $::env(VIEWS_SDC)} message]
+set text [sta::redirect_string_end]
+foreach line [split $text \n] {
+  if {[regexp {^(Warning|Error)} $line]} {
+    record warning $line
+  }
+}
+if {$failed} {
+  record unread $message
+} else {
+  foreach clock [all_clocks] {
+    record clock [get_name $clock] [$clock period] [join [lmap pin [$clock sources] {get_full_name $pin}]]
+  }
+  record slack max [sta::worst_slack_cmd max]
+  record slack min [sta::worst_slack_cmd min]
+  foreach {time capacitance file} $::env(VIEWS_SDC_OUT) {
+    set_cmd_units -time $time -capacitance $capacitance
+    write_sdc -no_timestamp -digits 6 $file
+  }
 }
 """
 
@@ -878,8 +902,8 @@ def run_session(level, handoff, scratch, name, step, extra):
 
 
 # LIBERTY AGAINST STA
-def allowed_untimed(level):
-    config = tomllib.loads(need(ROOT / "signoff" / f"{level}.toml").read_text())
+def allowed_untimed(config_path):
+    config = tomllib.loads(need(config_path).read_text())
     allowed = {}
     for entry in config.get("allow", []):
         if entry.get("what") in ("unread_input", "constant_output"):
@@ -895,25 +919,28 @@ def arc_text(key):
     return f"{port} {kind} {related} {transition}"
 
 
-def check_liberty(level, corner, handoff, tile_dir, scratch, findings):
+def check_liberty(level, corner, handoff, constraints, config_path, tile_dir, scratch, findings):
     check = f"liberty {corner}"
     lib_path = need(handoff / f"{level}_{corner}.lib")
     need(handoff / f"{level}.v")
     need(handoff / f"{level}.spef")
-    need(handoff / f"{level}.sdc")
+    need(constraints)
     if level == "ola_top":
         need(tile_dir / f"ola_tile_{corner}.lib")
     rows = run_session(level, handoff, scratch, f"liberty_{corner}", LIBERTY_STEP,
-                       {"VIEWS_CORNER": corner, "VIEWS_TILE_DIR": str(tile_dir.resolve())})
+                       {"VIEWS_CORNER": corner, "VIEWS_TILE_DIR": str(tile_dir.resolve()),
+                        "VIEWS_CONSTRAINTS": str(constraints.resolve())})
 
     # STA FIGURES
     clocks, ports, loads = {}, {}, {}
     timed = {"sdc": {}, "none": {}}
     for row in rows:
         kind = row[0]
+        if kind == "library":
+            continue
         if kind == "dropped":
             if row[1] != "0":
-                findings.note(check, f"{row[1]} set_driving_cell commands of {level}.sdc left out, as for the views")
+                findings.note(check, f"{row[1]} set_driving_cell commands of {constraints.name} left out, as for the views")
         elif kind == "clock":
             if len(row) != 3:
                 findings.fail(check, f"clock {row[1]} has {len(row) - 2} source ports, the views relate arcs to one")
@@ -986,14 +1013,14 @@ def check_liberty(level, corner, handoff, tile_dir, scratch, findings):
                                  f"({apart:+.1f} ps, {allowed:.1f} allowed{other})")
 
     # PORTS WITHOUT TIMING
-    allowed_ports = allowed_untimed(level)
+    allowed_ports = allowed_untimed(config_path)
     with_arcs = {key[0] for key in arcs} | {key[2] for key in arcs if key[1] == "combinational"}
     with_paths = {key[0] for key in timed["sdc"]} | {key[2] for key in timed["sdc"] if key[1] == "combinational"}
     for name in sorted(set(ports) - set(clocks.values())):
         if name in with_arcs or name in with_paths:
             continue
         if name in allowed_ports:
-            findings.note(check, f"{name}: no arc and no path, as signoff/{level}.toml allows ({allowed_ports[name]})")
+            findings.note(check, f"{name}: no arc and no path, as {config_path.name} allows ({allowed_ports[name]})")
         else:
             findings.fail(check, f"{name}: no arc in {lib_path.name} and no path in sta")
     findings.summary(check, f"{compared} arcs of {lib_path.name} compared with sta on {level}.v and {level}.spef")
@@ -1065,89 +1092,225 @@ KINDS = {"create_clock": "clock", "create_generated_clock": "clock", "set_clock_
          "set_case_analysis": "case analysis"}
 
 
-def check_sdc(level, handoff, constraints, signoff, tile_dir, scratch, findings):
-    check = "sdc"
-    copy = need(handoff / f"{level}.sdc")
-    source = need(constraints)
+# The hand-off SDC's reference register is the one nearest the mean clock arrival at SS and FF
+# together, where sign-off takes the nearest at each corner alone. On the 1.0 top the worst setup
+# slack of the two read up to 1.8 ps apart (port paths at FF and TT), so slack within 3 ps is the
+# same slack here.
+SLACK_TOLERANCE_PS = 3.0
+SIGNOFF_CORNERS = {"SS": "slow", "TT": "typical", "FF": "fast"}
+NOT_PLAIN = re.compile(r"^\s*source\b|::env|\$|mean_arrival|/opt/signoff")
+REFERENCE = re.compile(r"-clock \[get_clocks \{?([^}\s\]]+)\}?\].*-reference_pin \[get_pins (?:\{([^}]+)\}|(\S+?))\]")
 
-    # COPY
-    if copy.read_bytes() != source.read_bytes():
-        first = next((line for line in difflib.unified_diff(source.read_text().splitlines(),
-                                                            copy.read_text().splitlines(), lineterm="", n=0)
-                      if line.startswith(("-", "+")) and not line.startswith(("---", "+++"))), "")
-        findings.fail(check, f"{copy} differs from {source} (first difference: {first.strip()})")
+
+def reference_registers(path):
+    found = {}
+    for line in path.read_text().splitlines():
+        match = REFERENCE.search(line)
+        if match:
+            found.setdefault(match.group(1), set()).add(match.group(2) or match.group(3))
+    return found
+
+
+def sdc_session(level, handoff, scratch, name, sdc, time_unit, written, tile_dir, copies, corner):
+    files = " ".join(f"{units[0]} {units[1]} {path}" for units, path in written.items())
+    rows = run_session(level, handoff, scratch, name, SDC_STEP,
+                       {"VIEWS_CORNER": SIGNOFF_CORNERS[corner], "VIEWS_SDC": str(sdc.resolve()),
+                        "VIEWS_SDC_TIME": time_unit, "VIEWS_SDC_OUT": files, "VIEWS_TILE_DIR": str(tile_dir.resolve()),
+                        "VIEWS_LIB_COPIES": str(copies.resolve())})
+    result = {"libraries": [], "warnings": [], "clocks": {}, "slack": {}, "unread": None}
+    for row in rows:
+        if row[0] == "library":
+            result["libraries"].append(row[1])
+        elif row[0] == "warning":
+            result["warnings"].append(row[1])
+        elif row[0] == "unread":
+            result["unread"] = row[1]
+        elif row[0] == "clock":
+            result["clocks"][row[1]] = (float(row[2]) * 1e12, row[3] if len(row) > 3 else "")
+        elif row[0] == "slack":
+            result["slack"][row[1]] = float(row[2]) * 1e12
+        else:
+            raise RuntimeError(f"unparsed record in {scratch / f'{name}.tsv'}: {row}")
+    return result
+
+
+def check_sdc(level, handoff, constraints, signoff, config_path, tile_dir, scratch, findings):
+    check = "sdc"
+    config = tomllib.loads(need(config_path).read_text())
+    modes = config.get("mode", [])
+    mode_names = [mode["name"] for mode in modes]
+    if not modes:
+        findings.fail(check, f"{config_path} names no mode")
+
+    # HAND-OFF SDCS
+    sdcs = {name: handoff / f"{level}_{name}.sdc" for name in mode_names}
+    for path in sorted(handoff.glob("*.sdc")):
+        if path not in sdcs.values():
+            findings.fail(check, f"{path.name} is in the hand-off, but {config_path.name} names no mode for it")
+    for name, path in list(sdcs.items()):
+        if not path.is_file() or path.stat().st_size == 0:
+            findings.fail(check, f"mode {name}: {path} is missing or empty")
+            del sdcs[name]
+            continue
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if NOT_PLAIN.search(line):
+                findings.fail(check, f"mode {name}: {path.name} is not plain SDC (line {number}: {line.strip()})")
 
     # WHAT SIGN-OFF READ
-    report = need(signoff / "report.json")
-    read = json.loads(report.read_text()).get("inputs", {})
-    name = f"constraints/{level}.sdc"
-    if name not in read:
-        findings.fail(check, f"{report} lists no {name} among the inputs that sign-off read")
-    elif read[name] != sha256(copy):
-        findings.fail(check, f"sign-off read a {name} with sha256 {read[name][:12]}, the hand-off copy has "
-                             f"{sha256(copy)[:12]}")
-    config = tomllib.loads(need(ROOT / "signoff" / f"{level}.toml").read_text())
-    modes = config.get("mode", [])
-    if not modes:
-        findings.fail(check, f"signoff/{level}.toml names no mode")
+    report_path = need(signoff / "report.json")
+    report = json.loads(report_path.read_text())
+    read = report.get("inputs", {})
+    stamp = need(handoff / "6_final.sha256").read_text().split()
+    handed, database = stamp[0], stamp[1] if len(stamp) > 1 else "?"
+    if read.get(database) != handed:
+        findings.fail(check, f"{report_path} was not made on {database} with sha256 {handed[:12]}, which {handoff} "
+                             f"was written from (sign-off read {str(read.get(database))[:12]})")
+    source = constraints.resolve().relative_to(ROOT) if constraints.resolve().is_relative_to(ROOT) else constraints
     for mode in modes:
-        extra = [path for path in mode.get("sdc", []) if path != name]
-        if extra or name not in mode.get("sdc", []):
-            findings.fail(check, f"mode {mode['name']} of signoff/{level}.toml reads {mode.get('sdc')}, "
-                                 f"the hand-off carries {name} alone")
+        if str(source) not in mode.get("sdc", []):
+            findings.fail(check, f"mode {mode['name']} of {config_path.name} reads {mode.get('sdc')}, the hand-off SDCs "
+                                 f"are written from {source}")
+        for name in mode.get("sdc", []):
+            if name not in read:
+                findings.fail(check, f"{report_path} lists no {name} among the inputs that sign-off read")
+            elif read[name] != sha256(need(ROOT / name)):
+                findings.fail(check, f"sign-off read a {name} with sha256 {read[name][:12]}, the checkout has "
+                                     f"{sha256(ROOT / name)[:12]}")
+    figures = report.get("figures", {})
 
     # SIGN-OFF'S SDCS BY MODE
-    mode_names = [mode["name"] for mode in modes]
     held = {name: [] for name in mode_names}
     for pattern, script, units, label in SIGNOFF_SDCS:
         for path in sorted(signoff.glob(pattern)):
             match = re.search(r'"SIGNOFF_MODE" "(\w+)"', need(path.parent / script).read_text())
             if not match or match.group(1) not in held:
-                findings.fail(check, f"{path} belongs to no mode of signoff/{level}.toml")
+                findings.fail(check, f"{path} belongs to no mode of {config_path.name}")
                 continue
             held[match.group(1)].append((path, units, label.format(corner=path.parent.name)))
+    corners = {}
     for name in mode_names:
-        if not any(path.name == "effective.sdc" for path, _, _ in held[name]):
+        corners[name] = [corner for corner in SIGNOFF_CORNERS
+                         if (signoff / "timing" / name / corner / "effective.sdc").is_file()]
+        if not corners[name]:
             findings.fail(check, f"mode {name}: no timing/{name}/CORNER/effective.sdc in {signoff}")
+    for path in sorted((signoff / "timing").glob("*/*/effective.sdc")):
+        if path.parent.parent.name in mode_names and path.parent.name not in SIGNOFF_CORNERS:
+            findings.fail(check, f"{path} is of corner {path.parent.name}, which this check does not read")
 
-    # HAND-OFF SDC BY MODE
-    need(handoff / f"{level}.v")
+    # SESSIONS
+    # Sign-off reads the kit's sequential libraries from copies of its own (OUT/liberty), whose clock
+    # gates have no SE conditions on their arcs. With the kit's files, shift hold on the 1.0 tile
+    # read 7.5 ps above sign-off's figure with either SDC. So both SDCs of a mode and corner are
+    # timed with the libraries that sign-off read, and the SDC is the only difference.
+    copies = signoff / "liberty"
     unit_sets = sorted({units for _, _, units, _ in SIGNOFF_SDCS})
-    sessions = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, len(modes))) as pool:
-        for name in mode_names:
-            written = {units: (scratch / f"sdc_{name}_{units[0]}_{units[1]}.sdc").resolve() for units in unit_sets}
-            files = " ".join(f"{units[0]} {units[1]} {path}" for units, path in written.items())
-            sessions[name] = (written, pool.submit(
-                run_session, level, handoff, scratch, f"sdc_{name}", SDC_STEP,
-                {"VIEWS_CORNER": "slow", "VIEWS_MODE": name, "VIEWS_SDC_OUT": files,
-                 "VIEWS_TILE_DIR": str(tile_dir.resolve())}))
-        compared = 0
-        for name, (written, future) in sessions.items():
+    need(handoff / f"{level}.v")
+    need(handoff / f"{level}.spef")
+    jobs = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=8) as pool:
+        for name, sdc in sdcs.items():
+            for corner in corners[name]:
+                written = {units: (scratch / f"sdc_{name}_{corner}_{units[0]}_{units[1]}.sdc").resolve()
+                           for units in unit_sets}
+                jobs[(name, corner, "ours")] = (written, pool.submit(
+                    sdc_session, level, handoff, scratch, f"sdc_{name}_{corner}", sdc, "ps", written, tile_dir,
+                    copies, corner))
+                theirs = signoff / "timing" / name / corner / "effective.sdc"
+                jobs[(name, corner, "theirs")] = ({}, pool.submit(
+                    sdc_session, level, handoff, scratch, f"sdc_{name}_{corner}_signoff", theirs, "ns", {}, tile_dir,
+                    copies, corner))
+        results = {}
+        for key, (written, future) in jobs.items():
             try:
-                future.result()
+                results[key] = (written, future.result())
             except RuntimeError as error:
-                findings.fail(check, f"mode {name}: {error}")
+                findings.fail(check, f"mode {key[0]} {key[1]}: the session on "
+                                     f"{'the hand-off SDC' if key[2] == 'ours' else 'sign-off SDC'} failed: {error}")
+
+    # COMPARISON
+    compared, sessions, libraries = 0, 0, set()
+    for name, sdc in sdcs.items():
+        ours = {}
+        for corner in corners[name]:
+            mine, theirs = results.get((name, corner, "ours")), results.get((name, corner, "theirs"))
+            if mine is None or theirs is None:
                 continue
-            ours = {units: sdc_entries(path) for units, path in written.items()}
-            missing, extra = {}, {}
-            for path, units, label in held[name]:
-                theirs = sdc_entries(path)
-                for entry in theirs.keys() - ours[units].keys():
-                    missing.setdefault(entry, []).append(label)
-                for entry in ours[units].keys() - theirs.keys():
-                    extra.setdefault(entry, []).append(label)
-                compared += 1
-            for entry, labels in sorted(missing.items()):
-                kind = KINDS.get(entry.split()[0], "line")
-                findings.fail(check, f"mode {name}: sign-off's SDC ({', '.join(labels)}) holds the {kind} "
-                                     f"'{entry}', which the hand-off SDC does not give")
-            for entry, labels in sorted(extra.items()):
-                kind = KINDS.get(entry.split()[0], "line")
-                findings.fail(check, f"mode {name}: the hand-off SDC gives the {kind} '{entry}', which "
-                                     f"sign-off's SDC ({', '.join(labels)}) does not hold")
-    findings.summary(check, f"{copy.name} compared with {source.relative_to(ROOT) if source.is_relative_to(ROOT) else source}"
-                           f", the inputs of {report} and {compared} of sign-off's mode SDCs")
+            written, mine = mine
+            theirs = theirs[1]
+            sessions += 2
+            libraries.update(mine["libraries"])
+            label = f"mode {name} {corner}"
+            for warning in mine["warnings"]:
+                findings.fail(check, f"{label}: sta on {sdc.name}: {warning}")
+            for warning in theirs["warnings"]:
+                findings.fail(check, f"{label}: sta on sign-off's effective.sdc: {warning}")
+            if mine["unread"] or theirs["unread"]:
+                findings.fail(check, f"{label}: sta could not read {sdc.name if mine['unread'] else 'effective.sdc'}: "
+                                     f"{mine['unread'] or theirs['unread']}")
+                continue
+            ours[corner] = {units: sdc_entries(path) for units, path in written.items()}
+
+            # clocks
+            def clock_text(entry):
+                return f"{entry[0]:g} ps at {entry[1] or 'no port'}" if entry else "missing"
+
+            for clock in sorted(set(mine["clocks"]) | set(theirs["clocks"])):
+                have, want = mine["clocks"].get(clock), theirs["clocks"].get(clock)
+                if have is None or want is None or abs(have[0] - want[0]) > 1e-3 or have[1] != want[1]:
+                    findings.fail(check, f"{label}: clock {clock} is {clock_text(have)} with the hand-off SDC, "
+                                         f"{clock_text(want)} with sign-off's")
+
+            # worst slack
+            figures_text = []
+            for side, role in (("max", "setup"), ("min", "hold")):
+                have, want = mine["slack"].get(side), theirs["slack"].get(side)
+                if have is None or want is None:
+                    findings.fail(check, f"{label}: no worst {role} slack in sta")
+                    continue
+                if abs(have - want) > SLACK_TOLERANCE_PS:
+                    findings.fail(check, f"{label}: worst {role} slack {have:.1f} ps with the hand-off SDC, {want:.1f} ps "
+                                         f"with sign-off's ({have - want:+.1f} ps, {SLACK_TOLERANCE_PS:g} allowed)")
+                figure = figures.get(f"{role}_slack_{name}_{corner}_ns")
+                reported = f", sign-off reported {figure * 1000:.1f}" if isinstance(figure, (int, float)) else ""
+                figures_text.append(f"{role} {have:.1f} ps against {want:.1f}{reported}")
+            findings.note(check, f"{label}: worst " + "; ".join(figures_text))
+
+        # reference registers
+        if sdc.is_file():
+            mine = reference_registers(sdc)
+            for clock, pins in sorted(mine.items()):
+                theirs = []
+                for corner in corners[name]:
+                    theirs += [f"{pin} ({corner})" for pin in
+                               reference_registers(signoff / "timing" / name / corner / "effective.sdc").get(clock, [])]
+                findings.note(check, f"mode {name}: port delays of {clock} count from {', '.join(sorted(pins))}; "
+                                     f"sign-off's from {', '.join(theirs) or 'no register'}")
+
+        # lines against sign-off's SDCs
+        if not ours:
+            continue
+        missing, extra = {}, {}
+        for path, units, label in held[name]:
+            corner = path.parent.name if path.parent.name in ours else next(iter(ours))
+            theirs = sdc_entries(path)
+            for entry in theirs.keys() - ours[corner][units].keys():
+                missing.setdefault(entry, []).append(label)
+            for entry in ours[corner][units].keys() - theirs.keys():
+                extra.setdefault(entry, []).append(label)
+            compared += 1
+        for entry, labels in sorted(missing.items()):
+            kind = KINDS.get(entry.split()[0], "line")
+            findings.fail(check, f"mode {name}: sign-off's SDC ({', '.join(labels)}) holds the {kind} "
+                                 f"'{entry}', which the hand-off SDC does not give")
+        for entry, labels in sorted(extra.items()):
+            kind = KINDS.get(entry.split()[0], "line")
+            findings.fail(check, f"mode {name}: the hand-off SDC gives the {kind} '{entry}', which "
+                                 f"sign-off's SDC ({', '.join(labels)}) does not hold")
+    copied = sorted(path for path in libraries if path.startswith(str(copies.resolve())))
+    findings.note(check, f"{len(copied)} of the libraries read are sign-off's copies under {copies}")
+    findings.summary(check, f"{len(sdcs)} mode SDCs read by plain sta in {sessions} sessions with sign-off's own, "
+                            f"{compared} of sign-off's SDCs compared line by line, worst slack within "
+                            f"{SLACK_TOLERANCE_PS:g} ps")
 
 
 # MAIN
@@ -1159,7 +1322,9 @@ def main():
     parser.add_argument("--tile-dir", type=Path, default=Path("build/ola_tile"),
                         help="the tile views that the top's views were written with")
     parser.add_argument("--signoff", type=Path, help="sign-off output folder (build/signoff_tile or build/signoff_top)")
-    parser.add_argument("--constraints", type=Path, help="the SDC that is handed off (constraints/LEVEL.sdc)")
+    parser.add_argument("--constraints", type=Path,
+                        help="the SDC that the views and the mode SDCs are written from (constraints/LEVEL.sdc)")
+    parser.add_argument("--config", type=Path, help="the level's sign-off configuration (signoff/LEVEL.toml)")
     parser.add_argument("--scratch", type=Path, help="folder for the tools' scripts and logs (build/handoff_check/LEVEL)")
     parser.add_argument("--only", help="comma-separated checks: pins, liberty, sdc")
     parser.add_argument("--corners", default="slow,fast", help="Liberty corners (slow,fast)")
@@ -1171,6 +1336,7 @@ def main():
     build = args.build or Path("build") / level
     signoff = args.signoff or Path("build") / {"ola_tile": "signoff_tile", "ola_top": "signoff_top"}[level]
     constraints = args.constraints or ROOT / "constraints" / f"{level}.sdc"
+    config = args.config or ROOT / "signoff" / f"{level}.toml"
     scratch = (args.scratch or Path("build/handoff_check") / level).resolve()
     checks = args.only.split(",") if args.only else CHECKS[level]
     corners = args.corners.split(",")
@@ -1191,9 +1357,9 @@ def main():
         for corner in corners:
             if corner in KITS:
                 tasks.append((f"liberty {corner}", lambda corner=corner: check_liberty(
-                    level, corner, handoff, args.tile_dir, scratch, findings)))
+                    level, corner, handoff, constraints, config, args.tile_dir, scratch, findings)))
     if "sdc" in checks:
-        tasks.append(("sdc", lambda: check_sdc(level, handoff, constraints, signoff, args.tile_dir, scratch,
+        tasks.append(("sdc", lambda: check_sdc(level, handoff, constraints, signoff, config, args.tile_dir, scratch,
                                                findings)))
     (scratch / "pins").mkdir(exist_ok=True)
     global tool_slots

@@ -3,7 +3,6 @@ source $root_dir/flow/common/platform.tcl
 
 set design ola_top
 set block ola_tile
-set copies 8
 set mode $::env(SIGNOFF_MODE)
 set corner $::env(FLAT_CORNER)
 set session ${mode}_$corner
@@ -25,6 +24,20 @@ foreach name [list $top_netlist $top_spef $block_netlist $block_spef $sdc_file {
     error "flat: missing $name"
   }
 }
+
+# The top holds one tile copy for each kernel term, as many as the package's TERMS.
+set package $::env(FLAT_PACKAGE)
+if {![file isfile $package]} {
+  error "flat: missing $package"
+}
+set stream [open $package]
+set found [regexp {localparam\s+int\s+TERMS\s*=\s*(\d+)\s*;} [read $stream] -> copies]
+close $stream
+if {!$found} {
+  error "flat: $package sets no TERMS"
+}
+puts "flat: $session expects $copies copies of $block (TERMS in $package)"
+
 dict for {level database} $databases {
   set stamp $handoff_dir/$level/6_final.sha256
   foreach name [list $stamp $handoff_dir/$level/manifest.txt] {
@@ -92,7 +105,7 @@ foreach instance [get_cells -filter "ref_name == $block" *] {
 set tiles [lsort -dictionary $tiles]
 puts "flat: $session copies of $block: [join $tiles]"
 if {[llength $tiles] != $copies} {
-  error "flat: $design holds [llength $tiles] copies of $block, not $copies"
+  error "flat: $design holds [llength $tiles] copies of $block, not $copies (TERMS in $package)"
 }
 
 # PARASITICS

@@ -5,15 +5,6 @@ import re
 import sys
 from pathlib import Path
 
-VARIABLES = {
-    "SIGNOFF_MODE": "func (the default: functional periods, scan_en held at 0) or shift (every clock "
-                    "at 5,000 ps, scan_en held at 1). Set it for each mode.",
-    "OLA_SCAN_FREE": "1 only in the block's own flow, which leaves scan_en free with its paths at six "
-                     "cycles. Leave it unset for chip timing.",
-    "OLA_NO_DRIVERS": "1 only to write timing views, which must not carry an input driver's delay. "
-                      "Leave it unset for chip timing.",
-}
-
 # VIEWS
 # Each view with its meaning and a pattern that its text must hold.
 FILES = [
@@ -27,13 +18,26 @@ FILES = [
     ("{level}_physical.v", "netlist with every cell and the supply connections, for LVS", r"^module {level}\b"),
     ("{level}.spef", "parasitics extracted with the platform's rules (one set for every corner)",
      r'^\*DESIGN "{level}"$'),
-    ("{level}.sdc", "constraints, a copy of constraints/{level}.sdc", r"^create_clock "),
 ]
 TILE_FILES = [
     ("slices.tcl", "slice placement script, a copy of flow/ola_tile/slices.tcl (it runs in the "
      "flow, after flow/common/setup.tcl and flow/ola_tile/setup.tcl)", r"^load_stage 2_floorplan$"),
 ]
 GDS_HEADER = b"\x00\x06\x00\x02"
+NOT_PLAIN = re.compile(r"^\s*source\b|::env|\$|mean_arrival|/opt/signoff")
+REFERENCE = re.compile(r"-clock \[get_clocks \{?([^}\s\]]+)\}?\].*-reference_pin \[get_pins (?:\{([^}]+)\}|(\S+?))\]")
+
+
+# The clock periods and held inputs of a written SDC, as the manifest states them.
+def mode_text(path):
+    if not path.is_file():
+        return "missing"
+    text = path.read_text()
+    clocks = [f"{name} at {float(period):g} ps"
+              for name, period in re.findall(r"^create_clock -name (\S+) -period ([\d.]+)", text, re.MULTILINE)]
+    held = [f"{port} held at {value}" for value, port in
+            re.findall(r"^set_case_analysis (\S+) \[get_ports \{?([^}\]]+)\}?\]", text, re.MULTILINE)]
+    return ", ".join(clocks + held)
 
 
 def check(path, pattern, level):
@@ -49,31 +53,43 @@ def check(path, pattern, level):
 
 
 def main():
-    level, build_dir, handoff_dir = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3])
-
-    # SDC VARIABLES
-    sdc = Path("constraints") / f"{level}.sdc"
-    names = sorted(set(re.findall(r"::env\((\w+)\)", sdc.read_text())))
-    unknown = [name for name in names if name not in VARIABLES]
-    if unknown:
-        sys.exit(f"handoff: {sdc} reads {', '.join(unknown)}, which the manifest does not describe")
+    level, build_dir, handoff_dir, modes = sys.argv[1], Path(sys.argv[2]), Path(sys.argv[3]), sys.argv[4:]
+    if not modes:
+        sys.exit("handoff: no mode is given for the SDCs")
 
     # FILES
     source = (handoff_dir / "6_final.sha256").read_text().split()[0]
     lines = [f"Hand-off views of {level}, from {build_dir / '6_final.odb'} (sha256 {source}).", ""]
     files = FILES + (TILE_FILES if level == "ola_tile" else [])
+    files += [(f"{{level}}_{mode}.sdc", f"constraints of mode {mode} ({mode_text(handoff_dir / f'{level}_{mode}.sdc')})",
+               r"^create_clock ") for mode in modes]
     for pattern, meaning, content in files:
         path = handoff_dir / pattern.format(level=level)
         check(path, content, level)
         digest = hashlib.sha256(path.read_bytes()).hexdigest()
         lines.append(f"{path.name:20} {digest}  {meaning.format(level=level)}")
 
-    lines += ["", f"{level}.sdc reads these environment variables:"]
-    lines += [f"  {name}: {VARIABLES[name]}" for name in names]
+    # SDC BY MODE
+    references = {}
+    for mode in modes:
+        path = handoff_dir / f"{level}_{mode}.sdc"
+        for number, line in enumerate(path.read_text().splitlines(), 1):
+            if NOT_PLAIN.search(line):
+                sys.exit(f"handoff: {path} line {number} is not plain SDC: {line.strip()}")
+            match = REFERENCE.search(line)
+            if match:
+                references.setdefault(match.group(1), set()).add(match.group(2) or match.group(3))
+    if not references:
+        sys.exit(f"handoff: no port delay of the {level} SDCs names a reference register")
     lines += [
         "",
-        f"{level}.sdc sources /opt/signoff/sdc.tcl, which sets each port delay against the mean clock",
-        "arrival at the registers once the clock tree is built (set ::clock_tree_built 1 before it).",
+        f"Each SDC is plain SDC in ps and fF, written by write_sdc after the clock tree from",
+        f"constraints/{level}.sdc as sign-off reads it, and needs no environment variable or helper script.",
+        "The clocks are propagated, and every port delay counts from the clock pin of the register whose",
+        "arrival lies nearest the mean over the level's registers (macros aside) at SS and FF:",
+    ]
+    lines += [f"  {clock}: {', '.join(sorted(pins))}" for clock, pins in sorted(references.items())]
+    lines += [
         "",
         "The timing models are written as the block's own flow times it: the functional periods with",
         "scan_en free, one corner a session, with the source latency set to 0 and no input driver.",

@@ -26,7 +26,11 @@ STYLE = [
     ("DIE", 0xffffff, 0x203040, 1),
     ("M4.PIN", 0xd02020, 0xd02020, 0),
     ("M5.PIN", 0xd02020, 0xd02020, 0),
+    ("MARK", 0xe000c0, 0xe000c0, 0),
 ]
+
+# Marked cells (an ECO's) are drawn at least this wide in um, so that single cells show.
+MARK_SIZE = 2.0
 
 # The DEF doesn't tell a fixed cell from a placed one, so the boxes of the pre-placed standard cells
 # other than taps (the tile's slice registers) are listed beside it.
@@ -44,26 +48,44 @@ foreach inst [$block getInsts] {
   }
 }
 close $channel
+set channel [open $::env(PICTURE_MARKED) w]
+if {$::env(PICTURE_MARK) ne ""} {
+  set names [open $::env(PICTURE_MARK)]
+  while {[gets $names name] >= 0} {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "layout picture: $name is not in the database"
+    }
+    set box [$inst getBBox]
+    puts $channel [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / $dbu}}]
+  }
+  close $names
+}
+close $channel
 """
 
 
-def write_def(odb, folder):
+def write_def(odb, folder, mark):
     script = os.path.join(folder, "def.tcl")
     def_file = os.path.join(folder, "layout.def")
     fixed_file = os.path.join(folder, "fixed.txt")
+    marked_file = os.path.join(folder, "marked.txt")
     with open(script, "w") as handle:
         handle.write(DEF_TCL)
-    env = dict(os.environ, PICTURE_ODB=odb, PICTURE_DEF=def_file, PICTURE_FIXED=fixed_file)
+    env = dict(os.environ, PICTURE_ODB=odb, PICTURE_DEF=def_file, PICTURE_FIXED=fixed_file,
+               PICTURE_MARK=mark or "", PICTURE_MARKED=marked_file)
     result = subprocess.run(["openroad", "-no_init", "-no_splash", "-exit", script],
                             env=env, capture_output=True, text=True)
     if result.returncode != 0 or not os.path.exists(def_file) or not os.path.exists(fixed_file):
         sys.exit("openroad could not write a DEF of %s:\n%s" % (odb, result.stdout[-2000:] + result.stderr[-2000:]))
     with open(fixed_file) as handle:
         fixed = [[float(value) for value in line.split()] for line in handle if line.strip()]
-    return def_file, fixed
+    with open(marked_file) as handle:
+        marked = [[float(value) for value in line.split()] for line in handle if line.strip()]
+    return def_file, fixed, marked
 
 
-def render(def_file, fixed, lefs, png, size):
+def render(def_file, fixed, marked, lefs, png, size):
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
     config.lef_files = lefs
@@ -105,6 +127,13 @@ def render(def_file, fixed, lefs, png, size):
         for box in fixed:
             top.shapes(layer).insert(db.DBox(*box))
         sources["FIXED"] = "FIXED 1001/0"
+    if marked:
+        layer = layout.layer(db.LayerInfo(1002, 0, "MARK"))
+        for x0, y0, x1, y1 in marked:
+            grow_x = max(0.0, MARK_SIZE - (x1 - x0)) / 2
+            grow_y = max(0.0, MARK_SIZE - (y1 - y0)) / 2
+            top.shapes(layer).insert(db.DBox(x0 - grow_x, y0 - grow_y, x1 + grow_x, y1 + grow_y))
+        sources["MARK"] = "MARK 1002/0"
 
     for name, fill, frame, pattern in STYLE:
         if name not in sources:
@@ -131,14 +160,17 @@ def main():
     parser.add_argument("png")
     parser.add_argument("--lef", action="append", default=[], help="LEF of a hardened block in the design")
     parser.add_argument("--size", type=int, default=800, help="longer side in pixels")
+    parser.add_argument("--mark", help="file of instance names to mark, one a line")
     args = parser.parse_args()
     lefs = [os.path.join(PLATFORM_LEF, name) for name in KIT_LEFS] + [os.path.abspath(path) for path in args.lef]
-    for path in [args.odb] + lefs:
+    for path in [args.odb] + lefs + ([args.mark] if args.mark else []):
         if not os.path.exists(path):
             sys.exit("layout picture: %s does not exist" % path)
     with tempfile.TemporaryDirectory() as folder:
-        def_file, fixed = write_def(os.path.abspath(args.odb), folder)
-        render(def_file, fixed, lefs, args.png, args.size)
+        def_file, fixed, marked = write_def(os.path.abspath(args.odb), folder, args.mark and os.path.abspath(args.mark))
+        if args.mark and not marked:
+            sys.exit("layout picture: %s marks no cell" % args.mark)
+        render(def_file, fixed, marked, lefs, args.png, args.size)
 
 
 if __name__ == "__main__":

@@ -503,6 +503,87 @@ class Design:
         return problems, samplers
 
 
+# CHAIN REPORTS
+# The flow and the ECO write each level's chains to reports/scan_chains.txt as they stitch them: a
+# header "chain scan_in[k] scan_out[k] ELEMENTS" and one line for each element in scan order, a
+# flip-flop or a tile's segment "INSTANCE {scan_in[j]} {scan_out[j]}".
+def read_chain_report(path):
+    if not path.is_file():
+        raise ScanError(f"missing chain report {path}")
+    chains = {}
+    current = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        header = re.match(r"^chain scan_in\[(\d+)\] scan_out\[(\d+)\] (\d+)$", line)
+        element = re.match(r"^  (\S+)\s*(.*)$", line)
+        if header and header.group(1) == header.group(2):
+            current = chains.setdefault(int(header.group(1)), {"count": int(header.group(3)), "elements": []})
+        elif element and current is not None:
+            name = element.group(1).replace("\\", "")
+            rest = element.group(2).replace("{", "").replace("}", "").split()
+            segment = re.fullmatch(r"scan_in\[(\d+)\]", rest[0]) if rest else None
+            if rest and not segment:
+                raise ScanError(f"{path} line {number}: unparsed element {line.strip()!r}")
+            current["elements"].append((name, int(segment.group(1))) if segment else name)
+        elif line.strip():
+            raise ScanError(f"{path} line {number}: unparsed line {line.strip()!r}")
+    if not chains:
+        raise ScanError(f"{path} holds no chain")
+    for index, chain in chains.items():
+        if len(chain["elements"]) != chain["count"]:
+            raise ScanError(f"{path}: chain {index} lists {len(chain['elements'])} elements under a count of "
+                            f"{chain['count']}")
+    return chains
+
+
+# The length of each chain that the reports give: its flip-flops and the lengths of the tile chains
+# that it passes through.
+def expected_lengths(report, tile_report):
+    lengths = {}
+    for index, chain in report.items():
+        length = 0
+        for element in chain["elements"]:
+            if isinstance(element, tuple):
+                if tile_report is None or element[1] not in tile_report:
+                    raise ScanError(f"chain {index} passes through {element[0]} chain {element[1]}, "
+                                    f"which no tile chain report gives")
+                length += tile_report[element[1]]["count"]
+            else:
+                length += 1
+        lengths[index] = length
+    return lengths
+
+
+def normalized(element):
+    if isinstance(element, tuple):
+        return (element[0].replace("\\", ""), element[1])
+    return element.replace("\\", "")
+
+
+# Each traced chain against the report: the same chains, each with its elements in the same order.
+def compare_chains(design, report, lengths):
+    problems = []
+    for index in sorted(set(design.chains) | set(report)):
+        if index not in report:
+            problems.append(f"chain {index} is traced, but the chain report has no chain {index}")
+            continue
+        if index not in design.chains:
+            problems.append(f"the chain report gives chain {index}, which the netlist has no scan_in for")
+            continue
+        traced = [normalized(element) for element in design.chains[index].elements]
+        listed = report[index]["elements"]
+        if traced != listed:
+            first = next((position for position, pair in enumerate(zip(traced, listed)) if pair[0] != pair[1]),
+                         min(len(traced), len(listed)))
+            seen = traced[first] if first < len(traced) else "its end"
+            wanted = listed[first] if first < len(listed) else "its end"
+            problems.append(f"chain {index} differs from the chain report at element {first}: traced {seen}, "
+                            f"listed {wanted}")
+        if design.chains[index].length != lengths[index]:
+            problems.append(f"chain {index} traces {design.chains[index].length} flip-flops, the chain reports give "
+                            f"{lengths[index]}")
+    return problems
+
+
 # MODELS
 def library_files(flavours):
     base = Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7" / "lib" / "NLDM"
@@ -517,7 +598,16 @@ def library_files(flavours):
     return files
 
 
-def build_models(out, modules):
+def model_files(sources_dir, masters):
+    files = [sources_dir / "sim" / f"{ICG_MODEL}.v"]
+    files += [sources_dir / "sim" / name for name in SRAM_MODELS if Path(name).stem in masters]
+    for path in files:
+        if not path.is_file():
+            raise ScanError(f"missing model {path}")
+    return files
+
+
+def build_models(out, modules, sources_dir):
     masters = {}
     for module in modules.values():
         for name, (master, pins) in module.instances.items():
@@ -532,11 +622,7 @@ def build_models(out, modules):
     done = run(["yosys", "-q", "-p", f"{script}; write_verilog -noattr {cells}"], out / "cells.log", 600)
     if done.returncode or not cells.exists():
         raise ScanError(f"yosys did not write the cell models, see {out / 'cells.log'}")
-    sources = [cells, ROOT / "sim" / f"{ICG_MODEL}.v"]
-    sources += [ROOT / "sim" / name for name in SRAM_MODELS if Path(name).stem in masters]
-    for path in sources:
-        if not path.is_file():
-            raise ScanError(f"missing model {path}")
+    sources = [cells] + model_files(sources_dir, masters)
     directions = {}
     for path in sources:
         directions.update(port_directions(path))
@@ -656,6 +742,15 @@ def judge(chain, stream, outputs):
 
 
 # FLOW
+# Paths are kept as given, since build/ may be a link, and shown from the checkout.
+def absolute(path):
+    return Path(os.path.abspath(path))
+
+
+def shown(path):
+    return os.path.relpath(path, ROOT) if absolute(path).is_relative_to(ROOT) else str(path)
+
+
 def latest(folder):
     for stage in STAGES:
         path = folder / f"{stage}.odb"
@@ -697,12 +792,12 @@ def report(design, samplers, problems, results, out):
     return rows
 
 
-def check_level(name, netlists, out, seed, expected=None):
+def check_level(name, netlists, out, seed, sources_dir, expected=None):
     started = time.monotonic()
     modules = {}
     for path in netlists:
         modules.update(read_netlist(path))
-    sources, directions = build_models(out, modules)
+    sources, directions = build_models(out, modules, sources_dir)
     top = modules[name]
     tile = modules.get("ola_tile") if name != "ola_tile" else None
     design = Design(top, tile, directions)
@@ -723,6 +818,12 @@ def main():
     parser.add_argument("level", choices=["ola_tile", "ola_top"])
     parser.add_argument("--odb", type=Path, help="database of the level (default: its latest stage)")
     parser.add_argument("--tile-odb", type=Path, help="tile database for the top (default: its latest stage)")
+    parser.add_argument("--chains", type=Path,
+                        help="the level's chain report (default: reports/scan_chains.txt beside its database)")
+    parser.add_argument("--tile-chains", type=Path,
+                        help="the tile's chain report, for the top (default: reports/scan_chains.txt beside its database)")
+    parser.add_argument("--sources", type=Path, default=ROOT,
+                        help="folder whose sim/ holds the SRAM and clock gate models (default: the checkout)")
     parser.add_argument("--out", type=Path, default=ROOT / "build" / "scan_sim")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--self-test", action="store_true",
@@ -736,18 +837,31 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     try:
         started = time.monotonic()
-        odb = (options.odb or latest(ROOT / "build" / options.level)).resolve()
+        odb = absolute(options.odb or latest(ROOT / "build" / options.level))
         netlists = [out / f"{options.level}.v"]
         write_netlist(odb, netlists[0], out)
-        print(f"{options.level}: {odb}")
+        print(f"{options.level}: {shown(odb)}")
+        chains_path = absolute(options.chains or odb.parent / "reports" / "scan_chains.txt")
+        tile_chains_path = None
         if options.level == "ola_top":
-            tile_odb = (options.tile_odb or latest(ROOT / "build" / "ola_tile")).resolve()
+            tile_odb = absolute(options.tile_odb or latest(ROOT / "build" / "ola_tile"))
             netlists.append(out / "ola_tile.v")
             write_netlist(tile_odb, netlists[1], out)
-            print(f"ola_tile: {tile_odb}")
+            print(f"ola_tile: {shown(tile_odb)}")
+            tile_chains_path = absolute(options.tile_chains or tile_odb.parent / "reports" / "scan_chains.txt")
         written = time.monotonic() - started
 
-        design, problems, samplers, results, times = check_level(options.level, netlists, out, options.seed)
+        # Expected chains
+        listed = read_chain_report(chains_path)
+        tile_listed = read_chain_report(tile_chains_path) if tile_chains_path else None
+        lengths = expected_lengths(listed, tile_listed)
+        print(f"expected: {len(listed)} chains, {sum(lengths.values())} flip-flops, read from {shown(chains_path)}"
+              + (f" and {shown(tile_chains_path)}" if tile_chains_path else ""))
+        print("expected lengths: " + ", ".join(f"{index}: {length}" for index, length in sorted(lengths.items())))
+
+        design, problems, samplers, results, times = check_level(options.level, netlists, out, options.seed,
+                                                                 options.sources.resolve())
+        problems += compare_chains(design, listed, lengths)
         for row in report(design, samplers, problems, results, out):
             print(row)
         print(f"time: netlist {written:.0f} s, models and trace {times[0]:.0f} s, "
@@ -758,17 +872,43 @@ def main():
         print(f"SCAN {verdict} {options.level}: {len(design.chains)} chains, {flops} flip-flops")
 
         if options.self_test:
-            failed |= self_test(options, out, netlists, design)
+            failed |= self_test(options, out, netlists, design, listed, lengths)
     except ScanError as error:
         print(f"SCAN FAIL {options.level}: {error}")
         return 1
     return 1 if failed else 0
 
 
-def self_test(options, out, netlists, design):
+def self_test(options, out, netlists, design, listed, lengths):
     folder = out / "self_test"
     folder.mkdir(exist_ok=True)
     index = 1 if 1 in design.chains else min(design.chains)
+
+    # A chain report with one flip-flop moved to the next chain
+    moved = {number: {"count": chain["count"], "elements": list(chain["elements"])} for number, chain in listed.items()}
+    following = min((number for number in moved if number > index), default=None)
+    flop = next((element for element in moved[index]["elements"] if isinstance(element, str)), None)
+    if following is None or flop is None:
+        print("SCAN FAIL self-test: no flip-flop to move between chains of the report")
+        return True
+    moved[index]["elements"].remove(flop)
+    moved[following]["elements"].insert(0, flop)
+    flagged = sorted({int(re.match(r"chain (\d+)", problem).group(1))
+                      for problem in compare_chains(design, moved, {**lengths, index: lengths[index] - 1,
+                                                                     following: lengths[following] + 1})})
+    print(f"self-test, {flop} moved from chain {index} to chain {following} in the chain report: flags chains {flagged}")
+    if flagged != [index, following]:
+        print("SCAN SELF-TEST FAIL: the moved flip-flop was not caught in its two chains alone")
+        return True
+
+    # A sources folder without the models
+    try:
+        model_files(folder / "no_sources", set())
+        print("SCAN SELF-TEST FAIL: a sources folder without models was accepted")
+        return True
+    except ScanError as error:
+        print(f"self-test, sources without models: {error}")
+
     own = [element for element in design.chains[index].elements if isinstance(element, str)]
     if not own:
         print("SCAN FAIL self-test: the chain has no flip-flop of this level to break")
@@ -776,7 +916,8 @@ def self_test(options, out, netlists, design):
     flop = own[len(own) // 2]
     broken = [folder / netlists[0].name] + netlists[1:]
     broken[0].write_text(break_chain(netlists[0].read_text(), flop))
-    copy, _, _, results, _ = check_level(options.level, broken, folder, options.seed, design.chains)
+    copy, _, _, results, _ = check_level(options.level, broken, folder, options.seed, options.sources.resolve(),
+                                         design.chains)
     traced = [i for i, chain in copy.chains.items() if chain.problems]
     simulated = [i for i, result in results.items() if result]
     print(f"self-test, {flop} SI tied low: trace flags chains {traced}, simulation flags chains {simulated} "

@@ -22,7 +22,7 @@ def copy_handoff(source, target, level, replaced):
     for name in replaced:
         if not (source / name).is_file():
             raise RuntimeError(f"{source / name} is missing, so its bad copy can't be made")
-    return (source / f"{level}.lef"), (source / f"{level}_slow.lib"), (source / f"{level}.sdc")
+    return (source / f"{level}.lef"), (source / f"{level}_slow.lib"), source
 
 
 def pin_block(text, name):
@@ -47,7 +47,7 @@ def pin_edge(handoff, out):
     body = block.group(1).replace(rect.group(0), moved)
     (out / "ola_top.lef").write_text(text[:block.start(1)] + body + text[block.end(1):])
     return [r"^pins: FAIL rin_valid: LEF pin on the north edge, floorplan\.tcl puts the raster pins on the west edge$",
-            r"^pins: FAIL rin_valid: LEF pin M4 \(120 235\.248 120\.024 235\.44\), no M4\.PIN shape there in the GDS"]
+            r"^pins: FAIL rin_valid: LEF pin M4 \(120 235\.248 120\.024 235\.44\), no M4\.PIN shape there in the GDS"], []
 
 
 # PIN ON ANOTHER LAYER
@@ -61,7 +61,7 @@ def pin_layer(handoff, out):
     (out / "ola_top.lef").write_text(text[:block.start(1)] + body + text[block.end(1):])
     return [r"^pins: FAIL iout_valid: LEF pin on M5, floorplan\.tcl puts the intensity pins on M4$",
             r"^pins: FAIL iout_valid: LEF pin M5 \(.*\), no M5\.PIN shape there in the GDS",
-            r"^pins: FAIL iout_valid: LEF pin M5 \(.*\), the database holds M4 "]
+            r"^pins: FAIL iout_valid: LEF pin M5 \(.*\), the database holds M4 "], []
 
 
 # LIBERTY ARC MOVED
@@ -78,35 +78,60 @@ def liberty_arc(handoff, out):
     value = float(arc.group(1)) + ARC_CHANGE_PS
     start, end = pin.start(1) + arc.start(1), pin.start(1) + arc.end(1)
     (out / "ola_tile_slow.lib").write_text(text[:start] + f"{value:.5f}" + text[end:])
-    return [rf"^liberty slow: FAIL coef_valid setup_rising clk rise: {value:.1f} ps in ola_tile_slow\.lib, "]
+    return [rf"^liberty slow: FAIL coef_valid setup_rising clk rise: {value:.1f} ps in ola_tile_slow\.lib, "], []
 
 
-# SDC LINE LEFT OUT
-# The maximum output delay of the term bus is dropped. In sdc_copy only the hand-off copy lacks it,
-# and in sdc_mode the source as well, so that sign-off's mode SDCs alone still hold it.
-def sdc_without_term_delay(handoff, out):
-    _, _, sdc = copy_handoff(handoff, out, "ola_tile", {"ola_tile.sdc"})
-    lines = sdc.read_text().splitlines(keepends=True)
-    wanted = [line for line in lines if line.startswith("set_output_delay") and "-max" in line and "term_valid" in line]
-    if len(wanted) != 1:
-        raise RuntimeError("the tile's SDC holds no single maximum output delay of term_valid")
-    (out / "ola_tile.sdc").write_text("".join(line for line in lines if line is not wanted[0]))
-    return out / "ola_tile.sdc"
+# SDC CASES
+# Each breaks one of the tile's mode SDCs: a port budget left out, the old SDC that sources sign-off's
+# helper, and the shift clock at 4,000 ps, which moves every worst setup slack of the mode.
+def replace_sdc(handoff, out, mode, change):
+    _, _, source = copy_handoff(handoff, out, "ola_tile", {f"ola_tile_{mode}.sdc"})
+    text = (source / f"ola_tile_{mode}.sdc").read_text()
+    changed = change(text)
+    if changed == text:
+        raise RuntimeError(f"the change left ola_tile_{mode}.sdc as it was")
+    (out / f"ola_tile_{mode}.sdc").write_text(changed)
 
 
-def sdc_copy(handoff, out):
-    sdc_without_term_delay(handoff, out)
-    return [r"^sdc: FAIL \S+/ola_tile\.sdc differs from \S+/constraints/ola_tile\.sdc "
-            r"\(first difference: \+?-set_output_delay .*term_valid",
-            r"^sdc: FAIL sign-off read a constraints/ola_tile\.sdc with sha256 "]
-
-
-def sdc_mode(handoff, out):
-    sdc_without_term_delay(handoff, out)
+def sdc_budget(handoff, out):
+    def drop(text):
+        lines = text.splitlines(keepends=True)
+        wanted = [line for line in lines if line.startswith("set_output_delay") and "-max" in line
+                  and "{term_valid}" in line]
+        if len(wanted) != 1:
+            raise RuntimeError("the tile's func SDC holds no single maximum output delay of term_valid")
+        return "".join(line for line in lines if line is not wanted[0])
+    replace_sdc(handoff, out, "func", drop)
     return [r"^sdc: FAIL mode func: sign-off's SDC \([^)]*\bSS\b[^)]*\) holds the output delay 'set_output_delay 0\.356000 "
-            r"-clock \[get_clocks \{clk\}\] .*-max \[get_ports \{term_valid\}\]', which the hand-off SDC does not give",
-            r"^sdc: FAIL mode shift: sign-off's SDC \([^)]*\bSS\b[^)]*\) holds the output delay 'set_output_delay 2\.000000 "
-            r"-clock \[get_clocks \{clk\}\] .*-max \[get_ports \{term_data\[0\]\}\]'"]
+            r"-clock \[get_clocks \{clk\}\] .*-max \[get_ports \{term_valid\}\]', which the hand-off SDC does not give"], []
+
+
+def sdc_helper(handoff, out):
+    replace_sdc(handoff, out, "func", lambda text: (ROOT / "constraints/ola_tile.sdc").read_text())
+    return [r"^sdc: FAIL mode func: ola_tile_func\.sdc is not plain SDC \(line \d+: source /opt/signoff/sdc\.tcl\)$",
+            r"^sdc: FAIL mode func: ola_tile_func\.sdc is not plain SDC \(line \d+: .*::env\(SIGNOFF_MODE\)"], []
+
+
+def sdc_period(handoff, out):
+    replace_sdc(handoff, out, "shift", lambda text: text.replace("-period 5000.000000", "-period 4000.000000"))
+    return [r"^sdc: FAIL mode shift SS: worst setup slack \d+\.\d ps with the hand-off SDC, \d+\.\d ps with sign-off's "
+            r"\(-\d+\.\d ps, 3 allowed\)$",
+            r"^sdc: FAIL mode shift FF: clock clk is 4000 ps at clk with the hand-off SDC, 5000 ps at clk with sign-off's$"], []
+
+
+# CONFIGURATION WITHOUT A MODE
+# The check takes the modes from --config, here a copy of the tile's without the shift mode.
+def sdc_config(handoff, out):
+    copy_handoff(handoff, out, "ola_tile", set())
+    text = (ROOT / "signoff/ola_tile.toml").read_text()
+    block = re.search(r'^\[\[mode\]\]\nname = "shift"\n.*?\n\n', text, re.MULTILINE | re.DOTALL)
+    if not block:
+        raise RuntimeError("signoff/ola_tile.toml holds no mode shift")
+    config = out / "ola_tile.toml"
+    config.write_text(text[:block.start()] + text[block.end():])
+    return [r"^sdc: FAIL ola_tile_shift\.sdc is in the hand-off, but ola_tile\.toml names no mode for it$",
+            r"^sdc: FAIL \S+/timing/shift/SS/effective\.sdc belongs to no mode of ola_tile\.toml$"], \
+        ["--config", str(config)]
 
 
 def run_check(level, handoff, folder, options, args):
@@ -121,12 +146,10 @@ def run_check(level, handoff, folder, options, args):
 def run_case(name, make, level, handoff, options, out, args):
     folder = out / name
     try:
-        patterns = make(handoff, folder)
+        patterns, extra = make(handoff, folder)
     except (RuntimeError, OSError, AttributeError) as error:
         return name, False, [f"the bad copy was not made: {error}"], []
-    if name == "sdc_mode":
-        options = options + ["--constraints", str(folder / "ola_tile.sdc")]
-    status, lines = run_check(level, folder, folder, options, args)
+    status, lines = run_check(level, folder, folder, options + extra, args)
     problems = []
     if status == 0:
         problems.append("the check passed")
@@ -174,8 +197,10 @@ def main():
         ("pin_edge", pin_edge, "ola_top", args.handoff / "ola_top", top),
         ("pin_layer", pin_layer, "ola_top", args.handoff / "ola_top", top),
         ("liberty_arc", liberty_arc, "ola_tile", args.handoff / "ola_tile", ["--only", "liberty", "--corners", "slow"]),
-        ("sdc_copy", sdc_copy, "ola_tile", args.handoff / "ola_tile", tile_sdc),
-        ("sdc_mode", sdc_mode, "ola_tile", args.handoff / "ola_tile", tile_sdc),
+        ("sdc_budget", sdc_budget, "ola_tile", args.handoff / "ola_tile", tile_sdc),
+        ("sdc_helper", sdc_helper, "ola_tile", args.handoff / "ola_tile", tile_sdc),
+        ("sdc_period", sdc_period, "ola_tile", args.handoff / "ola_tile", tile_sdc),
+        ("sdc_config", sdc_config, "ola_tile", args.handoff / "ola_tile", tile_sdc),
     ]
     failed = False
     expected = {"ola_tile": [], "ola_top": []}

@@ -24,7 +24,9 @@ Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that
 of both levels come from run closing-2: `make signoff` in one piece from a clean clone of commit
 eeac00b, 7,320 s, SIGN-OFF RUN PASS ([runs/top_closure.rst](runs/top_closure.rst), section Closing
 run). The tile's database there has the SHA-256 of its earlier runs (signoff-3, tile-r3). Figures that
-rest on the SRAMs' typical-only views are estimates.
+rest on the SRAMs' typical-only views are estimates. The Limit column holds the specification's limits.
+Where the specification sets none, an entry marked "own tolerance" is the project's own bar for its
+check and is not a limit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -36,7 +38,7 @@ rest on the SRAMs' typical-only views are estimates.
 | Tile DRC, LVS | clean | 0 judged markers, LVS pass | closing-2 |
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
 | Tile size | at most 32,000 cells (twice the planned 15,300) | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | closing-2 |
-| Tile views | arcs within 5 ps or 5% of sta | 366 arcs at SS and at FF, derates folded into the check arcs | `make tile-handoff-check` on closing-2 |
+| Tile views | own tolerance: arcs within 5 ps or 5% of sta | 366 arcs at SS and at FF, derates folded into the check arcs | `make tile-handoff-check` on closing-2 |
 | Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closing-2 |
 | Top setup at SS, 889 ps, OCV | >= 0 | +13.1 ps | closing-2 |
 | Top hold at FF | >= 0 | +5.0 ps | closing-2 |
