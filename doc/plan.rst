@@ -729,23 +729,22 @@ Zone count and clipped count
 Release 1.0 counts a zone in ``zones_done`` from ``zone_sent``, the cycle after its last beat left.
 In a zone that is not last, the held results of row 79 reach the add stage after that beat, so a count
 taken there would miss their clips. Release 1.1 marks the zone's last result (row 79, column 79, held or
-sent) with ``in_end``, carried as ``read_end`` and ``add_end``, and counts the zone (``zone_counted``)
-once both have happened:
+sent) with ``in_end``, carried as ``read_end`` and ``add_end``.
 
-- ``zone_sent``, or ``beats_waiting`` if the last beat left earlier, and
-- ``zone_added`` (``add_valid`` with ``add_end``), or ``results_waiting`` if the last result was added
-  earlier.
-
-``zone_clips`` (13 bits, for up to 6,400 results) counts the zone's clipped results at the add stage.
-When the last result is added, the zone's total moves to ``finished_clips`` and ``zone_clips`` starts
-again for the next zone. On the ``zone_counted`` edge ``zones_done`` steps by one and ``clipped`` adds
-the zone's total, ``finished_clips`` if the last result was added earlier and ``zone_clips_next`` if it
-is added in that cycle. Results of the next zone keep counting in ``zone_clips`` meanwhile, so they never
-join ``clipped`` ahead of their own zone. ``finished_clips`` holds at most one total: the feeder's credit
-lets no more than 16 beats wait in the output queue, so a zone is counted long before the next zone's
-last result is added. The core reset clears ``zone_clips``, ``finished_clips``, ``clipped`` and both
-waiting flags with ``zones_done``. ``STATUS[8]`` compares ``zones_done`` with the zones started, so it
-follows the new count.
+The clip flag of a result is registered after the add as ``result_clipped``, beside ``result_end`` for
+the zone's last result, because the add's carry (``total[16]``) is already the longest path of that
+stage: counted in the same cycle, the add, the zone count and the ``CLIPPED`` add took the ECO's first
+routed database to -298.5 ps at SS (run clip-1). ``zone_clips`` (13 bits, for up to 6,400 results)
+counts ``result_clipped``. On the edge after ``result_end`` the zone's total moves to
+``finished_clips``, ``results_waiting`` is set, and ``zone_clips`` starts again for the next zone. The
+zone is counted (``zone_counted``) once ``results_waiting`` is set and ``zone_sent`` is high, or
+``beats_waiting`` if the last beat left earlier. On that edge ``zones_done`` steps by one and
+``clipped`` adds ``finished_clips``, a register. Results of the next zone keep counting in
+``zone_clips`` meanwhile, so they never join ``clipped`` ahead of their own zone. ``finished_clips``
+holds at most one total: the feeder's credit lets no more than 16 beats wait in the output queue, so a
+zone is counted long before the next zone's last result is added. The core reset clears
+``zone_clips``, ``finished_clips``, ``clipped``, both flags and both waiting flags with ``zones_done``.
+``STATUS[8]`` compares ``zones_done`` with the zones started, so it follows the new count.
 
 ``ola_axi`` decodes the registers on address bits [4:2]. ``REG_ZONES`` and ``REG_CLIPPED`` are named
 cases, because ``ZONES`` was the decoder's default branch in release 1.0, and the default now answers

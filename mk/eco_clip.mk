@@ -79,6 +79,31 @@ clip-signoff: clip-gds
 	signoff run signoff/ola_top_clip.toml --out build/signoff_clip -j $(THREADS) > build/signoff_clip.log 2>&1; \
 	status=$$?; tail -n 40 build/signoff_clip.log; exit $$status
 
+# CLOCK ARRIVALS
+# Every sink of the clock nets that the ECO touched, before and after it, at SS and FF, each on its
+# own extracted parasitics.
+.PHONY: clip-clock-report
+CLIP_CLOCK = DESIGN=ola_top BUILD_DIR=$(CLIP_DIR)/clock_report THREADS=$(THREADS) TILE_DIR=$(TILE_DIR) \
+	REPORT_NETS=$(CLIP_DIR)/reports/eco_clock_nets.txt
+
+clip-clock-report:
+	mkdir -p $(CLIP_DIR)/clock_report
+	$(CLIP_CLOCK) REPORT_DB=$(TOP_DIR)/6_final.odb REPORT_SPEF=$(TOP_DIR)/6_final.spef \
+	  REPORT_OUT=$(CLIP_DIR)/clock_report/before.tsv $(OPENROAD) scripts/eco_clock_report.tcl \
+	  > $(CLIP_DIR)/clock_report/before.log 2>&1 || { tail -n 5 $(CLIP_DIR)/clock_report/before.log; exit 1; }
+	$(CLIP_CLOCK) REPORT_DB=$(CLIP_DIR)/6_final.odb REPORT_SPEF=$(CLIP_DIR)/6_final.spef \
+	  REPORT_OUT=$(CLIP_DIR)/clock_report/after.tsv $(OPENROAD) scripts/eco_clock_report.tcl \
+	  > $(CLIP_DIR)/clock_report/after.log 2>&1 || { tail -n 5 $(CLIP_DIR)/clock_report/after.log; exit 1; }
+	python3 scripts/eco_clock_compare.py $(CLIP_DIR)/clock_report/before.tsv $(CLIP_DIR)/clock_report/after.tsv \
+	  --out $(CLIP_DIR)/clock_report/arrivals.tsv
+
+# FROZEN TABLE
+# The committed [frozen] table must be the one that the ECO's list of changes gives.
+.PHONY: clip-frozen-check
+clip-frozen-check:
+	python3 scripts/eco_frozen.py --self-test
+	python3 scripts/eco_frozen.py --check --changes $(CLIP_DIR)/reports/eco_changes.txt
+
 # PICTURE
 # The ECO top with its added cells marked, fillers left out.
 .PHONY: clip-picture

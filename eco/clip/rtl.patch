@@ -194,12 +194,13 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
    logic [1:0]  add_bank;
    logic [1:0]  add_lane;
    logic [6:0]  add_row;
-@@ -103,6 +109,15 @@
+@@ -103,6 +109,16 @@
    logic [3:0]  count_freed;
    logic        zone_sent;                     // last beat of a zone left on the last edge
  
 +  logic        pixel_clipped;
-+  logic        zone_added;                    // last result of a zone is at the add stage
++  logic        result_clipped;                // a result left the add stage clipped
++  logic        result_end;                    // the zone's last result left the add stage
 +  logic        zone_counted;
 +  logic        beats_waiting;                 // last beat sent, last result not yet added
 +  logic        results_waiting;               // last result added, last beat not yet sent
@@ -210,7 +211,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
    // BANK READ
    // Columns 0 to 15 and the held columns 64 to 79 read word y of bank x/4. The position comes a
    // cycle ahead of the pixel value, so the read overlaps the value's last stage.
-@@ -110,6 +125,7 @@
+@@ -110,6 +126,7 @@
    assign in_hold = (pixel_x >= 7'(CORE)) && !pixel_last;
    assign in_access = pixel_valid && (in_low || in_hold);
    assign in_final = (pixel_y == 7'(ZONE - 1)) && (pixel_x == (pixel_last ? 7'(ZONE - 1) : 7'(CORE - 1)));
@@ -218,7 +219,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
    assign in_bank = pixel_x[3:2];
  
    always_comb begin
-@@ -135,6 +151,7 @@
+@@ -135,6 +152,7 @@
      read_hold <= in_hold;
      read_zero <= in_low && pixel_ignore;
      read_final <= in_final;
@@ -226,7 +227,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
      read_bank <= in_bank;
      read_lane <= pixel_x[1:0];
      read_row <= pixel_y;
-@@ -163,6 +180,8 @@
+@@ -163,6 +181,8 @@
      add_hold <= read_hold;
      add_zero <= read_zero;
      add_final <= read_final;
@@ -235,15 +236,14 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
      add_bank <= read_bank;
      add_lane <= read_lane;
      add_row <= read_row;
-@@ -309,21 +328,55 @@
+@@ -309,21 +329,59 @@
    assign iout_valid = out_valid && rst_n;
  
    // CREDIT AND ZONE COUNT
 +  // A zone that is not the last of its strip can send its last beat before the held results of its
-+  // last row reach the add stage, so it is counted once both have happened. ZONES and CLIPPED then
-+  // take the zone on the same edge.
-+  assign zone_added = add_valid && add_end;
-+  assign zone_counted = (zone_sent || beats_waiting) && (zone_added || results_waiting);
++  // last row reach the add stage, so it is counted once its last beat has left and its clip total
++  // is complete. ZONES and CLIPPED then take the zone on the same edge.
++  assign zone_counted = (zone_sent || beats_waiting) && results_waiting;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -259,7 +259,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
        zone_sent <= pop && out_final;
 -      if (zone_sent) begin
 +      beats_waiting <= (zone_sent || beats_waiting) && !zone_counted;
-+      results_waiting <= (zone_added || results_waiting) && !zone_counted;
++      results_waiting <= result_end || (results_waiting && !zone_counted);
 +      if (zone_counted) begin
          zones_done <= zones_done + 16'd1;
        end
@@ -268,24 +268,29 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
 +
 +  // CLIPPED RESULTS
 +  // Every result of a zone counts once if the reduction, the window product, the window multiply or
-+  // the overlap add saturated for it.
++  // the overlap add saturated for it. The flag is registered after the add, whose carry is already
++  // the stage's longest path, and the zone's total joins CLIPPED from its own register.
 +  assign pixel_clipped = add_valid && (add_clip || total[16]);
-+  assign zone_clips_next = zone_clips + 13'(pixel_clipped);
++  assign zone_clips_next = zone_clips + 13'(result_clipped);
 +
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
++      result_clipped <= 1'b0;
++      result_end <= 1'b0;
 +      zone_clips <= '0;
 +      finished_clips <= '0;
 +      clipped <= '0;
 +    end else begin
-+      if (zone_added) begin
++      result_clipped <= pixel_clipped;
++      result_end <= add_valid && add_end;
++      if (result_end) begin
 +        zone_clips <= '0;
 +        finished_clips <= zone_clips_next;
 +      end else begin
 +        zone_clips <= zone_clips_next;
 +      end
 +      if (zone_counted) begin
-+        clipped <= clipped + 16'(results_waiting ? finished_clips : zone_clips_next);
++        clipped <= clipped + 16'(finished_clips);
 +      end
 +    end
 +  end

@@ -12,6 +12,7 @@ set cones_file $build_dir/cones.json
 set fill_file $build_dir/reports/eco_fill.txt
 set changes_file $build_dir/reports/eco_changes.txt
 set chains_file $build_dir/reports/scan_chains.txt
+set endpoints_file $build_dir/reports/eco_endpoints.txt
 
 # NEW CELLS
 # Cells copied from the new netlist keep its names behind this prefix, since its gate and net names
@@ -282,8 +283,10 @@ switch $::env(STAGE) {
     }
 
     # CHANGED SINKS
-    # The old nets at the changed pins are swept below once nothing else reads them.
+    # The old nets at the changed pins are swept below once nothing else reads them. The 1.0
+    # registers whose inputs change are the endpoints that hold repair may buffer later.
     set old_nets {}
+    set endpoints {}
     foreach sink [dict get $cones changed_sinks] {
       if {[dict get $sink pin] eq "CLK"} {
         if {[dict get $sink reason] ne "added"} {
@@ -302,6 +305,7 @@ switch $::env(STAGE) {
       if {$inst eq "NULL"} {
         error "eco: changed sink $instance is not in the database"
       }
+      lappend endpoints [$inst getName]
       set iterm [$inst findITerm [dict get $sink pin]]
       set old [$iterm getNet]
       if {$old ne "NULL"} {
@@ -580,6 +584,7 @@ switch $::env(STAGE) {
     }
     set hung {}
     set own {}
+    set clock_nets {}
     foreach inst $new_registers {
       lassign [inst_xy $inst] x y
       set nearest ""
@@ -612,6 +617,7 @@ switch $::env(STAGE) {
       }
       $clock connect [lindex $best 1]
       dict incr hung [[lindex $best 1] getName]
+      lappend clock_nets [[lindex $best 1] getName]
       puts [format "clock: %s on %s (depth %d), %.1f um from its sinks' centre" [$inst getName] \
         [[lindex $best 1] getName] $depth [lindex $best 0]]
     }
@@ -657,6 +663,7 @@ switch $::env(STAGE) {
       $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
       $buffer setPlacementStatus PLACED
       lappend new_insts $buffer
+      lappend clock_nets [$parent getName] [$net getName]
       change added [$buffer getName] "clock buffer of new registers with no free leaf of their depth"
       puts [format "clock: buffer %s on %s for %d registers (depth %d)" [$buffer getName] [$parent getName] \
         [llength $group] $depth]
@@ -691,6 +698,7 @@ switch $::env(STAGE) {
       }
       set next [lindex $best 1]
       dict set stitched [$next getName] 1
+      lappend endpoints [$next getName]
       set scan_in [[$next findITerm SI] getNet]
       [$inst findITerm SI] connect $scan_in
       [$inst findITerm SE] connect [[$next findITerm SE] getNet]
@@ -756,6 +764,12 @@ switch $::env(STAGE) {
     puts $channel [join $rerouted \n]
     close $channel
     write_changes
+    set channel [open $build_dir/reports/eco_clock_nets.txt w]
+    puts $channel [join [lsort -unique $clock_nets] \n]
+    close $channel
+    set channel [open $endpoints_file w]
+    puts $channel [join [lsort -unique $endpoints] \n]
+    close $channel
     save_stage 5_1_edit
     report_stage 5_1_edit
   }
@@ -772,30 +786,62 @@ switch $::env(STAGE) {
     set_routing_layers -signal $signal_layers -clock $clock_layers
     read_extracted 5_2_route
     report_stage 5_3_eco_before
-
-    # REPAIR
-    # Every 1.0 cell is marked dont_touch, so repair adds buffers and sizes only the new cells, and
-    # the slew sizing of the 1.0 ECO, which sizes any driver, is left out.
-    set eco_slew_sizing 0
     set block [ord::get_db_block]
     read_changes
+
+    # HOLD REPAIR
+    # Every 1.0 cell stays as it is: all are marked dont_touch but the registers whose inputs the
+    # edit changed, in front of which hold repair puts its buffers. Setup is left to the cones as
+    # synthesized, and checked in the report of each round.
     set added {}
     foreach entry $changes {
       if {[lindex $entry 0] eq "added"} {
         dict set added [lindex $entry 1] 1
       }
     }
+    set open_endpoints {}
+    set channel [open $endpoints_file]
+    while {[gets $channel name] >= 0} {
+      dict set open_endpoints $name 1
+    }
+    close $channel
     set present {}
     set fixed {}
     foreach inst [$block getInsts] {
-      dict set present [$inst getName] 1
-      if {![dict exists $added [$inst getName]] && ![$inst isDoNotTouch]} {
+      set name [$inst getName]
+      dict set present $name [[$inst getMaster] getName]
+      if {![dict exists $added $name] && ![dict exists $open_endpoints $name] && ![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend fixed $inst
       }
     }
     for {set round 1} {$round <= $eco_rounds} {incr round} {
-      set rerouted [eco_round $eco_setup_margin $eco_hold_margin]
+      set before [net_signatures]
+      global_route -start_incremental
+      repair_hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+      set locked {}
+      foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $present [$inst getName]]} {
+          $inst setPlacementStatus LOCKED
+          lappend locked $inst
+        }
+      }
+      detailed_placement
+      foreach inst $locked {
+        $inst setPlacementStatus PLACED
+      }
+      set rerouted 0
+      dict for {name pins} [net_signatures] {
+        if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+          set net [$block findNet $name]
+          if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+          }
+          incr rerouted
+        }
+      }
+      global_route -end_incremental
+      puts "eco: round $round, $rerouted nets changed"
       if {!$rerouted} {
         break
       }
@@ -807,11 +853,15 @@ switch $::env(STAGE) {
     foreach inst $fixed {
       $inst setDoNotTouch 0
     }
-    # Repair's cells take the prefix of the ECO's own cells.
+
+    # Repair's cells take the prefix of the ECO's own cells, and no 1.0 cell may have changed.
     foreach inst [$block getInsts] {
-      if {![dict exists $present [$inst getName]]} {
-        $inst rename $prefix[$inst getName]
-        change added [$inst getName] "buffer of timing repair"
+      set name [$inst getName]
+      if {![dict exists $present $name]} {
+        $inst rename $prefix$name
+        change added [$inst getName] "hold buffer of timing repair"
+      } elseif {[dict get $present $name] ne [[$inst getMaster] getName]} {
+        error "eco: repair resized $name, a cell of 1.0"
       }
     }
     write_changes
