@@ -218,6 +218,75 @@ testbench run, assertion or flow run that covers it, and the status column says 
      - integration notes, section Resets
      - written
 
+Release 1.1 review
+------------------
+
+The release 1.1 plan (the clipped-pixel count, made as a functional ECO on the routed 1.0 top) was
+reviewed by one reviewer who had the requirements, the 1.1 plan and the released 1.0 design. The rows
+below are that review's findings. The bench runs named here are those of the patched bench (``make
+clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - ECO-1
+     - In a zone that is not last, ``S`` saturates at x = 70 while ``V`` does not (``G`` = 1,024). The
+       pixel is held, not sent, so a count of sent pixels drops it, and in the next zone ``S``, ``V`` and
+       ``O`` are clear, so it leaves low and uncounted. ``G`` = sat(rnd(wx wy, 11)) also clips (wx = wy =
+       3,000) and was not counted.
+     - serious
+     - Every result counts in the zone that computes it, held or sent, for ``S``, ``G``, ``V`` and ``O``.
+       A margin pixel can count in each of its two zones.
+     - bench run ``clip`` (case ``clip``: 207 held pixels clipped at ``S`` alone, 63 at ``O`` alone and
+       171 at ``V`` alone in the margin, 256 at ``G`` alone, a zone without clipping, and ``S`` with
+       ``V`` counted once), every pair of reads checked against the model
+     - run
+   * - ECO-2
+     - A count that held at 65,535 reached it after 13 fully clipped zones, and every later difference
+       read 0. Only ``rst_n`` cleared it, which drops the zones in flight.
+     - serious
+     - ``CLIPPED`` wraps, as ``ZONES`` does, and software reads at least once every ten zones.
+     - bench run ``wrap`` (eleven zones clipped at ``G`` in every result, 70,400 counts, read as 4,864)
+     - run
+   * - ECO-3
+     - With ``iout_ready`` low while zone k's last beat waits, zone k+1's first row clips and is counted at
+       the add stage while ``ZONES`` still reads k, so software charges zone k+1's results to zone k.
+     - moderate
+     - A zone's total joins ``CLIPPED`` on the edge on which ``ZONES`` counts that zone. A zone is counted
+       once its last beat has left and its last result has been added.
+     - bench run ``wrap`` (``iout_ready`` held low about 350 cycles at the last beat of zones 1, 3 and 9
+       with 15 beats of the next zone behind it; ``ZONES``, ``CLIPPED``, ``ZONES`` read back to back)
+     - run
+   * - ECO-4
+     - The counter's flip-flops sit together beside ``rst_overlap_n_reg``, whose port skew is 40.7 of
+       44.45 ps. Hung on the nearest leaf they land on one buffer; 47 registers on two leaves made those
+       170 ps late at FF in run top-grt1. The 1.0 ECO stage also routes the whole design, so the plan's
+       "only changed nets" did not hold.
+     - serious
+     - At most two new flip-flops on a leaf net of the same depth and none on a port register's leaf,
+       else a clock buffer of their own hung on the net that drives a leaf of that depth. The ECO gives
+       the router only the nets whose pins changed.
+     - the ECO's sign-off (clocks, slack, port skew) and its record, ``runs/eco_clip.rst`` (arrival change
+       of every sink of a touched clock net, nets routed again)
+     - run
+   * - ECO-5
+     - 0x0010 sets address bit 4, which both 1.0 decoders compare with 0, and the ID revision changes
+       bits 0 and 1. The gates swept from those cones, and fill taken out for new cells, are removed
+       start cells, so the frozen placement check fails as planned.
+     - moderate
+     - The ECO script lists every removed cell with its reason, and the frozen table
+       (``signoff/ola_top_clip.frozen.toml``, written from that list) excepts each of them.
+     - the ECO's ``frozen`` check passing with its exceptions, and its figures ``cells_removed`` and
+       ``cells_moved`` in ``runs/eco_clip.rst``
+     - run
+
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the
 results.

@@ -22,9 +22,14 @@ writes the tile's in the same way. The hand-off holds:
   carry no derate, and the chip's own timing derates them as cell delays.
 - Netlist, once without the physical-only cells and once with supply pins.
 - SPEF of the routed top. One set of extraction rules serves every corner, so the hand-off keeps one.
-- SDC for modes ``func`` and ``shift``, one file that reads the mode from ``SIGNOFF_MODE`` (``func``
-  when unset). It places each port budget at the mean clock arrival of the port registers with the
-  sign-off command's ``at_mean_arrival``, so a session that reads it needs that command installed.
+- SDC for each mode (``ola_top_func.sdc``, ``ola_top_shift.sdc``): plain SDC in ps and fF, written by
+  the session's own ``write_sdc`` after the clock tree as sign-off reads the constraints, with
+  propagated clocks and each port delay against a named reference register. It needs no tool of ours.
+  ``make clip-handoff-check`` reads each file with plain ``sta`` and compares its clocks, port delays
+  and worst slacks with what sign-off read, within our own tolerance of 3 ps. With the kit's own
+  Liberty files, OpenSTA drops a conditional falling arc of the ICG cell when ``scan_en`` is held at 1,
+  and the tile's shift hold then reads 7.5 ps apart from sign-off, which reads its own copies
+  of those files.
 
 The top's netlist holds the tile as a macro. Flat timing or a netlist simulation of the whole block
 also needs the tile's netlist and SPEF, as our own flat timing does. The tile's hand-off also contains

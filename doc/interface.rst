@@ -240,11 +240,11 @@ Zone and clip counts
 ~~~~~~~~~~~~~~~~~~~~
 
 ``ZONES`` counts completed zones. Release 1.0 counts a zone on the ``clk`` edge after the one that takes
-the zone's last intensity beat. Release 1.1 counts it on that edge or on the third edge after the
-zone's last result (row 79, column 79) leaves the overlap add, whichever is later. In the last zone of a
+the zone's last intensity beat. Release 1.1 counts it on that edge or three edges after the one that
+takes the zone's last result (row 79, column 79) out of the overlap add, whichever is later. In the last zone of a
 strip the last result is sent in the last beat, which leaves after it, so the first of the two rules
 holds. Any other zone holds columns 64 to 79, and its last beat can leave before the held results of
-row 79 reach the overlap add. Without backpressure such a zone is counted up to about 18 ``clk`` cycles
+row 79 reach the overlap add. Without backpressure such a zone is counted up to about 19 ``clk`` cycles
 after its last beat.
 ``STATUS[8]`` follows ``ZONES`` in both releases: it falls one ``clk`` cycle after ``ZONES`` counts the
 last zone that has started.

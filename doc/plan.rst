@@ -736,14 +736,18 @@ the zone's last result, because the add's carry (``total[16]``) is already the l
 stage: counted in the same cycle, the add, the zone count and the ``CLIPPED`` add took the ECO's first
 routed database to -298.5 ps at SS (run clip-1). ``zone_clips`` (13 bits, for up to 6,400 results)
 counts ``result_clipped``. On the edge after ``result_end`` the zone's total moves to
-``finished_clips``, ``results_waiting`` is set, and ``zone_clips`` starts again for the next zone. The
-zone is counted (``zone_counted``) once ``results_waiting`` is set and ``zone_sent`` is high, or
+``finished_clips``, ``results_waiting`` is set, and ``zone_clips`` starts again for the next zone.
+``clipped_sum`` registers ``clipped`` plus ``finished_clips`` in every cycle, and ``results_ready``
+follows ``results_waiting`` a cycle later, once ``clipped_sum`` holds the zone's total. The zone is
+counted (``zone_counted``) once ``results_ready`` is set and ``zone_sent`` is high, or
 ``beats_waiting`` if the last beat left earlier. On that edge ``zones_done`` steps by one and
-``clipped`` adds ``finished_clips``, a register. Results of the next zone keep counting in
+``clipped`` loads ``clipped_sum``. With the add in the joining cycle, the 16-bit carry chain and the
+register's load missed setup by 35.5 ps (run clip-2). Results of the next zone keep counting in
 ``zone_clips`` meanwhile, so they never join ``clipped`` ahead of their own zone. ``finished_clips``
 holds at most one total: the feeder's credit lets no more than 16 beats wait in the output queue, so a
 zone is counted long before the next zone's last result is added. The core reset clears
-``zone_clips``, ``finished_clips``, ``clipped``, both flags and both waiting flags with ``zones_done``.
+``zone_clips``, ``finished_clips``, ``clipped``, both flags, both waiting flags and ``results_ready``
+with ``zones_done``.
 ``STATUS[8]`` compares ``zones_done`` with the zones started, so it follows the new count.
 
 ``ola_axi`` decodes the registers on address bits [4:2]. ``REG_ZONES`` and ``REG_CLIPPED`` are named

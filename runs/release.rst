@@ -50,3 +50,134 @@ What the release leaves open
   (``runs/mutants.rst``); both bars of the mutation check are met.
 - The SRAMs are fakeram abstracts with typical-only views, so the power and IR figures are estimates.
 - The top's port skew is 40.7 ps of the 44.45 ps allowed, at ``rst_overlap_n_reg``.
+
+Figures of release 1.0
+----------------------
+
+The README gave these figures for release 1.0 until release 1.1 work began. They come from run
+closing-2 unless the last column names another run or command. Figures that rest on the SRAMs' typical-only
+views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - Tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - closing-2
+   * - Tile setup at SS, 889 ps, OCV
+     - >= 0
+     - +43.3 ps
+     - closing-2
+   * - Tile hold at FF
+     - >= 0
+     - +7.6 ps
+     - closing-2
+   * - Tile static IR drop
+     - at most 1%
+     - 0.37%
+     - closing-2
+   * - Tile power at TT, workload
+     -
+     - 4.11 mW
+     - closing-2
+   * - Tile DRC, LVS
+     - clean
+     - 0 judged markers, LVS pass
+     - closing-2
+   * - Tile latency
+     - at most 12 cycles
+     - 10 cycles
+     - RTL assertion in ``ola_tile``, every bench run
+   * - Tile size
+     - at most 32,000 cells (twice the planned 15,300)
+     - 15,304 cells synthesized, 15,928 routed at ``TAPS`` = 6
+     - closing-2
+   * - Tile views
+     - own tolerance: arcs within 5 ps or 5% of sta
+     - 366 arcs at SS and at FF, derates folded into the check arcs
+     - ``make tile-handoff-check`` on closing-2
+   * - Top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - closing-2
+   * - Top setup at SS, 889 ps, OCV
+     - >= 0
+     - +13.1 ps
+     - closing-2
+   * - Top hold at FF
+     - >= 0
+     - +5.0 ps
+     - closing-2
+   * - Top detailed route
+     - no violation, router unbounded
+     - 0 after four passes (5,403, 442, 154, 0) and after each of two ECO rounds
+     - closing-2
+   * - Top DRC, LVS
+     - clean
+     - 0 judged markers (258 rules), LVS pass
+     - closing-2
+   * - Top clocks
+     - port skew 44.45 ps, clock slew 60 ps at TT
+     - 40.7 ps at SS; 37.2 ps
+     - closing-2
+   * - Top slew
+     - 320 ps
+     - 286 ps
+     - closing-2
+   * - Top static IR drop
+     - at most 2%
+     - 1.20% VDD, 1.40% VSS, worst at overlap bank 3 (estimate)
+     - closing-2
+   * - Top power at TT, workload
+     -
+     - 114.4 mW (estimate: SRAMs from typical views)
+     - closing-2
+   * - Flat timing over both levels
+     - >= 0
+     - +7.3 ps setup at SS, +5.0 ps hold at FF, PASS in both modes
+     - ``make flat-timing`` in closing-2
+   * - IR drop, top and tile
+     - at most 3%
+     - 1.57% VDD, 1.69% VSS
+     - ``make targets`` in closing-2
+   * - Worst zone
+     - at most 7,000 cycles
+     - 6,845 cycles
+     - bench run workload, every run since commit c824a18
+   * - Reduction input to overlap write
+     - at most 10 cycles
+     - 9 cycles
+     - RTL assertions in ``ola_overlap``, every bench run
+   * - Outline
+     - 1.2:1, tiles at 58%
+     - 282.528 x 235.44 um
+     - ``doc/plan.rst``, section Floorplan
+   * - SLVT share
+     - at most 32%
+     - 0% tile, 1.8% top
+     - ``make targets`` in closing-2
+   * - Top utilization
+     -
+     - 15.3% of the free core, routed
+     - ``make targets`` in closing-2
+   * - Coverage
+     - 90% lines and branches
+     - 100% and 100% at both levels
+     - closing-2
+   * - Mutants
+     - 26 of 30, 14 of 20
+     - top 30 and 18, tile 30 and 19
+     - CI at commit b55c4ba, ``runs/mutants.rst``
+   * - Scan shift
+     - every chain flushes
+     - tile: 4 chains of 309; top: 16 chains, 15,074 flip-flops with the tiles
+     - ``make scan-sim-tile``, ``make scan-sim-top`` in closing-2
+   * - Reset, four-state
+     - no control output unknown
+     - pass, 303 cycles
+     - ``make reset-sim`` in closing-2

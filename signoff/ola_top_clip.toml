@@ -96,3 +96,31 @@ modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
 
+
+# GOALS OF THE ECO
+# The cones, registers, clock buffers and repair buffers of the clipped-pixel count: 492 cells in run
+# clip-3 (341 cone gates, 71 registers, 2 clock buffers, 78 repair buffers). Far more would mean that
+# the copy reached beyond the changed cones.
+[[goal]]
+figure = "cells_added"
+max = 600
+
+# Only gates that the changed cones left without loads are removed (99 in run clip-3).
+[[goal]]
+figure = "cells_removed"
+max = 150
+
+# Every 1.0 cell keeps its place.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+# Repair sizes back every 1.0 cell that it sized.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# The router takes the changed nets alone: 1,062 in run clip-3, of the top's 27,109.
+[[goal]]
+figure = "nets_rerouted"
+max = 1500

@@ -194,7 +194,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
    logic [1:0]  add_bank;
    logic [1:0]  add_lane;
    logic [6:0]  add_row;
-@@ -103,6 +109,16 @@
+@@ -103,6 +109,18 @@
    logic [3:0]  count_freed;
    logic        zone_sent;                     // last beat of a zone left on the last edge
  
@@ -204,14 +204,16 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
 +  logic        zone_counted;
 +  logic        beats_waiting;                 // last beat sent, last result not yet added
 +  logic        results_waiting;               // last result added, last beat not yet sent
++  logic        results_ready;                 // and clipped_sum holds the zone's total
 +  logic [12:0] zone_clips;                    // clipped results of the zone at the add stage
 +  logic [12:0] zone_clips_next;
 +  logic [12:0] finished_clips;                // total of the zone whose last beat is still queued
++  logic [15:0] clipped_sum;                   // clipped with finished_clips added
 +
    // BANK READ
    // Columns 0 to 15 and the held columns 64 to 79 read word y of bank x/4. The position comes a
    // cycle ahead of the pixel value, so the read overlaps the value's last stage.
-@@ -110,6 +126,7 @@
+@@ -110,6 +128,7 @@
    assign in_hold = (pixel_x >= 7'(CORE)) && !pixel_last;
    assign in_access = pixel_valid && (in_low || in_hold);
    assign in_final = (pixel_y == 7'(ZONE - 1)) && (pixel_x == (pixel_last ? 7'(ZONE - 1) : 7'(CORE - 1)));
@@ -219,7 +221,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
    assign in_bank = pixel_x[3:2];
  
    always_comb begin
-@@ -135,6 +152,7 @@
+@@ -135,6 +154,7 @@
      read_hold <= in_hold;
      read_zero <= in_low && pixel_ignore;
      read_final <= in_final;
@@ -227,7 +229,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
      read_bank <= in_bank;
      read_lane <= pixel_x[1:0];
      read_row <= pixel_y;
-@@ -163,6 +181,8 @@
+@@ -163,6 +183,8 @@
      add_hold <= read_hold;
      add_zero <= read_zero;
      add_final <= read_final;
@@ -236,14 +238,14 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
      add_bank <= read_bank;
      add_lane <= read_lane;
      add_row <= read_row;
-@@ -309,21 +329,59 @@
+@@ -309,22 +331,67 @@
    assign iout_valid = out_valid && rst_n;
  
    // CREDIT AND ZONE COUNT
 +  // A zone that is not the last of its strip can send its last beat before the held results of its
 +  // last row reach the add stage, so it is counted once its last beat has left and its clip total
 +  // is complete. ZONES and CLIPPED then take the zone on the same edge.
-+  assign zone_counted = (zone_sent || beats_waiting) && results_waiting;
++  assign zone_counted = (zone_sent || beats_waiting) && results_ready;
 +
    always_ff @(posedge clk) begin
      if (!rst_n) begin
@@ -252,6 +254,7 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
        zone_sent <= 1'b0;
 +      beats_waiting <= 1'b0;
 +      results_waiting <= 1'b0;
++      results_ready <= 1'b0;
        zones_done <= '0;
      end else begin
        credit_beat <= pop;
@@ -260,16 +263,18 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
 -      if (zone_sent) begin
 +      beats_waiting <= (zone_sent || beats_waiting) && !zone_counted;
 +      results_waiting <= result_end || (results_waiting && !zone_counted);
++      results_ready <= results_waiting && !zone_counted;
 +      if (zone_counted) begin
          zones_done <= zones_done + 16'd1;
        end
      end
    end
-+
+ 
 +  // CLIPPED RESULTS
 +  // Every result of a zone counts once if the reduction, the window product, the window multiply or
 +  // the overlap add saturated for it. The flag is registered after the add, whose carry is already
-+  // the stage's longest path, and the zone's total joins CLIPPED from its own register.
++  // the stage's longest path. The sum of CLIPPED and the zone's total is registered in the cycle
++  // before it can join, so the join is a plain load.
 +  assign pixel_clipped = add_valid && (add_clip || total[16]);
 +  assign zone_clips_next = zone_clips + 13'(result_clipped);
 +
@@ -290,13 +295,18 @@ diff -ruN a/rtl/ola_overlap.sv b/rtl/ola_overlap.sv
 +        zone_clips <= zone_clips_next;
 +      end
 +      if (zone_counted) begin
-+        clipped <= clipped + 16'(finished_clips);
++        clipped <= clipped_sum;
 +      end
 +    end
 +  end
- 
++
++  always_ff @(posedge clk) begin
++    clipped_sum <= clipped + 16'(finished_clips);
++  end
++
    // CHECKS
  `ifndef SYNTHESIS
+   // Gate-level runs start every register at random. The unit's reset comes from a register stage,
 diff -ruN a/rtl/ola_reduce.sv b/rtl/ola_reduce.sv
 --- a/rtl/ola_reduce.sv
 +++ b/rtl/ola_reduce.sv

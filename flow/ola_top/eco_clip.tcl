@@ -18,10 +18,10 @@ set endpoints_file $build_dir/reports/eco_endpoints.txt
 # Cells copied from the new netlist keep its names behind this prefix, since its gate and net names
 # are numbered afresh and can meet the 1.0 ones. Added registers keep their own names.
 set prefix clip_
-# A new flip-flop hangs on a leaf net of its neighbours' depth within this reach, at most two on a
-# leaf, and never on a port register's leaf (design review ECO-4). Flip-flops with no such leaf get
-# a clock buffer of their own, shared by those within new_register_cluster um.
-set new_register_reach 25
+# A new flip-flop hangs on a leaf net of its neighbours' depth with a pin within this reach, at most
+# two on a leaf, and never on a port register's leaf (design review ECO-4). Flip-flops with no such
+# leaf get a clock buffer of their own, shared by those within new_register_cluster um.
+set new_register_reach 10
 set new_register_load 2
 set new_register_cluster 10
 
@@ -378,7 +378,8 @@ switch $::env(STAGE) {
     # Each new cell starts at the median of the drivers of its inputs and the loads of its outputs,
     # ten times over so that a chain of new cells spreads between its ends, and is then legalized
     # with every 1.0 cell locked. The median keeps a far reset or enable driver from pulling it
-    # away.
+    # away. A new register stands by the driver of its data input: a flag register midway to its
+    # loads put 40 ps of wire on the reduction's saturation select (run clip-2).
     proc median {values} {
       set sorted [lsort -real $values]
       lindex $sorted [expr {[llength $sorted] / 2}]
@@ -394,6 +395,9 @@ switch $::env(STAGE) {
         foreach iterm [$inst getITerms] {
           set net [$iterm getNet]
           if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+            continue
+          }
+          if {[is_register $inst] && [[$iterm getMTerm] getName] ne "D"} {
             continue
           }
           foreach other [$net getITerms] {
@@ -454,9 +458,13 @@ switch $::env(STAGE) {
     puts [format "eco: new cells legalized, the furthest %.1f um from its start" $worst]
 
     # NEAREST COPY
-    # A new input on a net that the flow buffered (a reset, an enable) moves to the copy of that
-    # net whose buffer stands nearest, so that no new wire crosses the die. Only 1.0 buffers count,
-    # since a new cell could otherwise take its own output as its input.
+    # A new input on a net that the flow buffered into a tree (a reset, an enable, more than
+    # tree_loads sinks over all its copies) moves to the copy whose buffer stands nearest, so that
+    # no new wire crosses the die. Other buffered nets keep their first driver: the reduction's
+    # saturation select, taken from a repair buffer with eleven loads, missed setup by 37.1 ps (run
+    # clip-2). Only 1.0 buffers count, since a new cell could otherwise take its own output as its
+    # input.
+    set tree_loads 32
     proc buffered_copies {net} {
       global placed
       set copies [list $net]
@@ -487,12 +495,19 @@ switch $::env(STAGE) {
         }
         if {![dict exists $drivers $net]} {
           set places {}
-          foreach copy [buffered_copies $net] {
+          set copies [buffered_copies $net]
+          set sinks 0
+          foreach copy $copies {
             foreach other [$copy getITerms] {
               if {[$other isOutputSignal]} {
                 lappend places [list $copy {*}[inst_xy [$other getInst]]]
+              } else {
+                incr sinks
               }
             }
+          }
+          if {$sinks <= $tree_loads} {
+            set places {}
           }
           dict set drivers $net $places
         }
@@ -573,7 +588,17 @@ switch $::env(STAGE) {
     }
 
     # NEW REGISTER CLOCKS
-    # The depth wanted is that of the leaf of the nearest 1.0 register clocked by clk.
+    # The depth wanted is that of the leaf of the nearest 1.0 register clocked by clk. A leaf is
+    # judged by its pin nearest to the new register, since the new wire starts there: hung 25 um
+    # from its sinks' centre, two registers made a leaf's sinks 16 ps later (run clip-3).
+    proc nearest_pin {net x y} {
+      set best 1e9
+      foreach iterm [$net getITerms] {
+        lassign [inst_xy [$iterm getInst]] px py
+        set best [expr {min($best, abs($px - $x) + abs($py - $y))}]
+      }
+      return $best
+    }
     set clk_registers {}
     dict for {name leaf} $leaves {
       foreach iterm [[lindex $leaf 0] getITerms] {
@@ -605,7 +630,10 @@ switch $::env(STAGE) {
         if {[dict exists $hung $name] && [dict get $hung $name] >= $new_register_load} {
           continue
         }
-        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {abs($lx - $x) + abs($ly - $y) > $new_register_reach + 30} {
+          continue
+        }
+        set distance [nearest_pin $net $x $y]
         if {$distance <= $new_register_reach && ($best eq "" || $distance < [lindex $best 0])} {
           set best [list $distance $net]
         }
@@ -618,12 +646,14 @@ switch $::env(STAGE) {
       $clock connect [lindex $best 1]
       dict incr hung [[lindex $best 1] getName]
       lappend clock_nets [[lindex $best 1] getName]
-      puts [format "clock: %s on %s (depth %d), %.1f um from its sinks' centre" [$inst getName] \
+      puts [format "clock: %s on %s (depth %d), %.1f um from its nearest pin" [$inst getName] \
         [[lindex $best 1] getName] $depth [lindex $best 0]]
     }
 
     # A clock buffer of their own for the rest, on the net that drives the nearest leaf buffer of
-    # their depth, so that the depth stays.
+    # their depth, so that the depth stays. It stands beside that leaf buffer and drives the long
+    # wire itself: placed by its registers, a buffer put 40 um of wire on a net that drives leaf
+    # buffers and made the loader's coefficient registers 30 ps later (run clip-3).
     set clock_buffers 0
     while {[llength $own]} {
       lassign [lindex $own 0] first depth
@@ -660,7 +690,8 @@ switch $::env(STAGE) {
       foreach inst $group {
         [$inst findITerm CLK] connect $net
       }
-      $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+      lassign [[lindex $best 1] getLocation] bx by
+      $buffer setLocation $bx $by
       $buffer setPlacementStatus PLACED
       lappend new_insts $buffer
       lappend clock_nets [$parent getName] [$net getName]
@@ -782,46 +813,65 @@ switch $::env(STAGE) {
   }
 
   eco {
-    load_built_stage 5_2_route
-    set_routing_layers -signal $signal_layers -clock $clock_layers
+    # The SDC's port budgets count from the register nearest the mean clock arrival. Read before the
+    # parasitics, as the flow reads it, the SDC took a register 40 ps later than the one that the
+    # extracted arrivals give, and the raster and intensity inputs read -20 ps that sign-off does not
+    # see (run clip-2). So the extraction is read first here, as sign-off reads it.
+    read_db $build_dir/5_2_route.odb
     read_extracted 5_2_route
+    set ::clock_tree_built 1
+    read_sdc $sdc_file
+    set_propagated_clock [all_clocks]
+    clock_flow_constraints
+    set_parasitics
+    set_wire_rc -clock -layer M5
+    restrict_cells
+    allow_slvt
+    pad_cells
+    set_routing_layers -signal $signal_layers -clock $clock_layers
     report_stage 5_3_eco_before
     set block [ord::get_db_block]
     read_changes
 
-    # HOLD REPAIR
-    # Every 1.0 cell stays as it is: all are marked dont_touch but the registers whose inputs the
-    # edit changed, in front of which hold repair puts its buffers. Setup is left to the cones as
-    # synthesized, and checked in the report of each round.
+    # REPAIR
+    # Repair may buffer any net and size any cell, but removes no buffer, clones no gate and swaps
+    # no pin. Every 1.0 cell that it sized is sized back, so 1.0 cells keep their masters and
+    # places, and only new cells and buffers mend the new paths.
+    set present {}
+    foreach inst [$block getInsts] {
+      dict set present [$inst getName] [[$inst getMaster] getName]
+    }
     set added {}
     foreach entry $changes {
       if {[lindex $entry 0] eq "added"} {
         dict set added [lindex $entry 1] 1
       }
     }
-    set open_endpoints {}
-    set channel [open $endpoints_file]
-    while {[gets $channel name] >= 0} {
-      dict set open_endpoints $name 1
-    }
-    close $channel
-    set present {}
-    set fixed {}
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      dict set present $name [[$inst getMaster] getName]
-      if {![dict exists $added $name] && ![dict exists $open_endpoints $name] && ![$inst isDoNotTouch]} {
-        $inst setDoNotTouch 1
-        lappend fixed $inst
-      }
-    }
     for {set round 1} {$round <= $eco_rounds} {incr round} {
       set before [net_signatures]
       global_route -start_incremental
+      repair_design -slew_margin 10 -cap_margin 10
+      repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_gate_cloning \
+        -skip_pin_swap -skip_vt_swap -skip_crit_vt_swap -repair_tns 100 -max_utilization $max_utilization
       repair_hold -hold_margin $eco_hold_margin -max_utilization $max_utilization
+      set restored 0
+      foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $present $name] && ![dict exists $added $name]
+            && [dict get $present $name] ne [[$inst getMaster] getName]} {
+          replace_cell $name [dict get $present $name]
+          incr restored
+        }
+      }
+      dict for {name master} $present {
+        if {![dict exists $added $name] && [$block findInst $name] eq "NULL"} {
+          error "eco: repair removed $name, a cell of 1.0"
+        }
+      }
       set locked {}
       foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $present [$inst getName]]} {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $present $name] && ![dict exists $added $name]} {
           $inst setPlacementStatus LOCKED
           lappend locked $inst
         }
@@ -841,7 +891,7 @@ switch $::env(STAGE) {
         }
       }
       global_route -end_incremental
-      puts "eco: round $round, $rerouted nets changed"
+      puts "eco: round $round, $restored cells of 1.0 sized back, $rerouted nets changed"
       if {!$rerouted} {
         break
       }
@@ -850,18 +900,13 @@ switch $::env(STAGE) {
       read_extracted 5_3_eco
       report_stage 5_3_eco_round$round
     }
-    foreach inst $fixed {
-      $inst setDoNotTouch 0
-    }
 
-    # Repair's cells take the prefix of the ECO's own cells, and no 1.0 cell may have changed.
+    # Repair's cells take the prefix of the ECO's own cells.
     foreach inst [$block getInsts] {
       set name [$inst getName]
       if {![dict exists $present $name]} {
         $inst rename $prefix$name
-        change added [$inst getName] "hold buffer of timing repair"
-      } elseif {[dict get $present $name] ne [[$inst getMaster] getName]} {
-        error "eco: repair resized $name, a cell of 1.0"
+        change added [$inst getName] "buffer of timing repair"
       }
     }
     write_changes

@@ -8,9 +8,12 @@ it, and the eight terms are summed, multiplied by an apodizing window and added 
 against the previous zone. Raster enters as a 48-bit stream, intensity leaves as a 64-bit stream, and an
 AXI4-Lite port loads the kernel and window tables and queues zone descriptors. The planned size was corrected
 from the first synthesis: 231,000 cells in all were estimated, and about 145,000 are measured at `TAPS` = 6,
-with the function complete. Both levels are signed off: one `make signoff` run from a clean clone of
-commit eeac00b (run closing-2) gave SIGNOFF PASS at `ola_tile` and `ola_top`, and every own check of
-the run passed. Release 1.0 is commit eeac00b, tagged `v1.0` ([runs/release.rst](runs/release.rst)).
+with the function complete. Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02, made as a
+functional ECO on the routed 1.0 top with the tile untouched ([runs/eco_clip.rst](runs/eco_clip.rst)):
+`make signoff` builds 1.0 from its unchanged sources and then the ECO top `ola_top_clip` from the
+patches in `eco/clip/`. Release 1.1's run and its figures are recorded in
+[runs/release.rst](runs/release.rst). Release 1.0 is commit eeac00b, tagged `v1.0`; its figures are
+kept in [runs/release.rst](runs/release.rst), section Figures of release 1.0.
 
 ![Routed top level, run closing-2](runs/ola_top_routed.png)
 
@@ -20,6 +23,8 @@ findings are in [doc/design_review.rst](doc/design_review.rst) and the integrati
 
 ## Targets and results
 
+The table below gives the figures of the 1.0 levels, which release 1.1 builds again unchanged; the ECO
+top's figures are in [runs/eco_clip.rst](runs/eco_clip.rst) and [runs/release.rst](runs/release.rst).
 Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The figures
 of both levels come from run closing-2: `make signoff` in one piece from a clean clone of commit
 eeac00b, 7,320 s, SIGN-OFF RUN PASS ([runs/top_closure.rst](runs/top_closure.rst), section Closing
@@ -92,7 +97,8 @@ minutes ([runs/ci.rst](runs/ci.rst)).
 
     make signoff
 
-rebuilds both levels from the RTL to GDS and runs the sign-off command at both levels, the hand-off,
+rebuilds both levels of release 1.0 from the RTL to GDS, makes the release 1.1 ECO on the routed top
+(`ola_top_clip`), and runs the sign-off command on all three, the hand-off,
 the scan shift simulations, flat timing, the target checks and the four-state reset simulation. Each
 step logs to `build/signoff_run/`, and the run fails if any step failed. With the router unbounded
 and the ECO stage, run closing-2 took 7,320 s from a clean clone: 11 minutes for the tile to GDS,
