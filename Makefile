@@ -203,6 +203,8 @@ CI_THREADS = 8
 CI_FLOW_THREADS = 4
 MUTANTS = ,mutants
 CI_CHECKS = lock,design,bench,coverage$(MUTANTS)
+# The ECO top's bench and design checks; its coverage and mutants run in its sign-off.
+CI_CLIP_CHECKS = lock,design,bench
 CI_FUNCTION_STEPS = ci-function-top ci-function-tile ci-function-clip
 CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
 	ci-floorplan
@@ -252,7 +254,7 @@ ci-function-tile:
 # The ECO of release 1.1: its patched sources and bench. Coverage and mutants of the patched RTL
 # run in its sign-off.
 ci-function-clip: clip-src
-	$(call signoff_run,signoff/ola_top_clip.toml --only lock,design,bench --out $(CI_DIR)/clip -j $(CI_THREADS),$(CI_DIR)/clip.log,PARTIAL|PASS)
+	$(call signoff_run,signoff/ola_top_clip.toml --only $(CI_CLIP_CHECKS) --out $(CI_DIR)/clip -j $(CI_THREADS),$(CI_DIR)/clip.log,PARTIAL|PASS)
 
 ci-tile-place: $(TILE_DIR)/3_2_global.odb
 

@@ -221,9 +221,9 @@ testbench run, assertion or flow run that covers it, and the status column says 
 Release 1.1 review
 ------------------
 
-The release 1.1 plan (the clipped-pixel count, made as a functional ECO on the routed 1.0 top) was
-reviewed by one reviewer who had the requirements, the 1.1 plan and the released 1.0 design. The rows
-below are that review's findings. The bench runs named here are those of the patched bench (``make
+Rows ECO-1 to ECO-5 are the faults that the design review of the architecture plan found in the
+release 1.1 plan (the clipped-pixel count, made as a functional ECO on the routed 1.0 top), each with
+the fix taken and the run that covers it. The bench runs named here are those of the patched bench (``make
 clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
 
 .. list-table::
@@ -267,7 +267,7 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
    * - ECO-4
      - The counter's flip-flops sit together beside ``rst_overlap_n_reg``, whose port skew is 40.7 of
        44.45 ps. Hung on the nearest leaf they land on one buffer; 47 registers on two leaves made those
-       170 ps late at FF in run top-grt1. The 1.0 ECO stage also routes the whole design, so the plan's
+       170 ps late at FF (the review's figure). The 1.0 ECO stage also routes the whole design, so the plan's
        "only changed nets" did not hold.
      - serious
      - At most two new flip-flops on a leaf net of the same depth and none on a port register's leaf,
@@ -281,8 +281,10 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        bits 0 and 1. The gates swept from those cones, and fill taken out for new cells, are removed
        start cells, so the frozen placement check fails as planned.
      - moderate
-     - The ECO script lists every removed cell with its reason, and the frozen table
-       (``signoff/ola_top_clip.frozen.toml``, written from that list) excepts each of them.
+     - The ECO script lists every added and removed cell with its reason, and the frozen table
+       (``signoff/ola_top_clip.frozen.toml``, written from that list) excepts each of them. Fillers are
+       left out of the table: the frozen check does not count fill, and fails on an exception that
+       matches nothing (run clip-3).
      - the ECO's ``frozen`` check passing with its exceptions, and its figures ``cells_removed`` and
        ``cells_moved`` in ``runs/eco_clip.rst``
      - run
