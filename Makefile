@@ -395,7 +395,7 @@ SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
 SIGNOFF_LANE_TOP = top-gds
 SIGNOFF_LANE_ECO = clip-gds
 SIGNOFF_LANE_JUDGE = top-handoff top-signoff scan-sim-top flat-timing targets reset-sim
-SIGNOFF_LANE_CLIP = clip-frozen-check clip-signoff clip-handoff clip-handoff-check flat-timing-clip targets-clip \
+SIGNOFF_LANE_CLIP = tile-sha-check clip-frozen-check clip-signoff clip-handoff clip-handoff-check flat-timing-clip targets-clip \
   reset-sim-clip clip-clock-report
 SIGNOFF_LANE_CLIP_SCAN = scan-sim-clip
 SIGNOFF_LANES = first tile top eco judge clip clip_scan

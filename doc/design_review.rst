@@ -275,7 +275,8 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        the router only the nets whose pins changed.
      - the ECO's sign-off (clocks, slack, port skew) and its record, ``runs/eco_clip.rst`` (arrival change
        of every sink of a touched clock net, nets routed again)
-     - run
+     - open: run clip-3's sign-off passed ``clocks`` (port skew 40.6 ps) but missed ``slack`` by
+       2.2 ps through an ECO clock buffer on a mid-tree net; run clip-4 is not judged
    * - ECO-5
      - 0x0010 sets address bit 4, which both 1.0 decoders compare with 0, and the ID revision changes
        bits 0 and 1. The gates swept from those cones, and fill taken out for new cells, are removed
@@ -287,7 +288,8 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        matches nothing (run clip-3).
      - the ECO's ``frozen`` check passing with its exceptions, and its figures ``cells_removed`` and
        ``cells_moved`` in ``runs/eco_clip.rst``
-     - run
+     - open: ``frozen`` failed in run clip-3 on its filler exceptions; the table without them is
+       not yet judged
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

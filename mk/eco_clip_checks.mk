@@ -73,3 +73,10 @@ reset-sim-clip:
 	python3 scripts/reset_sim.py --self-test --sources $(CLIP_SOURCES) --out $(CLIP_RESET_DIR)
 
 .DEFAULT_GOAL := $(eco_clip_checks_default_goal)
+
+# TILE UNTOUCHED
+# Release 1.1 leaves the tile as 1.0 built it: its final database must have the SHA-256 that
+# runs/ola_tile_final.sha256 records (run rel11-a, whose tile sign-off gave 1.0's figures).
+.PHONY: tile-sha-check
+tile-sha-check:
+	sha256sum --strict -c runs/ola_tile_final.sha256

@@ -96,6 +96,17 @@ is placed beside the sibling leaf buffer that shares its driver, and fillers are
 Run clip-4
 ~~~~~~~~~~
 
-Run clip-4 is the ECO of the release run (runs/release.rst). Its edit stage added 412 cells, swept
-99 gates, hung 35 registers on leaves and gave the other 36 three clock buffers of their own (18, 8
-and 10 registers).
+Run clip-4 has not ended. Its first start, from run closing-2's database, reached detailed routing
+and was stopped by the shutdown of its machine; its edit stage had added 412 cells, swept 99 gates,
+hung 35 registers on leaves and given the other 36 three clock buffers of their own (18, 8 and 10
+registers). Its second start is the ECO step of run rel11-a (``runs/release.rst``), which did not
+reach it within the session. Its sign-off, clock report and frozen check have not run.
+
+Attempts so far
+---------------
+
+Three runs have been judged or stopped with a cause (clip-1: the count in the add's cycle; clip-2: a
+far buffer copy, the ``CLIPPED`` add in the joining cycle and repair stopped on dont_touch; clip-3: an
+ECO clock buffer on a mid-tree net). Each changed a different cause, and clip-3 came within 2.2 ps of
+setup with every other timing and clock check passing, so the miss is not yet taken as one that the
+frozen placement cannot close; run clip-4 is the next.

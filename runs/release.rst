@@ -1,3 +1,27 @@
+Release 1.1
+===========
+
+Release 1.1 is not yet made: no commit is tagged ``v1.1``.
+
+Run rel11-a, a ``make signoff`` from a clean clone of commit d2f1344 with an empty build folder,
+started at 10:29 on 2026-12-22 as the candidate release run. On this machine its steps took about 1.8
+times as long as run closing-2's (tile to GDS 1,445 s against 618, the tile's sign-off 1,838 s against
+909, the top's first detailed routing pass 18.5 minutes), so the run, which would need about six hours
+here, could not end within the working session, and it was stopped. What it finished:
+
+- ``tile-gds``, ``tile-views``, ``tile-signoff`` (SIGNOFF PASS, 28 checks: setup +43.3 ps, hold
+  +7.6 ps, 4.106 mW, the figures of run closing-2), ``tile-handoff`` and ``scan-sim-tile``, all PASS.
+  The tile's final database has the SHA-256 in ``runs/ola_tile_final.sha256``, which ``make
+  tile-sha-check`` now compares (it fails on a changed hash). The SHA-256 of release 1.0's tile was
+  not written into the repository, so its equality with 1.0's rests on the equal figures alone.
+- The 1.0 top's flow reached its ECO rounds with the same router counts as run closing-2 (5,403
+  violations after the first pass).
+
+Before this run, commit 2791c5d was started as a candidate and stopped after its tile steps, since a
+CI run of it showed that ``ci-function-clip`` judged ``lock`` alone (the commas of its check list split
+make's call); commit d2f1344 fixed that, and ``make ci-function-clip`` then passed (lock, design and
+bench, 16 of 16 bench items, on a clean clone of d2f1344).
+
 Release 1.0
 ===========
 

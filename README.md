@@ -67,6 +67,16 @@ check and is not a limit.
 
 ## Status
 
+Release 1.1 is open. Landed: the specification of `CLIPPED` and the ID revision (doc/interface.rst,
+doc/plan.rst), the model, cases and bench patches (the patched bench passes 16 of 16 items on the
+patched RTL, `make ci-function-clip` on a clean clone of commit d2f1344), review rows ECO-1 to ECO-5,
+the ECO stage and its checks, the hand-off SDC by mode (R-14), the power split (R-15) and the view
+checks' own tolerance named as such (R-16). The ECO top has not yet passed sign-off: run clip-3
+passed every check but `slack` (-2.2 ps at SS, caused by an ECO clock buffer on a mid-tree net) and
+`frozen` (fillers excepted), and run clip-4, with both fixed, has not been judged. No commit is
+tagged `v1.1`; the candidate release run rel11-a could not end within its session on this machine
+([runs/release.rst](runs/release.rst)). The rest of this section is release 1.0's.
+
 Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
 `TAPS` = 6, the testbench (ten runs, all passing at both levels, on RTL and on netlists from random
 starts), the mutation check, coverage, the constraints by mode, both levels routed to GDS and signed
