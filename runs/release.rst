@@ -14,13 +14,15 @@ here, could not end within the working session, and it was stopped. What it fini
   The tile's final database has the SHA-256 in ``runs/ola_tile_final.sha256``, which ``make
   tile-sha-check`` now compares (it fails on a changed hash). The SHA-256 of release 1.0's tile was
   not written into the repository, so its equality with 1.0's rests on the equal figures alone.
-- The 1.0 top's flow reached its ECO rounds with the same router counts as run closing-2 (5,403
-  violations after the first pass).
+- ``top-gds`` PASS in 9,287 s (4,481 s in run closing-2), with the same router counts as run
+  closing-2 (5,403 violations after the first pass, 0 after each ECO round). The run was stopped at
+  13:37, as the ECO (``clip-gds``) and the 1.0 top's sign-off lane began, so neither has a result.
 
 Before this run, commit 2791c5d was started as a candidate and stopped after its tile steps, since a
 CI run of it showed that ``ci-function-clip`` judged ``lock`` alone (the commas of its check list split
 make's call); commit d2f1344 fixed that, and ``make ci-function-clip`` then passed (lock, design and
-bench, 16 of 16 bench items, on a clean clone of d2f1344).
+bench, 16 of 16 bench items, on a clean clone of d2f1344). ``make ci`` passed on a clean clone of
+commit 778c678 (at 4 and 2 threads beside run rel11-a, 1,831 s).
 
 Release 1.0
 ===========

@@ -89,4 +89,5 @@ release-1.0,both,sign-off,,,,,,,"signoff run --release on closing-2's build: SIG
 clip-1,ola_top_clip,ECO route and extraction,-298.5,,,,0,,"first RTL patch: 469 cone cells and 52 registers copied, 99 gates swept, 761 nets routed to 0 in four passes; clip count in the add's cycle; repair stopped on a dont_touch load (RSZ-3006)"
 clip-2,ola_top_clip,ECO repair,-37.1,,-44.4,,0,,"clip flag registered after the add: 314 cells and 54 registers copied, 572 nets routed to 0; misses at a far repair-buffer copy and the CLIPPED add in the joining cycle; hold repair stopped on a dont_touch scan input (RSZ-3009)"
 clip-3,ola_top_clip,sign-off,-2.2,,5.2,,0,,"clipped_sum a cycle ahead: 341 cone cells, 71 registers, 2 own clock buffers, 78 repair buffers; 492 added, 99 removed, 1,062 nets routed again; every check but slack (u_loader.send_tile[1] to coef_data[17], an ECO clock buffer on a mid-tree net) and frozen (fillers excepted) passed"
-rel11-a,all,make signoff,,,,,,,"candidate release run from a clean clone of d2f1344: tile-gds, tile-views, tile-signoff (SIGNOFF PASS, 28 checks, +43.3/+7.6 ps, 4.106 mW), tile-handoff and scan-sim-tile pass; the top reached its ECO rounds (5,403 violations after the first pass); steps about 1.8 times as long as in closing-2, so the run was stopped before the ECO"
+rel11-a,all,make signoff,,,,,,,"candidate release run from a clean clone of d2f1344: tile-gds, tile-views, tile-signoff (SIGNOFF PASS, 28 checks, +43.3/+7.6 ps, 4.106 mW), tile-handoff and scan-sim-tile pass; top-gds pass in 9,287 s (5,403 violations after the first pass, 0 after each ECO round); steps about 1.8 to 2.1 times as long as in closing-2, so the run was stopped as the ECO began"
+ci-778c678,both,CI,,,,,,,"make ci on a clean clone of 778c678 at 4 and 2 threads: CI PASS in 1,831 s, ci-function-clip included"
