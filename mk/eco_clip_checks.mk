@@ -76,7 +76,11 @@ reset-sim-clip:
 
 # TILE UNTOUCHED
 # Release 1.1 leaves the tile as 1.0 built it: its final database must have the SHA-256 that
-# runs/ola_tile_final.sha256 records (run rel11-a, whose tile sign-off gave 1.0's figures).
+# runs/ola_tile_final.sha256 records (run rel11-a, whose tile sign-off gave 1.0's figures, and run
+# v10-tile, release 1.0's commit built again at 8 threads on the next machine). The flow does not
+# always repeat it: in run rel11-b, detailed placement's mirroring after the tree turned one cell
+# fewer (3,625 against 3,626), and the database differed from there on (runs/release.rst). Such a
+# tile is not 1.0's, and this check fails on it.
 .PHONY: tile-sha-check
 tile-sha-check:
 	sha256sum --strict -c runs/ola_tile_final.sha256

@@ -91,3 +91,5 @@ clip-2,ola_top_clip,ECO repair,-37.1,,-44.4,,0,,"clip flag registered after the 
 clip-3,ola_top_clip,sign-off,-2.2,,5.2,,0,,"clipped_sum a cycle ahead: 341 cone cells, 71 registers, 2 own clock buffers, 78 repair buffers; 492 added, 99 removed, 1,062 nets routed again; every check but slack (u_loader.send_tile[1] to coef_data[17], an ECO clock buffer on a mid-tree net) and frozen (fillers excepted) passed"
 rel11-a,all,make signoff,,,,,,,"candidate release run from a clean clone of d2f1344: tile-gds, tile-views, tile-signoff (SIGNOFF PASS, 28 checks, +43.3/+7.6 ps, 4.106 mW), tile-handoff and scan-sim-tile pass; top-gds pass in 9,287 s (5,403 violations after the first pass, 0 after each ECO round); steps about 1.8 to 2.1 times as long as in closing-2, so the run was stopped as the ECO began"
 ci-778c678,both,CI,,,,,,,"make ci on a clean clone of 778c678 at 4 and 2 threads: CI PASS in 1,831 s, ci-function-clip included"
+rel11-b,all,make signoff,,,,,,,"candidate release run from a clean clone of ef4672f on a new machine: tile-gds 783 s and tile-views 63 s PASS, but the tile's final database had SHA-256 d3bae7bf... against 2ccd1b22... (stages equal up to 4_0_tree; in 4_1_cts detailed placement's mirroring turned 3,625 cells against 3,626); stopped at 14:41, since tile-sha-check would fail"
+v10-tile,ola_tile,to GDS,,,,,,,"release 1.0's commit eeac00b, make tile-gds at 8 threads in a folder of its own on rel11-b's machine: final database SHA-256 2ccd1b22..., the one in runs/ola_tile_final.sha256 (run rel11-a, previous machine); every stage's database equals rel11-b's up to 4_0_tree and differs from 4_1_cts on"
