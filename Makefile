@@ -25,6 +25,10 @@ include $(wildcard mk/*.mk)
 	check-floorplan early-tile early-top clean-tile clean-top tile-gate top-gate gate-self-test \
 	tile-picture top-picture top-congestion ci $(CI_STEPS)
 
+# A sign-off step passes on SIGNOFF PASS alone: SIGNOFF OPEN, with failed items on the pending
+# list, also exits 0, but is not a sign-off.
+signoff_pass = tail -n 1 $(1) | grep -q '^SIGNOFF PASS ' || { echo "$(1): the verdict is not SIGNOFF PASS"; exit 1; }
+
 # TILE
 tile-synth: $(TILE_DIR)/1_synth.v
 tile-floorplan: $(TILE_DIR)/2_floorplan.odb
@@ -323,7 +327,7 @@ tile-routed-views: tile-views
 
 tile-signoff: $(TILE_DIR)/6_final.gds
 	signoff run signoff/ola_tile.toml --out build/signoff_tile -j $(THREADS) > build/signoff_tile.log 2>&1; \
-	status=$$?; tail -n 40 build/signoff_tile.log; exit $$status
+	status=$$?; tail -n 40 build/signoff_tile.log; [ $$status = 0 ] || exit $$status; $(call signoff_pass,build/signoff_tile.log)
 
 .PHONY: top-cts top-grt top-route top-eco top-final top-gds top-signoff
 TOP_FLOW = DESIGN=ola_top BUILD_DIR=$(TOP_DIR) THREADS=$(THREADS) TILE_DIR=build/ola_tile
@@ -361,7 +365,7 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/comm
 
 top-signoff: $(TOP_DIR)/6_final.gds
 	signoff run signoff/ola_top.toml --out build/signoff_top -j $(THREADS) > build/signoff_top.log 2>&1; \
-	status=$$?; tail -n 40 build/signoff_top.log; exit $$status
+	status=$$?; tail -n 40 build/signoff_top.log; [ $$status = 0 ] || exit $$status; $(call signoff_pass,build/signoff_top.log)
 
 # SCAN SHIFT SIMULATION
 # Each level is simulated from its latest database, and the top with the tile's latest as well.

@@ -275,8 +275,10 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        the router only the nets whose pins changed.
      - the ECO's sign-off (clocks, slack, port skew) and its record, ``runs/eco_clip.rst`` (arrival change
        of every sink of a touched clock net, nets routed again)
-     - open: run clip-3's sign-off passed ``clocks`` (port skew 40.6 ps) but missed ``slack`` by
-       2.2 ps through an ECO clock buffer on a mid-tree net; run clip-4 is not judged
+     - open: run clip-4's sign-off (in run rel11-d) passed ``clocks`` (port skew 40.6 ps, clock slew
+       37.2 ps) and its clock report gave +13.8 ps as the largest change of a 1.0 sink, but ``slack``
+       missed by 13.6 ps on a 1.0 path whose launch leaf took two new registers (+9.9 ps) and whose
+       wires the ECO's routing changed; listed in ``signoff/pending``
    * - ECO-5
      - 0x0010 sets address bit 4, which both 1.0 decoders compare with 0, and the ID revision changes
        bits 0 and 1. The gates swept from those cones, and fill taken out for new cells, are removed
@@ -288,8 +290,9 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        matches nothing (run clip-3).
      - the ECO's ``frozen`` check passing with its exceptions, and its figures ``cells_removed`` and
        ``cells_moved`` in ``runs/eco_clip.rst``
-     - open: ``frozen`` failed in run clip-3 on its filler exceptions; the table without them is
-       not yet judged
+     - run: ``frozen`` passed in run clip-4 (run rel11-d), 7 items, with 99 placement and 74
+       clock-tree exceptions, each matched; 508 cells added, 99 removed, 0 moved, 0 resized, and
+       ``make clip-frozen-check`` found the committed table equal to the run's list
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

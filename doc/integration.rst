@@ -116,8 +116,9 @@ The tile figure is that of ``u_tile[0]`` in the top's workload, counted for all 
 copies' own differences are not measured. Earlier notes gave the tiles 48.85 mW (6.1 mW a tile) as the
 macro power less the SRAMs' view figures. That share also held the 16 mW of fixed SRAM figures.
 
-The split of the release 1.1 ECO top will come from the power check of its own sign-off run, and is
-not given here.
+The ECO top of release 1.1 (run clip-4, not signed off, see Release 1.1 below) splits the same way
+in the power check of its sign-off: macros 105.20 mW as above, clock network 4.25 mW, registers 3.19
+mW (5,265 flip-flops), combinational cells 1.99 mW, total 114.64 mW.
 
 Clocks
 ------
@@ -220,6 +221,21 @@ Scan
 - The scan shift simulation on the database of the closing run flushed all 16 chains, 15,074 flip-flops
   with the tiles (5,194 in the top and 1,235 in each tile). Chains 0 to 14 hold 978 flip-flops each
   and chain 15 holds 445.
+
+Release 1.1
+-----------
+
+Release 1.1 is not released: its ECO top misses setup at SS (``runs/release.rst``). What it changes,
+as doc/interface.rst gives it:
+
+- ``CLIPPED`` at 0x0010, read only, bits [15:0]: the pixel results clipped at the top's narrowings in
+  the zones counted so far. A zone's total joins on the edge at which ``ZONES`` counts that zone, and
+  ``ZONES`` counts a zone later than in release 1.0. It wraps at 65,536 and the core reset clears it.
+- ``ID[7:0]`` reads 0x02 (0x4F4C_0602 at ``TAPS`` = 6).
+- Ports, pins, outline, tile, clocks, constraints and budgets are those of release 1.0.
+- Scan: 71 more flip-flops in the top (5,265), each stitched ahead of the nearest chain flip-flop.
+  The scan shift simulation of run clip-4 flushed 16 chains, 15,145 flip-flops with the tiles:
+  chains 0 to 14 hold 974 to 1,003, chain 15 holds 445.
 
 What was not checked
 --------------------

@@ -77,7 +77,7 @@ $(CLIP_DIR)/6_final.gds: $(CLIP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/co
 
 clip-signoff: clip-gds
 	signoff run signoff/ola_top_clip.toml --out build/signoff_clip -j $(THREADS) > build/signoff_clip.log 2>&1; \
-	status=$$?; tail -n 40 build/signoff_clip.log; exit $$status
+	status=$$?; tail -n 40 build/signoff_clip.log; [ $$status = 0 ] || exit $$status; $(call signoff_pass,build/signoff_clip.log)
 
 # CLOCK ARRIVALS
 # Every sink of the clock nets that the ECO touched, before and after it, at SS and FF, each on its

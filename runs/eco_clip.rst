@@ -96,17 +96,74 @@ is placed beside the sibling leaf buffer that shares its driver, and fillers are
 Run clip-4
 ~~~~~~~~~~
 
-Run clip-4 has not ended. Its first start, from run closing-2's database, reached detailed routing
-and was stopped by the shutdown of its machine; its edit stage had added 412 cells, swept 99 gates,
-hung 35 registers on leaves and given the other 36 three clock buffers of their own (18, 8 and 10
-registers). Its second start is the ECO step of run rel11-a (``runs/release.rst``), which did not
-reach it within the session. Its sign-off, clock report and frozen check have not run.
+Run clip-4 is the ECO step of run rel11-d (``runs/release.rst``), on the 1.0 top that rel11-d built
+again from a clean clone of commit abcec4a (its 1.0 sign-off: SIGNOFF PASS, setup +13.1 ps, hold
++5.0 ps, as in run closing-2). ``clip-gds`` took 5,825 s at 8 threads.
+
+- Cones: 71 registers added, 113 renamed, 177 changed sinks, 341 cone cells (as in clip-3).
+- Edit: 412 cells added and 99 gates swept; the new cells were legalized at most 4.0 um from where the
+  edit put them. 35 new registers hang on 1.0 leaves of their neighbours' depth, 0.3 to 3.1 um from the
+  leaf's nearest pin, at most two a leaf; the other 36 got three clock buffers of their own
+  (``clip_clkbuf_1`` on ``net4352`` for 18 registers at depth 10, ``clip_clkbuf_2`` on
+  ``clknet_4_1__leaf_clk_regs`` for 8 and ``clip_clkbuf_3`` on ``clknet_4_12__leaf_clk_regs`` for 10, at
+  depth 9), each placed at its sibling leaf buffer.
+- Route: 640 nets, 0 violations after six passes (2,530, 374, 361, 39, 1, 0), 34 minutes.
+- Repair, round 1: on the extraction, setup was -17.5 ps at ``u_overlap.zones_done[15]`` (the copied
+  16-bit count, new cells alone) and hold -74.2 ps at ``u_overlap.finished_clips[11]``. repair_design
+  added 21 buffers on 17 nets, repair_timing sized 6 cells (all of 1.0, so all sized back) and
+  repair_hold added 65 buffers; 274 nets were routed again. Extracted: -28.3 ps at
+  ``zones_done[15]``, -1.4 ps at ``u_loader.coef_data[17]``, -1.2 ps at ``u_feeder.hold_data[0]``.
+- Repair, round 2: 6 buffers, 7 cells sized (3 of 1.0, sized back), 1 hold buffer, 50 nets routed
+  again. Extracted: -13.6 ps at ``u_loader.coef_data[17]``; the count path met.
+
+Sign-off (``clip-signoff`` in run rel11-d, 8 threads, 1,330 s) ended ``SIGNOFF FAIL ola_top_clip: 29
+passed; failed: slack, record``:
+
+- ``slack``: -13.6 ps of setup at SS, from ``u_loader.send_tile[0]`` to ``u_loader.coef_data[17]``, a
+  1.0 path (1 of 12,238 endpoints). ``make flat-timing-clip`` found the same path and figure.
+- ``record``: ``runs/signoff.csv`` has no rows for ``ola_top_clip``; they were expected to be shared
+  with ``ola_top``, which the command does not do.
+- ``frozen`` passed its 7 items: the table's 99 placement and 74 clock-tree exceptions each matched.
+  ``make clip-frozen-check`` found the committed table equal to the one the run's list of changes gives.
+- ``goals`` passed: 508 cells added (at most 600), 99 removed (150), 0 moved, 0 resized, 1,055 nets
+  routed again (1,500).
+- ``clocks`` passed: port skew 40.6 ps at SS (44.45 allowed), clock slew 37.2 ps. Hold +5.2 ps at FF.
+  IR drop 1.40% (9.78 mV). Power 114.64 mW. Mutants 29 of 30 and 19 of 20, coverage 100% and 100%,
+  bench 16 of 16 items; equiv, lvs, drc, gatesim and the rest passed.
+- ``make clip-clock-report``: 297 sinks on the touched clock nets, 223 of them of 1.0; the largest change
+  of a 1.0 sink's arrival is +13.8 ps, at ``u_loader.load_done_reg``.
+
+Cause of the miss. The path's cells are those of 1.0, where it had +13.1 ps as the top's worst path in
+the final timing report of run rel11-d's 1.0 top (whose sign-off also gave +13.1 ps). Against 1.0 it lost 27.7 ps:
+
+- Launch +9.9 ps: ``send_tile[0]`` sits on ``clknet_leaf_189_clk_regs``, on which the edit hung two new
+  registers. The leaf's load rose from 5.5 to 6.8 fF, and the slew at its buffer's input from 68.2 to
+  82.6 ps, with 5 ps more on the wire from ``clkbuf_4_9__f_clk_regs``, a net that the ECO did not route.
+- Data +17.8 ps, most of it on ``net6547`` (``wire6573`` to ``_30868_``): its load rose from 14.2 to
+  18.5 fF and its wire delay from 30.3 to 41.5 ps. The ECO did not route that net: its pins did not
+  change. Sign-off counts 1,055 nets routed again, while the ECO's stages routed at most 964 (640, 274
+  and 50), so the router changed the wires of at least 91 nets of 1.0 while it routed the new ones, or
+  new wires ran beside them.
+
+Both parts of the cause lie in what the ECO changes around 1.0 paths, not in the new logic: the
+count path that round 1 left at -28.3 ps met once round 2 sized new cells.
 
 Attempts so far
 ---------------
 
-Three runs have been judged or stopped with a cause (clip-1: the count in the add's cycle; clip-2: a
-far buffer copy, the ``CLIPPED`` add in the joining cycle and repair stopped on dont_touch; clip-3: an
-ECO clock buffer on a mid-tree net). Each changed a different cause, and clip-3 came within 2.2 ps of
-setup with every other timing and clock check passing, so the miss is not yet taken as one that the
-frozen placement cannot close; run clip-4 is the next.
+Four runs have been judged or stopped with a cause: clip-1 (the count in the add's cycle, -298.5 ps);
+clip-2 (a far buffer copy, the ``CLIPPED`` add in the joining cycle, repair stopped on dont_touch,
+-37.1 ps); clip-3 (an ECO clock buffer on a mid-tree net, -2.2 ps); clip-4 (a 1.0 launch leaf loaded by
+two new registers and 1.0 wires changed by the ECO's routing, -13.6 ps). Each was a different cause,
+and the best figure is clip-3's -2.2 ps. As the requirements' ECO paragraph asks after three attempts,
+the miss is listed in ``signoff/pending`` (``ola_top_clip:slack``) with that figure, together with the
+missing record rows (``ola_top_clip:record``).
+
+Fixes that a fifth attempt would carry, none of them run yet:
+
+- Choose a leaf by its registers' slack as well as by distance: no new register on a leaf whose 1.0
+  registers launch a setup path, or capture a hold path, with less margin than a hang costs (about
+  10 ps in clip-4), in either mode.
+- Keep the wires of 1.0 nets that the ECO does not change: route the new nets with the 1.0 wires fixed,
+  and compare every 1.0 net's extracted load before and after the ECO, so that a changed 1.0 wire is
+  seen in the flow rather than at sign-off.

@@ -141,3 +141,17 @@ ten runs pass with the mutant. The bound is 93 cycles, and the interface states 
 response time, so both designs meet it. A test that required the answer in 6 cycles would test this
 RTL and not the interface. The loader changes in the same way, where a kernel write can at most skip a
 wait of 8 cycles. Kernel writes were not swept.
+
+Release 1.1 ECO top (run clip-4)
+--------------------------------
+
+The ECO top's sign-off in run rel11-d drew its mutants from the patched RTL (``make clip-src``) and
+passed the mutation check: 29 of 30 mutants over all modules and 19 of 20 in control logic were
+caught, and 11 were set aside by the command's rule and redrawn. Two survive:
+
+- Mutant 8 (all): ``u_apodize.u_phase.toggle_sample`` inverted (``ola_aclk_phase.sv`` line 31).
+- Mutant 99 (control): ``in_bank == 2'(g)`` stuck at 1 in ``in_access && (in_bank == 2'(g))``, in the
+  logic of ``u_overlap.overlap_ren`` (``ola_overlap.sv`` line 136), which reads every bank on an access.
+
+Neither has been analysed yet, and no test has been written for either. Both stay listed here as open
+until a test catches them or they are shown equivalent.

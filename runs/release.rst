@@ -1,28 +1,107 @@
 Release 1.1
 ===========
 
-Release 1.1 is not yet made: no commit is tagged ``v1.1``.
+Release 1.1 is not made: no commit is tagged ``v1.1``. The ECO top misses setup by 13.6 ps in the
+candidate release run (best of four attempts: -2.2 ps, run clip-3), and that miss is listed in
+``signoff/pending`` as the requirements' ECO paragraph asks after three attempts
+(``runs/eco_clip.rst``, section Attempts so far).
 
-Run rel11-a, a ``make signoff`` from a clean clone of commit d2f1344 with an empty build folder,
-started at 10:29 on 2026-12-22 as the candidate release run. On this machine its steps took about 1.8
-times as long as run closing-2's (tile to GDS 1,445 s against 618, the tile's sign-off 1,838 s against
-909, the top's first detailed routing pass 18.5 minutes), so the run, which would need about six hours
-here, could not end within the working session, and it was stopped. What it finished:
+Candidate release run rel11-d
+-----------------------------
 
-- ``tile-gds``, ``tile-views``, ``tile-signoff`` (SIGNOFF PASS, 28 checks: setup +43.3 ps, hold
-  +7.6 ps, 4.106 mW, the figures of run closing-2), ``tile-handoff`` and ``scan-sim-tile``, all PASS.
-  The tile's final database has the SHA-256 in ``runs/ola_tile_final.sha256``, which ``make
-  tile-sha-check`` now compares (it fails on a changed hash). The SHA-256 of release 1.0's tile was
-  not written into the repository, so its equality with 1.0's rests on the equal figures alone.
-- ``top-gds`` PASS in 9,287 s (4,481 s in run closing-2), with the same router counts as run
-  closing-2 (5,403 violations after the first pass, 0 after each ECO round). The run was stopped at
-  13:37, as the ECO (``clip-gds``) and the 1.0 top's sign-off lane began, so neither has a result.
+``make signoff`` ran once from a clean clone of commit abcec4a, in one piece with an empty build
+folder, from 15:16 to 19:33 on 2026-12-22 (15,382 s), and ended ``SIGN-OFF RUN FAIL``, with two of its
+23 steps failed (``build/signoff_run/summary.txt``):
 
-Before this run, commit 2791c5d was started as a candidate and stopped after its tile steps, since a
-CI run of it showed that ``ci-function-clip`` judged ``lock`` alone (the commas of its check list split
-make's call); commit d2f1344 fixed that, and ``make ci-function-clip`` then passed (lock, design and
-bench, 16 of 16 bench items, on a clean clone of d2f1344). ``make ci`` passed on a clean clone of
-commit 778c678 (at 4 and 2 threads beside run rel11-a, 1,831 s).
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-gds, tile-views
+     - PASS
+     - 753, 60
+   * - tile-signoff
+     - PASS: SIGNOFF PASS, 28 checks, setup +43.3 ps, hold +7.6 ps, 4.106 mW
+     - 891
+   * - tile-handoff, scan-sim-tile
+     - PASS
+     - 70, 37
+   * - top-gds
+     - PASS
+     - 6,421
+   * - top-handoff, top-signoff
+     - PASS; SIGNOFF PASS, 30 checks, setup +13.1 ps, hold +5.0 ps, 114.45 mW
+     - 229, 1,826
+   * - scan-sim-top, flat-timing, targets, reset-sim
+     - PASS (16 chains, 15,074 flip-flops; flat timing: setup +7.3 ps at SS in func, hold +5.0 ps at FF in func and +4.4 ps in shift)
+     - 894, 486, 40, 3
+   * - clip-gds (run clip-4)
+     - PASS
+     - 5,825
+   * - tile-sha-check, clip-frozen-check
+     - PASS (the tile's final database has release 1.0's SHA-256; the [frozen] table agrees)
+     - 0, 0
+   * - clip-signoff
+     - FAIL: SIGNOFF FAIL, 29 passed; slack -13.6 ps at SS; record (no rows for ``ola_top_clip``)
+     - 1,330
+   * - clip-handoff, clip-handoff-check
+     - PASS
+     - 265, 298
+   * - flat-timing-clip
+     - FAIL: the same -13.6 ps path in func at SS; the other three mode and corner pairs pass
+     - 344
+   * - targets-clip, reset-sim-clip, clip-clock-report
+     - PASS (clock report: largest change of a 1.0 sink +13.8 ps)
+     - 24, 2, 60
+   * - scan-sim-clip
+     - PASS: 16 chains, 15,145 flip-flops
+     - 881
+
+On the same build, ``signoff run signoff/ola_tile.toml --release`` (4 threads, begun once the run's
+tile lane had ended) and ``signoff run signoff/ola_top.toml --release`` (4 threads, begun once the
+1.0 top's judging lane had ended) both ended SIGNOFF PASS, with the figures above. The ECO top's
+``--release`` run was not made, since its sign-off failed.
+
+Candidate runs before it
+------------------------
+
+- Run rel11-a, a clean clone of commit d2f1344, was stopped in the previous session after
+  ``top-gds``, since that machine needed about six hours for the whole run. Its tile had the SHA-256
+  in ``runs/ola_tile_final.sha256``.
+- Runs rel11-b (commit ef4672f) and rel11-c (commit abcec4a), on this session's machine, were each
+  stopped once their tile was built, since its final database had another SHA-256 (d3bae7bf...) and
+  ``make tile-sha-check`` would have failed.
+
+The tile's flow does not repeat exactly
+---------------------------------------
+
+Release 1.0's commit, built again on this machine with ``make tile-gds`` at 8 threads in a folder of
+its own (run v10-tile), gave the recorded SHA-256 (2ccd1b22...). Runs rel11-b and rel11-c, from the
+same tile sources at the same thread count, gave another database. Their stage databases equal
+v10-tile's up to ``4_0_tree.odb`` and differ from ``4_1_cts.odb`` on, and their logs differ first at
+detailed placement's mirroring after the hold repair (``DPL-0020``: 3,626, 3,624 and 3,625 cells
+turned). Run mirror-1 ran that stage four times more on one database, twice with address
+randomization off: 3,626, 3,625, 3,625 and 3,621 cells, four different databases. Global routing,
+which gave the same database twice more from the same input, then led to rel11-c's database for three
+of them and to v10-tile's for the fourth. So the tile that ``make`` builds is one of at least two, and
+which one is not in the project's hands; ``make tile-sha-check`` tells them apart and fails on the
+other one. Run rel11-d's tile had release 1.0's SHA-256. The same stage of the top's flow uses the same
+command, so the 1.0 top that a run builds may differ from run closing-2's too; rel11-d's 1.0 top gave
+closing-2's sign-off figures. The ECO's [frozen] table names cells of synthesis and of placement
+repair, and it agreed in rel11-d.
+
+What stays open
+---------------
+
+- ``ola_top_clip:slack`` and ``ola_top_clip:record`` in ``signoff/pending``.
+- The ECO top's hand-off views pass the view checks, but they are not a release.
+- The tile's and top's flows repeat only up to detailed placement's mirroring after the tree, as
+  above.
+- In run rel11-d a sign-off step passed on the command's exit status, and SIGNOFF OPEN (failed items
+  on the pending list) exits 0. Since then ``tile-signoff``, ``top-signoff`` and ``clip-signoff``
+  pass on a last line of ``SIGNOFF PASS`` alone; the check failed on a log that ends in SIGNOFF OPEN.
 
 Release 1.0
 ===========

@@ -93,3 +93,9 @@ rel11-a,all,make signoff,,,,,,,"candidate release run from a clean clone of d2f1
 ci-778c678,both,CI,,,,,,,"make ci on a clean clone of 778c678 at 4 and 2 threads: CI PASS in 1,831 s, ci-function-clip included"
 rel11-b,all,make signoff,,,,,,,"candidate release run from a clean clone of ef4672f on a new machine: tile-gds 783 s and tile-views 63 s PASS, but the tile's final database had SHA-256 d3bae7bf... against 2ccd1b22... (stages equal up to 4_0_tree; in 4_1_cts detailed placement's mirroring turned 3,625 cells against 3,626); stopped at 14:41, since tile-sha-check would fail"
 v10-tile,ola_tile,to GDS,,,,,,,"release 1.0's commit eeac00b, make tile-gds at 8 threads in a folder of its own on rel11-b's machine: final database SHA-256 2ccd1b22..., the one in runs/ola_tile_final.sha256 (run rel11-a, previous machine); every stage's database equals rel11-b's up to 4_0_tree and differs from 4_1_cts on"
+rel11-c,all,make signoff,,,,,,,"candidate release run from a clean clone of abcec4a: tile-gds 773 s and tile-views 60 s PASS, tile SHA-256 d3bae7bf... again (mirroring turned 3,624 cells after the tree); stopped at 15:16, since tile-sha-check would fail"
+mirror-1,ola_tile,cts,,,,,,,"the tile's stage 4_1_cts run four times on rel11-c's 4_0_tree.odb at 8 threads (two with address randomization off, setarch -R): detailed placement's mirroring turned 3,626, 3,625, 3,625 and 3,621 cells and each database differed; global routing at 8 threads then gave rel11-c's 5_1_grt.odb for three of them and release 1.0's (that of run v10-tile) for the fourth, and gave the same database twice more from the first"
+rel11-d,all,make signoff,,,,,,,"candidate release run from a clean clone of abcec4a, in one piece, 15:16 to 19:33 (15,382 s): SIGN-OFF RUN FAIL, 21 of 23 steps pass; tile SHA-256 as release 1.0; tile and 1.0 top SIGNOFF PASS (+43.3/+7.6 ps, +13.1/+5.0 ps, 114.45 mW); clip-signoff and flat-timing-clip fail on run clip-4's -13.6 ps"
+rel11-d,ola_tile,release,43.3,0,7.6,,0,2313,"signoff run signoff/ola_tile.toml --release on rel11-d's build, 4 threads: SIGNOFF PASS, 28 checks, nothing not run"
+rel11-d,ola_top,release,13.1,0,5.0,,0,3971,"signoff run signoff/ola_top.toml --release on rel11-d's build, 4 threads: SIGNOFF PASS, 30 checks, nothing not run"
+clip-4,ola_top_clip,sign-off,-13.6,-13.6,5.2,,0,4032,"ECO step of rel11-d: SIGNOFF FAIL, 29 passed, slack (u_loader.send_tile[0] to coef_data[17], a 1.0 path: launch leaf loaded by two new registers, 1.0 wires changed by the ECO's routing) and record (no rows); 508 added, 99 removed, 0 moved or resized, 1,055 nets routed again, port skew 40.6 ps, 114.64 mW"

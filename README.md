@@ -67,22 +67,27 @@ check and is not a limit.
 
 ## Status
 
-Release 1.1 is open. Landed: the specification of `CLIPPED` and the ID revision (doc/interface.rst,
-doc/plan.rst), the model, cases and bench patches (the patched bench passes 16 of 16 items on the
-patched RTL, `make ci-function-clip` on a clean clone of commit d2f1344), review rows ECO-1 to ECO-5,
-the ECO stage and its checks, the hand-off SDC by mode (R-14), the power split (R-15) and the view
-checks' own tolerance named as such (R-16). The ECO top has not yet passed sign-off: run clip-3
-passed every check but `slack` (-2.2 ps at SS, caused by an ECO clock buffer on a mid-tree net) and
-`frozen` (fillers excepted), and run clip-4, with both fixed, has not been judged. No commit is
-tagged `v1.1`; the candidate release run rel11-a could not end within its session on this machine
-([runs/release.rst](runs/release.rst)). The rest of this section is release 1.0's.
+Release 1.1 is open and not tagged. Landed: the specification of `CLIPPED` and the ID revision (doc/interface.rst,
+doc/plan.rst), the model, cases and bench patches, review rows ECO-1 to ECO-5, the ECO stage and its
+checks, the hand-off SDC by mode (R-14), the power split (R-15) and the view checks' own tolerance
+named as such (R-16). The candidate release run rel11-d (`make signoff` from a clean clone of commit
+abcec4a, 15,382 s) built and signed off 1.0 again at both levels, with the tile's release 1.0
+SHA-256, but ended SIGN-OFF RUN FAIL: the ECO top (run clip-4) misses setup at SS by 13.6 ps on a 1.0
+path, and its record rows are missing. After four attempts (best -2.2 ps, run clip-3) both items are
+in `signoff/pending`, so `signoff run signoff/ola_top_clip.toml` ends SIGNOFF OPEN, which is not a
+sign-off ([runs/eco_clip.rst](runs/eco_clip.rst), [runs/release.rst](runs/release.rst)). The tile's
+flow does not repeat exactly: detailed placement's mirroring after the tree differs from run to run,
+and `make tile-sha-check` fails a run whose tile is not release 1.0's (runs rel11-b and rel11-c).
+The ECO's cells are marked in [runs/ola_top_clip_eco.png](runs/ola_top_clip_eco.png) (run clip-4, `make clip-picture`).
+The rest of this section is release 1.0's.
 
 Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
 `TAPS` = 6, the testbench (ten runs, all passing at both levels, on RTL and on netlists from random
 starts), the mutation check, coverage, the constraints by mode, both levels routed to GDS and signed
 off in one `make signoff` run from a clean clone (run closing-2), the hand-off views of both levels,
 which pass our view checks, and our own flat timing, scan shift and four-state reset simulations and
-target checks. [signoff/pending](signoff/pending) is empty. The top's congestion map is in
+target checks. [signoff/pending](signoff/pending) holds no row for `ola_tile` or `ola_top`; its two rows are the
+ECO top's (above). The top's congestion map is in
 [runs/ola_top_congestion.png](runs/ola_top_congestion.png).
 
 Open: one mutant survives that the interface's bound cannot catch, and one is equivalent
