@@ -99,3 +99,4 @@ rel11-d,all,make signoff,,,,,,,"candidate release run from a clean clone of abce
 rel11-d,ola_tile,release,43.3,0,7.6,,0,2313,"signoff run signoff/ola_tile.toml --release on rel11-d's build, 4 threads: SIGNOFF PASS, 28 checks, nothing not run"
 rel11-d,ola_top,release,13.1,0,5.0,,0,3971,"signoff run signoff/ola_top.toml --release on rel11-d's build, 4 threads: SIGNOFF PASS, 30 checks, nothing not run"
 clip-4,ola_top_clip,sign-off,-13.6,-13.6,5.2,,0,4032,"ECO step of rel11-d: SIGNOFF FAIL, 29 passed, slack (u_loader.send_tile[0] to coef_data[17], a 1.0 path: launch leaf loaded by two new registers, 1.0 wires changed by the ECO's routing) and record (no rows); 508 added, 99 removed, 0 moved or resized, 1,055 nets routed again, port skew 40.6 ps, 114.64 mW"
+ci-2a258ac,both,CI,,,,,,,"bash .ci/run on a clean clone of 2a258ac with an empty HOME (make ci at 8 and 4 threads): CI PASS in 712 s, ci-function-clip included"
