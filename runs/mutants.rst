@@ -147,11 +147,106 @@ Release 1.1 ECO top (run clip-4)
 
 The ECO top's sign-off in run rel11-d drew its mutants from the patched RTL (``make clip-src``) and
 passed the mutation check: 29 of 30 mutants over all modules and 19 of 20 in control logic were
-caught, and 11 were set aside by the command's rule and redrawn. Two survive:
+caught, and 11 were set aside by the command's rule and redrawn. Two survive, and neither can be caught
+by a test of the interface, so both stay listed.
 
-- Mutant 8 (all): ``u_apodize.u_phase.toggle_sample`` inverted (``ola_aclk_phase.sv`` line 31).
-- Mutant 99 (control): ``in_bank == 2'(g)`` stuck at 1 in ``in_access && (in_bank == 2'(g))``, in the
-  logic of ``u_overlap.overlap_ren`` (``ola_overlap.sv`` line 136), which reads every bank on an access.
+.. list-table::
+   :header-rows: 1
 
-Neither has been analysed yet, and no test has been written for either. Both stay listed here as open
-until a test catches them or they are shown equivalent.
+   * - Mutant
+     - Change
+     - Answer
+   * - 8 (all)
+     - ``u_apodize.u_phase.toggle_sample`` inverted (``ola_aclk_phase.sv`` line 31)
+     - none: the apodize samples a window request in the other ``clk`` cycle of the same ``aclk``
+       cycle, which moves a window write's slot and response time within the bound, as mutant 90 did
+       at the 1.0 top
+   * - 99 (control)
+     - ``in_bank == 2'(g)`` stuck at 1 in ``in_access && (in_bank == 2'(g))``, in the logic of
+       ``u_overlap.overlap_ren`` (``ola_overlap.sv`` line 136)
+     - none: every bank is read on an overlap access, but only the bank that the access names is
+       used, as for mutant 100 at the 1.0 top (equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Caught, all modules
+     - Caught, control
+     - Command
+   * - rel11-d
+     - 29 of 30
+     - 19 of 20
+     - ``signoff run signoff/ola_top_clip.toml`` at commit abcec4a
+   * - after the analysis
+     - 29 of 30
+     - 19 of 20
+     - ``signoff run signoff/ola_top_clip.toml --only mutants --out build/so_mut -j 4`` at commit
+       31a85d5 (the same draw and the same two survivors)
+
+The bench was run again on the same sources with ``--only design,bench --out build/so_bench -j 4``
+and passed, 12 of 12 runs with ``bench_zone_cycles`` 6,845. No test, case or RTL changed.
+
+Both mutants were also applied by hand to a copy of the patched RTL of commit 31a85d5, and the
+twelve runs were simulated with Verilator on each copy and on the unchanged RTL, with every top port
+written out in every ``clk`` cycle. For mutant 8 the copy drops the assertion that compares the phase
+copies, as the mutation check does. These probes and their port traces were not kept.
+
+Mutant 8
+~~~~~~~~
+
+The mutant inverts ``toggle_sample`` where it is compared, so the apodize's ``aclk_edge_next`` is high
+in the ``clk`` cycle that begins at an ``aclk`` edge rather than in the one that ends at it. The other
+two copies, and the core reset flag that the AXI port sees, are unchanged. ``window_req`` is an ``aclk``
+register and holds through both ``clk`` cycles of an ``aclk`` cycle, so the apodize sees the same
+request, a cycle sooner. It takes a request, copies the staged word and sees a request dropped one
+``clk`` cycle earlier, in the same ``aclk`` cycle. The copy's own reset flag clears at the other phase
+too, but it holds the phase low only until the ``aclk`` side has ended every commit that the core reset
+met, as in the RTL. The top's assertion that the three phase copies agree stops the workload run at its
+first check with the mutant in Verilator (``aclk phase copies disagree: feeder 0 loader 0 apodize 1``),
+but the mutation check reads the RTL without assertions, and no bench may look inside the design.
+
+At the ports this moves only the slot of a window write and so its response:
+
+- A commit whose request reaches the apodize one cycle before the last free slot of a row is written
+  in that slot and answered at once, where the RTL waits a row.
+- After ``aresetn`` drops a write that waits in the core, the next commit is taken once that write
+  is done, at the copy's phase, which can be a ``clk`` cycle earlier or later. Its response can then
+  come one ``aclk`` cycle earlier or later.
+
+The interface gives the response to a window commit as a bound (``79 + TAPS`` ``clk`` cycles after the
+request reaches the core, plus four each way, 93 at ``TAPS`` = 6), and says only that a running zone
+uses the old word before the write slot and the new word after it. Both designs meet that, so a test
+that follows the interface cannot tell them apart. A test that required the earlier answer would
+test this RTL and not the interface.
+
+With the mutant all twelve runs pass. The port traces equal the RTL's in eleven runs. In
+``reset_axi`` the commits that follow ``aresetn`` 4 and 8 ``clk`` cycles after a handshake are answered
+2 ``clk`` cycles later (edges 6,527 and 7,037 against 6,525 and 7,035), and the worst window
+response is 72 cycles against 74.
+
+A sweep on the ``workload`` case placed 340 commit handshakes on the same fixed ``clk`` edges in both
+designs, one every 171 cycles, which covers every position in the 85-cycle row four times while the
+zones run. The response times agree at 336 handshakes. At the four that fall on the row position of
+the last free slot, the RTL answered after 86 cycles and the mutant after 4. The longest response in
+either design was 86 cycles, within the bound of 93.
+
+Mutant 99
+~~~~~~~~~
+
+The overlap unit uses only ``overlap_rdata`` of bank ``read_bank``, the ``in_bank`` of the access cycle
+registered, and that bank is read in that cycle in both designs. Everything that uses the word (the
+held add, the lane write, forwarding, the beat and the clip flag) takes it only with ``add_valid`` and
+``add_access``, so only after an access that read its own bank in the cycle before. The extra reads
+only reload the output registers of the other banks, which hold until those banks are read again for
+their own access, and a read never changes a bank's contents. No output can change, so the mutant is
+equivalent. The command did not set it aside under its rule for unused RAM reads.
+
+With the mutant all twelve runs pass, and the port traces equal the RTL's in every cycle of all
+twelve runs (19,006 to 92,568 ``clk`` cycles a run).
+
+Open from the mutant 8 analysis, not run: after ``aresetn`` drops a waiting write, the RTL and the
+mutant fit the next write into a gap between captures at opposite phases. If that gap is exactly three
+cycles long and the following gaps are one or two, either design might answer that commit later than
+the bound of 93 cycles. This was reasoned about only. No case places a commit there, so it is neither
+shown nor ruled out, and it stays listed here.
