@@ -270,15 +270,17 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        170 ps late at FF (the review's figure). The 1.0 ECO stage also routes the whole design, so the plan's
        "only changed nets" did not hold.
      - serious
-     - At most two new flip-flops on a leaf net of the same depth and none on a port register's leaf,
-       else a clock buffer of their own hung on the net that drives a leaf of that depth. The ECO gives
-       the router only the nets whose pins changed.
+     - At most two new flip-flops on a leaf net of the same depth, none on a port register's leaf or
+       on a leaf whose registers have less than 15 ps of setup or hold slack, else a clock buffer of
+       their own hung on the net that drives a leaf of that depth. The ECO gives the router only the
+       nets whose pins changed.
      - the ECO's sign-off (clocks, slack, port skew) and its record, ``runs/eco_clip.rst`` (arrival change
        of every sink of a touched clock net, nets routed again)
-     - open: run clip-4's sign-off (in run rel11-d) passed ``clocks`` (port skew 40.6 ps, clock slew
-       37.2 ps) and its clock report gave +13.8 ps as the largest change of a 1.0 sink, but ``slack``
-       missed by 13.6 ps on a 1.0 path whose launch leaf took two new registers (+9.9 ps) and whose
-       wires the ECO's routing changed; listed in ``signoff/pending``
+     - run: run clip-5's sign-off passed ``clocks`` (port skew 39.8 ps, clock slew 37.2 ps) and
+       ``slack`` (setup +8.0 ps, hold +5.2 ps), and its clock report gave +13.0 ps as the largest
+       change of a 1.0 sink (268 sinks on touched nets, 194 of 1.0). A leaf is taken only where its
+       1.0 registers have 15 ps of slack to spare, since two registers on a launch leaf cost clip-4's
+       path 9.9 ps. The ECO has not yet run inside a whole release run
    * - ECO-5
      - 0x0010 sets address bit 4, which both 1.0 decoders compare with 0, and the ID revision changes
        bits 0 and 1. The gates swept from those cones, and fill taken out for new cells, are removed
@@ -290,9 +292,9 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        matches nothing (run clip-3).
      - the ECO's ``frozen`` check passing with its exceptions, and its figures ``cells_removed`` and
        ``cells_moved`` in ``runs/eco_clip.rst``
-     - run: ``frozen`` passed in run clip-4 (run rel11-d), 7 items, with 99 placement and 74
-       clock-tree exceptions, each matched; 508 cells added, 99 removed, 0 moved, 0 resized, and
-       ``make clip-frozen-check`` found the committed table equal to the run's list
+     - run: ``frozen`` passed in run clip-5, 7 items, with 99 placement and 74 clock-tree
+       exceptions, each matched; 507 cells added, 99 removed, 0 moved, 28 resized (the threshold
+       swap, in place), and ``make clip-frozen-check`` found the committed table equal to the run's list
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

@@ -116,9 +116,9 @@ The tile figure is that of ``u_tile[0]`` in the top's workload, counted for all 
 copies' own differences are not measured. Earlier notes gave the tiles 48.85 mW (6.1 mW a tile) as the
 macro power less the SRAMs' view figures. That share also held the 16 mW of fixed SRAM figures.
 
-The ECO top of release 1.1 (run clip-4, not signed off, see Release 1.1 below) splits the same way
-in the power check of its sign-off: macros 105.20 mW as above, clock network 4.25 mW, registers 3.19
-mW (5,265 flip-flops), combinational cells 1.99 mW, total 114.64 mW.
+The ECO top of release 1.1 (run clip-5, see Release 1.1 below) splits the same way in the power
+check of its sign-off: macros 105.20 mW as above, clock network 4.25 mW, registers 3.19 mW (5,265
+flip-flops), combinational cells 2.00 mW, total 114.64 mW.
 
 Clocks
 ------
@@ -225,8 +225,9 @@ Scan
 Release 1.1
 -----------
 
-Release 1.1 is not released: its ECO top misses setup at SS (``runs/release.rst``). What it changes,
-as doc/interface.rst gives it:
+Release 1.1 is not released yet. Its ECO top passed sign-off in run clip-5 (setup +8.0 ps at SS,
+hold +5.2 ps at FF, port skew 39.8 ps), but the release run from a clean clone has not been made
+(``runs/release.rst``). What it changes, as doc/interface.rst gives it:
 
 - ``CLIPPED`` at 0x0010, read only, bits [15:0]: the pixel results clipped at the top's narrowings in
   the zones counted so far. A zone's total joins on the edge at which ``ZONES`` counts that zone, and
@@ -234,8 +235,11 @@ as doc/interface.rst gives it:
 - ``ID[7:0]`` reads 0x02 (0x4F4C_0602 at ``TAPS`` = 6).
 - Ports, pins, outline, tile, clocks, constraints and budgets are those of release 1.0.
 - Scan: 71 more flip-flops in the top (5,265), each stitched ahead of the nearest chain flip-flop.
-  The scan shift simulation of run clip-4 flushed 16 chains, 15,145 flip-flops with the tiles:
-  chains 0 to 14 hold 974 to 1,003, chain 15 holds 445.
+  The scan shift simulation of run clip-5 flushed 16 chains, 15,145 flip-flops with the tiles:
+  chains 0 to 14 hold 974 to 1,001, chain 15 holds 445.
+- 28 cells of 1.0, on the paths that the ECO left within its 5 ps setup margin (the worst into
+  ``u_overlap.iout_data[11]``), take their SLVT twins in place (run clip-5),
+  so the 1.1 netlist differs from 1.0's in those masters as well as in the ECO's own cells.
 
 What was not checked
 --------------------

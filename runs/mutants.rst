@@ -245,8 +245,27 @@ equivalent. The command did not set it aside under its rule for unused RAM reads
 With the mutant all twelve runs pass, and the port traces equal the RTL's in every cycle of all
 twelve runs (19,006 to 92,568 ``clk`` cycles a run).
 
-Open from the mutant 8 analysis, not run: after ``aresetn`` drops a waiting write, the RTL and the
-mutant fit the next write into a gap between captures at opposite phases. If that gap is exactly three
-cycles long and the following gaps are one or two, either design might answer that commit later than
-the bound of 93 cycles. This was reasoned about only. No case places a commit there, so it is neither
-shown nor ruled out, and it stays listed here.
+The bound after an ``aresetn``-dropped write
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant 8 analysis raised a question about the RTL itself: after ``aresetn`` drops a waiting
+write, the next write is fitted into a gap between captures. If that gap were three cycles long and
+the next write missed it on the ``aclk`` phase, could its commit be answered later than 93 cycles?
+Probe run bound-1 answered it with a copy of the bench (its AXI driver, monitor and scoreboard, the
+``workload`` case), on the 1.0 RTL and on the patched 1.1 RTL, in Verilator. The probe was not kept.
+
+- At full rate, every row has 81 busy cycles and 4 free ones, so a three-cycle gap never occurs.
+  An exhaustive sweep of the handshake's row offset (0 to 84), the ``aresetn`` edge, its length (1 to
+  4 edges) and the next handshake gave 239,304 cases. The worst response was 86 cycles, the plain
+  single-commit worst. In the 67,710 cases where the next handshake came before the dropped write's
+  slot, the next write went into the same free run, and the worst was 80.
+- Under stalls (random ``iout_ready`` at 15 to 20%, long low runs, raster stalls and bursts), 160,000
+  random cases gave a worst of 86. The case in question, a three-cycle free run missed by the next
+  write, occurred 72 times, with a worst of 66.
+- The two releases gave the same results in every case, and every run passed with bit-exact beats.
+
+The busy cycles between the dropped write's take and the next write's slot come from at most one row
+(81) plus the missed run (3), and the longest gap seen was 84 cycles. A three-cycle stall gap followed
+by most of a row of captures was not built on purpose; that case rests on this argument. TAPS other
+than 6, a second ``aresetn`` during the wait, ``aresetn`` with ``rst_n``, and kernel commits were not
+run.

@@ -1,10 +1,11 @@
 Release 1.1
 ===========
 
-Release 1.1 is not made: no commit is tagged ``v1.1``. The ECO top misses setup by 13.6 ps in the
-candidate release run (best of four attempts: -2.2 ps, run clip-3), and that miss is listed in
-``signoff/pending`` as the requirements' ECO paragraph asks after three attempts
-(``runs/eco_clip.rst``, section Attempts so far).
+Release 1.1 is not made: no commit is tagged ``v1.1``. The ECO top missed setup by 13.6 ps in the
+candidate release run rel11-d below (run clip-4). The fifth attempt, run clip-5 on rel11-d's 1.0 top,
+ended SIGNOFF PASS (setup +8.0 ps, hold +5.2 ps, ``runs/eco_clip.rst``), and the pending rows are
+removed. The release run with that ECO stage, from a clean clone of the commit to be tagged, has not
+been made yet.
 
 Candidate release run rel11-d
 -----------------------------
@@ -95,10 +96,11 @@ repair, and it agreed in rel11-d.
 What stays open
 ---------------
 
-- ``ola_top_clip:slack`` and ``ola_top_clip:record`` in ``signoff/pending``.
-- The ECO top's hand-off views pass the view checks, but they are not a release.
+- One ``make signoff`` run from a clean clone of the commit to be tagged, in one piece, then
+  ``signoff run --release`` for each configuration. Run clip-5 passed on rel11-d's 1.0 top, so the
+  ECO stage has not yet run inside a whole release run.
 - The tile's and top's flows repeat only up to detailed placement's mirroring after the tree, as
-  above.
+  above. A run whose tile is not release 1.0's fails ``make tile-sha-check`` and has to be made again.
 - In run rel11-d a sign-off step passed on the command's exit status, and SIGNOFF OPEN (failed items
   on the pending list) exits 0. Since then ``tile-signoff``, ``top-signoff`` and ``clip-signoff``
   pass on a last line of ``SIGNOFF PASS`` alone; the check failed on a log that ends in SIGNOFF OPEN.

@@ -100,3 +100,6 @@ rel11-d,ola_tile,release,43.3,0,7.6,,0,2313,"signoff run signoff/ola_tile.toml -
 rel11-d,ola_top,release,13.1,0,5.0,,0,3971,"signoff run signoff/ola_top.toml --release on rel11-d's build, 4 threads: SIGNOFF PASS, 30 checks, nothing not run"
 clip-4,ola_top_clip,sign-off,-13.6,-13.6,5.2,,0,4032,"ECO step of rel11-d: SIGNOFF FAIL, 29 passed, slack (u_loader.send_tile[0] to coef_data[17], a 1.0 path: launch leaf loaded by two new registers, 1.0 wires changed by the ECO's routing) and record (no rows); 508 added, 99 removed, 0 moved or resized, 1,055 nets routed again, port skew 40.6 ps, 114.64 mW"
 ci-2a258ac,both,CI,,,,,,,"bash .ci/run on a clean clone of 2a258ac with an empty HOME (make ci at 8 and 4 threads): CI PASS in 712 s, ci-function-clip included"
+vt-1,ola_top_clip,threshold swap,18.9,0,5.2,,,,"on clip-4's final database and SPEF, 4 threads: repair_timing with the Vt swap move alone (310 cells under 10 ps of hold held) chose 48 cells of 1.0, made by swapMaster in a fresh session with every wire kept; flow's timing -13.6 to +7.7 ps, hold +5.2; signoff --only slack,frozen,goals,clocks,electrical: setup +18.9 ps, frozen, clocks and electrical pass, goals failed on cells_resized 48 (then at most 0)"
+clip-5,ola_top_clip,sign-off,8.0,0,5.2,,0,4031,"ECO on rel11-d's 1.0 top with a 15 ps leaf margin and a threshold swap (28 cells of 1.0 to SLVT): signoff --record SIGNOFF PASS, 30 checks, 1,500 s at 8 threads; 507 added, 99 removed, 0 moved, 28 resized, 1,047 nets routed again, port skew 39.8 ps, 114.64 mW; the detailed-route session stopped after saving its database (script edited during the run) and the run went on from it"
+bound-1,ola_top,probe,,,,,,,"window-commit response after an aresetn-dropped write, bench copy on the workload case in Verilator, 1.0 RTL and patched 1.1 RTL: 239,304 full-rate cases (exhaustive over row offset, aresetn edge and length, next handshake) and 160,000 random cases under stalls; worst 86 cycles in both (bound 93), 80 where the next handshake preceded the dropped write's slot; probe not kept"

@@ -25,3 +25,16 @@ ola_top,setup_slack_ns,0.007907
 ola_top,synth_cells,23117
 ola_top,timed_endpoints,24422
 ola_top,wire_length_um,302243
+ola_top_clip,bench_zone_cycles,6845
+ola_top_clip,cell_area_um2,4031.22
+ola_top_clip,core_area_um2,65404.2
+ola_top_clip,die_area_um2,66518.4
+ola_top_clip,excepted_endpoints,0
+ola_top_clip,exceptions,2
+ola_top_clip,hold_slack_ns,0.005183
+ola_top_clip,period_ns,0.889
+ola_top_clip,power_mw,114.638
+ola_top_clip,setup_slack_ns,0.008039
+ola_top_clip,synth_cells,23467
+ola_top_clip,timed_endpoints,24706
+ola_top_clip,wire_length_um,309586

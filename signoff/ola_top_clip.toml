@@ -115,10 +115,12 @@ max = 150
 figure = "cells_moved"
 max = 0
 
-# Repair sizes back every 1.0 cell that it sized.
+# Repair sizes back every 1.0 cell that it sized. The ECO's last step swaps cells on paths short of
+# the setup margin to their SLVT twins, which keep the footprint, the pins and every wire: 48 in run
+# vt-1. Far more would mean that the ECO had spread beyond its own paths.
 [[goal]]
 figure = "cells_resized"
-max = 0
+max = 150
 
 # The router takes the changed nets alone: 1,062 in run clip-3, of the top's 27,109.
 [[goal]]

@@ -13,6 +13,7 @@ set fill_file $build_dir/reports/eco_fill.txt
 set changes_file $build_dir/reports/eco_changes.txt
 set chains_file $build_dir/reports/scan_chains.txt
 set endpoints_file $build_dir/reports/eco_endpoints.txt
+set swaps_file $build_dir/reports/eco_swaps.txt
 
 # NEW CELLS
 # Cells copied from the new netlist keep its names behind this prefix, since its gate and net names
@@ -24,6 +25,11 @@ set prefix clip_
 set new_register_reach 10
 set new_register_load 2
 set new_register_cluster 10
+
+# A leaf is taken only if each of its registers has this much setup slack on the paths that it
+# launches and hold slack on those that it captures. Two registers hung on a leaf made it 9.9 ps
+# later, and a path launched there with 13.1 ps to spare missed by 13.6 ps (run clip-4).
+set leaf_margin 15.0
 
 # Names in the netlist escape their brackets in the database.
 proc db_name {name} {
@@ -70,6 +76,16 @@ proc read_changes {} {
     lappend changes [split $line "\t"]
   }
   close $channel
+}
+
+proc routed_nets {} {
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+      incr count
+    }
+  }
+  return $count
 }
 
 proc inst_xy {inst} {
@@ -137,6 +153,33 @@ switch $::env(STAGE) {
     set dbu [$block getDbUnitsPerMicron]
     set changes {}
     report_stage 5_0_start
+
+    # REGISTER MARGINS
+    # A register that a new one joins on its leaf is clocked later, which costs setup on the paths
+    # that it launches and hold on those that it captures. Each 1.0 register's smaller slack of the
+    # two is taken before the edit.
+    set register_margins {}
+    foreach cell [all_registers -cells] {
+      set margin 1e9
+      foreach pin [get_pins -of_objects $cell] {
+        switch [get_property $pin lib_pin_name] {
+          QN - Q {
+            set property slack_max
+          }
+          D - SI {
+            set property slack_min
+          }
+          default {
+            continue
+          }
+        }
+        set slack [get_property $pin $property]
+        if {[string is double -strict $slack]} {
+          set margin [expr {min($margin, $slack)}]
+        }
+      }
+      dict set register_margins [[sta::sta_to_db_inst $cell] getName] $margin
+    }
 
     # FILL
     # The edits and repairs work on the design without fill, as the 1.0 flow did. Every filler is
@@ -565,6 +608,7 @@ switch $::env(STAGE) {
       set sinks {}
       set others 0
       set port_leaf 0
+      set margin 1e9
       foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
           continue
@@ -575,6 +619,9 @@ switch $::env(STAGE) {
         } elseif {[dict exists $port_regs [$sink getName]]} {
           set port_leaf 1
         }
+        if {[dict exists $register_margins [$sink getName]]} {
+          set margin [expr {min($margin, [dict get $register_margins [$sink getName]])}]
+        }
         lappend sinks $sink
       }
       lassign [clock_root $net] depth root
@@ -584,7 +631,7 @@ switch $::env(STAGE) {
       set xs [lmap sink $sinks {lindex [inst_xy $sink] 0}]
       set ys [lmap sink $sinks {lindex [inst_xy $sink] 1}]
       dict set leaves [$net getName] [list $net $depth $port_leaf \
-        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $inst]
+        [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $inst $margin]
     }
 
     # NEW REGISTER CLOCKS
@@ -622,8 +669,9 @@ switch $::env(STAGE) {
       }
       set depth [lindex $nearest 1]
       set best ""
+      set short 0
       dict for {name leaf} $leaves {
-        lassign $leaf net leaf_depth port_leaf lx ly
+        lassign $leaf net leaf_depth port_leaf lx ly driver margin
         if {$leaf_depth != $depth || $port_leaf} {
           continue
         }
@@ -634,12 +682,20 @@ switch $::env(STAGE) {
           continue
         }
         set distance [nearest_pin $net $x $y]
-        if {$distance <= $new_register_reach && ($best eq "" || $distance < [lindex $best 0])} {
+        if {$distance > $new_register_reach} {
+          continue
+        }
+        if {$margin < $leaf_margin} {
+          incr short
+          continue
+        }
+        if {$best eq "" || $distance < [lindex $best 0]} {
           set best [list $distance $net]
         }
       }
       set clock [$inst findITerm CLK]
       if {$best eq ""} {
+        puts "clock: [$inst getName] has no free leaf of depth $depth ($short in reach short of margin)"
         lappend own [list $inst $depth]
         continue
       }
@@ -817,6 +873,7 @@ switch $::env(STAGE) {
     # parasitics, as the flow reads it, the SDC took a register 40 ps later than the one that the
     # extracted arrivals give, and the raster and intensity inputs read -20 ps that sign-off does not
     # see (run clip-2). So the extraction is read first here, as sign-off reads it.
+    file delete $swaps_file
     read_db $build_dir/5_2_route.odb
     read_extracted 5_2_route
     set ::clock_tree_built 1
@@ -911,6 +968,51 @@ switch $::env(STAGE) {
     }
     write_changes
     save_stage 5_3_eco
+
+    # THRESHOLD SWAP
+    # Paths that the rounds leave short of the margin are mended by swapping cells to their SLVT
+    # twins, whose LEF differs only in the threshold implant. The rounds size back every 1.0 cell
+    # that repair sized, which undid the fix of the loader's coefficient path in run clip-4
+    # (-13.6 ps), and the swap alone took that database to +7.7 ps (run vt-1). Repair drops the
+    # wires of the nets at each cell that it swaps, so it only chooses the swaps here, and the final
+    # stage makes them on the saved database, where every wire and the extraction stay as they are.
+    # Cells with less than twice the hold margin at an output are left alone, so that hold keeps its
+    # figure.
+    set guarded {}
+    foreach cell [get_cells *] {
+      if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} {
+        continue
+      }
+      foreach pin [get_pins -of_objects $cell -filter "direction == output"] {
+        set slack [get_property $pin slack_min]
+        if {[string is double -strict $slack] && $slack < 2 * $eco_hold_margin} {
+          lappend guarded $cell
+          break
+        }
+      }
+    }
+    if {[llength $guarded]} {
+      set_dont_touch $guarded
+    }
+    set masters {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence vt_swap -repair_tns 100 \
+      -max_utilization $max_utilization
+    set swaps 0
+    set channel [open $swaps_file w]
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne $master} {
+        puts $channel [join [list $name [dict get $masters $name] $master] "\t"]
+        incr swaps
+      }
+    }
+    close $channel
+    puts "eco: [llength $guarded] cells kept for hold, $swaps cells to swap to SLVT"
   }
 
   final {
@@ -918,6 +1020,35 @@ switch $::env(STAGE) {
     set block [ord::get_db_block]
     set db [ord::get_db]
     read_changes
+
+    # THRESHOLD SWAP
+    set added {}
+    foreach entry $changes {
+      if {[lindex $entry 0] eq "added"} {
+        dict set added [lindex $entry 1] 1
+      }
+    }
+    set wired [routed_nets]
+    set swapped 0
+    set channel [open $swaps_file]
+    while {[gets $channel line] >= 0} {
+      lassign [split $line "\t"] name from to
+      set inst [$block findInst $name]
+      set master [$db findMaster $to]
+      if {$inst eq "NULL" || [[$inst getMaster] getName] ne $from || $master eq "NULL"
+          || [$master getWidth] != [[$inst getMaster] getWidth]} {
+        error "eco: cannot swap $name from $from to $to"
+      }
+      $inst swapMaster $master
+      if {![dict exists $added $name]} {
+        incr swapped
+      }
+    }
+    close $channel
+    if {[routed_nets] != $wired} {
+      error "eco: the threshold swap changed the number of routed nets"
+    }
+    puts "eco: $swapped cells of 1.0 swapped to SLVT"
 
     # FILL
     # Each 1.0 filler returns to its place unless a new cell stands there. Gaps left by swept gates

@@ -70,15 +70,15 @@ check and is not a limit.
 Release 1.1 is open and not tagged. Landed: the specification of `CLIPPED` and the ID revision (doc/interface.rst,
 doc/plan.rst), the model, cases and bench patches, review rows ECO-1 to ECO-5, the ECO stage and its
 checks, the hand-off SDC by mode (R-14), the power split (R-15) and the view checks' own tolerance
-named as such (R-16). The candidate release run rel11-d (`make signoff` from a clean clone of commit
-abcec4a, 15,382 s) built and signed off 1.0 again at both levels, with the tile's release 1.0
-SHA-256, but ended SIGN-OFF RUN FAIL: the ECO top (run clip-4) misses setup at SS by 13.6 ps on a 1.0
-path, and its record rows are missing. After four attempts (best -2.2 ps, run clip-3) both items are
-in `signoff/pending`, so `signoff run signoff/ola_top_clip.toml` ends SIGNOFF OPEN, which is not a
-sign-off ([runs/eco_clip.rst](runs/eco_clip.rst), [runs/release.rst](runs/release.rst)). The tile's
-flow does not repeat exactly: detailed placement's mirroring after the tree differs from run to run,
-and `make tile-sha-check` fails a run whose tile is not release 1.0's (runs rel11-b and rel11-c).
-The ECO's cells are marked in [runs/ola_top_clip_eco.png](runs/ola_top_clip_eco.png) (run clip-4, `make clip-picture`).
+named as such (R-16). The ECO top now passes sign-off: run clip-5, on the 1.0 top that candidate run
+rel11-d built from a clean clone, ended SIGNOFF PASS with setup +8.0 ps at SS and hold +5.2 ps at FF,
+after four attempts that missed (best -2.2 ps), and its record rows are in `runs/signoff.csv`
+([runs/eco_clip.rst](runs/eco_clip.rst)). Release 1.1 still needs one `make signoff` run in one piece
+from a clean clone of the tagged commit, which has not been made with this ECO stage
+([runs/release.rst](runs/release.rst)). The tile's flow does not repeat exactly: detailed placement's
+mirroring after the tree differs from run to run, and `make tile-sha-check` fails a run whose tile is
+not release 1.0's (runs rel11-b and rel11-c). The ECO's cells are marked in
+[runs/ola_top_clip_eco.png](runs/ola_top_clip_eco.png) (run clip-5, `make clip-picture`).
 The rest of this section is release 1.0's.
 
 Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
@@ -86,8 +86,7 @@ Closed: the specification and review table, the bit-exact model and its cases, t
 starts), the mutation check, coverage, the constraints by mode, both levels routed to GDS and signed
 off in one `make signoff` run from a clean clone (run closing-2), the hand-off views of both levels,
 which pass our view checks, and our own flat timing, scan shift and four-state reset simulations and
-target checks. [signoff/pending](signoff/pending) holds no row for `ola_tile` or `ola_top`; its two rows are the
-ECO top's (above). The top's congestion map is in
+target checks. [signoff/pending](signoff/pending) is empty. The top's congestion map is in
 [runs/ola_top_congestion.png](runs/ola_top_congestion.png).
 
 Open: one mutant survives that the interface's bound cannot catch, and one is equivalent
