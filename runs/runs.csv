@@ -103,3 +103,4 @@ ci-2a258ac,both,CI,,,,,,,"bash .ci/run on a clean clone of 2a258ac with an empty
 vt-1,ola_top_clip,threshold swap,18.9,0,5.2,,,,"on clip-4's final database and SPEF, 4 threads: repair_timing with the Vt swap move alone (310 cells under 10 ps of hold held) chose 48 cells of 1.0, made by swapMaster in a fresh session with every wire kept; flow's timing -13.6 to +7.7 ps, hold +5.2; signoff --only slack,frozen,goals,clocks,electrical: setup +18.9 ps, frozen, clocks and electrical pass, goals failed on cells_resized 48 (then at most 0)"
 clip-5,ola_top_clip,sign-off,8.0,0,5.2,,0,4031,"ECO on rel11-d's 1.0 top with a 15 ps leaf margin and a threshold swap (28 cells of 1.0 to SLVT): signoff --record SIGNOFF PASS, 30 checks, 1,500 s at 8 threads; 507 added, 99 removed, 0 moved, 28 resized, 1,047 nets routed again, port skew 39.8 ps, 114.64 mW; the detailed-route session stopped after saving its database (script edited during the run) and the run went on from it"
 bound-1,ola_top,probe,,,,,,,"window-commit response after an aresetn-dropped write, bench copy on the workload case in Verilator, 1.0 RTL and patched 1.1 RTL: 239,304 full-rate cases (exhaustive over row offset, aresetn edge and length, next handshake) and 160,000 random cases under stalls; worst 86 cycles in both (bound 93), 80 where the next handshake preceded the dropped write's slot; probe not kept"
+ci-0dc49fb,both,CI,,,,,,,"bash .ci/run on a clean clone of 0dc49fb with an empty HOME (make ci at 8 and 4 threads): CI PASS in 835 s, ci-function-clip included"
