@@ -222,6 +222,12 @@ make runs. Figures:
   at -3.3 ps. With 254 cells held for hold, 28 cells of 1.0 were swapped to SLVT (21 ``OA21x2``, one
   ``AOI21x1`` and six buffers, listed in ``reports/eco_swaps.txt``), and repair's estimate was +5.2 ps.
 
+Run clip-repeat made the stage again with the committed script, uninterrupted, into a folder of its
+own on the same 1.0 top (8 threads, about 1 h 45 min). Its synthesis, cones, routed database,
+``5_3_eco.odb``, list of swaps and ``6_final.odb`` are equal to clip-5's, so the signed-off database is
+the one that the committed script builds from that 1.0 top. The two GDS files differ in bytes, and
+that was not looked into.
+
 After the run, one line was added to the repair stage: it deletes the list of swaps when it starts,
 so that a stage that fails cannot leave an older list for the fill stage. It changes no result.
 

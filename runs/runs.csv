@@ -104,3 +104,4 @@ vt-1,ola_top_clip,threshold swap,18.9,0,5.2,,,,"on clip-4's final database and S
 clip-5,ola_top_clip,sign-off,8.0,0,5.2,,0,4031,"ECO on rel11-d's 1.0 top with a 15 ps leaf margin and a threshold swap (28 cells of 1.0 to SLVT): signoff --record SIGNOFF PASS, 30 checks, 1,500 s at 8 threads; 507 added, 99 removed, 0 moved, 28 resized, 1,047 nets routed again, port skew 39.8 ps, 114.64 mW; the detailed-route session stopped after saving its database (script edited during the run) and the run went on from it"
 bound-1,ola_top,probe,,,,,,,"window-commit response after an aresetn-dropped write, bench copy on the workload case in Verilator, 1.0 RTL and patched 1.1 RTL: 239,304 full-rate cases (exhaustive over row offset, aresetn edge and length, next handshake) and 160,000 random cases under stalls; worst 86 cycles in both (bound 93), 80 where the next handshake preceded the dropped write's slot; probe not kept"
 ci-0dc49fb,both,CI,,,,,,,"bash .ci/run on a clean clone of 0dc49fb with an empty HOME (make ci at 8 and 4 threads): CI PASS in 835 s, ci-function-clip included"
+clip-repeat,ola_top_clip,to GDS,,,,,,,"make clip-gds CLIP_DIR=build/clip_repeat at 8 threads from the committed script on the same 1.0 top, uninterrupted (00:51 to 02:35): synthesis, cones, route, 5_3_eco.odb, list of swaps and 6_final.odb equal clip-5's (6_final SHA-256 2fcd92ec...); the GDS files differ in bytes and were not compared further"
