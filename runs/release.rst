@@ -1,11 +1,12 @@
 Release 1.1
 ===========
 
-Release 1.1 is not made: no commit is tagged ``v1.1``. The ECO top missed setup by 13.6 ps in the
-candidate release run rel11-d below (run clip-4). The fifth attempt, run clip-5 on rel11-d's 1.0 top,
-ended SIGNOFF PASS (setup +8.0 ps, hold +5.2 ps, ``runs/eco_clip.rst``), and the pending rows are
-removed. The release run with that ECO stage, from a clean clone of the commit to be tagged, has not
-been made yet.
+Release 1.1 is the commit tagged ``v1.1``. Its release run, ``make signoff`` in one piece from a
+clean clone of that commit, and the ``signoff run --release`` of each configuration are recorded in
+the section Release run, which the commit after the tagged one adds, since a run cannot be recorded
+in the commit that it builds. The ECO stage of that commit signed off in run clip-5 (setup +8.0 ps,
+hold +5.2 ps, ``runs/eco_clip.rst``) on the 1.0 top of candidate run rel11-d, whose own ECO (run
+clip-4) missed setup by 13.6 ps.
 
 Candidate release run rel11-d
 -----------------------------

@@ -8,12 +8,18 @@ it, and the eight terms are summed, multiplied by an apodizing window and added 
 against the previous zone. Raster enters as a 48-bit stream, intensity leaves as a 64-bit stream, and an
 AXI4-Lite port loads the kernel and window tables and queues zone descriptors. The planned size was corrected
 from the first synthesis: 231,000 cells in all were estimated, and about 145,000 are measured at `TAPS` = 6,
-with the function complete. Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02, made as a
-functional ECO on the routed 1.0 top with the tile untouched ([runs/eco_clip.rst](runs/eco_clip.rst)):
-`make signoff` builds 1.0 from its unchanged sources and then the ECO top `ola_top_clip` from the
-patches in `eco/clip/`. Release 1.1's run and its figures are recorded in
-[runs/release.rst](runs/release.rst). Release 1.0 is commit eeac00b, tagged `v1.0`; its figures are
-kept in [runs/release.rst](runs/release.rst), section Figures of release 1.0.
+with the function complete.
+
+Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
+as a functional ECO on the routed 1.0 top with the tile untouched: `make signoff` builds 1.0 from its
+unchanged sources and then the ECO top `ola_top_clip` from the patches in `eco/clip/`
+([runs/eco_clip.rst](runs/eco_clip.rst)). Release 1.1 is the commit tagged `v1.1`; its release run,
+`make signoff` in one piece from a clean clone of that commit, is recorded in
+[runs/release.rst](runs/release.rst) and compared there with the table below. Release 1.0 is commit
+eeac00b, tagged `v1.0`; its figures are kept in [runs/release.rst](runs/release.rst), section Figures
+of release 1.0.
+
+![ECO top of release 1.1, ECO cells marked, run clip-5](runs/ola_top_clip_eco.png)
 
 ![Routed top level, run closing-2](runs/ola_top_routed.png)
 
@@ -23,18 +29,38 @@ findings are in [doc/design_review.rst](doc/design_review.rst) and the integrati
 
 ## Targets and results
 
-The table below gives the figures of the 1.0 levels, which release 1.1 builds again unchanged; the ECO
-top's figures are in [runs/eco_clip.rst](runs/eco_clip.rst) and [runs/release.rst](runs/release.rst).
-Each figure names the run in [runs/runs.csv](runs/runs.csv), or the command that made it. The figures
-of both levels come from run closing-2: `make signoff` in one piece from a clean clone of commit
-eeac00b, 7,320 s, SIGN-OFF RUN PASS ([runs/top_closure.rst](runs/top_closure.rst), section Closing
-run). The tile's database there has the SHA-256 of its earlier runs (signoff-3, tile-r3). Figures that
-rest on the SRAMs' typical-only views are estimates. The Limit column holds the specification's limits.
-Where the specification sets none, an entry marked "own tolerance" is the project's own bar for its
-check and is not a limit.
+The table gives the figures of release 1.1. The ECO top's figures come from run clip-5, which
+signed off the ECO stage of this commit on the 1.0 top of candidate run rel11-d; the stage was made
+again unchanged in run clip-repeat with the same final database ([runs/eco_clip.rst](runs/eco_clip.rst)).
+The tile and the 1.0 top, which release 1.1 builds again from unchanged sources, have the figures of
+run closing-2, release 1.0's run (`make signoff` in one piece from a clean clone of commit eeac00b,
+7,320 s, [runs/top_closure.rst](runs/top_closure.rst), section Closing run), which rel11-d repeated.
+The tile's final database keeps the SHA-256 in `runs/ola_tile_final.sha256`. Each figure names the run
+in [runs/runs.csv](runs/runs.csv), or the command that made it. Figures that rest on the SRAMs'
+typical-only views are estimates. The Limit column holds the specification's limits. Where the
+specification sets none, an entry marked "own tolerance" or "own goal" is the project's own bar for
+its check and is not a limit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
+| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (30 in the run that wrote the record rows) | clip-5 |
+| ECO top setup at SS, 889 ps, OCV | >= 0 | +8.0 ps | clip-5 |
+| ECO top hold at FF | >= 0 | +5.2 ps | clip-5 |
+| ECO top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 39.8 ps at SS; 37.2 ps | clip-5 |
+| ECO top power at TT, workload | | 114.64 mW: SRAMs and tiles 105.20, clock 4.25, registers 3.19, logic 2.00 (estimate) | clip-5 |
+| ECO top static IR drop | at most 2% | 1.20% VDD, 1.40% VSS (estimate) | clip-5 |
+| ECO changes | own goals: at most 600 added, 150 removed, 0 moved, 150 resized, 1,500 nets routed again | 507 cells added, 99 removed, 0 moved, 28 resized (threshold swaps), 1,047 nets routed again | clip-5 |
+| Frozen 1.0 top | ports, pins, outline, placement, clock tree as 1.0 | pass, with 99 placement and 74 clock-tree exceptions, each listed | clip-5, `make clip-frozen-check` |
+| Tile untouched | final database has release 1.0's SHA-256 | equal | `make tile-sha-check` in clip-5 |
+| ECO clock arrivals | | largest change of a 1.0 sink +13.0 ps, 268 sinks on touched clock nets | `make clip-clock-report` in clip-5 |
+| Flat timing with the ECO top | >= 0 | +7.8 ps setup at SS, +5.2 ps hold at FF in func, +4.1 ps in shift | `make flat-timing-clip` in clip-5 |
+| IR drop, ECO top and tile | at most 3% | 1.57% VDD, 1.69% VSS | `make targets-clip` in clip-5 |
+| SLVT share, ECO top | at most 32% | 2.00% | `make targets-clip` in clip-5 |
+| Coverage, patched RTL | 90% lines and branches | 100% and 100% | clip-5 |
+| Mutants, patched RTL | 26 of 30, 14 of 20 | 29 and 19 ([runs/mutants.rst](runs/mutants.rst)) | clip-5 |
+| Scan shift, ECO top | every chain flushes | 16 chains, 15,145 flip-flops with the tiles | `make scan-sim-clip` in clip-5 |
+| Reset, four-state, ECO top | no control output unknown | pass, 303 cycles | `make reset-sim-clip` in clip-5 |
+| `CLIPPED` and ID | bench tests with and without clipping | bench 16 of 16 on the patched RTL and netlist | clip-5 |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closing-2 |
 | Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | closing-2 |
 | Tile hold at FF | >= 0 | +7.6 ps | closing-2 |
@@ -44,41 +70,46 @@ check and is not a limit.
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
 | Tile size | at most 32,000 cells (twice the planned 15,300) | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | closing-2 |
 | Tile views | own tolerance: arcs within 5 ps or 5% of sta | 366 arcs at SS and at FF, derates folded into the check arcs | `make tile-handoff-check` on closing-2 |
-| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closing-2 |
-| Top setup at SS, 889 ps, OCV | >= 0 | +13.1 ps | closing-2 |
-| Top hold at FF | >= 0 | +5.0 ps | closing-2 |
-| Top detailed route | no violation, router unbounded | 0 after four passes (5,403, 442, 154, 0) and after each of two ECO rounds | closing-2 |
-| Top DRC, LVS | clean | 0 judged markers (258 rules), LVS pass | closing-2 |
-| Top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 40.7 ps at SS; 37.2 ps | closing-2 |
-| Top slew | 320 ps | 286 ps | closing-2 |
-| Top static IR drop | at most 2% | 1.20% VDD, 1.40% VSS, worst at overlap bank 3 (estimate) | closing-2 |
-| Top power at TT, workload | | 114.4 mW (estimate: SRAMs from typical views) | closing-2 |
-| Flat timing over both levels | >= 0 | +7.3 ps setup at SS, +5.0 ps hold at FF, PASS in both modes | `make flat-timing` in closing-2 |
-| IR drop, top and tile | at most 3% | 1.57% VDD, 1.69% VSS | `make targets` in closing-2 |
+| 1.0 top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closing-2 |
+| 1.0 top setup at SS, 889 ps, OCV | >= 0 | +13.1 ps | closing-2 |
+| 1.0 top hold at FF | >= 0 | +5.0 ps | closing-2 |
+| 1.0 top detailed route | no violation, router unbounded | 0 after four passes (5,403, 442, 154, 0) and after each of two ECO rounds | closing-2 |
+| 1.0 top DRC, LVS | clean | 0 judged markers (258 rules), LVS pass | closing-2 |
+| 1.0 top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 40.7 ps at SS; 37.2 ps | closing-2 |
+| 1.0 top slew | 320 ps | 286 ps | closing-2 |
+| 1.0 top static IR drop | at most 2% | 1.20% VDD, 1.40% VSS, worst at overlap bank 3 (estimate) | closing-2 |
+| 1.0 top power at TT, workload | | 114.4 mW (estimate: SRAMs from typical views) | closing-2 |
+| Flat timing over both levels, 1.0 top | >= 0 | +7.3 ps setup at SS, +5.0 ps hold at FF, PASS in both modes | `make flat-timing` in closing-2 |
+| IR drop, 1.0 top and tile | at most 3% | 1.57% VDD, 1.69% VSS | `make targets` in closing-2 |
 | Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, every run since commit c824a18 |
 | Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
 | Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um | [doc/plan.rst](doc/plan.rst), section Floorplan |
-| SLVT share | at most 32% | 0% tile, 1.8% top | `make targets` in closing-2 |
-| Top utilization | | 15.3% of the free core, routed | `make targets` in closing-2 |
-| Coverage | 90% lines and branches | 100% and 100% at both levels | closing-2 |
-| Mutants | 26 of 30, 14 of 20 | top 30 and 18, tile 30 and 19 | CI at commit b55c4ba, [runs/mutants.rst](runs/mutants.rst) |
-| Scan shift | every chain flushes | tile: 4 chains of 309; top: 16 chains, 15,074 flip-flops with the tiles | `make scan-sim-tile`, `make scan-sim-top` in closing-2 |
-| Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` in closing-2 |
+| SLVT share, tile and 1.0 top | at most 32% | 0% tile, 1.8% top | `make targets` in closing-2 |
+| 1.0 top utilization | | 15.3% of the free core, routed | `make targets` in closing-2 |
+| Coverage, 1.0 RTL | 90% lines and branches | 100% and 100% at both levels | closing-2 |
+| Mutants, 1.0 RTL | 26 of 30, 14 of 20 | top 30 and 18, tile 30 and 19 | CI at commit b55c4ba, [runs/mutants.rst](runs/mutants.rst) |
+| Scan shift, tile and 1.0 top | every chain flushes | tile: 4 chains of 309; top: 16 chains, 15,074 flip-flops with the tiles | `make scan-sim-tile`, `make scan-sim-top` in closing-2 |
+| Reset, four-state, 1.0 top | no control output unknown | pass, 303 cycles | `make reset-sim` in closing-2 |
 
 ## Status
 
-Release 1.1 is open and not tagged. Landed: the specification of `CLIPPED` and the ID revision (doc/interface.rst,
-doc/plan.rst), the model, cases and bench patches, review rows ECO-1 to ECO-5, the ECO stage and its
-checks, the hand-off SDC by mode (R-14), the power split (R-15) and the view checks' own tolerance
-named as such (R-16). The ECO top now passes sign-off: run clip-5, on the 1.0 top that candidate run
-rel11-d built from a clean clone, ended SIGNOFF PASS with setup +8.0 ps at SS and hold +5.2 ps at FF,
-after four attempts that missed (best -2.2 ps), and its record rows are in `runs/signoff.csv`
-([runs/eco_clip.rst](runs/eco_clip.rst)). Release 1.1 still needs one `make signoff` run in one piece
-from a clean clone of the tagged commit, which has not been made with this ECO stage
-([runs/release.rst](runs/release.rst)). The tile's flow does not repeat exactly: detailed placement's
-mirroring after the tree differs from run to run, and `make tile-sha-check` fails a run whose tile is
-not release 1.0's (runs rel11-b and rel11-c). The ECO's cells are marked in
-[runs/ola_top_clip_eco.png](runs/ola_top_clip_eco.png) (run clip-5, `make clip-picture`).
+Release 1.1 (`CLIPPED`, ID revision 0x02) is closed at this commit: the specification of `CLIPPED`
+and the ID revision (doc/interface.rst, doc/plan.rst), the model, cases and bench patches, review rows
+ECO-1 to ECO-5 with their tests and runs, the ECO stage and its own checks, the hand-off SDC by mode
+(R-14), the power split (R-15) and the view checks' own tolerance named as such (R-16). The ECO top
+passed sign-off in run clip-5 after four attempts that missed (best -2.2 ps); every attempt is
+recorded with its cause in [runs/eco_clip.rst](runs/eco_clip.rst). [signoff/pending](signoff/pending)
+is empty. The release run is recorded in [runs/release.rst](runs/release.rst).
+
+Open in release 1.1: the tile's flow does not repeat exactly (detailed placement's mirroring after
+the tree differs from run to run), so a release run must check that its tile is release 1.0's
+(`make tile-sha-check`, which failed runs rel11-b and rel11-c). 1.0 wires beside the ECO's nets move
+when the router takes the new nets (1,047 nets routed again against the 943 that the stages handed to the router), and a route that
+holds the 1.0 wires fixed has not been tried. The fill stage's own timing summary reads the SPEF once
+and the SDC before it and gives -15.6 ps where sign-off gives +8.0 ps; only the repair stage's and
+sign-off's figures are to be followed. Two mutants of the patched RTL survive: one equivalent and one
+that the interface's bound cannot catch ([runs/mutants.rst](runs/mutants.rst)).
+
 The rest of this section is release 1.0's.
 
 Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
@@ -115,9 +146,10 @@ rebuilds both levels of release 1.0 from the RTL to GDS, makes the release 1.1 E
 (`ola_top_clip`), and runs the sign-off command on all three, the hand-off,
 the scan shift simulations, flat timing, the target checks and the four-state reset simulation. Each
 step logs to `build/signoff_run/`, and the run fails if any step failed. With the router unbounded
-and the ECO stage, run closing-2 took 7,320 s from a clean clone: 11 minutes for the tile to GDS,
-75 for the top to GDS (about 30 minutes of detailed routing and 20 for each ECO round), 11 for the
-top's scan simulation, 16 for the top's sign-off, which runs after both lanes, and 6 for flat timing.
+and the 1.0 top's ECO rounds, release 1.0's run closing-2 took 7,320 s from a clean clone. With the
+release 1.1 ECO on this machine, candidate run rel11-d took 15,382 s: 14 minutes for the tile to GDS,
+107 for the 1.0 top to GDS, 97 for the ECO stage (`make clip-gds`), and 22 for the ECO top's sign-off
+([runs/release.rst](runs/release.rst)).
 
 The back end can also be run a stage at a time (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`,
 `tile-gds`, `tile-views`, `tile-signoff`, and the same for the top). `make tile-handoff` and
