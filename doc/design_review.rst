@@ -280,7 +280,8 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        ``slack`` (setup +8.0 ps, hold +5.2 ps), and its clock report gave +13.0 ps as the largest
        change of a 1.0 sink (268 sinks on touched nets, 194 of 1.0). A leaf is taken only where its
        1.0 registers have 15 ps of slack to spare, since two registers on a launch leaf cost clip-4's
-       path 9.9 ps. The ECO has not yet run inside a whole release run
+       path 9.9 ps. The release run release-1.1 built the same ECO top and its sign-off gave the same
+       figures
    * - ECO-5
      - 0x0010 sets address bit 4, which both 1.0 decoders compare with 0, and the ID revision changes
        bits 0 and 1. The gates swept from those cones, and fill taken out for new cells, are removed

@@ -225,9 +225,10 @@ Scan
 Release 1.1
 -----------
 
-Release 1.1 is not released yet. Its ECO top passed sign-off in run clip-5 (setup +8.0 ps at SS,
-hold +5.2 ps at FF, port skew 39.8 ps), but the release run from a clean clone has not been made
-(``runs/release.rst``). What it changes, as doc/interface.rst gives it:
+Release 1.1 is tagged ``v1.1``. Its release run, release-1.1, built the ECO top that run clip-5
+signed off and ended SIGN-OFF RUN PASS, with ``--release`` passing for all three configurations
+(setup +8.0 ps at SS, hold +5.2 ps at FF, port skew 39.8 ps, ``runs/release.rst``). What it
+changes, as doc/interface.rst gives it:
 
 - ``CLIPPED`` at 0x0010, read only, bits [15:0]: the pixel results clipped at the top's narrowings in
   the zones counted so far. A zone's total joins on the edge at which ``ZONES`` counts that zone, and

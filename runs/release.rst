@@ -8,6 +8,113 @@ in the commit that it builds. The ECO stage of that commit signed off in run cli
 hold +5.2 ps, ``runs/eco_clip.rst``) on the 1.0 top of candidate run rel11-d, whose own ECO (run
 clip-4) missed setup by 13.6 ps.
 
+Release run
+-----------
+
+``make signoff`` ran once from a clean clone of commit 36418ac, the commit tagged ``v1.1``, in one
+piece with an empty build folder, from 02:51 to 07:13 on 2026-12-23 (15,744 s), and ended
+``SIGN-OFF RUN PASS`` with all 23 steps passed (run release-1.1, ``build/signoff_run/summary.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-gds, tile-views
+     - PASS; the tile's final database has release 1.0's SHA-256 (2ccd1b22...)
+     - 748, 61
+   * - tile-signoff
+     - PASS: SIGNOFF PASS, 28 checks, setup +43.3 ps, hold +7.6 ps, 4.106 mW
+     - 971
+   * - tile-handoff, scan-sim-tile
+     - PASS (4 chains of 309)
+     - 73, 36
+   * - top-gds
+     - PASS; ``6_final.odb`` equals rel11-d's 1.0 top (SHA-256 3b4bbc02...)
+     - 6,130
+   * - top-handoff, top-signoff
+     - PASS; SIGNOFF PASS, 30 checks, setup +13.1 ps, hold +5.0 ps, 114.45 mW
+     - 214, 1,674
+   * - scan-sim-top, flat-timing, targets, reset-sim
+     - PASS (16 chains, 15,074 flip-flops; flat timing setup +7.3 ps at SS; targets 13 lines; 303 cycles)
+     - 866, 450, 29, 3
+   * - clip-gds
+     - PASS; ``6_final.odb`` equals run clip-5's (SHA-256 2fcd92ec...), with the same 28 threshold swaps
+     - 5,963
+   * - tile-sha-check, clip-frozen-check
+     - PASS (the tile's final database has release 1.0's SHA-256; the [frozen] table agrees)
+     - 0, 1
+   * - clip-signoff
+     - PASS: SIGNOFF PASS, 31 checks, setup +8.0 ps, hold +5.2 ps, 114.64 mW
+     - 1,545
+   * - clip-handoff, clip-handoff-check
+     - PASS (HAND-OFF CHECKS 1.1 PASS)
+     - 314, 409
+   * - flat-timing-clip, targets-clip, reset-sim-clip, clip-clock-report
+     - PASS (flat timing setup +7.8 ps at SS, hold +5.2 ps at FF in func and +4.1 ps in shift; targets 13 lines, SLVT 2.00%, IR over both levels 1.57% and 1.69%; 303 cycles; largest change of a 1.0 sink's clock arrival +13.0 ps, 268 sinks)
+     - 465, 30, 2, 76
+   * - scan-sim-clip
+     - PASS: 16 chains, 15,145 flip-flops
+     - 952
+
+Each stage database of the tile, the 1.0 top and the ECO was hashed as it was written and compared
+with rel11-d's (tile and 1.0 top) and clip-repeat's (ECO). The tile's ``4_1_cts.odb`` differed and
+its ``5_1_grt.odb`` and every later one were equal; every database of the 1.0 top and of the ECO was
+equal, and the detailed router's and repair's logs differ only in times and memory. So this run built
+the tile of release 1.0, the 1.0 top of rel11-d, and the ECO top that run clip-5 signed off.
+
+The ECO top's GDS has the size of clip-5's and differs from it in bytes. A comparison record by
+record (a script run once here and not kept) found the differences only in the library's header
+record (BGNLIB) and in the 190 structure headers (BGNSTR), which hold the dates of writing; every
+other of the 10,392,773 records is equal. This answers the question that run clip-repeat left.
+
+On the same build, ``signoff run CONFIG --release`` ran for each configuration, each with its own
+``--out`` and 4 threads, begun once the step that it judges had ended:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Verdict
+     - Time
+   * - ``ola_tile``
+     - SIGNOFF PASS, 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+     - 03:23 to 03:43
+   * - ``ola_top``
+     - SIGNOFF PASS, 30 passed; not applicable: frozen, antenna, rebuilt, faults
+     - 05:41 to 06:25
+   * - ``ola_top_clip``
+     - SIGNOFF PASS, 31 passed; not applicable: antenna, rebuilt, faults
+     - 06:52 to 07:39
+
+``signoff/pending`` is empty, and each release report (``report.json``) has ``release`` true, verdict
+PASS and an empty list of checks not run.
+
+Comparison with the README
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The README's table at the tagged commit names run clip-5 for the ECO top's figures and run closing-2
+for the tile's and the 1.0 top's. Each figure that this run makes was compared with its report
+(``build/signoff_tile``, ``build/signoff_top``, ``build/signoff_clip`` and the ``--release`` reports,
+``build/flat_timing``, ``build/targets/summary.txt``, and the logs in ``build/signoff_run/``):
+
+- ECO top: SIGNOFF PASS, 31 checks; setup +8.0 ps (0.008039 ns); hold +5.2 ps; 114.64 mW; cells
+  23,467 synthesized; port skew 39.8 ps at SS (0.039842 ns), clock slew 37.2 ps; IR 1.20% and 1.40%; 507 cells added, 99 removed, 0 moved, 28 resized, 1,047 nets routed again; frozen passed with 99 placement changes allowed; bench 16 of 16, mutants 29 of 30 and 19 of 20, coverage 100% of 884 lines and 307 branches; flat timing +7.8 ps setup, +5.2 and +4.1 ps hold; IR over both levels 1.57% and 1.69%; SLVT 2.00%; 16 chains and 15,145 flip-flops; reset 303 cycles; clock arrivals +13.0 ps. All equal the README.
+- Tile: setup +43.3 ps, hold +7.6 ps, 4.11 mW, 15,304 cells synthesized, 28 checks. Equal.
+- 1.0 top: setup +13.1 ps, hold +5.0 ps, 114.45 mW (the README rounds to 114.4), 30 checks; flat
+  timing +7.3 ps setup; IR over both levels 1.57% and 1.69%; SLVT 1.82%; 16 chains and 15,074
+  flip-flops; reset 303 cycles. Equal.
+
+At the tagged commit, the section Release 1.1 of ``doc/integration.rst`` and the status of review row
+ECO-4 in ``doc/design_review.rst`` still said that the release run had not been made; the commit that
+records this run corrects both and changes nothing else that a build reads.
+
+Rows that name a command or a source other than a run (the tile's latency and the reduction's cycles
+from RTL assertions, the outline from the plan, the 1.0 mutants from a CI run) were not derived again
+here; this run's mutation checks passed at all three configurations.
+
+
 Candidate release run rel11-d
 -----------------------------
 
@@ -94,17 +201,26 @@ command, so the 1.0 top that a run builds may differ from run closing-2's too; r
 closing-2's sign-off figures. The ECO's [frozen] table names cells of synthesis and of placement
 repair, and it agreed in rel11-d.
 
-What stays open
----------------
+What release 1.1 leaves open
+----------------------------
 
-- One ``make signoff`` run from a clean clone of the commit to be tagged, in one piece, then
-  ``signoff run --release`` for each configuration. Run clip-5 passed on rel11-d's 1.0 top, so the
-  ECO stage has not yet run inside a whole release run.
 - The tile's and top's flows repeat only up to detailed placement's mirroring after the tree, as
-  above. A run whose tile is not release 1.0's fails ``make tile-sha-check`` and has to be made again.
-- In run rel11-d a sign-off step passed on the command's exit status, and SIGNOFF OPEN (failed items
-  on the pending list) exits 0. Since then ``tile-signoff``, ``top-signoff`` and ``clip-signoff``
-  pass on a last line of ``SIGNOFF PASS`` alone; the check failed on a log that ends in SIGNOFF OPEN.
+  above. In the release run the tile came out on release 1.0's line and the 1.0 top on rel11-d's, and
+  each stage database was checked as it was written. A run whose tile is not release 1.0's fails
+  ``make tile-sha-check`` and has to be made again; a run whose 1.0 top differs from rel11-d's would
+  make an ECO that has not been judged.
+- 1.0 wires beside the ECO's nets move when the router takes the new nets (1,047 nets routed again
+  against the 943 that the stages handed to it). A route that holds the 1.0 wires fixed has not been
+  tried.
+- The fill stage's own timing summary reads the SPEF once and the SDC before it, and gives -15.6 ps
+  where sign-off gives +8.0 ps. Only the repair stage's and sign-off's figures are to be followed.
+- Two mutants of the patched RTL survive: mutant 99 is equivalent, and mutant 8 moves a window write
+  within the interface's bound, which no interface-level test can catch (``runs/mutants.rst``).
+- The ECO top's port skew is 39.8 ps of the 44.45 ps allowed, at ``rst_overlap_n_reg``.
+- The SRAMs are fakeram abstracts with typical-only views, so the power and IR figures are estimates.
+- Since run rel11-d, ``tile-signoff``, ``top-signoff`` and ``clip-signoff`` pass on a last line of
+  ``SIGNOFF PASS`` alone, since SIGNOFF OPEN exits 0; that check failed on a log that ends in SIGNOFF
+  OPEN.
 
 Release 1.0
 ===========

@@ -105,3 +105,8 @@ clip-5,ola_top_clip,sign-off,8.0,0,5.2,,0,4031,"ECO on rel11-d's 1.0 top with a 
 bound-1,ola_top,probe,,,,,,,"window-commit response after an aresetn-dropped write, bench copy on the workload case in Verilator, 1.0 RTL and patched 1.1 RTL: 239,304 full-rate cases (exhaustive over row offset, aresetn edge and length, next handshake) and 160,000 random cases under stalls; worst 86 cycles in both (bound 93), 80 where the next handshake preceded the dropped write's slot; probe not kept"
 ci-0dc49fb,both,CI,,,,,,,"bash .ci/run on a clean clone of 0dc49fb with an empty HOME (make ci at 8 and 4 threads): CI PASS in 835 s, ci-function-clip included"
 clip-repeat,ola_top_clip,to GDS,,,,,,,"make clip-gds CLIP_DIR=build/clip_repeat at 8 threads from the committed script on the same 1.0 top, uninterrupted (00:51 to 02:35): synthesis, cones, route, 5_3_eco.odb, list of swaps and 6_final.odb equal clip-5's (6_final SHA-256 2fcd92ec...); the GDS files differ in bytes and were not compared further"
+ci-36418ac,both,CI,,,,,,,"bash .ci/run on a clean clone of 36418ac with an empty HOME, beside the release run: CI PASS in 901 s"
+release-1.1,all,make signoff,,,,,,,"release run of v1.1 from a clean clone of 36418ac, in one piece, 02:51 to 07:13 on 2026-12-23 (15,744 s): SIGN-OFF RUN PASS, 23 of 23 steps; tile SHA-256 as release 1.0 (2ccd1b22), 1.0 top equal to rel11-d's (3b4bbc02), ECO top equal to clip-5's (2fcd92ec); tile +43.3/+7.6 ps, 1.0 top +13.1/+5.0 ps, ECO top +8.0/+5.2 ps, 114.64 mW"
+release-1.1,ola_tile,release,43.3,0,7.6,,0,2313,"signoff run signoff/ola_tile.toml --release on release-1.1's build, 4 threads: SIGNOFF PASS, 28 checks, nothing not run"
+release-1.1,ola_top,release,13.1,0,5.0,,0,3971,"signoff run signoff/ola_top.toml --release on release-1.1's build, 4 threads: SIGNOFF PASS, 30 checks, nothing not run"
+release-1.1,ola_top_clip,release,8.0,0,5.2,,0,4031,"signoff run signoff/ola_top_clip.toml --release on release-1.1's build, 4 threads, 06:52 to 07:39: SIGNOFF PASS, 31 checks, nothing not run; figures equal clip-5's"
