@@ -110,3 +110,4 @@ release-1.1,all,make signoff,,,,,,,"release run of v1.1 from a clean clone of 36
 release-1.1,ola_tile,release,43.3,0,7.6,,0,2313,"signoff run signoff/ola_tile.toml --release on release-1.1's build, 4 threads: SIGNOFF PASS, 28 checks, nothing not run"
 release-1.1,ola_top,release,13.1,0,5.0,,0,3971,"signoff run signoff/ola_top.toml --release on release-1.1's build, 4 threads: SIGNOFF PASS, 30 checks, nothing not run"
 release-1.1,ola_top_clip,release,8.0,0,5.2,,0,4031,"signoff run signoff/ola_top_clip.toml --release on release-1.1's build, 4 threads, 06:52 to 07:39: SIGNOFF PASS, 31 checks, nothing not run; figures equal clip-5's"
+ci-59eee8b,both,CI,,,,,,,"bash .ci/run on a clean clone of 59eee8b (the records commit after v1.1) with an empty HOME: CI PASS in 766 s"
