@@ -61,7 +61,8 @@ piece with an empty build folder, from 02:51 to 07:13 on 2026-12-23 (15,744 s), 
 Each stage database of the tile, the 1.0 top and the ECO was hashed as it was written and compared
 with rel11-d's (tile and 1.0 top) and clip-repeat's (ECO). The tile's ``4_1_cts.odb`` differed and
 its ``5_1_grt.odb`` and every later one were equal; every database of the 1.0 top and of the ECO was
-equal, and the detailed router's and repair's logs differ only in times and memory. So this run built
+equal (the top's ``5_3_eco.odb``, which its stage saves after each ECO round, was hashed again once
+the stage had ended), and the 1.0 top's repair log differs from rel11-d's only in times and memory. So this run built
 the tile of release 1.0, the 1.0 top of rel11-d, and the ECO top that run clip-5 signed off.
 
 The ECO top's GDS has the size of clip-5's and differs from it in bytes. A comparison record by
