@@ -207,9 +207,7 @@ CI_THREADS = 8
 CI_FLOW_THREADS = 4
 MUTANTS = ,mutants
 CI_CHECKS = lock,design,bench,coverage$(MUTANTS)
-# The ECO top's bench and design checks; its coverage and mutants run in its sign-off.
-CI_CLIP_CHECKS = lock,design,bench
-CI_FUNCTION_STEPS = ci-function-top ci-function-tile ci-function-clip
+CI_FUNCTION_STEPS = ci-function-top ci-function-tile
 CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
 	ci-floorplan
 
@@ -254,11 +252,6 @@ ci-function-top:
 
 ci-function-tile:
 	$(call signoff_run,signoff/ola_tile.toml --only $(CI_CHECKS) --out $(CI_DIR)/tile -j $(CI_THREADS),$(CI_DIR)/tile.log,PARTIAL|PASS)
-
-# The ECO of release 1.1: its patched sources and bench. Coverage and mutants of the patched RTL
-# run in its sign-off.
-ci-function-clip: clip-src
-	$(call signoff_run,signoff/ola_top_clip.toml --only $(CI_CLIP_CHECKS) --out $(CI_DIR)/clip -j $(CI_THREADS),$(CI_DIR)/clip.log,PARTIAL|PASS)
 
 ci-tile-place: $(TILE_DIR)/3_2_global.odb
 
@@ -385,26 +378,26 @@ reset-sim:
 	python3 scripts/reset_sim.py --self-test
 
 # SIGN-OFF RUN
-# Every level from the RTL to GDS, the ECO of release 1.1 on the routed top, the command at every
-# level and the own scripts. The tile is built first, since the top is placed on its routed views.
-# The tile's sign-off then runs beside the top's flow. Once the top is routed, the ECO runs beside
-# the 1.0 top's sign-off and checks, and the ECO top is judged last. A sign-off that reads the tile's
-# report runs only after the tile's sign-off has ended, since a run empties its folder first (power,
-# ir and levels in sign-off run 3). Each step runs in a make of its own and logs to
-# build/signoff_run/STEP.out. A failed step doesn't stop the others, and the run fails at the end if
-# any step failed.
+# Every level from the RTL to GDS, the command at both levels and the own scripts. The tile is built
+# first, since the top is placed on its routed views. The tile's sign-off then runs beside the top's
+# flow. Once the top is routed, its sign-off and the checks that read both levels run in one lane
+# beside the top's scan simulation: a sign-off that reads the tile's report runs only after the
+# tile's sign-off has ended, since a run empties its folder first (power, ir and levels in sign-off
+# run 3). Each step runs in a make of its own and logs to build/signoff_run/STEP.out. A failed step
+# doesn't stop the others, and the run fails at the end if any step failed. The last step writes
+# the SHA-256 of every final database and GDS, which a second build of the same commit must repeat.
 SIGNOFF_RUN = build/signoff_run
+# The own checks of release 1.2 that read the final top
+SIGNOFF_OWN_STEPS =
 SIGNOFF_TILE_STEPS = tile-gds tile-views
 SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
 SIGNOFF_LANE_TOP = top-gds
-SIGNOFF_LANE_ECO = clip-gds
-SIGNOFF_LANE_JUDGE = top-handoff top-signoff scan-sim-top flat-timing targets reset-sim
-SIGNOFF_LANE_CLIP = tile-sha-check clip-frozen-check clip-signoff clip-handoff clip-handoff-check flat-timing-clip targets-clip \
-  reset-sim-clip clip-clock-report
-SIGNOFF_LANE_CLIP_SCAN = scan-sim-clip
-SIGNOFF_LANES = first tile top eco judge clip clip_scan
-SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_LANE_ECO) \
-  $(SIGNOFF_LANE_JUDGE) $(SIGNOFF_LANE_CLIP) $(SIGNOFF_LANE_CLIP_SCAN))
+SIGNOFF_LANE_JUDGE = top-handoff top-signoff flat-timing targets reset-sim $(SIGNOFF_OWN_STEPS)
+SIGNOFF_LANE_SCAN = scan-sim-top
+SIGNOFF_LAST_STEPS = final-hashes
+SIGNOFF_LANES = first tile top judge scan last
+SIGNOFF_STEP_COUNT = $(words $(SIGNOFF_TILE_STEPS) $(SIGNOFF_LANE_TILE) $(SIGNOFF_LANE_TOP) $(SIGNOFF_LANE_JUDGE) \
+  $(SIGNOFF_LANE_SCAN) $(SIGNOFF_LAST_STEPS))
 
 define signoff_lane
 	for step in $(2); do \
@@ -423,12 +416,10 @@ signoff:
 	( $(call signoff_lane,tile,$(SIGNOFF_LANE_TILE),4) ) & tile_lane=$$!; \
 	( $(call signoff_lane,top,$(SIGNOFF_LANE_TOP),8) ) & top_lane=$$!; \
 	wait $$tile_lane $$top_lane; \
-	( $(call signoff_lane,eco,$(SIGNOFF_LANE_ECO),8) ) & eco_lane=$$!; \
-	( $(call signoff_lane,judge,$(SIGNOFF_LANE_JUDGE),6) ) & judge_lane=$$!; \
-	wait $$eco_lane $$judge_lane; \
-	( $(call signoff_lane,clip,$(SIGNOFF_LANE_CLIP),8) ) & clip_lane=$$!; \
-	( $(call signoff_lane,clip_scan,$(SIGNOFF_LANE_CLIP_SCAN),4) ) & clip_scan_lane=$$!; \
-	wait $$clip_lane $$clip_scan_lane; \
+	( $(call signoff_lane,judge,$(SIGNOFF_LANE_JUDGE),8) ) & judge_lane=$$!; \
+	( $(call signoff_lane,scan,$(SIGNOFF_LANE_SCAN),4) ) & scan_lane=$$!; \
+	wait $$judge_lane $$scan_lane; \
+	( $(call signoff_lane,last,$(SIGNOFF_LAST_STEPS),4) ); \
 	for log in $(SIGNOFF_RUN)/*.out; do echo "==== $$log"; tail -n 30 $$log; done; \
 	echo "==== summary"; for lane in $(SIGNOFF_LANES); do cat $(SIGNOFF_RUN)/$$lane.txt; done \
 	  | tee $(SIGNOFF_RUN)/summary.txt; \
@@ -436,3 +427,13 @@ signoff:
 	if grep -q " FAIL " $(SIGNOFF_RUN)/summary.txt; then echo "SIGN-OFF RUN FAIL"; exit 1; fi; \
 	if [ $$(grep -cE " (PASS|FAIL) " $(SIGNOFF_RUN)/summary.txt) -ne $(SIGNOFF_STEP_COUNT) ]; then echo "SIGN-OFF RUN FAIL: a step did not report"; exit 1; fi; \
 	echo "SIGN-OFF RUN PASS"
+
+# FINAL HASHES
+# The SHA-256 of each level's stage databases, final database and GDS, for comparison with another
+# build of the same commit at the same thread count. A missing file fails the step.
+FINAL_HASHED = $(foreach d,$(TILE_DIR) $(TOP_DIR),$(addprefix $(d)/,3_4_detail.odb 4_1_cts.odb 5_1_grt.odb \
+  5_2_route.odb 5_3_eco.odb 6_final.odb 6_final.gds))
+.PHONY: final-hashes
+final-hashes:
+	sha256sum $(FINAL_HASHED) > $(SIGNOFF_RUN)/final.sha256
+	cat $(SIGNOFF_RUN)/final.sha256

@@ -63,7 +63,9 @@
       "+test=axi +seed=5",
       "+test=reset_core +seed=6",
       "+test=reset_axi +seed=7",
-      "+test=reset_commit +seed=8"
+      "+test=reset_commit +seed=8",
+      "+test=clip +seed=9",
+      "+test=wrap +seed=10"
     ]
   },
   "spec": "doc/plan.rst",

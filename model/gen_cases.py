@@ -284,6 +284,103 @@ def saturate(taps):
     return kernel_image(rng, taps, sets), window_image(rng, windows), descriptors, raster
 
 
+def block(pixels, rows, columns, level):
+    pixels[rows[0]:rows[1] + 1, columns[0]:columns[1] + 1] = level
+
+
+def clip(taps):
+    """Zones whose pixel results clip at each narrowing of the top on its own, in known places."""
+    rng = random.Random(106)
+
+    # Eight equal terms of real taps, so that a uniform block of level P gives one S inside it:
+    # 63 takes S past 65535 and 32 gives about 40,000.
+    term = model.kernel_word([(127, 0)] * taps, [(127, 0)] * taps, 128)
+    sets = {5: [garbage_word(rng, term, taps) for _ in range(model.TERMS)]}
+
+    # window sets: the held columns at half gain, the held columns at 4000, and a block of G past 4095
+    flat = [2048] * model.ZONE
+    windows = {
+        0: ([2048 if a < model.CORE else 1024 for a in range(model.ZONE)], flat),
+        1: ([2048 if a < model.CORE else 4000 for a in range(model.ZONE)], flat),
+        2: ([3000 if 24 <= a <= 39 else 2048 for a in range(model.ZONE)],
+            [3000 if 48 <= a <= 63 else 2048 for a in range(model.ZONE)]),
+    }
+
+    zones = [np.zeros((model.ZONE, model.ZONE), dtype=np.int64) for _ in range(5)]
+
+    # zone 0: S clips in the held columns only, and V is half of 65535
+    block(zones[0], (8, 31), (66, 79), 63)
+
+    # zone 1: its rows 20 to 31 add about 40,000 to that held half, and its own held columns
+    # clip at V alone
+    block(zones[1], (20, 31), (0, 15), 32)
+    block(zones[1], (44, 67), (66, 79), 32)
+
+    # zone 2: last of the strip, with a block of G past 4095 and a bright block that does not clip
+    block(zones[2], (4, 15), (24, 39), 32)
+
+    # zone 3: a strip of one zone that clips nowhere
+    block(zones[3], (30, 49), (8, 71), 32)
+
+    # zone 4: a strip of one zone at full coverage, where S and V clip together
+    block(zones[4], (0, 79), (0, 79), 63)
+
+    raster = []
+    for pixels in zones:
+        raster.extend(model.raster_beats(pixels))
+    descriptors = strip_descriptors([3, 1, 1], [5] * 5, [0, 1, 2, 0, 1])
+    return kernel_image(rng, taps, sets), window_image(rng, windows), descriptors, raster
+
+
+def wrap(taps):
+    """Eleven zones of realistic raster whose window products all clip, so CLIPPED passes 65,535."""
+    rng = random.Random(107)
+    weights = [None] * model.TERMS
+    sets = {}
+    for kernel_set in range(4):
+        sets[kernel_set], weights = workload_set(rng, taps, weights)
+    strips = [4, 4, 3]
+    raster = []
+    for length in strips:
+        raster.extend(strip_rasters(rng, length))
+
+    # every product is at least 2897 squared, which rounds to 4098
+    windows = {}
+    for window_set in range(3):
+        windows[window_set] = ([rng.randrange(2897, 4096) for _ in range(model.ZONE)],
+                               [rng.randrange(2897, 4096) for _ in range(model.ZONE)])
+    zones = sum(strips)
+    descriptors = strip_descriptors(strips, [zone % 4 for zone in range(zones)], [zone % 3 for zone in range(zones)])
+    return kernel_image(rng, taps, sets), window_image(rng, windows), descriptors, raster
+
+
+# CLIPPED PIXELS
+
+def clip_kinds(result, descriptors):
+    """Pixel results of each kind that the clip case must show, over all its zones."""
+    kinds = dict.fromkeys(("held S", "window G", "margin V", "overlap O", "counted twice", "several steps"), 0)
+    margin = slice(model.CORE, model.ZONE)
+    held_before = np.zeros((model.ZONE, model.MARGIN), dtype=bool)
+    for flags, value in zip(result.clip_flags, descriptors):
+        _, _, first, last = model.descriptor_fields(value)
+        reduction = flags["reduction"]
+        product = flags["window product"]
+        multiply = flags["window multiply"]
+        overlap = flags["overlap add"]
+        if first:
+            held_before[:] = False
+        if not last:
+            kinds["held S"] += int(np.count_nonzero((reduction & ~multiply)[:, margin]))
+            kinds["margin V"] += int(np.count_nonzero((multiply & ~reduction & ~product)[:, margin]))
+        kinds["window G"] += int(np.count_nonzero(product & ~reduction))
+        kinds["overlap O"] += int(np.count_nonzero(overlap & ~reduction & ~product & ~multiply))
+        counted = reduction | product | multiply | overlap
+        kinds["counted twice"] += int(np.count_nonzero(held_before & counted[:, :model.MARGIN]))
+        kinds["several steps"] += int(np.count_nonzero(reduction.astype(int) + product + multiply + overlap > 1))
+        held_before = counted[:, margin] & (not last)
+    return kinds
+
+
 # BOUND VISIBILITY
 
 def render_with_moved_bound(case, taps, name, side, tile=None):
@@ -339,7 +436,7 @@ def write_lines(path, values, digits):
     path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
 
 
-def write_case(folder, kernel, window, descriptors, raster, beats):
+def write_case(folder, kernel, window, descriptors, raster, beats, clipped):
     folder.mkdir(parents=True, exist_ok=True)
     write_lines(folder / "counts.hex", [len(descriptors), len(raster), len(beats)], 8)
     write_lines(folder / "kernel.hex", kernel, 64)
@@ -347,6 +444,7 @@ def write_case(folder, kernel, window, descriptors, raster, beats):
     write_lines(folder / "zones.hex", descriptors, 3)
     write_lines(folder / "raster.hex", raster, 12)
     write_lines(folder / "expect.hex", beats, 16)
+    write_lines(folder / "clipped.hex", clipped, 4)
 
 
 def build_cases(taps):
@@ -358,6 +456,8 @@ def build_cases(taps):
         "saturate": saturate(taps),
         "reset_a": reset_a,
         "reset_b": reset_b,
+        "clip": clip(taps),
+        "wrap": wrap(taps),
     }
 
 
@@ -368,16 +468,19 @@ def main():
     options = parser.parse_args()
     start = time.monotonic()
 
-    print(f"{'case':10} {'zones':>5} {'raster':>7} {'expect':>7} {'saturated':>10} {'zero':>7}")
+    print(f"{'case':10} {'zones':>5} {'raster':>7} {'expect':>7} {'saturated':>10} {'zero':>7} {'clipped':>8}")
     saturate_case = None
     saturate_result = None
+    results = {}
     for name, case in build_cases(options.taps).items():
         kernel, window, descriptors, raster = case
         result = model.render(kernel, window, descriptors, raster, options.taps)
-        write_case(options.out / name, kernel, window, descriptors, raster, result.beats)
+        clipped = result.clipped_register()
+        write_case(options.out / name, kernel, window, descriptors, raster, result.beats, clipped)
         sent = np.concatenate([pixels.ravel() for pixels in result.sent])
         print(f"{name:10} {len(descriptors):5} {len(raster):7} {len(result.beats):7} "
-              f"{np.mean(sent == 65535):10.4f} {np.mean(sent == 0):7.4f}")
+              f"{np.mean(sent == 65535):10.4f} {np.mean(sent == 0):7.4f} {sum(result.clipped_totals()):8}")
+        results[name] = (case, result)
         if name == "saturate":
             saturate_case, saturate_result = case, result
 
@@ -416,12 +519,31 @@ def main():
             print(f"  {name + ' ' + side:16} " + " ".join(f"{count:8}" for count in counts))
             hidden.extend(f"{name} {side} in tile {tile}" for tile, count in enumerate(counts) if count == 0)
 
+    # The clip case must show every kind of clipped result, and the wrap case must wrap.
+    print("\nclipped pixel results by zone, and CLIPPED once ZONES counts the zone:")
+    for name in ("clip", "wrap"):
+        result = results[name][1]
+        print(f"  {name:6} " + " ".join(f"{total:5}" for total in result.clipped_totals()))
+        print(f"  {'':6} " + " ".join(f"{value:5}" for value in result.clipped_register()))
+    (_, _, clip_descriptors, _), clip_result = results["clip"]
+    kinds = clip_kinds(clip_result, clip_descriptors)
+    print("clip case, pixel results by kind: " + ", ".join(f"{kind} {count}" for kind, count in kinds.items()))
+    unclipped = [zone for zone, total in enumerate(clip_result.clipped_totals()) if total == 0]
+    absent = [kind for kind, count in kinds.items() if count == 0]
+    if not unclipped:
+        absent.append("a zone with no clipped result")
+    wrap_result = results["wrap"][1]
+    if sum(wrap_result.clipped_totals()) < model.CLIPPED_WRAP:
+        absent.append("a count past 65,535")
+
     print(f"\nwritten to {options.out} in {time.monotonic() - start:.1f} s")
     if missing:
         print("FAIL: bounds never hit: " + ", ".join(missing))
     if hidden:
         print("FAIL: bounds that no output beat shows: " + ", ".join(hidden))
-    return 1 if missing or hidden else 0
+    if absent:
+        print("FAIL: clipped results missing from the clip and wrap cases: " + ", ".join(absent))
+    return 1 if missing or hidden or absent else 0
 
 
 if __name__ == "__main__":

@@ -13,6 +13,7 @@ RASTER_BEATS = 800           # raster beats a zone, 10 a row
 PIXELS_IN = 8                # pixels a raster beat
 PIXELS_OUT = 4               # pixels an intensity beat
 WINDOW_SET_WORDS = 80
+CLIPPED_WRAP = 1 << 16       # CLIPPED is 16 bits and wraps
 
 
 def package_taps():
@@ -76,6 +77,11 @@ def sat(value, name, counts=None):
         counts.hits[name][0] += int(np.count_nonzero(value < low))
         counts.hits[name][1] += int(np.count_nonzero(value > high))
     return np.clip(value, low, high)
+
+
+def beyond(value, name):
+    low, high = BOUNDS[name]
+    return (value < low) | (value > high)
 
 
 def reachable_bounds(taps):
@@ -231,17 +237,27 @@ def term_output(pixels, column_taps, row_taps, weight, taps=TAPS, counts=None):
     return sat(rnd(square * weight, 7), "weight", counts)
 
 
-def zone_intensity(pixels, kernel_ram, window_ram, kernel_set, window_set, taps=TAPS, counts=None):
-    """Window-multiplied intensity V of one zone, indexed [y, x]."""
+def zone_intensity(pixels, kernel_ram, window_ram, kernel_set, window_set, taps=TAPS, counts=None, flags=None):
+    """Window-multiplied intensity V of one zone, indexed [y, x].
+
+    With flags given (a dict), the pixels that saturated at S, G and V are stored in it by step name.
+    """
     total = np.zeros((ZONE, ZONE), dtype=np.int64)
     for term in range(TERMS):
         column_taps, row_taps, weight = kernel_term(kernel_ram[8 * kernel_set + term], taps)
         total += term_output(pixels, column_taps, row_taps, weight, taps, counts)
-    reduced = sat(rnd(total, 2), "reduction", counts)
+    rounded = rnd(total, 2)
+    reduced = sat(rounded, "reduction", counts)
 
     wx, wy = window_tables(window_ram, window_set)
-    product = sat(rnd(wy[:, None] * wx[None, :], 11), "window product", counts)
-    return sat(rnd(reduced * product, 11), "window multiply", counts)
+    window = rnd(wy[:, None] * wx[None, :], 11)
+    product = sat(window, "window product", counts)
+    multiplied = rnd(reduced * product, 11)
+    if flags is not None:
+        flags["reduction"] = beyond(rounded, "reduction")
+        flags["window product"] = beyond(window, "window product")
+        flags["window multiply"] = beyond(multiplied, "window multiply")
+    return sat(multiplied, "window multiply", counts)
 
 
 # ZONE SEQUENCE
@@ -252,7 +268,22 @@ class Rendering:
     zone_beats: list = field(default_factory=list)     # beats of each zone
     intensity: list = field(default_factory=list)      # V of each zone, [y, x]
     sent: list = field(default_factory=list)           # pixels sent by each zone, [y, x]
+    clip_flags: list = field(default_factory=list)     # saturated pixels of each zone by step, [y, x]
     counts: SaturationCount = field(default_factory=SaturationCount)
+
+    def clipped_totals(self):
+        """Clipped pixel results of each zone, each counted once however many of its steps clipped."""
+        totals = []
+        for flags in self.clip_flags:
+            clipped = np.zeros((ZONE, ZONE), dtype=bool)
+            for mask in flags.values():
+                clipped |= mask
+            totals.append(int(np.count_nonzero(clipped)))
+        return totals
+
+    def clipped_register(self):
+        """CLIPPED once ZONES has counted each zone, from 0 at the core reset."""
+        return [int(total) % CLIPPED_WRAP for total in np.cumsum(self.clipped_totals())]
 
 
 def pack_beats(pixels):
@@ -279,14 +310,18 @@ def render(kernel_ram, window_ram, descriptors, raster, taps=TAPS, after_reset=T
         kernel_set, window_set, first, last = descriptor_fields(value)
         pixels = raster_pixels(raster[RASTER_BEATS * zone:RASTER_BEATS * (zone + 1)])
         counts = SaturationCount()
-        intensity = zone_intensity(pixels, kernel_ram, window_ram, kernel_set, window_set, taps, counts)
+        flags = {}
+        intensity = zone_intensity(pixels, kernel_ram, window_ram, kernel_set, window_set, taps, counts, flags)
 
         # A FIRST zone drops whatever margin the previous zone held, even one that was not
         # LAST: its columns 0 to 15 go out as V and clear the banks before 64 to 79 refill them.
         sent = intensity[:, :ZONE if last else CORE].copy()
         ignore = first or (after_reset and zone == 0)
+        flags["overlap add"] = np.zeros((ZONE, ZONE), dtype=bool)
         if not ignore:
-            sent[:, :MARGIN] = sat(sent[:, :MARGIN] + held, "overlap add", counts)
+            added = sent[:, :MARGIN] + held
+            flags["overlap add"][:, :MARGIN] = beyond(added, "overlap add")
+            sent[:, :MARGIN] = sat(added, "overlap add", counts)
 
         # a LAST zone leaves every bank cleared
         if last:
@@ -299,5 +334,6 @@ def render(kernel_ram, window_ram, descriptors, raster, taps=TAPS, after_reset=T
         result.zone_beats.append(beats)
         result.intensity.append(intensity)
         result.sent.append(sent)
+        result.clip_flags.append(flags)
         result.counts.add(counts)
     return result

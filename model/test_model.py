@@ -4,6 +4,7 @@ import os
 import random
 import subprocess
 import sys
+import tempfile
 import unittest
 from pathlib import Path
 
@@ -18,7 +19,11 @@ import ola_model as model  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 CASES = ROOT / "tests" / "cases"
-BUILD = ROOT / "build" / "model"
+
+# Regenerated cases go to a temporary folder, because the ECO's copy of the sources has no build
+# folder of its own.
+BUILD_FOLDER = tempfile.TemporaryDirectory(prefix="ola_model_")
+BUILD = Path(BUILD_FOLDER.name)
 
 
 # REFERENCE BY PLAIN LOOPS
@@ -43,7 +48,8 @@ def byte(word, position, signed):
 class Reference:
     """Straight per-pixel evaluation of the arithmetic table from the raw RAM words and beats."""
 
-    def __init__(self, kernel, window, descriptors, raster, taps=model.TAPS, rounding=round_half_up, use_margin=True):
+    def __init__(self, kernel, window, descriptors, raster, taps=model.TAPS, rounding=round_half_up, use_margin=True,
+                 count_held=True):
         self.kernel = kernel
         self.window = window
         self.descriptors = descriptors
@@ -51,6 +57,7 @@ class Reference:
         self.taps = taps
         self.rounding = rounding
         self.use_margin = use_margin
+        self.count_held = count_held
 
     def pixel(self, zone, x, y):
         if not (0 <= x < 80 and 0 <= y < 80):
@@ -58,7 +65,8 @@ class Reference:
         beat = self.raster[800 * zone + 10 * y + x // 8]
         return (beat >> (6 * (x % 8))) & 0x3F
 
-    def intensity(self, zone, x, y):
+    def unclamped(self, zone, x, y):
+        """S, G and V of one pixel before their own clamps."""
         taps = self.taps
         above = taps // 2
         kernel_set = self.descriptors[zone] & 0x1F
@@ -87,20 +95,36 @@ class Reference:
             row_imag = clamp(self.rounding(imag_sum, 6), -32768, 32767)
             square = clamp(self.rounding(row_real ** 2 + row_imag ** 2, 14), 0, 65535)
             total += clamp(self.rounding(square * weight, 7), 0, 65535)
-        reduced = clamp(self.rounding(total, 2), 0, 65535)
+        reduced = self.rounding(total, 2)
         wx = self.window[80 * window_set + x] & 0xFFF
         wy = (self.window[80 * window_set + y] >> 32) & 0xFFF
-        product = clamp(self.rounding(wx * wy, 11), 0, 4095)
-        return clamp(self.rounding(reduced * product, 11), 0, 65535)
+        product = self.rounding(wx * wy, 11)
+        return reduced, product, self.rounding(clamp(reduced, 0, 65535) * clamp(product, 0, 4095), 11)
+
+    def intensity(self, zone, x, y):
+        return clamp(self.unclamped(zone, x, y)[2], 0, 65535)
+
+    def held(self, zone, x, y):
+        """The held word that column x < 16 adds, or None where nothing is added."""
+        first = (self.descriptors[zone] >> 8) & 1
+        if x >= 16 or first or zone == 0 or not self.use_margin:
+            return None
+        previous_last = (self.descriptors[zone - 1] >> 9) & 1
+        return 0 if previous_last else self.intensity(zone - 1, 64 + x, y)
 
     def sent(self, zone, x, y):
-        first = (self.descriptors[zone] >> 8) & 1
         value = self.intensity(zone, x, y)
-        if x >= 16 or first or zone == 0 or not self.use_margin:
-            return value
-        previous_last = (self.descriptors[zone - 1] >> 9) & 1
-        held = 0 if previous_last else self.intensity(zone - 1, 64 + x, y)
-        return clamp(value + held, 0, 65535)
+        held = self.held(zone, x, y)
+        return value if held is None else clamp(value + held, 0, 65535)
+
+    def clipped(self, zone, x, y):
+        last = (self.descriptors[zone] >> 9) & 1
+        if x >= 64 and not last and not self.count_held:
+            return False
+        reduced, product, multiplied = self.unclamped(zone, x, y)
+        held = self.held(zone, x, y)
+        added = 0 if held is None else clamp(multiplied, 0, 65535) + held
+        return reduced > 65535 or product > 4095 or multiplied > 65535 or added > 65535
 
 
 def beat_position(descriptors, zone, x, y):
@@ -132,6 +156,26 @@ def mismatches(reference, beats, samples):
     return found
 
 
+def clip_mismatches(reference, result, samples):
+    found = []
+    for zone, x, y in samples:
+        got = any(bool(mask[y, x]) for mask in result.clip_flags[zone].values())
+        want = reference.clipped(zone, x, y)
+        if got != want:
+            found.append((zone, x, y, got, want))
+    return found
+
+
+# Places in the clip case where one kind of clipped result is made, as (zone, x, y).
+CLIP_PLACES = {
+    "held S": (0, 72, 20),
+    "overlap O": (1, 8, 25),
+    "margin V": (1, 72, 50),
+    "window G": (2, 30, 55),
+    "not clipped": (3, 40, 40),
+}
+
+
 def first_difference(got, want):
     """Index and values of the first differing entry, or None; cheap on long lists."""
     for index, (left, right) in enumerate(zip(got, want)):
@@ -148,10 +192,15 @@ def read_hex(path):
 
 def read_case(name):
     folder = CASES / name
-    return {part: read_hex(folder / f"{part}.hex") for part in ("counts", "kernel", "window", "zones", "raster", "expect")}
+    parts = ("counts", "kernel", "window", "zones", "raster", "expect", "clipped")
+    return {part: read_hex(folder / f"{part}.hex") for part in parts}
 
 
-CASE_NAMES = ("workload", "short", "late", "saturate", "reset_a", "reset_b")
+def render_case(case):
+    return model.render(case["kernel"], case["window"], case["zones"], case["raster"])
+
+
+CASE_NAMES = ("workload", "short", "late", "saturate", "reset_a", "reset_b", "clip", "wrap")
 
 
 class CommittedCases(unittest.TestCase):
@@ -163,8 +212,9 @@ class CommittedCases(unittest.TestCase):
                 self.assertEqual(len(case["kernel"]), 256)
                 self.assertEqual(len(case["window"]), 256)
                 self.assertEqual(case["counts"], [len(case["zones"]), len(case["raster"]), len(case["expect"])])
-                result = model.render(case["kernel"], case["window"], case["zones"], case["raster"])
+                result = render_case(case)
                 self.assertIsNone(first_difference(result.beats, case["expect"]))
+                self.assertEqual(result.clipped_register(), case["clipped"])
 
     def test_pixels_match_reference(self):
         for seed, name in enumerate(CASE_NAMES):
@@ -184,6 +234,109 @@ class CommittedCases(unittest.TestCase):
                 with self.subTest(file=f"{name}/{path.name}"):
                     lines = (out / name / path.name).read_text().splitlines()
                     self.assertIsNone(first_difference(lines, path.read_text().splitlines()))
+
+
+class Clipped(unittest.TestCase):
+
+    def setUp(self):
+        self.word = model.kernel_word([(127, 0)] * model.TAPS, [(127, 0)] * model.TAPS, 128)
+
+    def render(self, levels, wx, wy, strips):
+        """Zones of uniform pixels under one window set."""
+        raster = []
+        for level in levels:
+            raster.extend(model.raster_beats(np.full((80, 80), level)))
+        window = [model.window_word(wx, wy)] * 256
+        descriptors = gen_cases.strip_descriptors(strips, [0] * len(levels), [0] * len(levels))
+        return model.render([self.word] * 256, window, descriptors, raster)
+
+    def test_clipped_pixels_match_reference(self):
+        for seed, name in enumerate(("clip", "saturate", "wrap")):
+            with self.subTest(case=name):
+                case = read_case(name)
+                reference = Reference(case["kernel"], case["window"], case["zones"], case["raster"])
+                samples = sample_pixels(case["zones"], seed, per_zone=6)
+                if name == "clip":
+                    samples += list(CLIP_PLACES.values())
+                self.assertEqual(clip_mismatches(reference, render_case(case), samples), [])
+
+    def test_clip_places(self):
+        case = read_case("clip")
+        reference = Reference(case["kernel"], case["window"], case["zones"], case["raster"])
+        for kind, (zone, x, y) in CLIP_PLACES.items():
+            with self.subTest(kind=kind):
+                self.assertEqual(reference.clipped(zone, x, y), kind != "not clipped")
+
+    def test_window_product_clips_every_pixel(self):
+        # wx = wy = 3000 gives G = 4395 whatever the pixels
+        result = self.render([0] * 11, 3000, 3000, [4, 4, 3])
+        self.assertEqual(result.clipped_totals(), [6400] * 11)
+        self.assertEqual(result.clipped_register()[-2:], [64000, 4864])
+
+    def test_pixel_counts_once(self):
+        # full coverage under a full-scale window clips S, G and V together
+        result = self.render([63], 4095, 4095, [1])
+        flags = result.clip_flags[0]
+        self.assertTrue((flags["reduction"] & flags["window product"] & flags["window multiply"]).any())
+        self.assertEqual(result.clipped_totals(), [6400])
+
+    def test_overlap_add_after_held_margin(self):
+        # level 32 gives V of about 40,000, so a held pixel plus a new one passes 65,535
+        joined = self.render([32, 32], 2048, 2048, [2])
+        self.assertFalse(joined.clip_flags[0]["overlap add"].any())
+        added = joined.clip_flags[1]["overlap add"]
+        self.assertTrue(added[:, :16].any())
+        self.assertFalse(added[:, 16:].any())
+        self.assertEqual(joined.clipped_totals()[1], int(np.count_nonzero(added)))
+        separate = self.render([32, 32], 2048, 2048, [1, 1])
+        self.assertEqual(separate.clipped_totals(), [0, 0])
+
+    def test_held_pixels_count(self):
+        case = read_case("clip")
+        result = render_case(case)
+        flags = result.clip_flags[0]
+        self.assertFalse(flags["window multiply"].any())
+        self.assertFalse(flags["reduction"][:, :64].any())
+        self.assertEqual(result.clipped_totals()[0], int(np.count_nonzero(flags["reduction"][:, 64:])))
+
+
+class ClipCheckFailsOnBadInput(unittest.TestCase):
+
+    def test_wrong_clipped_value_is_caught(self):
+        case = read_case("clip")
+        case["clipped"][2] += 1
+        self.assertNotEqual(render_case(case).clipped_register(), case["clipped"])
+
+    def test_uncounted_held_pixel_is_caught(self):
+        case = read_case("clip")
+        reference = Reference(case["kernel"], case["window"], case["zones"], case["raster"], count_held=False)
+        self.assertNotEqual(clip_mismatches(reference, render_case(case), list(CLIP_PLACES.values())), [])
+
+    def test_count_per_step_is_caught(self):
+        case = read_case("clip")
+        result = render_case(case)
+        per_step = np.cumsum([sum(int(np.count_nonzero(mask)) for mask in flags.values())
+                              for flags in result.clip_flags]) % model.CLIPPED_WRAP
+        self.assertNotEqual(list(per_step), case["clipped"])
+
+    def test_count_that_sticks_is_caught(self):
+        case = read_case("wrap")
+        sticking = [min(total, 65535) for total in np.cumsum(render_case(case).clipped_totals())]
+        self.assertNotEqual(sticking, case["clipped"])
+
+    def test_generator_fails_on_missing_clip(self):
+        # the short case in place of the clip case clips nowhere
+        original_clip, original_argv = gen_cases.clip, sys.argv
+        gen_cases.clip = gen_cases.short
+        sys.argv = ["gen_cases.py", "--out", str(BUILD / "missing_clip")]
+        printed = io.StringIO()
+        try:
+            with contextlib.redirect_stdout(printed):
+                self.assertEqual(gen_cases.main(), 1)
+            self.assertIn("FAIL: clipped results missing from the clip and wrap cases: held S, window G",
+                          printed.getvalue())
+        finally:
+            gen_cases.clip, sys.argv = original_clip, original_argv
 
 
 class OtherTaps(unittest.TestCase):

@@ -8,6 +8,7 @@ module ola_apodize
   input  logic        capture_valid,
   input  logic        sum_valid,
   input  logic [15:0] sum_data,
+  input  logic        sum_clip,
 
   input  logic        attr_valid,
   input  logic [1:0]  attr_window_set,
@@ -35,7 +36,8 @@ module ola_apodize
   output logic [6:0]  pixel_x,
   output logic [6:0]  pixel_y,
   output logic        pixel_ignore,
-  output logic        pixel_last
+  output logic        pixel_last,
+  output logic        pixel_clip              // S, G or V saturated for pixel_data
 );
 
   localparam int SUM_STAGE = 3;               // capture_valid to sum_valid, as in ola_reduce
@@ -84,6 +86,9 @@ module ola_apodize
   logic [17:0] gain_low;
   logic [12:0] gain_rounded;
   logic [11:0] gain;
+  logic        gain_clip;
+  logic        sum_clip_held;
+  logic        product_clip;
   logic [21:0] product_high;
   logic [21:0] product_low;
   logic [16:0] product_rounded;
@@ -258,6 +263,7 @@ module ola_apodize
 
   always_ff @(posedge clk) begin
     gain <= gain_rounded[12] ? 12'hFFF : gain_rounded[11:0];
+    gain_clip <= gain_rounded[12];
   end
 
   // WINDOW MULTIPLY
@@ -265,17 +271,20 @@ module ola_apodize
   // cycle after its position, so the overlap unit can read its bank word meanwhile.
   always_ff @(posedge clk) begin
     sum <= sum_data;
+    sum_clip_held <= sum_clip;
   end
 
   always_ff @(posedge clk) begin
     product_high <= 22'(sum) * 22'(gain[11:6]);
     product_low <= 22'(sum) * 22'(gain[5:0]);
+    product_clip <= sum_clip_held || gain_clip;
   end
 
   assign product_rounded = 17'(({product_high, 6'd0} + 28'(product_low) + 28'd1024) >> 11);
 
   always_ff @(posedge clk) begin
     pixel_data <= product_rounded[16] ? 16'hFFFF : product_rounded[15:0];
+    pixel_clip <= product_clip || product_rounded[16];
   end
 
   // CHECKS

@@ -35,6 +35,7 @@ module ola_axi
   input  logic         core_reset_flag,
   input  logic         core_busy,
   input  logic [15:0]  zones_done,
+  input  logic [15:0]  clipped,
 
   output logic         kernel_req,
   output logic [7:0]   kernel_addr,
@@ -49,11 +50,13 @@ module ola_axi
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
-  localparam logic [31:0] ID_VALUE = 32'h4F4C_0001 | (32'(TAPS) << 8);
+  localparam logic [31:0] ID_VALUE = 32'h4F4C_0002 | (32'(TAPS) << 8);
 
-  localparam logic [1:0] REG_ID = 2'd0;
-  localparam logic [1:0] REG_STATUS = 2'd1;
-  localparam logic [1:0] REG_DESC = 2'd2;
+  localparam logic [2:0] REG_ID = 3'd0;
+  localparam logic [2:0] REG_STATUS = 3'd1;
+  localparam logic [2:0] REG_DESC = 3'd2;
+  localparam logic [2:0] REG_ZONES = 3'd3;
+  localparam logic [2:0] REG_CLIPPED = 3'd4;
 
   // RESET STATE
   // No reset of its own: it marks exactly the aclk cycles that follow a reset edge
@@ -78,14 +81,14 @@ module ola_axi
   logic [3:0] queue_count;
 
   assign write_fire = s_axi_awready && s_axi_awvalid && s_axi_wvalid;
-  assign write_regs = s_axi_awaddr[15:4] == '0;
+  assign write_regs = s_axi_awaddr[15:5] == '0 && s_axi_awaddr[4:2] <= REG_CLIPPED;
   assign write_kernel = s_axi_awaddr[15:13] == 3'b001;
   assign write_window = s_axi_awaddr[15:11] == 5'b01000;
   assign kernel_lane_last = s_axi_awaddr[4:2] == 3'd7;
   assign window_lane_last = s_axi_awaddr[2];
 
   assign queue_count = queue_wr_ptr - queue_rd_ptr;
-  assign desc_write = write_regs && s_axi_awaddr[3:2] == REG_DESC;
+  assign desc_write = write_regs && s_axi_awaddr[4:2] == REG_DESC;
   assign desc_accept = s_axi_wdata[6:5] != 2'd3 && !queue_count[3] && !core_reset_flag;
   assign desc_push = write_fire && desc_write && desc_accept;
   assign kernel_commit = write_fire && write_kernel && kernel_lane_last && !core_reset_flag;
@@ -249,24 +252,37 @@ module ola_axi
   always_comb begin
     read_resp = DECERR;
     read_data = '0;
-    if (s_axi_araddr[15:4] == '0) begin
-      read_resp = OKAY;
-      case (s_axi_araddr[3:2])
+    if (s_axi_araddr[15:5] == '0) begin
+      case (s_axi_araddr[4:2])
         REG_ID: begin
+          read_resp = OKAY;
           read_data = ID_VALUE;
         end
         REG_STATUS: begin
+          read_resp = OKAY;
           read_data = {22'd0, core_reset_flag, core_busy, 4'd0, queue_count};
         end
         REG_DESC: begin
-          read_data = '0;
+          read_resp = OKAY;
         end
-        default: begin
+        REG_ZONES: begin
           if (core_reset_flag) begin
             read_resp = SLVERR;
           end else begin
+            read_resp = OKAY;
             read_data = {16'd0, zones_done};
           end
+        end
+        REG_CLIPPED: begin
+          if (core_reset_flag) begin
+            read_resp = SLVERR;
+          end else begin
+            read_resp = OKAY;
+            read_data = {16'd0, clipped};
+          end
+        end
+        default: begin
+          read_resp = DECERR;
         end
       endcase
     end else if (s_axi_araddr[15:13] == 3'b001 || s_axi_araddr[15:11] == 5'b01000) begin

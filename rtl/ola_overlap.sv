@@ -12,6 +12,7 @@ module ola_overlap
   input  logic [6:0]   pixel_y,
   input  logic         pixel_ignore,
   input  logic         pixel_last,
+  input  logic         pixel_clip,
 
   output logic [3:0]   overlap_ren,
   output logic [6:0]   overlap_raddr,
@@ -26,7 +27,8 @@ module ola_overlap
 
   output logic         credit_beat,
   output logic         credit_pixel,
-  output logic [15:0]  zones_done
+  output logic [15:0]  zones_done,
+  output logic [15:0]  clipped
 );
 
   // LATENCY
@@ -44,6 +46,7 @@ module ola_overlap
   logic        in_hold;
   logic        in_access;
   logic        in_final;
+  logic        in_end;                        // last result of a zone, held or sent
   logic [1:0]  in_bank;
 
   logic        read_valid;
@@ -51,6 +54,7 @@ module ola_overlap
   logic        read_hold;
   logic        read_zero;
   logic        read_final;
+  logic        read_end;
   logic [1:0]  read_bank;
   logic [1:0]  read_lane;
   logic [6:0]  read_row;
@@ -64,6 +68,8 @@ module ola_overlap
   logic        add_hold;
   logic        add_zero;
   logic        add_final;
+  logic        add_end;
+  logic        add_clip;
   logic [1:0]  add_bank;
   logic [1:0]  add_lane;
   logic [6:0]  add_row;
@@ -103,6 +109,18 @@ module ola_overlap
   logic [3:0]  count_freed;
   logic        zone_sent;                     // last beat of a zone left on the last edge
 
+  logic        pixel_clipped;
+  logic        result_clipped;                // a result left the add stage clipped
+  logic        result_end;                    // the zone's last result left the add stage
+  logic        zone_counted;
+  logic        beats_waiting;                 // last beat sent, last result not yet added
+  logic        results_waiting;               // last result added, last beat not yet sent
+  logic        results_ready;                 // and clipped_sum holds the zone's total
+  logic [12:0] zone_clips;                    // clipped results of the zone at the add stage
+  logic [12:0] zone_clips_next;
+  logic [12:0] finished_clips;                // total of the zone whose last beat is still queued
+  logic [15:0] clipped_sum;                   // clipped with finished_clips added
+
   // BANK READ
   // Columns 0 to 15 and the held columns 64 to 79 read word y of bank x/4. The position comes a
   // cycle ahead of the pixel value, so the read overlaps the value's last stage.
@@ -110,6 +128,7 @@ module ola_overlap
   assign in_hold = (pixel_x >= 7'(CORE)) && !pixel_last;
   assign in_access = pixel_valid && (in_low || in_hold);
   assign in_final = (pixel_y == 7'(ZONE - 1)) && (pixel_x == (pixel_last ? 7'(ZONE - 1) : 7'(CORE - 1)));
+  assign in_end = (pixel_y == 7'(ZONE - 1)) && (pixel_x == 7'(ZONE - 1));
   assign in_bank = pixel_x[3:2];
 
   always_comb begin
@@ -135,6 +154,7 @@ module ola_overlap
     read_hold <= in_hold;
     read_zero <= in_low && pixel_ignore;
     read_final <= in_final;
+    read_end <= in_end;
     read_bank <= in_bank;
     read_lane <= pixel_x[1:0];
     read_row <= pixel_y;
@@ -163,6 +183,8 @@ module ola_overlap
     add_hold <= read_hold;
     add_zero <= read_zero;
     add_final <= read_final;
+    add_end <= read_end;
+    add_clip <= pixel_clip;
     add_bank <= read_bank;
     add_lane <= read_lane;
     add_row <= read_row;
@@ -309,20 +331,65 @@ module ola_overlap
   assign iout_valid = out_valid && rst_n;
 
   // CREDIT AND ZONE COUNT
+  // A zone that is not the last of its strip can send its last beat before the held results of its
+  // last row reach the add stage, so it is counted once its last beat has left and its clip total
+  // is complete. ZONES and CLIPPED then take the zone on the same edge.
+  assign zone_counted = (zone_sent || beats_waiting) && results_ready;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_beat <= 1'b0;
       credit_pixel <= 1'b0;
       zone_sent <= 1'b0;
+      beats_waiting <= 1'b0;
+      results_waiting <= 1'b0;
+      results_ready <= 1'b0;
       zones_done <= '0;
     end else begin
       credit_beat <= pop;
       credit_pixel <= add_write && add_hold;
       zone_sent <= pop && out_final;
-      if (zone_sent) begin
+      beats_waiting <= (zone_sent || beats_waiting) && !zone_counted;
+      results_waiting <= result_end || (results_waiting && !zone_counted);
+      results_ready <= results_waiting && !zone_counted;
+      if (zone_counted) begin
         zones_done <= zones_done + 16'd1;
       end
     end
+  end
+
+  // CLIPPED RESULTS
+  // Every result of a zone counts once if the reduction, the window product, the window multiply or
+  // the overlap add saturated for it. The flag is registered after the add, whose carry is already
+  // the stage's longest path. The sum of CLIPPED and the zone's total is registered in the cycle
+  // before it can join, so the join is a plain load.
+  assign pixel_clipped = add_valid && (add_clip || total[16]);
+  assign zone_clips_next = zone_clips + 13'(result_clipped);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      result_clipped <= 1'b0;
+      result_end <= 1'b0;
+      zone_clips <= '0;
+      finished_clips <= '0;
+      clipped <= '0;
+    end else begin
+      result_clipped <= pixel_clipped;
+      result_end <= add_valid && add_end;
+      if (result_end) begin
+        zone_clips <= '0;
+        finished_clips <= zone_clips_next;
+      end else begin
+        zone_clips <= zone_clips_next;
+      end
+      if (zone_counted) begin
+        clipped <= clipped_sum;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clipped_sum <= clipped + 16'(finished_clips);
   end
 
   // CHECKS

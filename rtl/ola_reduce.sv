@@ -10,7 +10,8 @@ module ola_reduce
 
   output logic                capture_valid,
   output logic                sum_valid,
-  output logic [15:0]         sum_data
+  output logic [15:0]         sum_data,
+  output logic                sum_clip            // sum_data saturated
 );
 
   localparam int REDUCE_LATENCY = 3;          // capture_valid to sum_valid
@@ -53,6 +54,7 @@ module ola_reduce
 
   always_ff @(posedge clk) begin
     sum_data <= rounded[16] ? 16'hFFFF : rounded[15:0];
+    sum_clip <= rounded[16];
   end
 
   // VALID

@@ -86,6 +86,7 @@ module ola_top
   logic                  core_reset_flag;
   logic                  core_busy;
   logic [15:0]           zones_done;
+  logic [15:0]           clipped;
 
   // MEMORY WRITE REQUESTS
   logic                  kernel_req;
@@ -139,6 +140,8 @@ module ola_top
   logic                  capture_valid;
   logic                  sum_valid;
   logic [15:0]           sum_data;
+  logic                  sum_clip;
+  logic                  pixel_clip;
   logic                  pixel_valid;
   logic [15:0]           pixel_data;
   logic [6:0]            pixel_x;
@@ -193,6 +196,7 @@ module ola_top
     .core_reset_flag(core_reset_flag),
     .core_busy      (core_busy),
     .zones_done     (zones_done),
+    .clipped        (clipped),
     .kernel_req     (kernel_req),
     .kernel_addr    (kernel_addr),
     .kernel_data    (kernel_data),
@@ -380,7 +384,8 @@ module ola_top
     .term_data    (term_data),
     .capture_valid(capture_valid),
     .sum_valid    (sum_valid),
-    .sum_data     (sum_data)
+    .sum_data     (sum_data),
+    .sum_clip     (sum_clip)
   );
 
   // WINDOW MULTIPLY
@@ -390,6 +395,7 @@ module ola_top
     .capture_valid  (capture_valid),
     .sum_valid      (sum_valid),
     .sum_data       (sum_data),
+    .sum_clip       (sum_clip),
     .attr_valid     (attr_valid),
     .attr_window_set(attr_window_set),
     .attr_ignore    (attr_ignore),
@@ -411,7 +417,8 @@ module ola_top
     .pixel_x        (pixel_x),
     .pixel_y        (pixel_y),
     .pixel_ignore   (pixel_ignore),
-    .pixel_last     (pixel_last)
+    .pixel_last     (pixel_last),
+    .pixel_clip     (pixel_clip)
   );
 
   ola_sram_window u_window (
@@ -434,6 +441,7 @@ module ola_top
     .pixel_y      (pixel_y),
     .pixel_ignore (pixel_ignore),
     .pixel_last   (pixel_last),
+    .pixel_clip   (pixel_clip),
     .overlap_ren  (overlap_ren),
     .overlap_raddr(overlap_raddr),
     .overlap_rdata(overlap_rdata),
@@ -445,7 +453,8 @@ module ola_top
     .iout_data    (iout_data),
     .credit_beat  (credit_beat),
     .credit_pixel (credit_pixel),
-    .zones_done   (zones_done)
+    .zones_done   (zones_done),
+    .clipped      (clipped)
   );
 
   ola_sram_overlap u_overlap_bank0 (

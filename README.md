@@ -10,6 +10,13 @@ AXI4-Lite port loads the kernel and window tables and queues zone descriptors. T
 from the first synthesis: 231,000 cells in all were estimated, and about 145,000 are measured at `TAPS` = 6,
 with the function complete.
 
+Work on release 1.2 (SRAM clock gating for power) is under way on this branch. Release 1.1's patches
+are folded into the mainline sources (`rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`), so the
+RTL here is release 1.1's function, and `make signoff` builds both levels from it. The ECO lane of
+release 1.1 (`eco/clip/`, the ECO stage and its own checks) has left the branch and stays buildable
+from the tag `v1.1`; the table below is release 1.1's, made from that tag, until release 1.2 is signed
+off.
+
 Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
 as a functional ECO on the routed 1.0 top with the tile untouched: `make signoff` builds 1.0 from its
 unchanged sources and then the ECO top `ola_top_clip` from the patches in `eco/clip/`
