@@ -1,6 +1,7 @@
-// Window table RAM wrapper around the fakeram_256x64 macro.
+// Window table RAM wrapper around the fakeram_256x64 macro, with its clock gate.
 module ola_sram_window (
   input  logic        clk,
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +9,19 @@ module ola_sram_window (
   output logic [63:0] rdata
 );
 
+  logic gated_clk;
+
+  // Each access strobe gates the macro's clock pin for its own edge, so that an idle macro's clock
+  // pin draws no power. In shift scan_en opens the gate, as for the registers' gates.
+  ola_clock_gate #(.DRIVE(4)) u_clock_gate (
+    .clk      (clk),
+    .enable   (ce),
+    .scan_en  (scan_en),
+    .gated_clk(gated_clk)
+  );
+
   fakeram_256x64 u_macro (
-    .clk    (clk),
+    .clk    (gated_clk),
     .ce_in  (ce),
     .we_in  (we),
     .addr_in(addr),

@@ -249,6 +249,7 @@ module ola_top
   // LINE BUFFER BANKS
   ola_sram_line u_line0 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -258,6 +259,7 @@ module ola_top
 
   ola_sram_line u_line1 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -267,6 +269,7 @@ module ola_top
 
   ola_sram_line u_line2 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -276,6 +279,7 @@ module ola_top
 
   ola_sram_line u_line3 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -285,6 +289,7 @@ module ola_top
 
   ola_sram_line u_line4 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -294,6 +299,7 @@ module ola_top
 
   ola_sram_line u_line5 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -303,6 +309,7 @@ module ola_top
 
   ola_sram_line u_line6 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -312,6 +319,7 @@ module ola_top
 
   ola_sram_line u_line7 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (line_ce),
     .we   (line_we),
     .addr (line_addr),
@@ -348,6 +356,7 @@ module ola_top
 
   ola_sram_kernel u_kernel (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (kernel_ce),
     .we   (kernel_we),
     .addr (kernel_ram_addr),
@@ -423,6 +432,7 @@ module ola_top
 
   ola_sram_window u_window (
     .clk  (clk),
+    .scan_en(scan_en),
     .ce   (window_ce),
     .we   (window_we),
     .addr (window_ram_addr),
@@ -459,6 +469,7 @@ module ola_top
 
   ola_sram_overlap u_overlap_bank0 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ren  (overlap_ren[0]),
     .raddr(overlap_raddr),
     .rdata(overlap_rdata[0*64 +: 64]),
@@ -469,6 +480,7 @@ module ola_top
 
   ola_sram_overlap u_overlap_bank1 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ren  (overlap_ren[1]),
     .raddr(overlap_raddr),
     .rdata(overlap_rdata[1*64 +: 64]),
@@ -479,6 +491,7 @@ module ola_top
 
   ola_sram_overlap u_overlap_bank2 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ren  (overlap_ren[2]),
     .raddr(overlap_raddr),
     .rdata(overlap_rdata[2*64 +: 64]),
@@ -489,6 +502,7 @@ module ola_top
 
   ola_sram_overlap u_overlap_bank3 (
     .clk  (clk),
+    .scan_en(scan_en),
     .ren  (overlap_ren[3]),
     .raddr(overlap_raddr),
     .rdata(overlap_rdata[3*64 +: 64]),

@@ -7,7 +7,8 @@ import tempfile
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-MODELS = ["fakeram_32x46.sv", "fakeram7_256x256.sv", "fakeram_256x64.sv", "fakeregfile_128x64.sv", "ICGx1_ASAP7_75t_L.v"]
+MODELS = ["fakeram_32x46.sv", "fakeram7_256x256.sv", "fakeram_256x64.sv", "fakeregfile_128x64.sv", "ICGx1_ASAP7_75t_L.v",
+          "ICGx4_ASAP7_75t_L.v"]
 
 
 class ResetError(Exception):

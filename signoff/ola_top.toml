@@ -91,3 +91,11 @@ name = "*"
 modes = ["shift"]
 input_ns = [0.0, 0.355]
 output_ns = [0.0, 0.355]
+
+# POWER GOAL
+# Release 1.1 drew 114.64 mW at TT over the workload, 54.5 mW of it in the SRAMs' 18 clock pins,
+# which their views charge on every edge. With each pin gated by its macro's own strobe, the
+# strobes' duty over the workload puts the block near 70 mW.
+[[goal]]
+figure = "power_mw"
+max = 80
