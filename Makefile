@@ -209,7 +209,7 @@ MUTANTS = ,mutants
 CI_CHECKS = lock,design,bench,coverage$(MUTANTS)
 CI_FUNCTION_STEPS = ci-function-top ci-function-tile
 CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
-	ci-floorplan
+	ci-floorplan sram-clock-self-test
 
 # signoff_run: arguments, log, verdicts accepted. The run must exit 0 and end with one of them.
 define signoff_run
@@ -388,7 +388,7 @@ reset-sim:
 # the SHA-256 of every final database and GDS, which a second build of the same commit must repeat.
 SIGNOFF_RUN = build/signoff_run
 # The own checks of release 1.2 that read the final top
-SIGNOFF_OWN_STEPS =
+SIGNOFF_OWN_STEPS = stage-timing-check sram-clock-check sram-clock-report
 SIGNOFF_TILE_STEPS = tile-gds tile-views
 SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
 SIGNOFF_LANE_TOP = top-gds

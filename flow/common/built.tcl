@@ -96,6 +96,56 @@ proc read_extracted {name} {
   }
 }
 
+# SIGN-OFF TIMING OF A STAGE
+# The repair sessions time both corners at once with the flow's own margins, so their slack is not
+# sign-off's. A saved and extracted stage is timed again in one session for each mode and corner,
+# as sign-off times it, and those figures are the stage's: setup at the slow corner and hold at the
+# fast one, the worst of both modes.
+proc signoff_timing {name} {
+  global build_dir flow_dir design
+  set sessions {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set environment [list THREADS=1 DESIGN=$design BUILD_DIR=$build_dir CORNERS=$corner STAGE_MODE=$mode \
+        STAGE_DB=$build_dir/$name.odb STAGE_SPEF=$build_dir/$name.spef \
+        STAGE_REPORT=$build_dir/reports/${name}_timing_${mode}_$corner.txt]
+      if {[info exists ::env(TILE_DIR)]} {
+        lappend environment TILE_DIR=$::env(TILE_DIR)
+      }
+      set log $build_dir/logs/${name}_timing_${mode}_$corner.log
+      lappend sessions "env $environment openroad -no_init -no_splash -exit -threads 1 $flow_dir/common/stage_timing.tcl > $log 2>&1 &"
+    }
+  }
+  exec sh -c "[join $sessions \n]\nwait"
+
+  set figures {}
+  foreach mode {func shift} {
+    foreach corner {slow fast} {
+      set log $build_dir/logs/${name}_timing_${mode}_$corner.log
+      set found 0
+      set stream [open $log]
+      foreach line [split [read $stream] \n] {
+        if {[regexp {^STAGE TIMING \S+ \S+ setup (\S+) hold (\S+)$} $line -> setup hold]} {
+          dict set figures setup_${mode}_$corner $setup
+          dict set figures hold_${mode}_$corner $hold
+          set found 1
+        }
+      }
+      close $stream
+      if {!$found} {
+        error "stage timing of $name in $mode at $corner gave no figures (see $log)"
+      }
+    }
+  }
+  set channel [open $build_dir/reports/${name}_signoff_timing.txt w]
+  dict for {key value} $figures {
+    puts $channel "$key $value"
+  }
+  close $channel
+  return [dict create wns_ps [expr {min([dict get $figures setup_func_slow], [dict get $figures setup_shift_slow])}] \
+    hold_ps [expr {min([dict get $figures hold_func_fast], [dict get $figures hold_shift_fast])}]]
+}
+
 # ECO ROUND
 # {net {inst/pin master x y orient ...}} for every signal net, to find the nets that an edit touched.
 proc net_signatures {} {

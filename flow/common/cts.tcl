@@ -78,8 +78,11 @@ switch $::env(STAGE) {
     repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
     repair_hold -hold_margin $hold_margin -max_buffer_percent $tree_hold_buffer_percent \
       -max_utilization $max_utilization
+    # No mirroring here: after the tree, optimize_mirroring turned 3,621 to 3,626 cells of the tile
+    # from run to run on one database at one thread count, and the databases differed from there on
+    # (runs rel11-b, rel11-c and mirror-1, runs/release.rst). Placement's own mirroring, before the
+    # tree, gave one database in every run.
     detailed_placement
-    optimize_mirroring
     check_placement -verbose
     save_stage 4_1_cts
 

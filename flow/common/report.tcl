@@ -41,7 +41,9 @@ proc cell_summary {} {
   return $counts
 }
 
-proc report_stage {stage} {
+# With timing, the figures of signoff_timing replace the session's own, which keep their place
+# with a flow_ prefix.
+proc report_stage {stage {timing {}}} {
   global build_dir
   set file $build_dir/reports/${stage}_timing.txt
   report_checks -path_delay max -group_path_count 20 -format full_clock_expanded \
@@ -52,8 +54,13 @@ proc report_stage {stage} {
   set setup_wns [format %.1f [sta::worst_slack -max]]
   set setup_tns [format %.1f [sta::total_negative_slack -max]]
   set hold_wns [format %.1f [sta::worst_slack -min]]
-  set summary [dict merge [dict create stage $stage wns_ps $setup_wns tns_ps $setup_tns hold_ps $hold_wns] \
-    [cell_summary]]
+  if {[dict size $timing]} {
+    set figures [dict create wns_ps [format %.1f [dict get $timing wns_ps]] hold_ps [format %.1f [dict get $timing hold_ps]] \
+      flow_wns_ps $setup_wns flow_tns_ps $setup_tns flow_hold_ps $hold_wns]
+  } else {
+    set figures [dict create wns_ps $setup_wns tns_ps $setup_tns hold_ps $hold_wns]
+  }
+  set summary [dict merge [dict create stage $stage] $figures [cell_summary]]
 
   set channel [open $build_dir/reports/${stage}_summary.txt w]
   dict for {key value} $summary {

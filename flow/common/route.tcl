@@ -89,6 +89,8 @@ switch $::env(STAGE) {
       report_stage 5_3_eco_round$round
     }
     save_stage 5_3_eco
+    read_extracted 5_3_eco
+    report_stage 5_3_eco [signoff_timing 5_3_eco]
   }
 
   final {
@@ -108,11 +110,13 @@ switch $::env(STAGE) {
     # written.
     # Extraction alone leaves the timer without wires (see views.tcl): the top's final report read
     # +67.1 ps of setup and -105.8 ps of hold where sign-off read -43.8 and -0.7 (sign-off run 3),
-    # so the SPEF is written and read back.
+    # so the SPEF is written and read back, once for each corner.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $rc_rules
     write_spef $build_dir/6_final.spef
-    read_spef $build_dir/6_final.spef
-    report_stage 6_final
+    foreach corner $corners {
+      read_spef -corner $corner $build_dir/6_final.spef
+    }
+    report_stage 6_final [signoff_timing 6_final]
   }
 }

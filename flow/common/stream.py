@@ -121,5 +121,8 @@ keep = set(top.called_cells()) | {top.cell_index()}
 for cell in list(layout.each_cell()):
     if cell.cell_index() not in keep:
         layout.delete_cell(cell.cell_index())
-layout.write(out)
+# The GDS carries no date of writing, so that two builds of the same layout give the same file.
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(out, options)
 print(f"stream: wrote {out}")

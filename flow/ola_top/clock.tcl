@@ -4,8 +4,9 @@
 # of its own, on the tree net whose arrival suits it:
 # - each tile's clock pin where the tree arrives the tile's own insertion (tile_latency) before
 #   the mean register arrival, so that the tile's registers line up with the top's;
-# - each SRAM's clock pins where the tree arrives sram_clock_lead before the mean at the fast
-#   corner, so that the SRAMs' 50 ps input hold is met by the clock and not by delay cells.
+# - each SRAM clock pin's gate where the tree, with the gate's own delay, brings the pin
+#   sram_clock_lead before the mean at the fast corner, so that the SRAMs' 50 ps input hold is met
+#   by the clock and not by delay cells. The pin stays on its gate throughout.
 # Port registers further than port_register_window from the mean move to a nearby leaf net nearer
 # the mean, so that the port budgets hold. aclk has its own tree, and gets root buffers until its
 # mean arrival is within 15 ps of clk's, because the two are divided 2:1 outside the block and timed
@@ -129,23 +130,69 @@ proc clock_flow_constraints {} {
   puts "port hold margin: [llength [lsort -unique $clock_pins]] register clock pins"
 }
 
-# Takes the SRAMs' and the tiles' clock pins off their nets before the tree.
-proc detach_clock_pins {} {
+# SRAM CLOCK GATES
+# Every SRAM clock pin has a gate of its own, which drives that pin alone. The tree must not reach
+# the pin past its gate, or the gate would drive nothing and the macro would be clocked every cycle.
+proc sram_clock_pins {} {
   global sram_masters
-  set count 0
+  set pins {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] getName] ni $sram_masters} {
+      continue
+    }
     foreach iterm [$inst getITerms] {
-      set pin [[$iterm getMTerm] getName]
-      if {($master in $sram_masters && $pin in {clk rclk wclk}) || ($master eq "ola_tile" && $pin eq "clk")} {
-        if {[$iterm getNet] ne "NULL"} {
-          $iterm disconnect
-          incr count
-        }
+      if {[[$iterm getMTerm] getName] in {clk rclk wclk}} {
+        lappend pins $iterm
       }
     }
   }
-  puts "clock: $count macro clock pins detached before the tree"
+  return $pins
+}
+
+proc sram_clock_gate {iterm} {
+  set net [$iterm getNet]
+  set label [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  if {$net eq "NULL"} {
+    error "clock: $label is on no net"
+  }
+  set driver ""
+  set sinks 0
+  foreach other [$net getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    } else {
+      incr sinks
+    }
+  }
+  if {$driver eq "" || ![string match ICG* [[$driver getMaster] getName]] || $sinks != 1} {
+    error "clock: $label is not driven by a clock gate of its own"
+  }
+  return $driver
+}
+
+# Takes the tiles' clock pins and the SRAM gates' clock pins off their nets before the tree, and
+# moves each SRAM gate beside its pin, to be legalized with the tree's buffers.
+proc detach_clock_pins {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ola_tile"} {
+      set iterm [$inst findITerm clk]
+      if {[$iterm getNet] ne "NULL"} {
+        $iterm disconnect
+        incr count
+      }
+    }
+  }
+  foreach iterm [sram_clock_pins] {
+    set gate [sram_clock_gate $iterm]
+    [$gate findITerm CLK] disconnect
+    lassign [$iterm getAvgXY] found x y
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr count
+  }
+  puts "clock: $count tile and SRAM gate clock pins detached before the tree"
 }
 
 # {output arrival_ps x_um y_um} of every clock buffer of the clk tree at a corner, leaving out the
@@ -326,16 +373,31 @@ proc hang_on_tree {iterm drivers target weight reach taken label} {
   return $output
 }
 
-# The arrival in ps at a corner of the first pin that a buffer drives.
+# The arrival in ps at a corner of the first pin that a buffer drives, or past an SRAM gate, of
+# the SRAM pin that the gate drives.
 proc buffer_sink_arrival {buffer corner} {
   foreach pin [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$pin getInst] ne $buffer} {
+      set pin [past_clock_gate $pin]
       set name [[$pin getInst] getName]/[[$pin getMTerm] getName]
       set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
       return [expr {1e12 * [dict get $arrivals clk $corner]}]
     }
   }
   error "clock: [$buffer getName] drives nothing"
+}
+
+proc past_clock_gate {pin} {
+  set gate [$pin getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    return $pin
+  }
+  foreach sink [[[$gate findITerm GCLK] getNet] getITerms] {
+    if {[$sink getInst] ne $gate} {
+      return $sink
+    }
+  }
+  error "clock: [$gate getName] drives nothing"
 }
 
 # Hangs each macro's clock pins on the tree through a clock buffer of their own beside them, so
@@ -466,30 +528,32 @@ proc hang_macro_clocks {iterms corner lead weight reach exclusive label {unbuffe
   }
 }
 
-# Hangs the detached tile and SRAM clock pins on the tree.
+# Hangs the detached tile clock pins and SRAM gates on the tree.
 proc hang_clock_pins {} {
-  global sram_masters tile_latency tile_wire_weight sram_clock_lead sram_wire_weight sram_reach
+  global tile_latency tile_wire_weight sram_clock_lead sram_wire_weight sram_reach
   set tiles {}
-  set srams {}
   foreach inst [[ord::get_db_block] getInsts] {
-    set master [[$inst getMaster] getName]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL"} {
-        continue
-      }
-      set pin [[$iterm getMTerm] getName]
-      if {$master eq "ola_tile" && $pin eq "clk"} {
-        lappend tiles $iterm
-      } elseif {$master in $sram_masters && $pin in {clk rclk wclk}} {
-        lappend srams $iterm
-      }
+    if {[[$inst getMaster] getName] eq "ola_tile" && [[$inst findITerm clk] getNet] eq "NULL"} {
+      lappend tiles [$inst findITerm clk]
     }
   }
+  set srams [sram_clock_pins]
+  set gates {}
+  foreach iterm $srams {
+    set input [[sram_clock_gate $iterm] findITerm CLK]
+    if {[$input getNet] ne "NULL"} {
+      error "clock: [[$input getInst] getName] was not detached before the tree"
+    }
+    lappend gates $input
+  }
   hang_macro_clocks $tiles slow $tile_latency $tile_wire_weight 1e9 1 tile
-  hang_macro_clocks $srams fast $sram_clock_lead $sram_wire_weight $sram_reach 0 sram
+  hang_macro_clocks $gates fast $sram_clock_lead $sram_wire_weight $sram_reach 0 sram
 
   estimate_parasitics -placement
   sta::worst_slack -max
+  foreach iterm $srams {
+    sram_clock_gate $iterm
+  }
   foreach iterm [concat $tiles $srams] {
     set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
     set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $name] vertices] 0] rise]
