@@ -297,6 +297,85 @@ clip-src``), judged by ``signoff run signoff/ola_top_clip.toml``.
        exceptions, each matched; 507 cells added, 99 removed, 0 moved, 28 resized (the threshold
        swap, in place), and ``make clip-frozen-check`` found the committed table equal to the run's list
 
+
+Release 1.2 review
+------------------
+
+Rows PG-1 to PG-4 are the faults that the design review found in the release 1.2 plan (a clock gate in
+front of each SRAM clock pin, built again from the RTL at both levels). Rows R-17 and R-18 are
+findings on release 1.1's records that release 1.2 answers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - PG-1
+     - Each SRAM clock pin is 25 fF, and the wrapper's ICGx1 gives 141 ps of delay and 291 ps of slew at
+       SS there. Five macros hung straight on a tree net in 1.0 would come about 70 to 83 ps late at FF
+       behind such a gate, and their input hold, which needs about 35 ps of lead, would miss by about
+       100 ps on some 286 pins.
+     - serious
+     - ``ola_clock_gate`` takes a ``DRIVE`` parameter, and the SRAM gates use ICGx4 (about 55 ps and
+       77 ps at SS). The tree counts the gate's delay.
+     - ``make sram-clock-report`` (each SRAM pin's arrival and slew at SS and FF), sign-off's hold and
+       slew checks
+     - PG1_STATUS
+   * - PG-2
+     - The plan held each SRAM pin within 10 ps of its 1.1 arrival at SS. A new build moves the
+       registers' mean (445 to 628 ps at SS across the recorded runs), so a pin held to 1.1's figure
+       either loses its hold lead or costs its setup.
+     - moderate
+     - Each SRAM pin keeps the flow's rule in the new tree, 55 ps before the registers' mean at FF with
+       the gate included, and the SRAM paths are judged by their slack.
+     - sign-off's slack at the SRAM pins in both modes and corners, ``make sram-clock-report`` (lead at
+       FF)
+     - PG2_STATUS
+   * - PG-3
+     - The 1.0 clock stage takes every SRAM clock pin off its net before the tree and hangs it on the tree
+       through its own buffer. With gates in the RTL each gate would then drive nothing, every output
+       would stay exact, so bench, gate simulation and mutants would pass, and power would stay near
+       114.6 mW.
+     - moderate
+     - The SRAM pins stay on their gates, and the flow detaches and hangs the gates' clock pins instead.
+       The clock stage stops if an SRAM pin is not driven by a gate of its own.
+     - ``make sram-clock-report``, which fails where an SRAM pin's driver is not its own gate and whose
+       self-test moves the kernel RAM's pin past its gate; ``make sram-clock-check`` on the RTL
+     - PG3_STATUS
+   * - PG-4
+     - Every 1.1 bench run carried ``+cases=`` for the ECO's copy of the cases, which only the ECO lane
+       makes. With the lane gone each run loads nothing and fails, or passes on a stale copy left in the
+       build folder.
+     - moderate
+     - ``design.json`` keeps 1.1's twelve runs and seeds without ``+cases``, and the bench reads
+       ``tests/cases``.
+     - CI's bench from a clean clone
+     - PG4_STATUS
+   * - R-17
+     - The flow did not repeat. Three of six clean builds of 1.1's commits missed release 1.0's tile,
+       because detailed placement's mirroring after the tree turned a different number of cells from
+       run to run (3,621 to 3,626).
+     - serious
+     - The mirroring after the tree is left out, and the GDS is written without dates. The final hashes
+       of a build are written by ``make signoff``.
+     - a second clean build of the tagged commit at the same thread count, compared with the release
+       run hash by hash
+     - R17_STATUS
+   * - R-18
+     - The 1.1 ECO's fill stage reported -15.6 ps where sign-off gave +8.0 ps on the same database, since
+       it read the SDC before the parasitics and the SPEF once for both corners. The 1.0 final stage read
+       the SPEF once too.
+     - moderate
+     - Each stage that times extracted parasitics reports figures from one session a mode and corner, as
+       sign-off reads them. The repair sessions' own figures keep a ``flow_`` prefix.
+     - ``make stage-timing-check``, which fails where a final figure lies more than 2 ps from sign-off's
+     - R18_STATUS
+
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the
 results.

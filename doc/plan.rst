@@ -411,7 +411,8 @@ registers beside them.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and both clocks run at 200 MHz. Every
 flip-flop is a scan flip-flop, and scan chains never mix ``clk`` and ``aclk``. Clock gates are ICG cells
-behind ``ola_clock_gate``, with the test enable driven by ``scan_en``.
+behind ``ola_clock_gate``, with the test enable driven by ``scan_en``. From release 1.2 each SRAM clock
+pin has a gate of its own (section SRAM clock gating).
 
 Floorplan
 ---------
@@ -621,10 +622,12 @@ Each level's clock structure is written in ``flow/ola_tile/clock.tcl`` and ``flo
 The tile has one tree over all its registers. At the top, ``clk`` has one tree over the top's
 registers, and the macros are hung on it afterwards, each through a clock buffer of its own: a
 tile's clock pin where the tree arrives the tile's insertion (170 ps at SS) before the mean register
-arrival, and an SRAM's clock pins where the tree arrives 55 ps before the mean at FF, so that the
-SRAMs' 50 ps input hold is met by the clock. An SRAM with no early enough tree net within 40 um of
-its pins is hung on the nearest tree net instead. ``aclk`` has its own tree, balanced to the mean
-arrival of ``clk`` within 15 ps.
+arrival, and each SRAM clock gate where the tree, with the gate's own delay, brings its SRAM pin 55 ps
+before the mean at FF, so that the SRAMs' 50 ps input hold is met by the clock. A gate with no early
+enough tree net within 40 um is hung on the nearest tree net instead. The SRAM pins stay on their gates'
+outputs throughout: the flow takes the gates' clock pins off the net before the tree, moves each gate
+beside its pin, and hangs the gate. ``aclk`` has its own tree, balanced to the mean arrival of ``clk``
+within 15 ps.
 
 Units
 -----
@@ -758,35 +761,91 @@ SLVERR as every RO register does. ``ID_VALUE`` carries revision 0x02.
 Building release 1.1
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1.0 RTL, scripts and database stay as they are, and make still rebuilds release 1.0 from them. The
-changes to the RTL, model, testbench and cases are patches in ``eco/clip/``, which make applies to a
-copy of the released sources (``make clip-src``, into ``build/ola_top_clip/src``). The patched RTL is
-synthesized with the 1.0 settings.
+Release 1.1 was built as a functional ECO on the routed 1.0 top, with the tile untouched. The changes to
+the RTL, model, testbench and cases were patches applied to a copy of the released sources, and a
+scripted stage copied the fan-in cones of the changed registers into the 1.0 database. That lane, its
+own sign-off configuration with a ``[frozen]`` table against the 1.0 top and its own checks stay at the
+tag ``v1.1``, which still builds release 1.1. From release 1.2 the patches are part of the mainline
+sources, and both levels are built from them.
 
-The ECO is a scripted stage on the routed 1.0 top, ``flow/ola_top/eco_clip.tcl``, with make targets of
-its own and its results in ``build/ola_top_clip/``. It copies the fan-in cones of the changed registers
-into the 1.0 database and sweeps the gates left without a load:
+Release 1.2
+-----------
 
-- Every 1.0 cell that stays keeps its place. New cells go on free sites next to the cells they connect
-  to, with the old cells locked during legalization. Every removed cell (a swept gate, or fill taken out
-  for a new cell) is listed with its reason as an exception of the frozen check. Address 0x0010 sets
-  bit 4, which both 1.0 decoders compare with 0, and the revision changes ``ID`` bits 0 and 1, so gates
-  are swept in those cones.
-- The new flip-flops are scan flip-flops, stitched into the chain nearest each of them.
-- A new flip-flop's clock pin goes on an existing ``clk`` leaf net of the same depth as the leaves
-  around it, at most two on a leaf, and never on the leaf of a port register. Where that cannot be done,
-  the flip-flops get a clock buffer of their own, hung on the net that drives a leaf so that their depth
-  stays. Run top-grt1 showed why: 47 registers put on two leaves made those leaves 170 ps late at FF.
-  The count lies in the overlap unit beside ``rst_overlap_n_reg``, whose port skew was 40.7 ps of the
-  44.45 ps allowed in run closing-2.
-- The router is given the changed nets. Timing is judged on the new extraction as in 1.0, and fill and
-  GDS follow as in 1.0.
+Release 1.1 draws 114.64 mW at TT over the workload, and 54.5 mW of it is the SRAMs' 18 clock pins. The
+SRAM views charge 2.69 pJ on every clock edge, whether or not the macro is selected, which is 3.03 mW a
+pin at 1.125 GHz. Most macros are idle most of the time, so release 1.2 stops each SRAM clock pin in
+the cycles in which its macro is not accessed. Function, interface and ``ID`` are release 1.1's, and
+every output is bit- and cycle-exact to 1.1.
 
-The ECO has its own sign-off configuration, ``signoff/ola_top_clip.toml``. It includes the same limits
-as the 1.0 top and adds a ``[frozen]`` table against the routed 1.0 top (ports, pins, pin order,
-outline, placement and clock tree, with the new and removed cells as exceptions) and goals on the cells
-added, removed and moved and the nets routed again. The ECO top must reach SIGNOFF PASS, and flat
-timing, both scan shift simulations, the four-state reset simulation and the target checks must pass on
-it. The tile's database keeps its 1.0 SHA-256. ``make signoff`` builds and judges release 1.0 and then
-the ECO, and the hand-off views of release 1.1 come from the ECO database. The ECO's figures are given
-in its run records.
+SRAM clock gating
+~~~~~~~~~~~~~~~~~
+
+Each SRAM clock pin has a clock gate of its own inside the SRAM's wrapper, which drives that pin alone.
+The gate's enable is the macro's own access strobe for the coming edge, which already meets the macro's
+setup at that edge. Its test enable is ``scan_en``, so the SRAM clocks run in ``shift`` as in 1.1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro pin
+     - Gate
+     - Enable
+   * - ``u_kernel``
+     - ``clk``
+     - ``u_clock_gate``
+     - ``kernel_ce``
+   * - ``u_window``
+     - ``clk``
+     - ``u_clock_gate``
+     - ``window_ce``
+   * - ``u_line0`` to ``u_line7``
+     - ``clk``
+     - ``u_clock_gate``
+     - ``line_ce``
+   * - ``u_overlap_bank0`` to ``u_overlap_bank3``
+     - ``rclk``
+     - ``u_read_gate``
+     - ``overlap_ren[g]``
+   * - ``u_overlap_bank0`` to ``u_overlap_bank3``
+     - ``wclk``
+     - ``u_write_gate``
+     - ``overlap_wen[g]``
+
+A macro clock pin is 25 fF. The ICGx1 that gates registers would drive it with 141 ps of delay and
+291 ps of slew at SS, outside the macro views' clock-slew axis, so ``ola_clock_gate`` takes a ``DRIVE``
+parameter and the SRAM gates use ICGx4 (about 55 ps and 77 ps at SS, 50 ps of slew at TT). The
+registers' gates keep ICGx1. In the tile the wrapper's instance is now named ``u_gate.g_cell.u_icg``
+where it was ``u_gate.u_icg``; the tile's own RTL does not change.
+
+In a cycle with its gate off a macro sees no edge and its outputs hold, where the 1.1 macro saw an edge
+with its strobe low and its model gave unknown read data. The design uses an SRAM's output only in the
+cycle after a read of it, so the difference is never seen at the ports. In reset every strobe is low,
+so every gate is off from the first edge after reset.
+
+Each gate's enable must meet the gate's clock, which reaches the gate one gate delay before the SRAM
+pin. The strobes are formed from registers in the cycle before their edge, and the enable paths are
+judged by their slack in sign-off and in the SRAM clock report.
+
+Power
+~~~~~
+
+The strobes' duty over the workload's cycles sets the SRAM clock power. The goal is ``power_mw`` of at
+most 80 mW at TT over the workload, in ``signoff/ola_top.toml``. The toggle rate and power of every
+SRAM clock pin, before and after, are given in the power record.
+
+Building release 1.2
+~~~~~~~~~~~~~~~~~~~~
+
+Both levels are built again from the RTL, with the outline, pin placement, macro placement, power grid,
+clocks, modes and port budgets of release 1.0. Changes to the flow:
+
+- At the top, the tree's rule for the SRAMs now applies to the gates, as given in section Clock trees.
+- Detailed placement's mirroring after the tree is left out. On one database at one thread count it
+  turned a different number of cells from run to run (3,621 to 3,626 in the tile), so two builds of one
+  commit gave different databases. Placement's own mirroring, before the tree, repeats and stays.
+- The GDS is written without dates, so that two builds of one layout give equal files.
+- The stages that time extracted parasitics report figures timed as sign-off times them: one session
+  for each mode and corner, the committed SDC alone, the corner's SPEF read after it. The repair
+  sessions' own figures, which carry the flow's margins, are kept with a ``flow_`` prefix. Each final
+  figure must lie within 2 ps of sign-off's on the same database (``make stage-timing-check``).
