@@ -38,6 +38,8 @@ if {$design eq "ola_top"} {
 
 # One mode at one corner, read as sign-off reads a layout: the committed SDC alone, without the
 # flow's free scan_en and margins, clocks propagated, and the SPEF read again after the SDC.
+# A flow session that starts this one passes on its own free scan_en and view settings.
+unset -nocomplain ::env(OLA_SCAN_FREE) ::env(OLA_NO_DRIVERS)
 read_db $::env(STAGE_DB)
 read_spef $::env(STAGE_SPEF)
 set ::env(SIGNOFF_MODE) $mode
