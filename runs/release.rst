@@ -223,6 +223,24 @@ What release 1.1 leaves open
   ``SIGNOFF PASS`` alone, since SIGNOFF OPEN exits 0; that check failed on a log that ends in SIGNOFF
   OPEN.
 
+A rebuild of v1.1 whose tile misses
+-----------------------------------
+
+The tag ``v1.1`` cannot be rebuilt with certainty. Finding R-17 of the review of release 1.1 reports a
+build with ``make signoff`` of a clean clone of commit df4886f, whose design files equal ``v1.1``'s,
+made on 2026-12-23 and not one of the runs recorded here. Its tile came out with SHA-256 d3bae7bf..., after detailed placement's mirroring turned 3,623 cells after the
+tree, and not with release 1.0's 2ccd1b22.... Such a build ends as follows:
+
+- ``make tile-sha-check`` fails, so ``make signoff`` ends SIGN-OFF RUN FAIL. The other steps still run.
+- The tile that it signs off is not release 1.0's, and the 1.0 top is placed on that tile's views, so
+  its 1.0 top is not rel11-d's either.
+- The ECO stage then edits a 1.0 top that no run has judged, and the ECO top that it makes is not the
+  one that release 1.1 signed off, even where its own sign-off passes.
+
+So a rebuild of ``v1.1`` gives release 1.1 only when its tile has release 1.0's SHA-256, which three of
+six clean builds did. The databases of release 1.1 are those of run release-1.1 (section Release run).
+Release 1.2 leaves the mirroring after the tree out, so that its builds repeat.
+
 Release 1.0
 ===========
 

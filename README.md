@@ -10,15 +10,17 @@ AXI4-Lite port loads the kernel and window tables and queues zone descriptors. T
 from the first synthesis: 231,000 cells in all were estimated, and about 145,000 are measured at `TAPS` = 6,
 with the function complete.
 
-Work on release 1.2 (SRAM clock gating for power) is under way on this branch. Release 1.1's patches
-are folded into the mainline sources (`rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`), so the
-RTL here is release 1.1's function, and `make signoff` builds both levels from it. The ECO lane of
-release 1.1 (`eco/clip/`, the ECO stage and its own checks) has left the branch and stays buildable
-from the tag `v1.1`; the table below is release 1.1's, made from that tag, until release 1.2 is signed
-off.
+Release 1.2 (SRAM clock gating for power) is in progress on this branch and is not released. Release
+1.1's patches are folded into the mainline sources (`rtl/`, `tb/`, `model/`, `tests/cases/`,
+`design.json`), so the RTL here is release 1.1's function, and each of the 18 SRAM clock pins now has
+a clock gate of its own, enabled by its macro's access strobe ([doc/plan.rst](doc/plan.rst), section
+Release 1.2). `make signoff` builds both levels from these sources. The ECO lane of release 1.1
+(`eco/clip/`, the ECO stage and its own checks) has left the branch and stays buildable from the tag
+`v1.1`. The table below is release 1.1's, made from that tag, until release 1.2 is signed off; the
+runs of release 1.2 so far are in [runs/gating.rst](runs/gating.rst).
 
 Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
-as a functional ECO on the routed 1.0 top with the tile untouched: `make signoff` builds 1.0 from its
+as a functional ECO on the routed 1.0 top with the tile untouched: at the tag, `make signoff` builds 1.0 from its
 unchanged sources and then the ECO top `ola_top_clip` from the patches in `eco/clip/`
 ([runs/eco_clip.rst](runs/eco_clip.rst)). Release 1.1 is the commit tagged `v1.1`; its release run,
 `make signoff` in one piece from a clean clone of that commit, is recorded in
@@ -144,18 +146,17 @@ The test command, which `.ci/run` calls, is
 It runs two lanes side by side: `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 and the model's own checks, the tile's flow through global placement with its gate (no unconstrained
 endpoint, no constraint that matches nothing, no illegal macro, no unconnected supply) and the gate's
-self-test, `signoff run --early` at both levels and the floorplan check script. A clean run took 22
-minutes ([runs/ci.rst](runs/ci.rst)).
+self-test, `signoff run --early` at both levels, the floorplan check script and the SRAM clock check's
+self-test. A clean run of commit 0dae2fc took 926 s ([runs/gating.rst](runs/gating.rst)).
 
     make signoff
 
-rebuilds both levels of release 1.0 from the RTL to GDS, makes the release 1.1 ECO on the routed top
-(`ola_top_clip`), and runs the sign-off command on all three, the hand-off,
-the scan shift simulations, flat timing, the target checks and the four-state reset simulation. Each
-step logs to `build/signoff_run/`, and the run fails if any step failed. With the router unbounded
-and the 1.0 top's ECO rounds, release 1.0's run closing-2 took 7,320 s from a clean clone. With the
-release 1.1 ECO on this machine, candidate run rel11-d took 15,382 s: 14 minutes for the tile to GDS,
-107 for the 1.0 top to GDS, 97 for the ECO stage (`make clip-gds`), and 22 for the ECO top's sign-off
+rebuilds both levels from the RTL to GDS and runs the sign-off command on both, the hand-off, the scan
+shift simulations, flat timing, the target checks, the four-state reset simulation, the SRAM clock
+check and report, and the stage timing check, and ends with the SHA-256 of every stage database and
+GDS of both levels (`build/signoff_run/final.sha256`). Each step logs to `build/signoff_run/`, and the
+run fails if any step failed. Release 1.0's run closing-2 took 7,320 s from a clean clone. At the tag
+`v1.1`, which also makes the release 1.1 ECO, candidate run rel11-d took 15,382 s
 ([runs/release.rst](runs/release.rst)).
 
 The back end can also be run a stage at a time (`tile-place`, `tile-cts`, `tile-grt`, `tile-route`,
@@ -177,7 +178,7 @@ The ASAP7 platform of OpenROAD-flow-scripts is used where it lies (`$FLOW_HOME/p
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `sim/` | simulation models of the SRAMs (`fakeram_32x46`, `fakeram7_256x256`, `fakeram_256x64`, and `fakeregfile_128x64`, whose shipped model has the wrong ports) and of the clock gate cell `ICGx1_ASAP7_75t_L` |
+| `sim/` | simulation models of the SRAMs (`fakeram_32x46`, `fakeram7_256x256`, `fakeram_256x64`, and `fakeregfile_128x64`, whose shipped model has the wrong ports) and of the clock gate cells `ICGx1_ASAP7_75t_L` and `ICGx4_ASAP7_75t_L`, and the probes of the SRAM clock check |
 | `tb/` | the top-level testbench |
 | `model/` | the bit-exact Python model and the generator of `tests/cases/` |
 | `constraints/` | SDC for each level, both modes |
