@@ -217,53 +217,27 @@ proc eco_round {setup_margin hold_margin} {
 
 # ECO ROUTE
 # An ECO's detailed route can stop at a pin of a net that no round touched (DRT-1231: no access
-# point), as at u_axi.g_window_byte[3].byte_data[3]_reg/SE in the first two routed tops of release
-# 1.2. The router names the pins only in the log, so the stage reads them there, takes those nets'
-# wires off as well and routes again.
-proc route_eco {report log} {
-  if {![file isfile $log]} {
-    error "eco route: no log at $log to read the router's pins from"
+# point), as at u_axi.g_window_byte[3].byte_data[3]_reg/SE in the first routed tops of release 1.2
+# (runs 12a and 12c). Taking that net's wires off and routing again left 560 spacing violations on
+# M1 and M2, on 133 clock root nets that the round had not touched, and the router stopped there (run
+# 12c). So the stage takes every signal and clock wire off, keeps the global routes as guides and
+# routes the whole level again.
+proc route_eco {report} {
+  if {![catch {detailed_route -verbose 1 -output_drc $report} message]} {
+    return
   }
-  set block [ord::get_db_block]
-  for {set attempt 1} {1} {incr attempt} {
-    set start [file size $log]
-    if {![catch {detailed_route -verbose 1 -output_drc $report} message]} {
-      return
-    }
-    if {$attempt > 4 || ![string match *DRT-1231* $message]} {
-      error $message
-    }
-    set stream [open $log]
-    seek $stream $start
-    set text [read $stream]
-    close $stream
-    set nets {}
-    foreach {match name} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      set slash [string last / $name]
-      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} [string range $name 0 [expr {$slash - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco route: the router's pin $name names no instance"
-      }
-      set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
-      if {$net ne "NULL"} {
-        lappend nets $net
-      }
-    }
-    if {![llength $nets]} {
-      error "eco route: DRT-1231 without a pin in $log"
-    }
-    global_route -start_incremental
-    foreach net [lsort -unique $nets] {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-      puts "eco route: [$net getName] routed again for a pin without access"
-    }
-    global_route -end_incremental
+  if {![string match *DRT-1231* $message]} {
+    error $message
   }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  puts "eco route: DRT-1231, so the wires of all $count routed nets are taken off and routed again"
+  detailed_route -verbose 1 -output_drc $report
 }
 
 # SLEW BY SIZING

@@ -83,7 +83,7 @@ switch $::env(STAGE) {
       if {![eco_round $eco_setup_margin $eco_hold_margin]} {
         break
       }
-      route_eco $build_dir/reports/5_3_eco_drc_$round.rpt $build_dir/logs/5_3_eco.log
+      route_eco $build_dir/reports/5_3_eco_drc_$round.rpt
       save_stage 5_3_eco
       read_extracted 5_3_eco
       report_stage 5_3_eco_round$round
