@@ -72,9 +72,19 @@ ECO stage's detailed route:
 
    [ERROR DRT-1231] Pin u_axi.g_window_byte\[3\].byte_data\[3\]_reg/SE does not have access point
 
-The ECO round had changed 172 nets, and this pin's net was not among them. The stage now reads the
-pins that the router names in its log, takes their nets' wires off as well and routes again (commit
-0dae2fc). In run 12c the retry took ``net1198`` and routed on.
+The ECO round had changed 172 nets, and this pin's net was not among them. A first fix (commit
+0dae2fc) read the pins that the router names in its log, took their nets' wires off as well and
+routed again. In run 12c that retry took ``net1198`` off and routed on, but the router then stayed at
+560 violations from its second pass to its last, and the round saved a database with them. They were
+spacing violations on M1 (306) and M2 (242) and cut spacing (11), on 154 nets, 133 of them clock root
+nets (``clknet_0_clk``, ``clknet_0_aclk`` and the roots behind the registers' clock gates) whose
+pins, masters and places the round had not changed. The same 560 were there in the first attempt,
+before its stop. The full route of ``5_2_route.odb`` had ended with none.
+
+The stage now follows the remedy that the flow's notes give for this stop: on DRT-1231 it takes every
+signal and clock wire off, keeps the global routes as guides and routes the whole level again
+(commit 085dcf7). Run 12c was taken back to ``5_2_route.odb`` and its ECO stage started again with
+this change.
 
 Tile sign-off of run 12c: SIGNOFF PASS, 28 checks, setup +46.8 ps at SS, hold +8.5 ps at FF,
 4.104 mW, static IR drop 0.36%, 15,939 placed cells. The tile's final stage timed its database as
