@@ -325,7 +325,7 @@ findings on release 1.1's records that release 1.2 answers.
        77 ps at SS). The tree counts the gate's delay.
      - ``make sram-clock-report`` (each SRAM pin's arrival and slew at SS and FF), sign-off's hold and
        slew checks
-     - not run: the top of run 12c has not yet reached sign-off
+     - not run: the top of run 12c stopped in its ECO stage with 560 routing violations (``runs/gating.rst``) and has no sign-off
    * - PG-2
      - The plan held each SRAM pin within 10 ps of its 1.1 arrival at SS. A new build moves the
        registers' mean (445 to 628 ps at SS across the recorded runs), so a pin held to 1.1's figure
@@ -335,7 +335,7 @@ findings on release 1.1's records that release 1.2 answers.
        the gate included, and the SRAM paths are judged by their slack.
      - sign-off's slack at the SRAM pins in both modes and corners, ``make sram-clock-report`` (lead at
        FF)
-     - not run: the top of run 12c has not yet reached sign-off
+     - not run: the top of run 12c stopped in its ECO stage with 560 routing violations (``runs/gating.rst``) and has no sign-off
    * - PG-3
      - The 1.0 clock stage takes every SRAM clock pin off its net before the tree and hangs it on the tree
        through its own buffer. With gates in the RTL each gate would then drive nothing, every output
@@ -374,7 +374,7 @@ findings on release 1.1's records that release 1.2 answers.
      - Each stage that times extracted parasitics reports figures from one session a mode and corner, as
        sign-off reads them. The repair sessions' own figures keep a ``flow_`` prefix.
      - ``make stage-timing-check``, which fails where a final figure lies more than 2 ps from sign-off's
-     - partly run: in run 12c the tile's eight final figures equal sign-off's; the top has not yet reached sign-off
+     - partly run: in run 12c the tile's eight final figures equal sign-off's; the top has no final stage yet
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

@@ -86,6 +86,32 @@ signal and clock wire off, keeps the global routes as guides and routes the whol
 (commit 085dcf7). Run 12c was taken back to ``5_2_route.odb`` and its ECO stage started again with
 this change.
 
+Where run 12c stopped
+---------------------
+
+The whole route did not help. After the stop at the same pin, every one of the 27,439 routed nets lost
+its wires, and the router went from 6,013 violations to 1,065, 702 and then 560 on every later pass,
+the same count on the same kinds of violation (306 on M1, 242 on M2, 1 on M3). So the violations do not
+come from the wires that the ECO round kept. They come with the database that the round leaves, while
+``5_2_route.odb`` of the same run routed to none. The round's second pass was running when the run was
+stopped at 15:25 to land this work, so the top of release 1.2 has no ``5_3_eco.odb``, no GDS and no
+sign-off yet.
+
+What the round changes is small: 172 nets, 61 hold buffers and a few resized drivers (four drivers of
+tile inputs went up a size, among the nets with violations). The clock root nets in the report kept
+their pins, masters and places. Three causes are open and have not been tested:
+
+- the detailed router's pin access in an ECO session on a database read back from disk, which failed
+  at ``u_axi.g_window_byte[3].byte_data[3]_reg/SE`` (DRT-1231) while the full route of the same cells
+  had found access;
+- the non-default rule that the tree gives its root nets, which the violating nets all carry, against
+  the M1 rails;
+- the placement without mirroring after the tree, new in release 1.2, with cells that the round places
+  beside unmirrored neighbours.
+
+The next run should first route ``5_2_route.odb`` in the ECO stage with no change at all, which tells
+the first cause from the others.
+
 Tile sign-off of run 12c: SIGNOFF PASS, 28 checks, setup +46.8 ps at SS, hold +8.5 ps at FF,
 4.104 mW, static IR drop 0.36%, 15,939 placed cells. The tile's final stage timed its database as
 sign-off does, and each of its eight figures equals sign-off's (``stage-timing-check`` on run 12c).

@@ -17,7 +17,10 @@ a clock gate of its own, enabled by its macro's access strobe ([doc/plan.rst](do
 Release 1.2). `make signoff` builds both levels from these sources. The ECO lane of release 1.1
 (`eco/clip/`, the ECO stage and its own checks) has left the branch and stays buildable from the tag
 `v1.1`. The table below is release 1.1's, made from that tag, until release 1.2 is signed off; the
-runs of release 1.2 so far are in [runs/gating.rst](runs/gating.rst).
+runs of release 1.2 so far are in [runs/gating.rst](runs/gating.rst). The tile of release 1.2 is
+signed off (run 12c: SIGNOFF PASS, setup +46.8 ps, hold +8.5 ps). The top is not: its ECO stage's
+detailed route ends with 560 spacing violations on clock root nets that the stage did not touch,
+and the cause is open.
 
 Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
 as a functional ECO on the routed 1.0 top with the tile untouched: at the tag, `make signoff` builds 1.0 from its
