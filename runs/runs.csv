@@ -111,3 +111,9 @@ release-1.1,ola_tile,release,43.3,0,7.6,,0,2313,"signoff run signoff/ola_tile.to
 release-1.1,ola_top,release,13.1,0,5.0,,0,3971,"signoff run signoff/ola_top.toml --release on release-1.1's build, 4 threads: SIGNOFF PASS, 30 checks, nothing not run"
 release-1.1,ola_top_clip,release,8.0,0,5.2,,0,4031,"signoff run signoff/ola_top_clip.toml --release on release-1.1's build, 4 threads, 06:52 to 07:39: SIGNOFF PASS, 31 checks, nothing not run; figures equal clip-5's"
 ci-59eee8b,both,CI,,,,,,,"bash .ci/run on a clean clone of 59eee8b (the records commit after v1.1) with an empty HOME: CI PASS in 766 s"
+fn-fold,both,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on a clean clone of 458147d (release 1.1 folded): PASS at both levels, top bench 16/16, mutants 29/30 and 19/20"
+fn-gated,ola_top,function,,,,,,,"the same checks on the gated RTL (working tree of 103b740): PASS, bench 16/16, coverage 100%/100%, mutants 29/30 and 19/20"
+12a,ola_tile,final,46.8,0,8.5,,0,3847,"copy of the working tree, 4 threads; 6_final.odb 8287d1a7, equal to 12c's at every stage"
+12c,ola_tile,sign-off,46.8,0,8.5,,0,3847,"make signoff on a clean clone of 050dd7f, 8 threads: SIGNOFF PASS, 28 checks, 4.104 mW, IR 0.36%; stage timing equal to sign-off"
+12c,ola_top,ECO route,,,,,560,,"databases equal to 12a's through 5_2_route.odb; ECO stage stopped at DRT-1231, and the per-pin retry (0dae2fc) and a whole reroute (085dcf7) both ended at 560 violations on clock root nets; stopped, no sign-off"
+ci-0dae2fc,both,CI,,,,,,,"bash .ci/run on a clean clone of 0dae2fc with an empty HOME: CI PASS in 926 s"
