@@ -99,7 +99,7 @@ sign-off yet.
 
 What the round changes is small: 172 nets, 61 hold buffers and a few resized drivers (four drivers of
 tile inputs went up a size, among the nets with violations). The clock root nets in the report kept
-their pins, masters and places. Three causes are open and have not been tested:
+their pins, masters and places. Three causes were open:
 
 - the detailed router's pin access in an ECO session on a database read back from disk, which failed
   at ``u_axi.g_window_byte[3].byte_data[3]_reg/SE`` (DRT-1231) while the full route of the same cells
@@ -109,8 +109,14 @@ their pins, masters and places. Three causes are open and have not been tested:
 - the placement without mirroring after the tree, new in release 1.2, with cells that the round places
   beside unmirrored neighbours.
 
-The next run should first route ``5_2_route.odb`` in the ECO stage with no change at all, which tells
-the first cause from the others.
+Run noop-route then took run 12c's ``5_2_route.odb`` as it stands, read it as the ECO stage does, ran
+an empty incremental global route and routed it again in detail at 6 threads, with no edit at all.
+The router found 548 violations after its first pass and 548 after its second, and then stopped with
+DRT-1231 at the same pin, ``u_axi.g_window_byte[3].byte_data[3]_reg/SE``. So the violations and the
+stop do not come from the ECO round's changes. Any detailed route on this routed database, read back
+from disk, meets them, although the session that routed it ended with none. That leaves the router's
+pin access on a database read back, alone or with the root nets' non-default rule or the unmirrored
+placement, and the 548 of noop-route have not yet been compared net by net with the 560 of the ECO.
 
 Tile sign-off of run 12c: SIGNOFF PASS, 28 checks, setup +46.8 ps at SS, hold +8.5 ps at FF,
 4.104 mW, static IR drop 0.36%, 15,939 placed cells. The tile's final stage timed its database as

@@ -117,3 +117,5 @@ fn-gated,ola_top,function,,,,,,,"the same checks on the gated RTL (working tree 
 12c,ola_tile,sign-off,46.8,0,8.5,,0,3847,"make signoff on a clean clone of 050dd7f, 8 threads: SIGNOFF PASS, 28 checks, 4.104 mW, IR 0.36%; stage timing equal to sign-off"
 12c,ola_top,ECO route,,,,,560,,"databases equal to 12a's through 5_2_route.odb; ECO stage stopped at DRT-1231, and the per-pin retry (0dae2fc) and a whole reroute (085dcf7) both ended at 560 violations on clock root nets; stopped, no sign-off"
 ci-0dae2fc,both,CI,,,,,,,"bash .ci/run on a clean clone of 0dae2fc with an empty HOME: CI PASS in 926 s"
+noop-route,ola_top,detailed route,,,,,548,,"run 12c's 5_2_route.odb read as the ECO stage reads it and routed again with no edit, 6 threads: 548 violations after passes 1 and 2, then DRT-1231 at u_axi.g_window_byte[3].byte_data[3]_reg/SE"
+ci-2d4885a,both,CI,,,,,,,"bash .ci/run on a clean clone of 2d4885a with an empty HOME: CI PASS in 919 s"

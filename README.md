@@ -19,8 +19,9 @@ Release 1.2). `make signoff` builds both levels from these sources. The ECO lane
 `v1.1`. The table below is release 1.1's, made from that tag, until release 1.2 is signed off; the
 runs of release 1.2 so far are in [runs/gating.rst](runs/gating.rst). The tile of release 1.2 is
 signed off (run 12c: SIGNOFF PASS, setup +46.8 ps, hold +8.5 ps). The top is not: its ECO stage's
-detailed route ends with 560 spacing violations on clock root nets that the stage did not touch,
-and the cause is open.
+detailed route ends with 560 spacing violations on clock root nets that the stage did not touch. A
+detailed route of the routed database with no edit at all meets 548 and the same stop (run
+noop-route), so the cause lies in routing a routed database again, and it is open.
 
 Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
 as a functional ECO on the routed 1.0 top with the tile untouched: at the tag, `make signoff` builds 1.0 from its
