@@ -849,3 +849,11 @@ clocks, modes and port budgets of release 1.0. Changes to the flow:
   for each mode and corner, the committed SDC alone, the corner's SPEF read after it. The repair
   sessions' own figures, which carry the flow's margins, are kept with a ``flow_`` prefix. Each final
   figure must lie within 2 ps of sign-off's on the same database (``make stage-timing-check``).
+- The ECO stage takes every net back to the default routing rule before its detailed route. Read back
+  from disk, the routed top showed the router 548 spacing violations of the tree's non-default rule
+  (36 nm where the kit asks 18 nm) between the rails and the via landings on clock pins, which the
+  session that routed them had not reported and which no later pass cleared. With the default rule the
+  same route of the unchanged database ended with none.
+- An endpoint that the ECO's hold repair leaves below its margin gets delay cells in front of its own
+  pin. The ECO has up to three rounds, since each round's route moves some wires that it did not
+  change, the clock's among them.

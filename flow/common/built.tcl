@@ -184,6 +184,7 @@ proc eco_round {setup_margin hold_margin} {
   }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
   repair_hold -hold_margin $hold_margin -max_utilization $max_utilization
+  mend_hold $hold_margin
 
   set locked {}
   foreach inst [$block getInsts] {
@@ -215,6 +216,49 @@ proc eco_round {setup_margin hold_margin} {
   return $changed
 }
 
+# HOLD BY DELAY CELLS
+# repair_hold left u_tile[7]/coef_data[9] and [12] at -35.5 and -30.1 ps in the session (-25.5 and
+# -20.1 ps as sign-off times them) through both ECO rounds of run 13a, without a move on either
+# (RSZ-0064), although their setup slack at SS was 680 ps. Each endpoint that is still below the
+# margin afterwards gets a delay cell in front of its own pin, one cell a pass and at most three,
+# while its setup slack in the session stays above setup_room.
+proc mend_hold {margin} {
+  global hold_mend_cell
+  set setup_room 200.0
+  set inserted 0
+  unset_dont_use $hold_mend_cell
+  for {set pass 0} {$pass < 3} {incr pass} {
+    # The path ends are read before any other query, which would free them.
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+                        -slack_max [expr {$margin - 0.001}]] {
+      lappend ends [$path_end pin]
+    }
+    set pins {}
+    foreach pin $ends {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port]} {
+        continue
+      }
+      if {[get_property $pin slack_max] < $setup_room} {
+        puts "hold mend: [get_full_name $pin] has too little setup slack"
+        continue
+      }
+      lappend pins $pin
+    }
+    if {![llength $pins]} {
+      break
+    }
+    foreach pin $pins {
+      incr inserted
+      insert_buffer -buffer_cell $hold_mend_cell -load_pins [list [get_full_name $pin]] \
+        -buffer_name hold_mend -net_name hold_mend_net
+      puts "hold mend: $hold_mend_cell in front of [get_full_name $pin]"
+    }
+  }
+  set_dont_use $hold_mend_cell
+  puts "hold mend: $inserted delay cells"
+}
+
 # ECO ROUTE
 # An ECO's detailed route can stop at a pin of a net that no round touched (DRT-1231: no access
 # point), as at u_axi.g_window_byte[3].byte_data[3]_reg/SE in the first routed tops of release 1.2
@@ -222,7 +266,24 @@ proc eco_round {setup_margin hold_margin} {
 # M1 and M2, on 133 clock root nets that the round had not touched, and the router stopped there (run
 # 12c). So the stage takes every signal and clock wire off, keeps the global routes as guides and
 # routes the whole level again.
+# Neither retry converged: both ended at 560 violations, and a detailed route of the unchanged
+# routed top read back from disk met 548 of them and the same stop (run noop-route). Every one was a
+# spacing of 18 nm on M1 or M2 between the rails and the landing of a via on a clock net's pin, where
+# the tree's non-default rule asks 36 nm and the kit's rule 18 nm. The session that routed these
+# wires reported none of them; read back from disk, the router counts them and cannot clear them.
+# With every net taken back to the default rule, the same detailed route of the unchanged database
+# ended its first pass with no violation (run noop-rule). So the ECO route takes every net back to
+# the default rule first: the clock wires that stay keep the spacing that they were routed with, and
+# a wire routed again meets the kit's rules, which are those that sign-off's drc checks.
 proc route_eco {report} {
+  set cleared 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr cleared
+    }
+  }
+  puts "eco route: $cleared nets taken back to the default routing rule"
   if {![catch {detailed_route -verbose 1 -output_drc $report} message]} {
     return
   }

@@ -80,6 +80,14 @@ switch $::env(STAGE) {
 
     # ECO ROUNDS
     for {set round 1} {$round <= $eco_rounds} {incr round} {
+      # Each round's route moves wires that the round did not change: after the first round of run
+      # 13b, 1,065 endpoints were below the hold margin. So a later round runs only while the
+      # session's own figures, which carry the flow's margins, miss setup or hold. In run 13b a third
+      # round on a top that met them stopped in repair_design on a net's stale global route
+      # (RSZ-0074).
+      if {$round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+        break
+      }
       if {![eco_round $eco_setup_margin $eco_hold_margin]} {
         break
       }

@@ -4,3 +4,6 @@
 set eco_setup_margin 5
 set eco_hold_margin 5
 set eco_rounds 1
+
+# Endpoints that repair_hold leaves take delay cells of this kind (built.tcl, mend_hold).
+set hold_mend_cell HB4xp67_ASAP7_75t_L

@@ -1,10 +1,16 @@
 # ECO ON THE ROUTED TOP
 # The routed top is repaired on its own extracted parasitics, which are those that sign-off reads,
 # so the margins are small: 5 ps for setup at SS and for hold at FF. Each round routes again only
-# the nets that its repair touched. A second round takes what the first round's new wires moved.
+# the nets that its repair touched. A later round takes what the earlier round's new wires moved:
+# in run 13a the first round's route made the clock of u_tile[7] 23 ps later (a root wire of clk
+# routed again) and the second round repaired 812 endpoints. A later round runs only while the
+# session misses setup or hold (route.tcl).
 set eco_setup_margin 5
 set eco_hold_margin 5
-set eco_rounds 2
+set eco_rounds 3
+
+# Endpoints that repair_hold leaves take delay cells of this kind (built.tcl, mend_hold).
+set hold_mend_cell HB4xp67_ASAP7_75t_L
 
 # Drivers within 10% of the slew limit are sized up, since repair_design changes nothing on
 # extracted parasitics (built.tcl). The tile's ECO stays a pass-through on its signed-off database.
