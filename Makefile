@@ -387,12 +387,13 @@ reset-sim:
 # doesn't stop the others, and the run fails at the end if any step failed. The last step writes
 # the SHA-256 of every final database and GDS, which a second build of the same commit must repeat.
 SIGNOFF_RUN = build/signoff_run
-# The own checks of release 1.2 that read the final top
+# The hand-off views' checks read each level's sign-off, so each follows its level's sign-off in its
+# lane. The own checks of release 1.2 that read the final top:
 SIGNOFF_OWN_STEPS = stage-timing-check sram-clock-check sram-clock-report
 SIGNOFF_TILE_STEPS = tile-gds tile-views
-SIGNOFF_LANE_TILE = tile-signoff tile-handoff scan-sim-tile
+SIGNOFF_LANE_TILE = tile-signoff tile-handoff tile-handoff-check scan-sim-tile
 SIGNOFF_LANE_TOP = top-gds
-SIGNOFF_LANE_JUDGE = top-handoff top-signoff flat-timing targets reset-sim $(SIGNOFF_OWN_STEPS)
+SIGNOFF_LANE_JUDGE = top-handoff top-signoff top-handoff-check flat-timing targets reset-sim $(SIGNOFF_OWN_STEPS)
 SIGNOFF_LANE_SCAN = scan-sim-top
 SIGNOFF_LAST_STEPS = final-hashes
 SIGNOFF_LANES = first tile top judge scan last

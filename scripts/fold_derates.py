@@ -1,5 +1,16 @@
 #!/usr/bin/env python3
-"""Adds the derates' share to each setup and hold arc of a timing view from write_timing_model."""
+"""Adds the derates' share to each setup and hold arc of a timing view from write_timing_model, and
+gives each data input a max_transition.
+
+write_timing_model writes scalar setup and hold arcs, valid for the slews at which they were taken,
+and no slew limit. In run 13b the top drove 517 tile inputs with more than 200 ps and up to 946 ps at
+SS, where the tile's first cells allow 320 ps, and flat timing read -32.7 ps of setup into
+u_tile[0]/coef_data_q[17]_reg where the view gave +34.6 ps. With a limit on the view's inputs, the
+top's repair and sign-off's slew check hold those nets to it.
+
+Usage: fold_derates.py RAW OFFSETS OUT [MAX_TRANSITION CLOCK_PINS]
+CLOCK_PINS is a comma-separated list of the view's clock inputs, which get no limit.
+"""
 import re
 import sys
 
@@ -50,10 +61,32 @@ def fold(raw_path, offsets):
     return "\n".join(folded), len(used)
 
 
+# After each data input's direction line, the limit in the view's time unit.
+def limit_inputs(text, limit, clocks):
+    out, pin, limited = [], None, 0
+    for line in text.split("\n"):
+        out.append(line)
+        stripped = line.strip()
+        if match := re.fullmatch(r'pin\("([^"]+)"\) \{', stripped):
+            pin = match.group(1)
+        elif stripped == "direction : input;" and pin is not None and pin not in clocks:
+            indent = line[:len(line) - len(line.lstrip())]
+            out.append(f"{indent}max_transition : {limit:g};")
+            limited += 1
+    if not limited:
+        sys.exit("fold_derates: no data input found to limit")
+    return "\n".join(out), limited
+
+
 def main():
+    if len(sys.argv) not in (4, 6):
+        sys.exit("usage: fold_derates.py RAW OFFSETS OUT [MAX_TRANSITION CLOCK_PINS]")
     raw_path, offsets_path, out_path = sys.argv[1:4]
     offsets = read_offsets(offsets_path)
     text, count = fold(raw_path, offsets)
+    if len(sys.argv) == 6:
+        text, limited = limit_inputs(text, float(sys.argv[4]), set(sys.argv[5].split(",")))
+        print(f"fold_derates: {limited} data inputs of {out_path} limited to {sys.argv[4]}")
     with open(out_path, "w") as stream:
         stream.write(text)
     largest = max(offsets.values(), key=abs, default=0.0)

@@ -633,7 +633,9 @@ def build_models(out, modules, sources_dir):
         if master in directions or master in modules:
             continue
         if CLOCK_GATE.match(master):
-            extra.append(f"module {master} (input CLK, input ENA, input SE, output GCLK);\n"
+            # One port a line, since port_directions reads the ports line by line: written on
+            # the module's line, the ICGx4 gates of release 1.2 had no pins.
+            extra.append(f"module {master} (\n  input CLK,\n  input ENA,\n  input SE,\n  output GCLK\n);\n"
                          f"  {ICG_MODEL} gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n")
         elif not any(instances):
             extra.append(f"module {master} ();\nendmodule\n")

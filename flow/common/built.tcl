@@ -178,6 +178,10 @@ proc eco_round {setup_margin hold_margin} {
   }
 
   global_route -start_incremental
+  # A level may move clock pins first (eco_clock_repair in its eco.tcl).
+  if {[info procs eco_clock_repair] ne ""} {
+    eco_clock_repair
+  }
   repair_design -slew_margin 10 -cap_margin 10
   if {[info exists ::eco_slew_sizing] && $::eco_slew_sizing} {
     size_slew_drivers 10

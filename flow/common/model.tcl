@@ -32,7 +32,11 @@ proc write_model {design corner path} {
     puts $stream "[join $key \t]\t[format %.4f [expr {$value - [dict get $without $key]}]]"
   }
   close $stream
-  exec python3 $root_dir/scripts/fold_derates.py $scratch.raw $scratch.derates $path >@ stdout 2>@ stderr
+  # Each data input keeps the kit's slew limit of 320 ps, which every ASAP7 cell has at every corner
+  # (fold_derates.py gives the reason).
+  set clock_names [join [lsort -unique $clock_ports] ,]
+  exec python3 $root_dir/scripts/fold_derates.py $scratch.raw $scratch.derates $path 320 $clock_names \
+    >@ stdout 2>@ stderr
 }
 
 # Worst setup and hold of each input and data edge against each capturing clock edge, counted as

@@ -564,14 +564,19 @@ proc hang_clock_pins {} {
     [mean_clock_arrival clk slow] [mean_clock_arrival clk fast]]
 }
 
-# Registers that a data port reaches, or that reach a data port, through logic alone.
-proc port_registers {} {
+# Registers that a data port reaches, or that reach a data port, through logic alone. With
+# with_scan, the scan chains' first and last registers count too, since sign-off holds every
+# register on a port's path to the port skew: in run 13b the first register of a chain,
+# u_apodize.sum[14]_reg, came 55.6 ps after the mean at SS, over the 44.45 ps allowed. The chains
+# are stitched again after the tree, so their ends are final only in the ECO stage.
+proc port_registers {{with_scan 0}} {
+  set ports [expr {$with_scan ? {^(rin_|iout_|s_axi_|rst_n$|scan_in|scan_out)} : {^(rin_|iout_|s_axi_|rst_n$)}}]
   set block [ord::get_db_block]
   set registers {}
   foreach direction {input output} {
     set nets {}
     foreach port [$block getBTerms] {
-      if {[string tolower [$port getIoType]] eq $direction && [regexp {^(rin_|iout_|s_axi_|rst_n$)} [$port getName]]} {
+      if {[string tolower [$port getIoType]] eq $direction && [regexp $ports [$port getName]]} {
         lappend nets [$port getNet]
       }
     }
@@ -606,7 +611,7 @@ proc port_registers {} {
 
 # Moves port registers far from the mean arrival to a nearby leaf net whose registers arrive
 # nearest the mean. A leaf net is one whose sinks are registers alone, and none behind a clock gate.
-proc center_port_registers {} {
+proc center_port_registers {{with_scan 0}} {
   global port_register_window port_register_reach port_register_load port_register_weight clock_buffer
   global port_register_cluster
   set block [ord::get_db_block]
@@ -649,7 +654,7 @@ proc center_port_registers {} {
   set moved 0
   set added {}
   set far {}
-  foreach name [port_registers] {
+  foreach name [port_registers $with_scan] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
       continue

@@ -15,3 +15,12 @@ set hold_mend_cell HB4xp67_ASAP7_75t_L
 # Drivers within 10% of the slew limit are sized up, since repair_design changes nothing on
 # extracted parasitics (built.tcl). The tile's ECO stays a pass-through on its signed-off database.
 set eco_slew_sizing 1
+
+# Port registers, the scan chains' ends among them, whose clock arrives more than
+# port_register_window from the mean move to a nearby leaf nearer it, on the extracted parasitics
+# (clock.tcl, center_port_registers). In run 13b sign-off read u_apodize.sum[14]_reg, the first
+# register of a chain, 55.6 ps after the mean at SS, where the port skew allows 44.45 ps: the tree
+# stage had not counted chain ends, and its estimate had put the register within the window.
+proc eco_clock_repair {} {
+  center_port_registers 1
+}
