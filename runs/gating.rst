@@ -118,9 +118,152 @@ from disk, meets them, although the session that routed it ended with none. That
 pin access on a database read back, alone or with the root nets' non-default rule or the unmirrored
 placement, and the 548 of noop-route have not yet been compared net by net with the 560 of the ECO.
 
+The cause of the stop
+---------------------
+
+The 560 violations of run 12c's ECO (``5_3_eco_drc_1.rpt``) were 548 metal spacing violations on M1
+and M2, 11 cut spacing and 1 short. The metal spacing ones lie between a clock net (``clknet_*``, a
+gated ``byte_clk`` or a ``delaynet_*_clk``) and the ``VDD`` or ``VSS`` rail, each 18 nm wide: the
+landing of a via on a clock pin, 18 nm from the rail. The tree gives 157 clock nets a non-default
+rule, ``CTS_NDR_*``, with a spacing of 36 nm on M1 to M3 where the kit's rule is 18 nm (read from
+``5_2_route.odb`` in an OpenROAD session). The session that routed these wires reported none of these
+violations; read back from disk, the router counts them, and no later pass of it cleared them.
+
+Run noop-rule repeated run noop-route, with every net taken back to the default rule before the
+detailed route: the router's first pass over the unchanged ``5_2_route.odb`` ended with 0 violations
+(6 threads, 10.5 minutes), and the DRC report was empty. The ECO route therefore takes every net back
+to the default rule first (commit d559231). The clock wires that stay keep the spacing that they were
+routed with; a wire routed again meets the kit's rules, which are those that sign-off's drc checks.
+
+Runs 13a and 13b took run 12c's tile and top through ``5_2_route.odb`` (copied) and ran the top's ECO
+stage again at 8 threads:
+
+- Run 13a, with the default rule only: both rounds routed to 0 violations (952, 13, 7, 0 in the
+  first; 735, 5, 0 in the second). Timed as sign-off times it, the top then had setup +6.8 ps at SS and
+  hold -25.5 ps at FF, at ``u_tile[7]/coef_data[9]`` (and -20.1 ps at ``coef_data[12]``).
+  ``repair_hold`` had left these two pins untouched in both rounds (RSZ-0064), with 680 ps of setup
+  slack on them. The first round's route had also made the clock of ``u_tile[7]`` 23 ps later: the
+  wire into ``clkbuf_0_clk`` (``net3878``) was routed again, from 19.8 fF to 27.5 fF, and its buffer's
+  delay rose from 61.9 to 81.4 ps at FF.
+- Run 13b added ``mend_hold``: an endpoint that ``repair_hold`` leaves below the margin gets an
+  HB4xp67 delay cell in front of its own pin, up to three, while its setup slack stays above 200 ps.
+  Round 1 put two there (``coef_data[9]`` and ``[12]``) and routed to 0 violations (1,191, 15, 11, 0).
+  Its route moved other wires again, so that 1,065 endpoints were below the 5 ps hold margin in the
+  session; round 2 mended them with 40 hold buffers, six resized cells and three delay cells, and routed
+  to 0 violations (1,897, 14, 5, 0). A third round then stopped in ``repair_design`` with RSZ-0074 (a
+  global route that reached 1 of 25 pins of ``net1108``), on a top whose session already met setup and
+  hold. The stage now runs a later round only while the session misses setup or hold, so it ends
+  after round 2, and the database of round 2 was saved by the stage's last steps (run by hand once,
+  which gave the same SHA-256, 591e6b38..., as the round's own save).
+
+Run 13b's ``5_3_eco.odb``, timed as sign-off times it: setup +5.2 ps at SS, hold +3.0 ps at FF (the
+input ``s_axi_wvalid`` into ``u_axi.write_ready_reg``), in shift setup +2,520.3 ps and hold +3.0 ps.
+26,900 cells, 8,557 buffers.
+
+Sign-off of run 13b
+-------------------
+
+Run 13b was then judged by ``make signoff`` in its own build (the tile of run 12c, its top through
+``5_2_route.odb`` and the ECO stage above; 19:28 to 20:37 on 2026-12-23, alongside a repeat of the ECO
+stage, run 13r). Steps of the run (``build/signoff_run``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - tile-signoff
+     - PASS: SIGNOFF PASS, 28 checks, setup +46.8 ps, hold +8.5 ps, 4.104 mW
+   * - tile-handoff, scan-sim-tile
+     - PASS (4 chains of 309)
+   * - top-gds
+     - PASS (final stage: setup +5.2 ps, hold +3.0 ps, timed as sign-off times them)
+   * - top-handoff
+     - PASS
+   * - top-signoff
+     - FAIL: 28 checks passed; ``clocks`` failed on port skew and ``record`` on the figures that the
+       gating moved (power and cell area)
+   * - flat-timing
+     - FAIL: setup -32.7 ps in func at SS into ``u_tile[0]/coef_data_q[17]_reg``, hold -0.1 ps in shift
+       at FF from ``s_axi_wvalid``; func at FF and shift at SS pass
+   * - targets, reset-sim, stage-timing-check, sram-clock-check, sram-clock-report
+     - PASS
+   * - scan-sim-top
+     - FAIL: the simulation's model of the ICGx4 gates had no pins; with that fixed (commit d337cdb) it
+       passed on the same build: 16 chains, 15,145 flip-flops
+
+The top's sign-off figures: setup +5.2 ps at SS (``u_overlap.add_value[4]_reg`` into overlap bank 3's
+``wdata_in[35]``), hold +3.0 ps at FF, 0 router violations, DRC 0 judged markers (258 rules), static
+IR drop 0.52% on VDD and 0.62% on VSS, 23,552 cells synthesized, 26,900 placed, and **68.97 mW** at TT
+over the workload against the goal of at most 80 mW. ``make stage-timing-check`` found each of the
+top's eight final figures equal to sign-off's (R-18), and ``make sram-clock-report`` found each of the
+18 SRAM clock pins driven by its own ICGx4 gate; its table is the section SRAM clock pins below.
+
+What failed, and what the next candidate changes:
+
+- Port skew. ``u_apodize.sum[14]_reg`` came 55.6 ps after the registers' mean at SS (44.45 ps are
+  allowed) and 45.7 ps at FF. It is the first register of a scan chain, which sign-off counts among
+  the 142 port registers, and the tree stage, which moves port registers more than 35 ps from the mean
+  to a nearer leaf, counted neither chain ends nor the routed wire: at the tree its estimate was within
+  the window. The ECO stage now runs that move on the extracted parasitics with the chain ends counted
+  (commit d337cdb). Tried on 13b's database it moved four registers, ``sum[14]`` to a leaf 21 ps after
+  the mean.
+- Flat setup. The view of the tile had scalar setup arcs and no slew limit on its inputs, and the
+  top drove 517 tile inputs with more than 200 ps of slew at SS, up to 946 ps at
+  ``u_tile[0]/coef_data[17]``, whose net also carried three hold cells. The top read +34.6 ps of setup
+  there, flat timing -32.7 ps. The tile's views now give each data input the kit's 320 ps limit, so that
+  the top's repair and sign-off's slew check hold those nets to it (commit d337cdb). This changes the
+  tile's views, so the top is built again from its floorplan.
+- Flat hold in shift at FF (-0.1 ps at the input ``s_axi_wvalid``, +3.0 ps in the top's own sign-off):
+  the ECO stops once its session meets setup and hold without margin, so port inputs can end a few
+  picoseconds above zero. Not changed yet; the next candidate shows whether it stays.
+- Record: ``runs/signoff.csv`` holds release 1.0's figures. It is renewed with ``--record`` from the
+  candidate that signs off.
+
+Run 13r repeated the ECO stage of commit d559231 on run 13b's ``5_2_route.odb`` in a folder of its own
+at 8 threads: its ``5_3_eco.odb`` has the SHA-256 of 13b's (591e6b38...), so the ECO stage, two detailed
+routes included, repeats at a fixed thread count.
+
 Tile sign-off of run 12c: SIGNOFF PASS, 28 checks, setup +46.8 ps at SS, hold +8.5 ps at FF,
 4.104 mW, static IR drop 0.36%, 15,939 placed cells. The tile's final stage timed its database as
 sign-off does, and each of its eight figures equals sign-off's (``stage-timing-check`` on run 12c).
+
+SRAM clock pins
+---------------
+
+``make sram-clock-report`` on run 13b's final top (``6_final.odb`` and its SPEF), in ps: each pin's
+arrival and slew at SS and FF, its lead before the registers' mean arrival at FF (positive when the pin
+comes first), and its gate's enable slack, setup at SS and hold at FF:
+
+::
+
+   pin                               arr SS slew SS  arr FF slew FF lead FF  ENA su  ENA hd  driver
+   u_kernel.u_macro/clk               398.0    65.1   250.9    32.8    33.8   384.5   104.0  u_kernel.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line0.u_macro/clk                464.2    63.0   278.4    30.7     6.3   318.0   116.2  u_line0.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line1.u_macro/clk                471.5    63.2   286.0    30.8    -1.3   239.7   145.7  u_line1.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line2.u_macro/clk                365.3    62.5   230.6    30.1    54.1   140.1   190.0  u_line2.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line3.u_macro/clk                364.2    62.6   229.5    30.2    55.2   137.1   192.6  u_line3.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line4.u_macro/clk                422.2    63.1   252.2    30.5    32.5   215.8   168.3  u_line4.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line5.u_macro/clk                486.8    63.4   298.4    31.0   -13.7   247.3   139.8  u_line5.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line6.u_macro/clk                499.0    64.3   309.8    31.7   -25.1   245.2   134.6  u_line6.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line7.u_macro/clk                430.5    62.8   295.0    30.4   -10.3   179.3   127.4  u_line7.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank0.u_macro/rclk       422.8    62.7   267.3    30.4    17.4   340.4    97.6  u_overlap_bank0.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank0.u_macro/wclk       423.3    63.3   267.8    31.0    16.9   522.6    47.9  u_overlap_bank0.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank1.u_macro/rclk       395.4    64.8   253.2    32.4    31.5   405.0   104.1  u_overlap_bank1.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank1.u_macro/wclk       395.2    64.5   253.1    31.9    31.6   455.9    79.7  u_overlap_bank1.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank2.u_macro/rclk       396.2    64.9   254.1    32.6    30.6   374.7   115.5  u_overlap_bank2.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank2.u_macro/wclk       396.1    64.7   254.1    32.3    30.6   340.5   122.0  u_overlap_bank2.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank3.u_macro/rclk       459.9    65.4   291.2    32.8    -6.5   367.7   108.6  u_overlap_bank3.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank3.u_macro/wclk       429.8    65.0   273.7    32.1    11.0   292.0   128.2  u_overlap_bank3.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_window.u_macro/clk               484.7    62.2   284.3    30.1     0.4   446.7    83.3  u_window.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+
+Every pin is driven by its own ICGx4 gate (PG-3), and the slews lie between 62 and 66 ps at SS and 30
+and 33 ps at FF (PG-1). The flow asks each SRAM pin to lead the registers' mean by 55 ps at FF; only
+line bank 3 does (55.2 ps; line bank 2 leads by 54.1 ps), the window RAM leads by 0.4 ps, and five
+pins come after the mean (line banks 1, 5, 6 and 7 by 1.3 to 25.1 ps, overlap bank 3's ``rclk`` by
+6.5 ps). The SRAM paths are judged by their slack (PG-2): sign-off's
+setup (+5.2 ps, into overlap bank 3) and hold (+3.0 ps) both include them, and both pass. The enables
+have at least 137 ps of setup and 48 ps of hold.
 
 CI
 --

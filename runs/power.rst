@@ -131,5 +131,205 @@ spans the whole die and the macros' clock pins.
 Release 1.1
 -----------
 
-The split of the ECO top will be taken in the same way from the ``power`` check of its own sign-off run
-and entered here. No such run has been read for this record, so no figure is given.
+The split of the ECO top was taken in the same way from the ``power`` check of its sign-off in the
+release run release-1.1: 114.64 mW, of which the macros 105.20 mW, the clock network 4.25 mW, the
+registers 3.19 mW and the combinational cells 2.00 mW (the first column of the table in section
+Release 1.2).
+
+Release 1.2
+-----------
+
+Release 1.2 gates each SRAM clock pin with its macro's access strobe. The tables below were written by
+``scripts/power_table.py`` (committed; it is a generator, and its tables are pasted here) from these
+files, and nothing else was run for them:
+
+- release 1.1: ``power/instances.tsv`` and ``report.json`` of the ECO top's sign-off in release run
+  release-1.1, and its tile's ``report.json``;
+- release 1.2: the same files of run 13b's sign-off (``build/signoff_top``, ``build/signoff_tile``);
+- ``sram_clock_rates.tsv`` of ``make sram-clock-check`` in run 13b (the locked bench's ``workload``
+  test, 92,569 ``clk`` edges);
+- ``signoff/ola_top.limits.toml``, table ``[power.macro_mw]``, for the fixed figures.
+
+The script stops if a file, row or figure is missing, or if the check's ``macro_power_mw`` is not the
+SRAMs' view figures, their fixed figures and eight tile figures together within 0.05 mW. With a
+missing file it printed ``power table: missing ...`` and exited 1.
+
+Each SRAM clock pin: its toggle rate over the workload (pulses per ``clk`` edge; 1.000 in release 1.1,
+where every pin pulses on every edge) and its macro's internal power from the views. A macro's
+internal power is what its view charges on its clock pins; an overlap bank's is split between its
+two pins in halves for 1.1 and by their pulses for 1.2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock pin
+     - Strobe
+     - Toggle rate 1.1
+     - Toggle rate 1.2
+     - Internal power 1.1 (mW)
+     - Internal power 1.2 (mW)
+   * - ``u_kernel.u_macro/clk``
+     - ``kernel_ce``
+     - 1.000
+     - 0.002
+     - 3.03
+     - 0.01
+   * - ``u_window.u_macro/clk``
+     - ``window_ce``
+     - 1.000
+     - 0.843
+     - 3.03
+     - 2.55
+   * - ``u_line0.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line1.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line2.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line3.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line4.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line5.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line6.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_line7.u_macro/clk``
+     - ``line_ce``
+     - 1.000
+     - 0.210
+     - 3.03
+     - 0.64
+   * - ``u_overlap_bank0.u_macro/rclk``
+     - ``overlap_ren[0]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank0.u_macro/wclk``
+     - ``overlap_wen[0]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank1.u_macro/rclk``
+     - ``overlap_ren[1]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank1.u_macro/wclk``
+     - ``overlap_wen[1]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank2.u_macro/rclk``
+     - ``overlap_ren[2]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank2.u_macro/wclk``
+     - ``overlap_wen[2]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank3.u_macro/rclk``
+     - ``overlap_ren[3]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - ``u_overlap_bank3.u_macro/wclk``
+     - ``overlap_wen[3]``
+     - 1.000
+     - 0.066
+     - 3.03
+     - 0.20
+   * - total
+     - 
+     - 
+     - 
+     - 54.54
+     - 9.28
+
+The SRAM clock pins took 54.54 mW in release 1.1 and take 9.28 mW in run 13b. Split by what the power
+check counts, as for release 1.0 above:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Release 1.1 (mW)
+     - Release 1.2 (mW)
+     - Change (mW)
+   * - SRAMs, from their views
+     - 56.35
+     - 11.10
+     - -45.25
+   * - of which SRAM leakage
+     - 1.80
+     - 1.80
+     - +0.00
+   * - SRAMs, fixed figures
+     - 16.00
+     - 16.00
+     - +0.00
+   * - tiles (8 copies of the tile's own figure)
+     - 32.85
+     - 32.83
+     - -0.02
+   * - clock network of the top
+     - 4.25
+     - 3.91
+     - -0.34
+   * - registers of the top
+     - 3.19
+     - 3.19
+     - +0.00
+   * - combinational cells of the top
+     - 2.00
+     - 1.94
+     - -0.06
+   * - total (``power_mw``)
+     - 114.64
+     - 68.97
+     - -45.67
+
+The SRAMs' leakage (1.80 mW) and their fixed figures (16.00 mW, added by the check whatever the
+workload) do not change, so the SRAMs now take 27.10 mW, of which 9.28 mW is their clock pins. The
+tiles' figure is the tile's own sign-off (4.104 mW in run 12c, 4.106 mW in release 1.1), counted for
+each copy. The top's clock network reads 0.34 mW less; the check does not split it, so the share of the 18
+gates is not known. The total is 68.97 mW against the goal of at most 80 mW and the plan's
+estimate of about 70 mW. These figures are those of run 13b; the release's own are in the release
+record.

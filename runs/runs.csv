@@ -119,3 +119,6 @@ fn-gated,ola_top,function,,,,,,,"the same checks on the gated RTL (working tree 
 ci-0dae2fc,both,CI,,,,,,,"bash .ci/run on a clean clone of 0dae2fc with an empty HOME: CI PASS in 926 s"
 noop-route,ola_top,detailed route,,,,,548,,"run 12c's 5_2_route.odb read as the ECO stage reads it and routed again with no edit, 6 threads: 548 violations after passes 1 and 2, then DRT-1231 at u_axi.g_window_byte[3].byte_data[3]_reg/SE"
 ci-2d4885a,both,CI,,,,,,,"bash .ci/run on a clean clone of 2d4885a with an empty HOME: CI PASS in 919 s"
+noop-rule,ola_top,detailed route,,,,,0,,"noop-route again with every net taken back to the default routing rule first, 6 threads: 0 violations after the first pass, empty DRC report"
+13a,ola_top,ECO,6.8,0,-25.5,,0,,"run 12c's top through 5_2_route.odb, ECO stage with the default rule, 8 threads: both rounds routed to 0 violations; timed as sign-off: hold -25.5 ps at u_tile[7]/coef_data[9], which repair_hold left"
+13b,ola_top,ECO,5.2,0,3.0,,0,,"as 13a with delay cells where repair_hold stops (commit d559231): rounds 1 and 2 routed to 0 violations; a third round stopped with RSZ-0074, and the stage now ends after round 2; timed as sign-off"
