@@ -270,3 +270,12 @@ CI
 
 ``bash .ci/run`` on a clean clone of 0dae2fc with an empty HOME gave CI PASS in 926 s, with the
 SRAM clock check's self-test in the flow lane.
+
+Picture
+-------
+
+``runs/ola_top_gated.png`` draws run 13b's final top (``6_final.odb``) with ``scripts/layout_picture.py``
+and the 18 ICGx4 gates marked in magenta (``--mark``, a list of the instances of ICGx4 read from the
+database): one beside the clock pin of each line bank (west), of the window RAM (northeast) and of the
+kernel RAM (southeast), and two beside each overlap bank (east), whose read and write gates lie within a
+few microns of each other and show as one mark.
