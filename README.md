@@ -10,18 +10,31 @@ AXI4-Lite port loads the kernel and window tables and queues zone descriptors. T
 from the first synthesis: 231,000 cells in all were estimated, and about 145,000 are measured at `TAPS` = 6,
 with the function complete.
 
-Release 1.2 (SRAM clock gating for power) is in progress on this branch and is not released. Release
-1.1's patches are folded into the mainline sources (`rtl/`, `tb/`, `model/`, `tests/cases/`,
-`design.json`), so the RTL here is release 1.1's function, and each of the 18 SRAM clock pins now has
-a clock gate of its own, enabled by its macro's access strobe ([doc/plan.rst](doc/plan.rst), section
-Release 1.2). `make signoff` builds both levels from these sources. The ECO lane of release 1.1
+Release 1.2 (SRAM clock gating for power) is in progress on this branch and is not released or
+tagged. Release 1.1's patches are folded into the mainline sources (`rtl/`, `tb/`, `model/`,
+`tests/cases/`, `design.json`), so the RTL here is release 1.1's function, and each of the 18 SRAM
+clock pins now has a clock gate of its own, enabled by its macro's access strobe ([doc/plan.rst](doc/plan.rst),
+section Release 1.2). `make signoff` builds both levels from these sources. The ECO lane of release 1.1
 (`eco/clip/`, the ECO stage and its own checks) has left the branch and stays buildable from the tag
 `v1.1`. The table below is release 1.1's, made from that tag, until release 1.2 is signed off; the
-runs of release 1.2 so far are in [runs/gating.rst](runs/gating.rst). The tile of release 1.2 is
-signed off (run 12c: SIGNOFF PASS, setup +46.8 ps, hold +8.5 ps). The top is not: its ECO stage's
-detailed route ends with 560 spacing violations on clock root nets that the stage did not touch. A
-detailed route of the routed database with no edit at all meets 548 and the same stop (run
-noop-route), so the cause lies in routing a routed database again, and it is open.
+runs of release 1.2 are in [runs/gating.rst](runs/gating.rst).
+
+Where release 1.2 stands (figures of run 13b, [runs/gating.rst](runs/gating.rst), section Sign-off of
+run 13b): the tile signs off (SIGNOFF PASS, setup +46.8 ps, hold +8.5 ps). The top routes clean through
+its ECO stage and reads **68.97 mW** at TT over the workload against the goal of at most 80 mW (release
+1.1: 114.64 mW; the SRAM clock pins fall from 54.54 to 9.28 mW, [runs/power.rst](runs/power.rst)), with
+setup +5.2 ps, hold +3.0 ps, IR drop 0.62% and DRC clean. Its sign-off failed on two checks: port skew
+(55.6 ps at a scan chain's first register, 44.45 ps allowed) and the figure record; flat timing missed
+setup by 32.7 ps at a tile input driven with 946 ps of slew. Commit d337cdb answers both (the ECO
+centers port registers and chain ends; the tile's views limit their inputs' slew), and the next
+candidate, a clean build of it, has not ended yet. Until a top signs off, the tag `v1.2`, the release
+run and the second build that R-17 asks for are not made.
+
+The lock check (`signoff lock`) compares a project with the locked testbench and cases of release
+1.1. Main passes it. At the tags `v1.0` and `v1.1`, whose `tb/` and `tests/cases/` are release 1.0's
+(the 1.1 changes lived in `eco/clip/`), it fails on 21 of the 60 locked files (run on this machine on
+2026-12-23), so a sign-off run at those tags now fails its `lock` check; their records were made
+before the lock.
 
 Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
 as a functional ECO on the routed 1.0 top with the tile untouched: at the tag, `make signoff` builds 1.0 from its
@@ -155,9 +168,9 @@ self-test. A clean run of commit 0dae2fc took 926 s ([runs/gating.rst](runs/gati
 
     make signoff
 
-rebuilds both levels from the RTL to GDS and runs the sign-off command on both, the hand-off, the scan
-shift simulations, flat timing, the target checks, the four-state reset simulation, the SRAM clock
-check and report, and the stage timing check, and ends with the SHA-256 of every stage database and
+rebuilds both levels from the RTL to GDS and runs the sign-off command on both, the hand-off and its
+checks at both levels, the scan shift simulations, flat timing, the target checks, the four-state reset
+simulation, the SRAM clock check and report, and the stage timing check, and ends with the SHA-256 of every stage database and
 GDS of both levels (`build/signoff_run/final.sha256`). Each step logs to `build/signoff_run/`, and the
 run fails if any step failed. Release 1.0's run closing-2 took 7,320 s from a clean clone. At the tag
 `v1.1`, which also makes the release 1.1 ECO, candidate run rel11-d took 15,382 s
@@ -168,7 +181,8 @@ The back end can also be run a stage at a time (`tile-place`, `tile-cts`, `tile-
 `make top-handoff` write each level's GDS, LEF, netlist, SPEF, SDC and Liberty views at SS and FF
 (one OpenROAD session a corner, without input drivers, with the SDC's derates folded into the setup
 and hold arcs) to `build/handoff/`, and `make tile-handoff-check`, `make top-handoff-check` and
-`make handoff-check-self-test` check them against their databases. `make top-congestion` draws the
+`make handoff-check-self-test` check them against their databases. `scripts/power_table.py` writes the SRAM clock pins' and the parts' power tables of
+[runs/power.rst](runs/power.rst) from two sign-off runs and the SRAM clock check's rates. `make top-congestion` draws the
 global router's congestion map of the top (it needs `xvfb-run`, Debian package xvfb).
 
 ## Tools
