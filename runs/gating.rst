@@ -220,6 +220,15 @@ What failed, and what the next candidate changes:
 - Record: ``runs/signoff.csv`` holds release 1.0's figures. It is renewed with ``--record`` from the
   candidate that signs off.
 
+Run 13c took run 13b's build back to ``5_2_route.odb`` and ran the ECO stage of commit d337cdb (the
+tile's views unchanged, since the top was not built again): round 1 moved ``u_apodize.sum[14]_reg``
+from 504.0 ps to a leaf at 423.5 ps (mean 430.1 ps at SS on ``5_2_route.odb``'s parasitics), round 2
+moved ``u_overlap.credit_beat_reg`` from 401.0 to 444.4 ps (mean 444.6 ps), and both rounds routed to
+0 violations. Timed as sign-off times it: setup +6.4 ps, hold +2.6 ps. ``signoff run --only
+clocks,slack,electrical`` on its final database passed: port skew 29.0 ps at SS (at
+``u_overlap.read_index[1]_reg``), 26.4 ps at FF, clock slew 36.3 ps at TT. The rest of sign-off was not
+run on 13c, whose tile views are the old ones.
+
 Run 13r repeated the ECO stage of commit d559231 on run 13b's ``5_2_route.odb`` in a folder of its own
 at 8 threads: its ``5_3_eco.odb`` has the SHA-256 of 13b's (591e6b38...), so the ECO stage, two detailed
 routes included, repeats at a fixed thread count.
