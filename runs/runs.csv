@@ -125,3 +125,4 @@ noop-rule,ola_top,detailed route,,,,,0,,"noop-route again with every net taken b
 13b,ola_top,sign-off,5.2,0,3.0,,0,4156,"make signoff in the build of 13b (tile of 12c): SIGNOFF FAIL, 28 passed; clocks (port skew 55.6 ps at u_apodize.sum[14]_reg, a chain's first register) and record failed; 68.97 mW, IR 0.52%/0.62%, DRC 0; flat timing -32.7 ps setup; scan-sim-top passed after the ICGx4 model fix"
 13r,ola_top,ECO,5.2,0,3.0,,0,,"ECO stage of d559231 repeated on 13b's 5_2_route.odb in its own folder, 8 threads: 5_3_eco.odb SHA-256 equal to 13b's (591e6b38...)"
 13c,ola_top,ECO,6.4,0,2.6,,0,,"13b's 5_2_route.odb with the ECO of d337cdb (port registers and chain ends centered): signoff run --only clocks,slack,electrical passed, port skew 29.0 ps at SS; rest not run"
+ci-86706a1,both,CI,,,,,,,"bash .ci/run on a clean clone of 86706a1 with an empty HOME: CI PASS in 1,046 s"
