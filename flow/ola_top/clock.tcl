@@ -83,9 +83,15 @@ set port_hold_margin 10
 # the flow, so that repair leaves the input paths the difference of both.
 set port_setup_margin 35
 
+# A pin's own uncertainty replaces its clock's for both checks, and a side that is not given at the
+# pin counts as 0 ps. So each pin that gets one side here gets the SDC's other side as well (27 ps
+# setup, 8 ps hold). Without it the ECO of the first clean build of commit d337cdb read +6.6 ps of
+# hold from s_axi_wvalid into u_axi.write_ready_reg, with no uncertainty on that port register, where
+# sign-off read -0.0 ps with its 8 ps.
 proc clock_flow_constraints {} {
   global tile_hold_margin port_hold_margin port_setup_margin
   set_clock_uncertainty -hold [expr {8 + $tile_hold_margin}] [get_pins u_tile*/clk]
+  set_clock_uncertainty -setup 27 [get_pins u_tile*/clk]
 
   set setup_pins {}
   foreach port [get_ports -filter "direction == input"] {
@@ -103,6 +109,7 @@ proc clock_flow_constraints {} {
   }
   if {[llength $setup_pins]} {
     set_clock_uncertainty -setup [expr {27 + $port_setup_margin}] [lsort -unique $setup_pins]
+    set_clock_uncertainty -hold 8 [lsort -unique $setup_pins]
   }
   puts "port setup margin: [llength [lsort -unique $setup_pins]] register clock pins"
 
@@ -126,6 +133,15 @@ proc clock_flow_constraints {} {
   }
   if {[llength $clock_pins]} {
     set_clock_uncertainty -hold [expr {8 + $port_hold_margin}] [lsort -unique $clock_pins]
+    set no_setup {}
+    foreach pin [lsort -unique $clock_pins] {
+      if {$pin ni $setup_pins} {
+        lappend no_setup $pin
+      }
+    }
+    if {[llength $no_setup]} {
+      set_clock_uncertainty -setup 27 $no_setup
+    }
   }
   puts "port hold margin: [llength [lsort -unique $clock_pins]] register clock pins"
 }
