@@ -242,6 +242,27 @@ changes, as doc/interface.rst gives it:
   ``u_overlap.iout_data[11]``), take their SLVT twins in place (run clip-5),
   so the 1.1 netlist differs from 1.0's in those masters as well as in the ECO's own cells.
 
+Release 1.2
+-----------
+
+Release 1.2 is in progress and not tagged; these notes give what changes for the chip against
+release 1.1, as far as the candidate runs show it (``runs/gating.rst``).
+
+- Function, register map, ``ID[7:0]`` (0x02), ports, pins, outline, clocks, modes, constraints and port
+  budgets are those of release 1.1.
+- Each of the 18 SRAM clock pins has a clock gate of its own (ICGx4) inside its SRAM's wrapper,
+  enabled by the macro's own access strobe. ``scan_en`` is the test enable of these gates too, so in
+  ``shift`` every SRAM clock runs on every edge, as in release 1.1.
+- The macro's Liberty views now give each data input a ``max_transition`` of 320 ps, the slew limit
+  of the ASAP7 cells behind it. The views' setup and hold arcs are scalar, since they are written
+  without input drivers, so a slow input makes them optimistic; the chip's timing must hold the
+  limit.
+- Power at TT over the workload falls from 114.64 mW to about 69 mW (68.97 mW in run 13b, 68.91 mW in
+  the first clean build of commit d337cdb), since an idle SRAM's clock pin no longer pulses. The split
+  is in ``runs/power.rst``, section Release 1.2; the SRAM figures remain estimates.
+- The scan chains, counts and ends are those of release 1.1 (16 chains, 15,145 flip-flops with the
+  tiles).
+
 What was not checked
 --------------------
 
