@@ -237,6 +237,32 @@ Tile sign-off of run 12c: SIGNOFF PASS, 28 checks, setup +46.8 ps at SS, hold +8
 4.104 mW, static IR drop 0.36%, 15,939 placed cells. The tile's final stage timed its database as
 sign-off does, and each of its eight figures equals sign-off's (``stage-timing-check`` on run 12c).
 
+Clean build cand13 and run cand13b
+----------------------------------
+
+Run cand13 was ``make signoff`` from a clean clone of commit d337cdb (8 threads, 2026-12-23). The tile
+signed off (SIGNOFF PASS, 1,582 s for its sign-off run) and ``make tile-handoff-check`` passed. The
+top's sign-off failed on two checks only: hold, -0.03 ps from the input ``s_axi_wvalid`` into
+``u_axi.write_ready_reg``, and the record, whose rows were release 1.0's (power 68.906 mW, cell area
+4,216.4 um2, setup +40.4 ps and wire length 309,650 um against them). Port skew was 30.2 ps, the
+electrical checks passed with the tile's inputs now held to the slew limit (worst 286 ps), static IR
+drop 0.59% and DRC 0 judged markers. Flat timing: setup +15.6 ps in func at SS (PASS, against
+-32.7 ps in 13b), hold -0.0 ps in func at FF and -2.2 ps in shift at FF (FAIL). ``reset-sim``,
+``stage-timing-check``, ``sram-clock-check`` and ``sram-clock-report`` passed.
+
+The cause of the hold miss was the flow's own clock uncertainty: the clock stage gives some pins an
+uncertainty of their own (the tiles' clock pins, and the registers that the SDC gives a setup or a hold
+margin), and each such pin lost the SDC's value on the other side. ``u_axi.write_ready_reg`` kept no
+hold uncertainty in the flow, which read +6.6 ps where sign-off read -0.03 ps. Commit 745452e keeps the
+other side on every such pin. This changes the top from its tree stage on.
+
+Run cand13b took cand13's top back to ``4_1_cts.odb`` and built it again with the flow of commit
+745452e (same tile, 8 threads): 0 router violations after detailed route, one ECO round (59 nets), and
+on ``5_3_eco.odb``, timed as sign-off times it, setup +41.1 ps and hold +4.3 ps. It reached GDS, and
+its sign-off was not run before the session ended. Both builds were lost with the machine, and the
+figures above are those that the session recorded; the next candidate, run 14a, is a clean build of
+the commit after 745452e.
+
 SRAM clock pins
 ---------------
 

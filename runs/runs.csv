@@ -126,3 +126,5 @@ noop-rule,ola_top,detailed route,,,,,0,,"noop-route again with every net taken b
 13r,ola_top,ECO,5.2,0,3.0,,0,,"ECO stage of d559231 repeated on 13b's 5_2_route.odb in its own folder, 8 threads: 5_3_eco.odb SHA-256 equal to 13b's (591e6b38...)"
 13c,ola_top,ECO,6.4,0,2.6,,0,,"13b's 5_2_route.odb with the ECO of d337cdb (port registers and chain ends centered): signoff run --only clocks,slack,electrical passed, port skew 29.0 ps at SS; rest not run"
 ci-86706a1,both,CI,,,,,,,"bash .ci/run on a clean clone of 86706a1 with an empty HOME: CI PASS in 1,046 s"
+cand13,both,sign-off,40.4,0,-0.03,,0,4216,"make signoff from a clean clone of d337cdb, 8 threads: tile SIGNOFF PASS; top SIGNOFF FAIL on hold (-0.03 ps, s_axi_wvalid -> u_axi.write_ready_reg) and record only; 68.906 mW, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing setup +15.6 ps, hold -2.2 ps in shift at FF"
+cand13b,ola_top,ECO,41.1,0,4.3,,0,,"cand13's top from 4_1_cts.odb with the flow of 745452e, 8 threads: 0 router violations, 1 ECO round (59 nets), timed as sign-off; GDS written, sign-off not run; build lost with the machine"
