@@ -857,3 +857,19 @@ clocks, modes and port budgets of release 1.0. Changes to the flow:
 - An endpoint that the ECO's hold repair leaves below its margin gets delay cells in front of its own
   pin. The ECO has up to three rounds, since each round's route moves some wires that it did not
   change, the clock's among them.
+- The ECO stage moves each port register, the scan chains' first and last registers among them,
+  whose clock arrives more than 35 ps from the registers' mean on the extracted parasitics, to a
+  leaf nearer the mean. Run 13b's sign-off read a chain's first register 55.6 ps after the mean,
+  where the port skew allows 44.45 ps.
+- The tile's views give each data input a ``max_transition`` of 320 ps, the kit's limit, so that the
+  top's repair and sign-off's slew check hold the nets into the tiles to it. Without it the top drove
+  a tile input at 946 ps, and flat timing missed setup by 32.7 ps where the top read +34.6 ps
+  (run 13b).
+- Where the clock stage gives a pin a clock uncertainty of its own (the tiles' clock pins, and the
+  registers that the SDC gives a setup or a hold margin), the pin keeps the SDC's value on the other
+  side. Without that, a register with only a setup margin of its own had no hold uncertainty in the
+  flow, which read +6.6 ps of hold where sign-off read -0.03 ps (run cand13).
+- The ECO stage splits a net whose load pins come within 10% of the kit's 320 ps slew at either
+  corner on the extracted parasitics, with a buffer halfway between its driver and those loads. Its
+  slew comes from its wire, which sizing the driver does not change: run 14a's sign-off found 24 pins
+  over the limit at FF on two nets that the global routes had timed below it.

@@ -263,6 +263,38 @@ its sign-off was not run before the session ended. Both builds were lost with th
 figures above are those that the session recorded; the next candidate, run 14a, is a clean build of
 the commit after 745452e.
 
+Candidate run 14a and second build 14b
+--------------------------------------
+
+Run 14a was ``make signoff`` from a clean clone of commit 0a6110a (the flow of 745452e; build folder
+empty, 2026-12-24, 02:00 to 03:53, 6,770 s). Run 14b was a second clean build of the same commit at
+the same thread counts, side by side with it (``make tile-gds tile-views THREADS=8``, ``make top-gds
+THREADS=8``, ``make final-hashes``). Their ``final.sha256`` files are equal: all 14 stage databases
+and GDS files of both levels, ``3_4_detail.odb`` to ``6_final.gds``, have the same SHA-256 (R-17).
+The top's stages also repeat run cand13b's figures of the day before (``5_1_grt``: setup 10.3 ps, hold
+8.4 ps in the flow; ``5_3_eco``: +41.1 ps and +4.3 ps timed as sign-off times them).
+
+Steps of run 14a (``build/signoff_run/summary.txt``): every step passed but ``top-signoff``.
+
+- Tile: SIGNOFF PASS, 28 checks, setup +46.8 ps, hold +8.5 ps, 4.104 mW, IR drop 0.36%, 15,939 placed
+  cells; hand-off and its check, and scan shift (4 chains of 309), pass.
+- Top: SIGNOFF FAIL, 28 checks passed, ``electrical`` and ``record`` failed. Setup +41.1 ps, hold
+  +4.3 ps, port skew 30.2 ps, clock slew 32.2 ps, **68.89 mW**, IR drop 0.59%, DRC 0 judged markers,
+  0 router violations, 27,308 placed cells. ``electrical``: 4 pins over the 320 ps slew limit at SS
+  (worst ``place3605/A``, 329.5 ps), 3 at TT and 24 at FF (worst ``load_slew1142/A``, 336.0 ps), on two
+  nets. ``record``: ``runs/signoff.csv`` still held release 1.0's figures.
+- Flat timing PASS: setup +20.6 ps in func at SS, hold +4.3 ps in func and +5.5 ps in shift at FF.
+- ``top-handoff-check``, ``targets``, ``reset-sim`` (303 cycles), ``stage-timing-check`` (each final
+  figure equal to sign-off's), ``sram-clock-check`` (282,352 pulses over 92,569 ``clk`` edges, 16.9% of
+  ungated), ``sram-clock-report`` and ``scan-sim-top`` (16 chains, 15,145 flip-flops) pass.
+
+The two nets: ``net3608`` from ``place3611`` (BUFx5, 13 ps at its own output) runs 66 um south and
+53 um east, and reaches ``place3605/A`` through 107 ps of wire; ``net7239`` from ``wire7265``
+(BUFx16f) carries ``scan_en`` to 21 ``u_loader`` registers and a buffer 60 um away. Their slew is the
+wire's, so the ECO's driver sizing, which reads the driver's own output slew, did not see them, and
+repair_design had timed them on global routes below the limit. ``signoff run --record`` on the same
+database (own ``--out``) failed ``electrical`` alone.
+
 SRAM clock pins
 ---------------
 

@@ -241,6 +241,209 @@ So a rebuild of ``v1.1`` gives release 1.1 only when its tile has release 1.0's 
 six clean builds did. The databases of release 1.1 are those of run release-1.1 (section Release run).
 Release 1.2 leaves the mirroring after the tree out, so that its builds repeat.
 
+Figures of release 1.1
+----------------------
+
+The README of the tag ``v1.1`` gives these figures. The ECO top's come from run clip-5, which signed
+off the ECO stage on the 1.0 top of candidate run rel11-d; the tile and the 1.0 top have the figures of
+run closing-2, which rel11-d repeated. Figures that rest on the SRAMs' typical-only views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Measured
+     - Run
+   * - ECO top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 31 checks (30 in the run that wrote the record rows)
+     - clip-5
+   * - ECO top setup at SS, 889 ps, OCV
+     - >= 0
+     - +8.0 ps
+     - clip-5
+   * - ECO top hold at FF
+     - >= 0
+     - +5.2 ps
+     - clip-5
+   * - ECO top clocks
+     - port skew 44.45 ps, clock slew 60 ps at TT
+     - 39.8 ps at SS; 37.2 ps
+     - clip-5
+   * - ECO top power at TT, workload
+     -
+     - 114.64 mW: SRAMs and tiles 105.20, clock 4.25, registers 3.19, logic 2.00 (estimate)
+     - clip-5
+   * - ECO top static IR drop
+     - at most 2%
+     - 1.20% VDD, 1.40% VSS (estimate)
+     - clip-5
+   * - ECO changes
+     - own goals: at most 600 added, 150 removed, 0 moved, 150 resized, 1,500 nets routed again
+     - 507 cells added, 99 removed, 0 moved, 28 resized (threshold swaps), 1,047 nets routed again
+     - clip-5
+   * - Frozen 1.0 top
+     - ports, pins, outline, placement, clock tree as 1.0
+     - pass, with 99 placement and 74 clock-tree exceptions, each listed
+     - clip-5, ``make clip-frozen-check``
+   * - Tile untouched
+     - final database has release 1.0's SHA-256
+     - equal
+     - ``make tile-sha-check`` in clip-5
+   * - ECO clock arrivals
+     -
+     - largest change of a 1.0 sink +13.0 ps, 268 sinks on touched clock nets
+     - ``make clip-clock-report`` in clip-5
+   * - Flat timing with the ECO top
+     - >= 0
+     - +7.8 ps setup at SS, +5.2 ps hold at FF in func, +4.1 ps in shift
+     - ``make flat-timing-clip`` in clip-5
+   * - IR drop, ECO top and tile
+     - at most 3%
+     - 1.57% VDD, 1.69% VSS
+     - ``make targets-clip`` in clip-5
+   * - SLVT share, ECO top
+     - at most 32%
+     - 2.00%
+     - ``make targets-clip`` in clip-5
+   * - Coverage, patched RTL
+     - 90% lines and branches
+     - 100% and 100%
+     - clip-5
+   * - Mutants, patched RTL
+     - 26 of 30, 14 of 20
+     - 29 and 19 (runs/mutants.rst)
+     - clip-5
+   * - Scan shift, ECO top
+     - every chain flushes
+     - 16 chains, 15,145 flip-flops with the tiles
+     - ``make scan-sim-clip`` in clip-5
+   * - Reset, four-state, ECO top
+     - no control output unknown
+     - pass, 303 cycles
+     - ``make reset-sim-clip`` in clip-5
+   * - ``CLIPPED`` and ID
+     - bench tests with and without clipping
+     - bench 16 of 16 on the patched RTL and netlist
+     - clip-5
+   * - Tile sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 28 checks
+     - closing-2
+   * - Tile setup at SS, 889 ps, OCV
+     - >= 0
+     - +43.3 ps
+     - closing-2
+   * - Tile hold at FF
+     - >= 0
+     - +7.6 ps
+     - closing-2
+   * - Tile static IR drop
+     - at most 1%
+     - 0.37%
+     - closing-2
+   * - Tile power at TT, workload
+     -
+     - 4.11 mW
+     - closing-2
+   * - Tile DRC, LVS
+     - clean
+     - 0 judged markers, LVS pass
+     - closing-2
+   * - Tile latency
+     - at most 12 cycles
+     - 10 cycles
+     - RTL assertion in ``ola_tile``, every bench run
+   * - Tile size
+     - at most 32,000 cells (twice the planned 15,300)
+     - 15,304 cells synthesized, 15,928 routed at ``TAPS`` = 6
+     - closing-2
+   * - Tile views
+     - own tolerance: arcs within 5 ps or 5% of sta
+     - 366 arcs at SS and at FF, derates folded into the check arcs
+     - ``make tile-handoff-check`` on closing-2
+   * - 1.0 top sign-off
+     - SIGNOFF PASS
+     - SIGNOFF PASS, 30 checks
+     - closing-2
+   * - 1.0 top setup at SS, 889 ps, OCV
+     - >= 0
+     - +13.1 ps
+     - closing-2
+   * - 1.0 top hold at FF
+     - >= 0
+     - +5.0 ps
+     - closing-2
+   * - 1.0 top detailed route
+     - no violation, router unbounded
+     - 0 after four passes (5,403, 442, 154, 0) and after each of two ECO rounds
+     - closing-2
+   * - 1.0 top DRC, LVS
+     - clean
+     - 0 judged markers (258 rules), LVS pass
+     - closing-2
+   * - 1.0 top clocks
+     - port skew 44.45 ps, clock slew 60 ps at TT
+     - 40.7 ps at SS; 37.2 ps
+     - closing-2
+   * - 1.0 top slew
+     - 320 ps
+     - 286 ps
+     - closing-2
+   * - 1.0 top static IR drop
+     - at most 2%
+     - 1.20% VDD, 1.40% VSS, worst at overlap bank 3 (estimate)
+     - closing-2
+   * - 1.0 top power at TT, workload
+     -
+     - 114.4 mW (estimate: SRAMs from typical views)
+     - closing-2
+   * - Flat timing over both levels, 1.0 top
+     - >= 0
+     - +7.3 ps setup at SS, +5.0 ps hold at FF, PASS in both modes
+     - ``make flat-timing`` in closing-2
+   * - IR drop, 1.0 top and tile
+     - at most 3%
+     - 1.57% VDD, 1.69% VSS
+     - ``make targets`` in closing-2
+   * - Worst zone
+     - at most 7,000 cycles
+     - 6,845 cycles
+     - bench run workload, every run since commit c824a18
+   * - Reduction input to overlap write
+     - at most 10 cycles
+     - 9 cycles
+     - RTL assertions in ``ola_overlap``, every bench run
+   * - Outline
+     - 1.2:1, tiles at 58%
+     - 282.528 x 235.44 um
+     - doc/plan.rst, section Floorplan
+   * - SLVT share, tile and 1.0 top
+     - at most 32%
+     - 0% tile, 1.8% top
+     - ``make targets`` in closing-2
+   * - 1.0 top utilization
+     -
+     - 15.3% of the free core, routed
+     - ``make targets`` in closing-2
+   * - Coverage, 1.0 RTL
+     - 90% lines and branches
+     - 100% and 100% at both levels
+     - closing-2
+   * - Mutants, 1.0 RTL
+     - 26 of 30, 14 of 20
+     - top 30 and 18, tile 30 and 19
+     - CI at commit b55c4ba, runs/mutants.rst
+   * - Scan shift, tile and 1.0 top
+     - every chain flushes
+     - tile: 4 chains of 309; top: 16 chains, 15,074 flip-flops with the tiles
+     - ``make scan-sim-tile``, ``make scan-sim-top`` in closing-2
+   * - Reset, four-state, 1.0 top
+     - no control output unknown
+     - pass, 303 cycles
+     - ``make reset-sim`` in closing-2
+
 Release 1.0
 ===========
 

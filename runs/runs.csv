@@ -128,3 +128,5 @@ noop-rule,ola_top,detailed route,,,,,0,,"noop-route again with every net taken b
 ci-86706a1,both,CI,,,,,,,"bash .ci/run on a clean clone of 86706a1 with an empty HOME: CI PASS in 1,046 s"
 cand13,both,sign-off,40.4,0,-0.03,,0,4216,"make signoff from a clean clone of d337cdb, 8 threads: tile SIGNOFF PASS; top SIGNOFF FAIL on hold (-0.03 ps, s_axi_wvalid -> u_axi.write_ready_reg) and record only; 68.906 mW, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing setup +15.6 ps, hold -2.2 ps in shift at FF"
 cand13b,ola_top,ECO,41.1,0,4.3,,0,,"cand13's top from 4_1_cts.odb with the flow of 745452e, 8 threads: 0 router violations, 1 ECO round (59 nets), timed as sign-off; GDS written, sign-off not run; build lost with the machine"
+14a,both,sign-off,41.1,0,4.3,,0,4219,"make signoff from a clean clone of 0a6110a, 6,770 s: tile SIGNOFF PASS; top SIGNOFF FAIL on electrical (24 pins over 320 ps slew at FF on two nets, worst 336.0 ps) and record; 68.89 mW, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing PASS (+20.6 ps setup, +4.3 ps hold); every own step passed"
+14b,both,build,41.1,0,4.3,,0,,"second clean build of 0a6110a at the same thread counts beside 14a: final.sha256 equal to 14a's, all 14 stage databases and GDS files of both levels"

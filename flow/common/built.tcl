@@ -186,6 +186,9 @@ proc eco_round {setup_margin hold_margin} {
   if {[info exists ::eco_slew_sizing] && $::eco_slew_sizing} {
     size_slew_drivers 10
   }
+  if {[info exists ::eco_slew_split_cell]} {
+    split_slow_nets 10 $::eco_slew_split_cell
+  }
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -max_utilization $max_utilization
   repair_hold -hold_margin $hold_margin -max_utilization $max_utilization
   mend_hold $hold_margin
@@ -348,6 +351,85 @@ proc size_slew_drivers {margin} {
     }
   }
   puts "slew: $sized drivers sized up"
+}
+
+# SLEW BY SPLITTING
+# Sizing cannot mend a net whose slew comes from its wire. In run 14a, place3611 (BUFx5, 13 ps at
+# its own output) reached place3605/A 44 um away at 329 ps at SS through 26 fF of wire, and
+# wire7265 (BUFx16f) reached the scan enables of 21 u_loader registers 60 um away at 336 ps at FF;
+# the routes were longer than the global routes that repair_design had timed. A signal net whose
+# load pins come within the margin of the kit's 320 ps at either corner gets a buffer halfway
+# between its driver and those far loads, and the buffer drives them. Clock nets are left to the
+# tree, and nets of tie cells, which never switch, are left out.
+proc slow_nets {margin} {
+  set target [expr {320.0 * (1 - $margin / 100.0)}]
+  set block [ord::get_db_block]
+  set splits {}
+  foreach net [get_nets *] {
+    set name [get_full_name $net]
+    set db_net [$block findNet $name]
+    if {$db_net eq "NULL" || [$db_net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set far {}
+    set clocked 0
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      if {[llength [get_property $pin clocks]]} {
+        set clocked 1
+        break
+      }
+      if {[net_slew [list $pin]] > $target} {
+        lappend far $pin
+      }
+    }
+    if {$clocked || ![llength $far]} {
+      continue
+    }
+    # The driver's place: an instance pin's shapes, or the port's.
+    set driver_xy {}
+    set tied 0
+    foreach iterm [$db_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_xy [lrange [$iterm getAvgXY] 1 2]
+        set tied [string match TIE* [[[$iterm getInst] getMaster] getName]]
+      }
+    }
+    # A tie cell's net never switches: the session gives its macro pins a slew, sign-off none.
+    if {$tied} {
+      continue
+    }
+    foreach bterm [$db_net getBTerms] {
+      set box [$bterm getBBox]
+      set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+    if {![llength $driver_xy]} {
+      error "split_slow_nets: net $name has no driver"
+    }
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $far {
+      lassign [lrange [[sta::sta_to_db_pin $pin] getAvgXY] 1 2] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set count [llength $far]
+    set units [$block getDbUnitsPerMicron]
+    set x [expr {([lindex $driver_xy 0] + $sum_x / $count) / 2.0 / $units}]
+    set y [expr {([lindex $driver_xy 1] + $sum_y / $count) / 2.0 / $units}]
+    lappend splits [list $name [lmap pin $far {get_full_name $pin}] $x $y [format %.1f [net_slew $far]]]
+  }
+  return $splits
+}
+
+proc split_slow_nets {margin cell} {
+  set splits [slow_nets $margin]
+  foreach split $splits {
+    lassign $split name pins x y slew
+    insert_buffer -buffer_cell $cell -net $name -load_pins $pins -location [list $x $y] \
+      -buffer_name slew_split -net_name slew_split_net
+    puts "slew split: $name, [llength $pins] loads up to $slew ps, $cell at ([format %.2f $x], [format %.2f $y])"
+  }
+  puts "slew split: [llength $splits] nets"
 }
 
 proc net_slew {pins} {

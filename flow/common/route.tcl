@@ -84,8 +84,9 @@ switch $::env(STAGE) {
       # 13b, 1,065 endpoints were below the hold margin. So a later round runs only while the
       # session's own figures, which carry the flow's margins, miss setup or hold. In run 13b a third
       # round on a top that met them stopped in repair_design on a net's stale global route
-      # (RSZ-0074).
-      if {$round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0} {
+      # (RSZ-0074). A net that the slew split would take also calls for a round.
+      if {$round > 1 && [sta::worst_slack -max] >= 0 && [sta::worst_slack -min] >= 0
+          && !([info exists eco_slew_split_cell] && [llength [slow_nets 10]])} {
         break
       }
       if {![eco_round $eco_setup_margin $eco_hold_margin]} {

@@ -16,6 +16,11 @@ set hold_mend_cell HB4xp67_ASAP7_75t_L
 # extracted parasitics (built.tcl). The tile's ECO stays a pass-through on its signed-off database.
 set eco_slew_sizing 1
 
+# Nets whose slew at a load comes from their wire are split by a buffer halfway to the far loads
+# (built.tcl, split_slow_nets). Run 14a's sign-off found 24 pins over the kit's 320 ps at FF on two
+# such nets, which sizing had left.
+set eco_slew_split_cell BUFx6f_ASAP7_75t_L
+
 # Port registers, the scan chains' ends among them, whose clock arrives more than
 # port_register_window from the mean move to a nearby leaf nearer it, on the extracted parasitics
 # (clock.tcl, center_port_registers). In run 13b sign-off read u_apodize.sum[14]_reg, the first
