@@ -325,7 +325,7 @@ findings on release 1.1's records that release 1.2 answers.
        77 ps at SS). The tree counts the gate's delay.
      - ``make sram-clock-report`` (each SRAM pin's arrival and slew at SS and FF), sign-off's hold and
        slew checks
-     - partly run: on run 13b's final top (``runs/gating.rst``) every SRAM pin is driven by its ICGx4 gate, with 62 to 66 ps of slew at SS and 30 to 33 ps at FF; sign-off's hold (+3.0 ps) and slew checks passed there; 13b's sign-off failed on other checks, and the release has not run
+     - run: on run 14c's final top (``runs/gating.rst``, section Run 14c) every SRAM pin is driven by its own ICGx4 gate, with 62.1 to 65.6 ps of slew at SS and 29.9 to 32.9 ps at FF, and sign-off passed (SIGNOFF PASS, hold +5.5 ps, worst slew 286.4 ps); the release run of the tag is recorded in ``runs/release.rst``
    * - PG-2
      - The plan held each SRAM pin within 10 ps of its 1.1 arrival at SS. A new build moves the
        registers' mean (445 to 628 ps at SS across the recorded runs), so a pin held to 1.1's figure
@@ -335,7 +335,7 @@ findings on release 1.1's records that release 1.2 answers.
        the gate included, and the SRAM paths are judged by their slack.
      - sign-off's slack at the SRAM pins in both modes and corners, ``make sram-clock-report`` (lead at
        FF)
-     - partly run: on run 13b's final top sign-off's setup (+5.2 ps, into overlap bank 3) and hold (+3.0 ps) include the SRAM paths and pass; only line bank 3 meets the 55 ps lead at FF, and five pins come after the mean (up to 25.1 ps), which the slack covers; the release has not run
+     - run: on run 14c sign-off's setup (+41.1 ps) and hold (+5.5 ps) include the SRAM paths in both modes and corners and pass; eight pins lead the registers' mean at FF, ten come after it by up to 29.8 ps, which the slack covers
    * - PG-3
      - The 1.0 clock stage takes every SRAM clock pin off its net before the tree and hangs it on the tree
        through its own buffer. With gates in the RTL each gate would then drive nothing, every output
@@ -346,7 +346,7 @@ findings on release 1.1's records that release 1.2 answers.
        The clock stage stops if an SRAM pin is not driven by a gate of its own.
      - ``make sram-clock-report``, which fails where an SRAM pin's driver is not its own gate and whose
        self-test moves the kernel RAM's pin past its gate; ``make sram-clock-check`` on the RTL
-     - run on run 13b: ``make sram-clock-check`` passed, and ``make sram-clock-report`` on the final top found each of the 18 pins on its own gate, with its self-test failing as it should; the release has not run
+     - run on run 14c: ``make sram-clock-check`` passed (in 14a, same RTL), and ``make sram-clock-report`` on the final top found each of the 18 pins on its own gate, with its self-test failing as it should
    * - PG-4
      - Every 1.1 bench run carried ``+cases=`` for the ECO's copy of the cases, which only the ECO lane
        makes. With the lane gone each run loads nothing and fails, or passes on a stale copy left in the
@@ -365,7 +365,7 @@ findings on release 1.1's records that release 1.2 answers.
        of a build are written by ``make signoff``.
      - a second clean build of the tagged commit at the same thread count, compared with the release
        run hash by hash
-     - partly run: runs 12a and 12c gave equal databases at every tile stage and at every top stage through ``5_2_route.odb``, and run 13r repeated 13b's ECO stage to the same ``5_3_eco.odb``; two builds of a tagged commit have not been made
+     - partly run: clean builds 14a and 14b of commit 0a6110a, side by side at the same thread counts, gave equal SHA-256 for all 14 stage databases and GDS files of both levels; the release run and a second build of the tag are recorded in ``runs/release.rst``
    * - R-18
      - The 1.1 ECO's fill stage reported -15.6 ps where sign-off gave +8.0 ps on the same database, since
        it read the SDC before the parasitics and the SPEF once for both corners. The 1.0 final stage read
@@ -374,7 +374,7 @@ findings on release 1.1's records that release 1.2 answers.
      - Each stage that times extracted parasitics reports figures from one session a mode and corner, as
        sign-off reads them. The repair sessions' own figures keep a ``flow_`` prefix.
      - ``make stage-timing-check``, which fails where a final figure lies more than 2 ps from sign-off's
-     - run on runs 12c (tile) and 13b (top): each of the eight final figures of both levels equals sign-off's; the release has not run
+     - run on runs 14a (both levels) and 14c (top): each final figure lies within 0.1 ps of sign-off's
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

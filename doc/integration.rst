@@ -245,8 +245,8 @@ changes, as doc/interface.rst gives it:
 Release 1.2
 -----------
 
-Release 1.2 is in progress and not tagged; these notes give what changes for the chip against
-release 1.1, as far as the candidate runs show it (``runs/gating.rst``).
+Release 1.2 is the commit tagged ``v1.2``. These notes give what changes for the chip against release
+1.1; the runs are in ``runs/gating.rst``.
 
 - Function, register map, ``ID[7:0]`` (0x02), ports, pins, outline, clocks, modes, constraints and port
   budgets are those of release 1.1.
@@ -257,18 +257,19 @@ release 1.1, as far as the candidate runs show it (``runs/gating.rst``).
   of the ASAP7 cells behind it. The views' setup and hold arcs are scalar, since they are written
   without input drivers, so a slow input makes them optimistic; the chip's timing must hold the
   limit.
-- Power at TT over the workload falls from 114.64 mW to about 69 mW (68.97 mW in run 13b, 68.91 mW in
-  the first clean build of commit d337cdb), since an idle SRAM's clock pin no longer pulses. The split
-  is in ``runs/power.rst``, section Release 1.2; the SRAM figures remain estimates.
+- Power at TT over the workload falls from 114.64 mW to 68.89 mW (run 14c, which signed off), since
+  an idle SRAM's clock pin no longer pulses. The split is in ``runs/power.rst``, section Release 1.2;
+  the SRAM figures remain estimates.
 - The scan chains, counts and ends are those of release 1.1 (16 chains, 15,145 flip-flops with the
   tiles).
 
 What was not checked
 --------------------
 
-- Both levels are signed off in one ``make signoff`` run from a clean clone (run closing-2), and the
-  views are written from its databases. The README's table of targets (section Targets and results)
-  gives its figures.
+- Release 1.2's levels signed off in run 14c (the tile of clean build 14a, the top's ECO and final
+  stages of the tagged flow on 14a's routed top), and the views are written from those databases.
+  The README's table of targets (section Targets and results) gives its figures; the release run, a
+  clean build of the tag, is recorded in ``runs/release.rst``.
 - The SRAMs are the platform's fakeram abstracts. They have no layout in our GDS and typical-only
   timing views, which are timed with a 10% derate at SS and FF. Every figure that rests on them is an
   estimate, among them the power above and the SRAM share of the IR-drop analysis.

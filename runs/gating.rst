@@ -295,6 +295,61 @@ wire's, so the ECO's driver sizing, which reads the driver's own output slew, di
 repair_design had timed them on global routes below the limit. ``signoff run --record`` on the same
 database (own ``--out``) failed ``electrical`` alone.
 
+Run 14c
+-------
+
+Run 14c took run 14a's top back to ``5_2_route.odb`` and ran the ECO and final stages of commit
+8f64127 (the ECO splits a net whose load pins come within 10% of the 320 ps slew limit at either
+corner, with a buffer halfway to those loads; 8 threads, tile of 14a unchanged). Before its repair
+the ECO found four nets: ``net3608`` (5 loads, up to 345.2 ps on ``5_2_route.odb``'s parasitics),
+``net7239`` (22 loads, 327.4 ps), and ``_05115_`` and ``net7240`` (one load each at 320.0 ps). One round
+changed 64 nets, which routed to 0 violations (317, 7, 6, 0), and no net was left for a second round.
+Timed as sign-off times it, ``5_3_eco.odb`` has setup +41.1 ps and hold +5.5 ps.
+
+``signoff run signoff/ola_top.toml --record`` on its final database: **SIGNOFF PASS**, 29 checks,
+the record written to ``runs/signoff.csv``. Setup +41.1 ps, hold +5.5 ps, worst slew 286.4 ps at SS
+(``place3028/A``) and 283.0 ps at FF, worst capacitance 12.76 fF of 23.04, port skew 30.2 ps, clock
+slew 32.2 ps, **68.89 mW** at TT over the workload (SRAMs from their views 59.93 mW, clock network
+3.82 mW), IR drop 0.52% on VDD and 0.59% on VSS, DRC 0 judged markers, LVS pass, 27,312 placed cells.
+Own steps on the same build: ``top-handoff`` and ``top-handoff-check`` (796 arcs at SS and FF),
+``flat-timing`` (setup +18.8 ps in func at SS, hold +5.5 ps in func and in shift at FF), ``targets``
+(IR drop of top and tile 0.88% and 0.89%, SLVT 1.55%), ``stage-timing-check`` (each final figure within
+0.1 ps of sign-off's), ``sram-clock-report``, ``scan-sim-top`` (16 chains, 15,145 flip-flops) and
+``reset-sim`` (303 cycles) all passed. ``targets`` first failed there because the scratch folder held
+no ``3_4_detail.odb``; with 14a's file, which the ECO does not change, linked in, it passed.
+
+``make sram-clock-report`` on run 14c's final top, in ps (columns as in the section SRAM clock pins):
+
+::
+
+   pin                               arr SS slew SS  arr FF slew FF lead FF  ENA su  ENA hd  driver
+   u_kernel.u_macro/clk               346.2    64.4   211.2    32.1    42.1   370.1   104.6  u_kernel.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line0.u_macro/clk                434.7    63.0   261.8    30.7    -8.5   257.6   160.1  u_line0.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line1.u_macro/clk                442.6    63.1   270.2    30.8   -16.9   255.7   158.5  u_line1.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line2.u_macro/clk                302.8    62.7   188.2    30.2    65.1   117.6   225.3  u_line2.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line3.u_macro/clk                301.8    62.7   187.0    30.2    66.3   114.5   228.0  u_line3.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line4.u_macro/clk                393.2    62.7   236.3    30.3    17.0   226.0   177.8  u_line4.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line5.u_macro/clk                427.1    62.6   258.0    30.2    -4.7   247.9   161.7  u_line5.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line6.u_macro/clk                428.4    62.5   259.5    30.2    -6.2   242.9   165.6  u_line6.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_line7.u_macro/clk                373.2    62.8   254.6    30.4    -1.3   163.5   159.9  u_line7.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank0.u_macro/rclk       385.7    62.5   234.8    30.2    18.5   449.7    93.9  u_overlap_bank0.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank0.u_macro/wclk       386.2    63.3   235.4    31.0    17.9   448.0    74.0  u_overlap_bank0.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank1.u_macro/rclk       390.4    64.9   239.2    32.6    14.1   409.0   108.4  u_overlap_bank1.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank1.u_macro/wclk       390.2    64.4   239.1    31.9    14.2   428.2   114.7  u_overlap_bank1.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank2.u_macro/rclk       434.0    64.9   267.2    32.6   -13.9   401.3    73.3  u_overlap_bank2.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank2.u_macro/wclk       433.9    64.7   267.1    32.2   -13.8   381.8   126.4  u_overlap_bank2.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank3.u_macro/rclk       435.3    65.6   268.3    32.9   -15.0   361.7   105.8  u_overlap_bank3.u_read_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_overlap_bank3.u_macro/wclk       434.5    64.1   267.8    31.7   -14.5   328.9   118.0  u_overlap_bank3.u_write_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+   u_window.u_macro/clk               468.8    62.1   283.1    29.9   -29.8   380.6   128.9  u_window.u_clock_gate.g_cell.u_icg (ICGx4_ASAP7_75t_L)
+
+Every pin is driven by its own ICGx4 gate (PG-3), with 62.1 to 65.6 ps of slew at SS and 29.9 to
+32.9 ps at FF (PG-1). Eight pins lead the registers' mean at FF (line banks 2 and 3 by 65 and 66 ps,
+the kernel RAM by 42.1 ps), and ten come after it, up to 29.8 ps (the window RAM). Sign-off's setup and
+hold include the SRAM paths and pass (PG-2), and the enables have at least 114.5 ps of setup and
+73.3 ps of hold.
+
+``runs/ola_top_gated.png`` now draws run 14c's final top, with the 18 ICGx4 gates marked as before.
+
 SRAM clock pins
 ---------------
 
@@ -341,7 +396,7 @@ SRAM clock check's self-test in the flow lane.
 Picture
 -------
 
-``runs/ola_top_gated.png`` draws run 13b's final top (``6_final.odb``) with ``scripts/layout_picture.py``
+``runs/ola_top_gated.png`` drew run 13b's final top (``6_final.odb``) until run 14c replaced it, with ``scripts/layout_picture.py``
 and the 18 ICGx4 gates marked in magenta (``--mark``, a list of the instances of ICGx4 read from the
 database): one beside the clock pin of each line bank (west), of the window RAM (northeast) and of the
 kernel RAM (southeast), and two beside each overlap bank (east), whose read and write gates lie within a

@@ -150,6 +150,14 @@ files, and nothing else was run for them:
   test, 92,569 ``clk`` edges);
 - ``signoff/ola_top.limits.toml``, table ``[power.macro_mw]``, for the fixed figures.
 
+The tables are run 13b's. The top that signed off, run 14c (``runs/gating.rst``), reads 68.89 mW at
+TT over the workload against 13b's 68.97 mW: the 22 macros (14 SRAMs and 8 tiles) 59.93 mW, as in
+13b (SRAMs from their views 11.10, their fixed figures 16.00 and the tiles 32.83 there), clock network
+3.82 mW (3.91), registers 3.19 mW (3.19), combinational cells 1.95 mW (1.94), and of the total 1.85 mW
+leakage, from its ``report.json``. The tables were not
+written again for 14c: the release 1.1 sign-off files that the script reads as its first run were on
+a machine that was replaced, and only the tables pasted here remain of them.
+
 The script stops if a file, row or figure is missing, or if the check's ``macro_power_mw`` is not the
 SRAMs' view figures, their fixed figures and eight tile figures together within 0.05 mW. With a
 missing file it printed ``power table: missing ...`` and exited 1.

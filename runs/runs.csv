@@ -130,3 +130,4 @@ cand13,both,sign-off,40.4,0,-0.03,,0,4216,"make signoff from a clean clone of d3
 cand13b,ola_top,ECO,41.1,0,4.3,,0,,"cand13's top from 4_1_cts.odb with the flow of 745452e, 8 threads: 0 router violations, 1 ECO round (59 nets), timed as sign-off; GDS written, sign-off not run; build lost with the machine"
 14a,both,sign-off,41.1,0,4.3,,0,4219,"make signoff from a clean clone of 0a6110a, 6,770 s: tile SIGNOFF PASS; top SIGNOFF FAIL on electrical (24 pins over 320 ps slew at FF on two nets, worst 336.0 ps) and record; 68.89 mW, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing PASS (+20.6 ps setup, +4.3 ps hold); every own step passed"
 14b,both,build,41.1,0,4.3,,0,,"second clean build of 0a6110a at the same thread counts beside 14a: final.sha256 equal to 14a's, all 14 stage databases and GDS files of both levels"
+14c,ola_top,sign-off,41.1,0,5.5,,0,4219,"14a's top from 5_2_route.odb with the ECO and final stages of 8f64127 (slew split: 4 nets), 8 threads: signoff run --record SIGNOFF PASS, 29 checks; 68.89 mW, worst slew 286.4 ps, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing, handoff check, targets, stage timing, SRAM clock report, scan shift and reset simulation pass"

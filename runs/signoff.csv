@@ -13,18 +13,18 @@ ola_tile,synth_cells,15304
 ola_tile,timed_endpoints,4996
 ola_tile,wire_length_um,86609.8
 ola_top,bench_zone_cycles,6845
-ola_top,cell_area_um2,3977.28
+ola_top,cell_area_um2,4219.32
 ola_top,core_area_um2,65404.2
 ola_top,die_area_um2,66518.4
 ola_top,excepted_endpoints,0
 ola_top,exceptions,2
-ola_top,hold_slack_ns,0.00511
+ola_top,hold_slack_ns,0.005491
 ola_top,period_ns,0.889
-ola_top,power_mw,114.449
-ola_top,setup_slack_ns,0.007907
-ola_top,synth_cells,23117
-ola_top,timed_endpoints,24422
-ola_top,wire_length_um,302243
+ola_top,power_mw,68.8943
+ola_top,setup_slack_ns,0.041106
+ola_top,synth_cells,23552
+ola_top,timed_endpoints,24742
+ola_top,wire_length_um,309490
 ola_top_clip,bench_zone_cycles,6845
 ola_top_clip,cell_area_um2,4031.22
 ola_top_clip,core_area_um2,65404.2

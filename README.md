@@ -10,149 +10,117 @@ AXI4-Lite port loads the kernel and window tables and queues zone descriptors. T
 from the first synthesis: 231,000 cells in all were estimated, and about 145,000 are measured at `TAPS` = 6,
 with the function complete.
 
-Release 1.2 (SRAM clock gating for power) is in progress on this branch and is not released or
-tagged. Release 1.1's patches are folded into the mainline sources (`rtl/`, `tb/`, `model/`,
-`tests/cases/`, `design.json`), so the RTL here is release 1.1's function, and each of the 18 SRAM
-clock pins now has a clock gate of its own, enabled by its macro's access strobe ([doc/plan.rst](doc/plan.rst),
-section Release 1.2). `make signoff` builds both levels from these sources. The ECO lane of release 1.1
-(`eco/clip/`, the ECO stage and its own checks) has left the branch and stays buildable from the tag
-`v1.1`. The table below is release 1.1's, made from that tag, until release 1.2 is signed off; the
+This is release 1.2: each of the 18 SRAM clock pins has a clock gate of its own, enabled by its
+macro's access strobe, so that a macro's clock pin pulses only on the edges where it is read or
+written ([doc/plan.rst](doc/plan.rst), section Release 1.2). The function is release 1.1's (the
+clipped-pixel count `CLIPPED`, `ID[7:0]` = 0x02), and release 1.1's patches are folded into the
+mainline sources (`rtl/`, `tb/`, `model/`, `tests/cases/`, `design.json`). `make signoff` builds both
+levels again from the RTL, with the outline, pins, macro placement, power grid, clocks, modes and port
+budgets of release 1.0. Both levels sign off, and the top reads **68.89 mW** at TT over the
+workload against the goal of at most 80 mW (release 1.1: 114.64 mW; the SRAM clock pins fall from
+54.54 mW to about 9.3 mW, [runs/power.rst](runs/power.rst)).
+
+Release 1.2 is the commit tagged `v1.2`. The table below gives the figures of run 14c, which signed
+off both levels: the tile and the top up to its routed database (`5_2_route.odb`) of run 14a, `make
+signoff` from a clean clone of commit 0a6110a, and the top's ECO and final stages of the tagged flow,
+which split the two nets whose slew 14a's sign-off had found over the limit, and two more within its
+margin. Run 14b, a second clean
+build of 0a6110a at the same thread counts, gave the same databases as 14a at every stage of both
+levels. The release run, `make signoff` in one piece from a clean
+clone of the tagged commit, and a second clean build of it are recorded in
+[runs/release.rst](runs/release.rst), section Release 1.2, and compared there with this table. The
 runs of release 1.2 are in [runs/gating.rst](runs/gating.rst).
 
-Where release 1.2 stands (figures of run 13b, [runs/gating.rst](runs/gating.rst), section Sign-off of
-run 13b): the tile signs off (SIGNOFF PASS, setup +46.8 ps, hold +8.5 ps). The top routes clean through
-its ECO stage and reads **68.97 mW** at TT over the workload against the goal of at most 80 mW (release
-1.1: 114.64 mW; the SRAM clock pins fall from 54.54 to 9.28 mW, [runs/power.rst](runs/power.rst)), with
-setup +5.2 ps, hold +3.0 ps, IR drop 0.62% and DRC clean. Its sign-off failed on two checks: port skew
-(55.6 ps at a scan chain's first register, 44.45 ps allowed) and the figure record; flat timing missed
-setup by 32.7 ps at a tile input driven with 946 ps of slew. Commit d337cdb answers both (the ECO
-centers port registers and chain ends; the tile's views limit their inputs' slew), and the next
-candidate, a clean build of it, has not ended yet. Until a top signs off, the tag `v1.2`, the release
-run and the second build that R-17 asks for are not made.
-
-The lock check (`signoff lock`) compares a project with the locked testbench and cases of release
-1.1. Main passes it. At the tags `v1.0` and `v1.1`, whose `tb/` and `tests/cases/` are release 1.0's
-(the 1.1 changes lived in `eco/clip/`), it fails on 21 of the 60 locked files (run on this machine on
-2026-12-23), so a sign-off run at those tags now fails its `lock` check; their records were made
-before the lock.
-
-Release 1.1 adds the clipped-pixel count `CLIPPED` (0x0010) and raises `ID[7:0]` to 0x02. It is made
-as a functional ECO on the routed 1.0 top with the tile untouched: at the tag, `make signoff` builds 1.0 from its
-unchanged sources and then the ECO top `ola_top_clip` from the patches in `eco/clip/`
-([runs/eco_clip.rst](runs/eco_clip.rst)). Release 1.1 is the commit tagged `v1.1`; its release run,
-`make signoff` in one piece from a clean clone of that commit, is recorded in
-[runs/release.rst](runs/release.rst) and compared there with the table below. Release 1.0 is commit
-eeac00b, tagged `v1.0`; its figures are kept in [runs/release.rst](runs/release.rst), section Figures
-of release 1.0.
-
-![ECO top of release 1.1, ECO cells marked, run clip-5](runs/ola_top_clip_eco.png)
-
-![Routed top level, run closing-2](runs/ola_top_routed.png)
+![Routed top level of release 1.2, the 18 SRAM clock gates marked, run 14c](runs/ola_top_gated.png)
 
 The specification is [doc/plan.rst](doc/plan.rst) with [doc/interface.rst](doc/interface.rst); the review
 findings are in [doc/design_review.rst](doc/design_review.rst) and the integration notes in
 [doc/integration.rst](doc/integration.rst).
 
+## Earlier releases
+
+- Release 1.1, commit 36418ac, tag `v1.1`: the clipped-pixel count `CLIPPED` (0x0010) and `ID[7:0]` =
+  0x02, made as a functional ECO on the routed 1.0 top with the tile untouched. Its release run and
+  figures are in [runs/release.rst](runs/release.rst) (sections Release 1.1 and Figures of release
+  1.1), and its ECO runs in [runs/eco_clip.rst](runs/eco_clip.rst). A rebuild of the tag gives release
+  1.1 only when its tile comes out with release 1.0's SHA-256, which three of six clean builds did
+  (section A rebuild of v1.1 whose tile misses).
+- Release 1.0, commit eeac00b, tag `v1.0`: the first release. Its release run and figures are in
+  [runs/release.rst](runs/release.rst) (sections Release 1.0 and Figures of release 1.0), and its
+  closing runs in [runs/top_closure.rst](runs/top_closure.rst).
+
+The lock check (`signoff lock`) compares a project with the locked testbench and cases of release
+1.1. The tag `v1.2` passes it. At the tags `v1.0` and `v1.1`, whose `tb/` and `tests/cases/` are
+release 1.0's (the 1.1 changes lived in `eco/clip/`), it fails on 21 of the 60 locked files (run on
+this machine on 2026-12-23), so a sign-off run at those tags now fails its `lock` check; their records
+were made before the lock.
+
 ## Targets and results
 
-The table gives the figures of release 1.1. The ECO top's figures come from run clip-5, which
-signed off the ECO stage of this commit on the 1.0 top of candidate run rel11-d; the stage was made
-again unchanged in run clip-repeat with the same final database ([runs/eco_clip.rst](runs/eco_clip.rst)).
-The tile and the 1.0 top, which release 1.1 builds again from unchanged sources, have the figures of
-run closing-2, release 1.0's run (`make signoff` in one piece from a clean clone of commit eeac00b,
-7,320 s, [runs/top_closure.rst](runs/top_closure.rst), section Closing run), which rel11-d repeated.
-The tile's final database keeps the SHA-256 in `runs/ola_tile_final.sha256`. Each figure names the run
-in [runs/runs.csv](runs/runs.csv), or the command that made it. Figures that rest on the SRAMs'
-typical-only views are estimates. The Limit column holds the specification's limits. Where the
-specification sets none, an entry marked "own tolerance" or "own goal" is the project's own bar for
-its check and is not a limit.
+Figures of runs 14a and 14c ([runs/gating.rst](runs/gating.rst), sections Candidate run 14a and
+second build 14b, and Run 14c) as the last column names them; each run is in [runs/runs.csv](runs/runs.csv). Figures that rest
+on the SRAMs' typical-only views are estimates. The Limit column holds the specification's limits.
+Where the specification sets none, an entry marked "own tolerance" or "own goal" is the project's own
+bar for its check and is not a limit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| ECO top sign-off | SIGNOFF PASS | SIGNOFF PASS, 31 checks (30 in the run that wrote the record rows) | clip-5 |
-| ECO top setup at SS, 889 ps, OCV | >= 0 | +8.0 ps | clip-5 |
-| ECO top hold at FF | >= 0 | +5.2 ps | clip-5 |
-| ECO top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 39.8 ps at SS; 37.2 ps | clip-5 |
-| ECO top power at TT, workload | | 114.64 mW: SRAMs and tiles 105.20, clock 4.25, registers 3.19, logic 2.00 (estimate) | clip-5 |
-| ECO top static IR drop | at most 2% | 1.20% VDD, 1.40% VSS (estimate) | clip-5 |
-| ECO changes | own goals: at most 600 added, 150 removed, 0 moved, 150 resized, 1,500 nets routed again | 507 cells added, 99 removed, 0 moved, 28 resized (threshold swaps), 1,047 nets routed again | clip-5 |
-| Frozen 1.0 top | ports, pins, outline, placement, clock tree as 1.0 | pass, with 99 placement and 74 clock-tree exceptions, each listed | clip-5, `make clip-frozen-check` |
-| Tile untouched | final database has release 1.0's SHA-256 | equal | `make tile-sha-check` in clip-5 |
-| ECO clock arrivals | | largest change of a 1.0 sink +13.0 ps, 268 sinks on touched clock nets | `make clip-clock-report` in clip-5 |
-| Flat timing with the ECO top | >= 0 | +7.8 ps setup at SS, +5.2 ps hold at FF in func, +4.1 ps in shift | `make flat-timing-clip` in clip-5 |
-| IR drop, ECO top and tile | at most 3% | 1.57% VDD, 1.69% VSS | `make targets-clip` in clip-5 |
-| SLVT share, ECO top | at most 32% | 2.00% | `make targets-clip` in clip-5 |
-| Coverage, patched RTL | 90% lines and branches | 100% and 100% | clip-5 |
-| Mutants, patched RTL | 26 of 30, 14 of 20 | 29 and 19 ([runs/mutants.rst](runs/mutants.rst)) | clip-5 |
-| Scan shift, ECO top | every chain flushes | 16 chains, 15,145 flip-flops with the tiles | `make scan-sim-clip` in clip-5 |
-| Reset, four-state, ECO top | no control output unknown | pass, 303 cycles | `make reset-sim-clip` in clip-5 |
-| `CLIPPED` and ID | bench tests with and without clipping | bench 16 of 16 on the patched RTL and netlist | clip-5 |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | closing-2 |
-| Tile setup at SS, 889 ps, OCV | >= 0 | +43.3 ps | closing-2 |
-| Tile hold at FF | >= 0 | +7.6 ps | closing-2 |
-| Tile static IR drop | at most 1% | 0.37% | closing-2 |
-| Tile power at TT, workload | | 4.11 mW | closing-2 |
-| Tile DRC, LVS | clean | 0 judged markers, LVS pass | closing-2 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | 14c |
+| Top setup at SS, 889 ps, OCV | >= 0 | +41.1 ps | 14c |
+| Top hold at FF | >= 0 | +5.5 ps | 14c |
+| Top power at TT, workload | own goal: at most 80 mW | **68.89 mW**: 14 SRAMs and 8 tiles 59.93 (the SRAM clock pins about 9.3, [runs/power.rst](runs/power.rst)), clock network 3.82, registers 3.19, logic 1.95 (estimate: SRAMs from typical views) | 14c |
+| Top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 30.2 ps at SS; 32.2 ps | 14c |
+| Top slew and capacitance | 320 ps, 23.04 fF | worst 286.4 ps; worst 12.76 fF | 14c |
+| Top detailed route | no violation | 0 after the route and after the ECO's route | 14a, 14c |
+| Top DRC, LVS | clean | 0 judged markers, LVS pass | 14c |
+| Top static IR drop | at most 2% | 0.52% VDD, 0.59% VSS% (estimate) | 14c |
+| Top size | | 23,552 cells synthesized, 27,312 placed | 14c |
+| SRAM clock pins | each pin on its own gate (PG-3) | 18 of 18 on their own ICGx4 gate; slew 62.1 to 65.6 ps at SS, 29.9 to 32.9 ps at FF | `make sram-clock-report` on 14c |
+| SRAM clock pulses | each pin pulses only on edges whose strobe was set | 282,352 pulses over 92,569 `clk` edges of the workload, 16.9% of ungated | `make sram-clock-check` in 14a |
+| Flat timing over both levels | >= 0 | +18.8 ps setup at SS, +5.5 ps hold at FF, PASS in both modes | `make flat-timing` on 14c |
+| IR drop, top and tile | at most 3% | 0.88% VDD, 0.89% VSS | `make targets` on 14c |
+| SLVT share, top and tiles | at most 32% | 1.55% of the top, 0.27% with 8 tiles, 0% in the tile | `make targets` on 14c |
+| Scan shift, top | every chain flushes | 16 chains, 15,145 flip-flops with the tiles | `make scan-sim-top` on 14c |
+| Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` on 14c |
+| Stage reports against sign-off (R-18) | own tolerance: within 2 ps | each final figure within 0.1 ps of sign-off's | `make stage-timing-check` on 14c |
+| Repeat build (R-17) | same databases | 14 of 14 stage databases and GDS files equal | 14a against 14b, `final.sha256` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 14a |
+| Tile setup at SS, 889 ps, OCV | >= 0 | +46.8 ps | 14a |
+| Tile hold at FF | >= 0 | +8.5 ps | 14a |
+| Tile static IR drop | at most 1% | 0.36% | 14a |
+| Tile power at TT, workload | | 4.10 mW | 14a |
+| Tile DRC, LVS | clean | 0 judged markers, LVS pass | 14a |
+| Tile size | at most 32,000 cells (twice the planned 15,300) | 15,304 cells synthesized, 15,939 placed at `TAPS` = 6 | 14a |
 | Tile latency | at most 12 cycles | 10 cycles | RTL assertion in `ola_tile`, every bench run |
-| Tile size | at most 32,000 cells (twice the planned 15,300) | 15,304 cells synthesized, 15,928 routed at `TAPS` = 6 | closing-2 |
-| Tile views | own tolerance: arcs within 5 ps or 5% of sta | 366 arcs at SS and at FF, derates folded into the check arcs | `make tile-handoff-check` on closing-2 |
-| 1.0 top sign-off | SIGNOFF PASS | SIGNOFF PASS, 30 checks | closing-2 |
-| 1.0 top setup at SS, 889 ps, OCV | >= 0 | +13.1 ps | closing-2 |
-| 1.0 top hold at FF | >= 0 | +5.0 ps | closing-2 |
-| 1.0 top detailed route | no violation, router unbounded | 0 after four passes (5,403, 442, 154, 0) and after each of two ECO rounds | closing-2 |
-| 1.0 top DRC, LVS | clean | 0 judged markers (258 rules), LVS pass | closing-2 |
-| 1.0 top clocks | port skew 44.45 ps, clock slew 60 ps at TT | 40.7 ps at SS; 37.2 ps | closing-2 |
-| 1.0 top slew | 320 ps | 286 ps | closing-2 |
-| 1.0 top static IR drop | at most 2% | 1.20% VDD, 1.40% VSS, worst at overlap bank 3 (estimate) | closing-2 |
-| 1.0 top power at TT, workload | | 114.4 mW (estimate: SRAMs from typical views) | closing-2 |
-| Flat timing over both levels, 1.0 top | >= 0 | +7.3 ps setup at SS, +5.0 ps hold at FF, PASS in both modes | `make flat-timing` in closing-2 |
-| IR drop, 1.0 top and tile | at most 3% | 1.57% VDD, 1.69% VSS | `make targets` in closing-2 |
-| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, every run since commit c824a18 |
-| Reduction input to overlap write | at most 10 cycles | 9 cycles | RTL assertions in `ola_overlap`, every bench run |
-| Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um | [doc/plan.rst](doc/plan.rst), section Floorplan |
-| SLVT share, tile and 1.0 top | at most 32% | 0% tile, 1.8% top | `make targets` in closing-2 |
-| 1.0 top utilization | | 15.3% of the free core, routed | `make targets` in closing-2 |
-| Coverage, 1.0 RTL | 90% lines and branches | 100% and 100% at both levels | closing-2 |
-| Mutants, 1.0 RTL | 26 of 30, 14 of 20 | top 30 and 18, tile 30 and 19 | CI at commit b55c4ba, [runs/mutants.rst](runs/mutants.rst) |
-| Scan shift, tile and 1.0 top | every chain flushes | tile: 4 chains of 309; top: 16 chains, 15,074 flip-flops with the tiles | `make scan-sim-tile`, `make scan-sim-top` in closing-2 |
-| Reset, four-state, 1.0 top | no control output unknown | pass, 303 cycles | `make reset-sim` in closing-2 |
+| Tile views | own tolerance: arcs within 5 ps or 5% of sta | pass at SS and at FF, inputs limited to 320 ps | `make tile-handoff-check` in 14a |
+| Top views | own tolerance: arcs within 5 ps or 5% of sta | 796 arcs at SS and at FF | `make top-handoff-check` on 14c |
+| Scan shift, tile | every chain flushes | 4 chains of 309 | `make scan-sim-tile` in 14a |
+| Worst zone | at most 7,000 cycles | 6,845 cycles | bench run workload, sign-off's `bench` in 14a and 14c |
+| Coverage | 90% lines and branches | 100% and 100% at both levels | 14a, 14c |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, tile 30 and 19 ([runs/mutants.rst](runs/mutants.rst)) | 14a, 14c |
+| Lock | testbench and cases equal the lock | pass at both levels | sign-off's `lock` in 14a and 14c |
+| Outline | 1.2:1, tiles at 58% | 282.528 x 235.44 um, tile placed at 58.61% | [doc/plan.rst](doc/plan.rst), section Floorplan; `make targets` |
 
 ## Status
 
-Release 1.1 (`CLIPPED`, ID revision 0x02) is closed at this commit: the specification of `CLIPPED`
-and the ID revision (doc/interface.rst, doc/plan.rst), the model, cases and bench patches, review rows
-ECO-1 to ECO-5 with their tests and runs, the ECO stage and its own checks, the hand-off SDC by mode
-(R-14), the power split (R-15) and the view checks' own tolerance named as such (R-16). The ECO top
-passed sign-off in run clip-5 after four attempts that missed (best -2.2 ps); every attempt is
-recorded with its cause in [runs/eco_clip.rst](runs/eco_clip.rst). [signoff/pending](signoff/pending)
-is empty. The release run is recorded in [runs/release.rst](runs/release.rst).
+Release 1.2 is closed at the tag `v1.2`: the clock gates in the RTL with their drive (PG-1), the tree
+that hangs the gates' clock pins in the macros' place (PG-3), the SRAM paths judged by their slack in
+the new database (PG-2), the bench's runs without the ECO's copy of the cases (PG-4), a flow that
+repeats at a fixed thread count (R-17) and stage reports timed as sign-off times them (R-18), each
+with its run in [doc/design_review.rst](doc/design_review.rst). [signoff/pending](signoff/pending) is
+empty.
 
-Open in release 1.1: the tile's flow does not repeat exactly (detailed placement's mirroring after
-the tree differs from run to run), so a release run must check that its tile is release 1.0's
-(`make tile-sha-check`, which failed runs rel11-b and rel11-c). 1.0 wires beside the ECO's nets move
-when the router takes the new nets (1,047 nets routed again against the 943 that the stages handed to the router), and a route that
-holds the 1.0 wires fixed has not been tried. The fill stage's own timing summary reads the SPEF once
-and the SDC before it and gives -15.6 ps where sign-off gives +8.0 ps; only the repair stage's and
-sign-off's figures are to be followed. Two mutants of the patched RTL survive: one equivalent and one
-that the interface's bound cannot catch ([runs/mutants.rst](runs/mutants.rst)).
+Open: the release run and a second build of the tag (R-17) are made after the tag and recorded in
+[runs/release.rst](runs/release.rst). One mutant survives that the interface's bound cannot catch, and one is equivalent
+([runs/mutants.rst](runs/mutants.rst)). The SRAMs' figures rest on typical-only views. Ten of the 18
+SRAM clock pins come after the registers' mean arrival at FF (up to 29.8 ps, the window RAM), against
+the flow's aim of 55 ps before it; their paths pass on slack ([runs/gating.rst](runs/gating.rst),
+section Run 14c).
 
-The rest of this section is release 1.0's.
-
-Closed: the specification and review table, the bit-exact model and its cases, the full-size RTL at
-`TAPS` = 6, the testbench (ten runs, all passing at both levels, on RTL and on netlists from random
-starts), the mutation check, coverage, the constraints by mode, both levels routed to GDS and signed
-off in one `make signoff` run from a clean clone (run closing-2), the hand-off views of both levels,
-which pass our view checks, and our own flat timing, scan shift and four-state reset simulations and
-target checks. [signoff/pending](signoff/pending) is empty. The top's congestion map is in
-[runs/ola_top_congestion.png](runs/ola_top_congestion.png).
-
-Open: one mutant survives that the interface's bound cannot catch, and one is equivalent
-([runs/mutants.rst](runs/mutants.rst)). The port skew at `rst_overlap_n_reg` is 40.7 ps of the 44.45 ps
-allowed, the thinnest margin of the top. The SRAMs' figures rest on typical-only views.
-
-The RTL's function is frozen at commit c824a18 (outline 282.528 x 235.44 um). Later RTL changes came
-from reports and reviews: the reset stages and phase copies (design review DR-16 to DR-21), an `aclk`
-toggle for each phase copy, and the checks' reset rule for gate-level runs.
+The RTL's function is release 1.1's. Its 1.0 part was frozen at commit c824a18 (outline 282.528 x
+235.44 um); later RTL changes came from reports and reviews: the reset stages and phase copies
+(design review DR-16 to DR-21), an `aclk` toggle for each phase copy, the checks' reset rule for
+gate-level runs, `CLIPPED` and the ID revision (release 1.1) and the SRAM clock gates (release 1.2).
 
 ## Test
 
@@ -172,7 +140,8 @@ rebuilds both levels from the RTL to GDS and runs the sign-off command on both, 
 checks at both levels, the scan shift simulations, flat timing, the target checks, the four-state reset
 simulation, the SRAM clock check and report, and the stage timing check, and ends with the SHA-256 of every stage database and
 GDS of both levels (`build/signoff_run/final.sha256`). Each step logs to `build/signoff_run/`, and the
-run fails if any step failed. Release 1.0's run closing-2 took 7,320 s from a clean clone. At the tag
+run fails if any step failed. Run 14a took 6,770 s from a clean clone (release 1.0's run closing-2,
+7,320 s). At the tag
 `v1.1`, which also makes the release 1.1 ECO, candidate run rel11-d took 15,382 s
 ([runs/release.rst](runs/release.rst)).
 
