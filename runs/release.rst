@@ -1,3 +1,132 @@
+Release 1.2
+===========
+
+Release 1.2 is the commit tagged ``v1.2`` (7a722c5). Its release run, ``make signoff`` in one piece
+from a clean clone of that commit, the second clean build of the same commit that finding R-17 asks
+for, and the ``signoff run --release`` of each configuration are recorded here, in the commit after
+the tagged one, since a run cannot be recorded in the commit that it builds.
+
+Release run
+-----------
+
+``make signoff`` ran once from a clean clone of 7a722c5 with an empty build folder, from 04:48 to
+06:56 on 2026-12-24 (7,675 s), and ended ``SIGN-OFF RUN PASS`` with all 18 steps passed (run
+release-1.2, ``build/signoff_run/summary.txt``). A CI run of the same commit (1,444 s, CI PASS) and,
+from 04:48 to about 06:20, the second build shared the machine with it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+     - Time (s)
+   * - tile-gds, tile-views
+     - PASS
+     - 959, 70
+   * - tile-signoff
+     - PASS: SIGNOFF PASS, 28 checks, setup +46.8 ps, hold +8.5 ps, 4.104 mW, IR drop 0.36%
+     - 1,879
+   * - tile-handoff, tile-handoff-check, scan-sim-tile
+     - PASS (VIEWS PASS; 4 chains, 1,235 flip-flops)
+     - 115, 76, 63
+   * - top-gds
+     - PASS
+     - 4,328
+   * - top-handoff, top-signoff
+     - PASS; SIGNOFF PASS, 30 checks (the record compared), setup +41.1 ps, hold +5.5 ps,
+       68.89 mW, port skew 30.2 ps, clock slew 32.2 ps, IR drop 0.59%, DRC 0 judged markers,
+       27,312 placed cells
+     - 214, 1,452
+   * - top-handoff-check
+     - PASS (VIEWS PASS)
+     - 89
+   * - flat-timing
+     - PASS: setup +18.8 ps in func at SS, hold +5.5 ps in func and in shift at FF
+     - 371
+   * - targets, reset-sim, stage-timing-check
+     - PASS (13 lines; 303 cycles; each final figure within 0.1 ps of sign-off's)
+     - 24, 2, 0
+   * - sram-clock-check, sram-clock-report
+     - PASS (282,352 pulses over 92,569 ``clk`` edges, 16.9% of ungated; 18 pins, each on its own gate)
+     - 82, 83
+   * - scan-sim-top
+     - PASS: 16 chains, 15,145 flip-flops
+     - 991
+   * - final-hashes
+     - PASS (14 files)
+     - 1
+
+Excerpts kept in ``runs/release_1.2/``: the run's ``summary.txt`` and ``final.sha256``, the second
+build's ``final.sha256`` (as ``final_second_build.sha256``), and the last line of each
+``--release`` run.
+
+Comparison with the README
+--------------------------
+
+The README of the tag gives the figures of run 14c (``runs/gating.rst``). The release run gives the
+same figures for every row that it measures: top setup +41.1 ps, hold +5.5 ps, 68.89 mW, port skew
+30.2 ps, clock slew 32.2 ps, worst slew within the limit, IR drop 0.52% and 0.59%, DRC 0, 27,312
+placed cells; flat timing +18.8 ps and +5.5 ps; targets 0.88% and 0.89% over both levels, SLVT
+1.55%; the SRAM clock report's 18 gates; scan shift 16 chains of 15,145 flip-flops with the tiles;
+tile setup +46.8 ps, hold +8.5 ps, 4.10 mW, 15,939 placed cells. The one difference is the top's
+sign-off count: 30 checks in the release run, 29 in run 14c, where ``--record`` wrote the record
+rows instead of comparing them. Its top's ``6_final.gds`` and the DEF and SPEF written from its final
+database equal 14c's (the SPEF but for its date line).
+
+Second build
+------------
+
+A second clean clone of 7a722c5 was built at the same thread counts, side by side with the release
+run (run release-1.2b: ``make tile-gds tile-views THREADS=8``, ``make top-gds THREADS=8``, ``make
+final-hashes``). Its ``final.sha256`` against the release run's:
+
+- Tile: all seven files equal (``3_4_detail.odb`` to ``6_final.gds``; ``6_final.odb`` 8287d1a7...).
+- Top: ``3_4_detail.odb``, ``4_1_cts.odb`` and ``6_final.gds`` (70f626b5...) equal. ``5_1_grt.odb``,
+  ``5_2_route.odb``, ``5_3_eco.odb`` and ``6_final.odb`` differ, each in 74 bytes out of 41 to
+  184 MB.
+
+So finding R-17 is not fully met: the final top databases of the two builds are not equal, although
+the layouts are. What was compared beyond the hashes, on ``5_1_grt.odb``, ``5_2_route.odb`` and the
+final stage (for the first two against run 14a's files, which have the second build's SHA-256):
+
+- The DEF written from each ``5_1_grt.odb`` and ``5_2_route.odb``, and the global-route guides written
+  from ``5_1_grt.odb``, are byte for byte equal; the final DEF that the flow writes is equal; the
+  final SPEF differs only in its date line; the GDS is equal.
+- For every instance its name, id, master, place, orientation, status, pin-access index and flags,
+  and for every net its name, id, type, rule, flags, guide and track counts, are equal in both
+  ``5_1_grt.odb``.
+- Every stage log of the top, times aside, is equal, the router's violation counts in each pass
+  among them.
+- The 74 bytes lie in two places: a few small integers early in the file, in the part that holds the
+  libraries, and a run of some 200 bytes in which two records of seven and four small integers stand
+  in the other order. So some records are written in an order that differs between the builds. Which
+  table they belong to was not found. The builds of 14a and 14b, and this second build, gave one
+  order (b4fc78f8... at ``5_1_grt.odb``), and the release run, made while CI ran beside it and the
+  machine was loaded past its 15 cores, gave the other; a step of the global-route stage whose
+  threads finish in a load-dependent order is the likely source, but this was not shown.
+
+Not done: the table was not identified, and a global-route stage in one thread, or a step that
+writes those records in a fixed order, has not been tried; the cost of either is not measured.
+
+Release bars
+------------
+
+``signoff run signoff/ola_tile.toml --release`` on the release run's build (own ``--out``): SIGNOFF
+PASS, 28 checks. ``signoff run signoff/ola_top.toml --release``: SIGNOFF PASS, 30 checks, with the release run's figures.
+
+What release 1.2 leaves open
+----------------------------
+
+- R-17: the release run's top databases differ from the second build's in 74 bytes of record order,
+  with equal layouts (section Second build).
+- Ten of the 18 SRAM clock pins come after the registers' mean arrival at FF (up to 29.8 ps), against
+  the flow's aim of 55 ps before it; sign-off passes their paths on slack.
+- The SRAMs are fakeram abstracts with typical-only views, so the power and IR figures are estimates.
+- One mutant survives that the interface's bound cannot catch, and one is equivalent
+  (``runs/mutants.rst``).
+- The lock check fails at the tags ``v1.0`` and ``v1.1``, whose testbench and cases predate the lock
+  (README, section Earlier releases).
+
 Release 1.1
 ===========
 

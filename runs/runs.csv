@@ -131,3 +131,7 @@ cand13b,ola_top,ECO,41.1,0,4.3,,0,,"cand13's top from 4_1_cts.odb with the flow 
 14a,both,sign-off,41.1,0,4.3,,0,4219,"make signoff from a clean clone of 0a6110a, 6,770 s: tile SIGNOFF PASS; top SIGNOFF FAIL on electrical (24 pins over 320 ps slew at FF on two nets, worst 336.0 ps) and record; 68.89 mW, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing PASS (+20.6 ps setup, +4.3 ps hold); every own step passed"
 14b,both,build,41.1,0,4.3,,0,,"second clean build of 0a6110a at the same thread counts beside 14a: final.sha256 equal to 14a's, all 14 stage databases and GDS files of both levels"
 14c,ola_top,sign-off,41.1,0,5.5,,0,4219,"14a's top from 5_2_route.odb with the ECO and final stages of 8f64127 (slew split: 4 nets), 8 threads: signoff run --record SIGNOFF PASS, 29 checks; 68.89 mW, worst slew 286.4 ps, port skew 30.2 ps, IR 0.59%, DRC 0; flat timing, handoff check, targets, stage timing, SRAM clock report, scan shift and reset simulation pass"
+release-1.2,both,sign-off,41.1,0,5.5,,0,4219,"make signoff from a clean clone of 7a722c5 (tag v1.2), one piece, 7,675 s: SIGN-OFF RUN PASS, 18 of 18 steps; tile and top SIGNOFF PASS; 68.89 mW; figures equal to 14c's"
+release-1.2b,both,build,41.1,0,5.5,,0,,"second clean build of 7a722c5 at the same thread counts beside release-1.2: tile 7 of 7 files and top GDS equal; top 5_1_grt to 6_final.odb differ in 74 bytes of record order, DEF, guides and GDS equal (R-17 not fully met)"
+ci-7a722c5,both,CI,,,,,,,"bash .ci/run on a clean clone of 7a722c5 with an empty HOME, beside the release run: CI PASS in 1,444 s"
+release-1.2-bars,both,sign-off,41.1,0,5.5,,0,,"signoff run --release at both levels on the release run's build, own --out: tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks)"

@@ -83,7 +83,7 @@ bar for its check and is not a limit.
 | Scan shift, top | every chain flushes | 16 chains, 15,145 flip-flops with the tiles | `make scan-sim-top` on 14c |
 | Reset, four-state | no control output unknown | pass, 303 cycles | `make reset-sim` on 14c |
 | Stage reports against sign-off (R-18) | own tolerance: within 2 ps | each final figure within 0.1 ps of sign-off's | `make stage-timing-check` on 14c |
-| Repeat build (R-17) | same databases | 14 of 14 stage databases and GDS files equal | 14a against 14b, `final.sha256` |
+| Repeat build (R-17) | same databases | 14 of 14 stage databases and GDS files equal in 14a against 14b; release run against the second build of the tag: 10 of 14 equal, the top's four databases from the global route on differ in 74 bytes with equal GDS and DEF | `final.sha256`, [runs/release.rst](runs/release.rst) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | 14a |
 | Tile setup at SS, 889 ps, OCV | >= 0 | +46.8 ps | 14a |
 | Tile hold at FF | >= 0 | +8.5 ps | 14a |
@@ -105,13 +105,20 @@ bar for its check and is not a limit.
 
 Release 1.2 is closed at the tag `v1.2`: the clock gates in the RTL with their drive (PG-1), the tree
 that hangs the gates' clock pins in the macros' place (PG-3), the SRAM paths judged by their slack in
-the new database (PG-2), the bench's runs without the ECO's copy of the cases (PG-4), a flow that
-repeats at a fixed thread count (R-17) and stage reports timed as sign-off times them (R-18), each
-with its run in [doc/design_review.rst](doc/design_review.rst). [signoff/pending](signoff/pending) is
+the new database (PG-2), the bench's runs without the ECO's copy of the cases (PG-4), a flow without
+the mirroring after the tree, which repeated in runs 14a and 14b (R-17, see Open below), and stage
+reports timed as sign-off times them (R-18), each with its run in
+[doc/design_review.rst](doc/design_review.rst). [signoff/pending](signoff/pending) is
 empty.
 
-Open: the release run and a second build of the tag (R-17) are made after the tag and recorded in
-[runs/release.rst](runs/release.rst). One mutant survives that the interface's bound cannot catch, and one is equivalent
+The release run of the tag `v1.2`, `make signoff` in one piece from a clean clone, ended SIGN-OFF
+RUN PASS in 7,675 s with the figures of the table above ([runs/release.rst](runs/release.rst), section
+Release 1.2).
+
+Open: R-17 is not fully met. A second clean build of the tag gave the release run's tile, and the
+same top layout (GDS, DEF and global-route guides equal), but the top's databases from the global
+route on differ from the release run's in 74 bytes, where some records are written in another
+order; the source was not found (section Second build of [runs/release.rst](runs/release.rst)). One mutant survives that the interface's bound cannot catch, and one is equivalent
 ([runs/mutants.rst](runs/mutants.rst)). The SRAMs' figures rest on typical-only views. Ten of the 18
 SRAM clock pins come after the registers' mean arrival at FF (up to 29.8 ps, the window RAM), against
 the flow's aim of 55 ps before it; their paths pass on slack ([runs/gating.rst](runs/gating.rst),
