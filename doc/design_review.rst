@@ -365,7 +365,7 @@ findings on release 1.1's records that release 1.2 answers.
        of a build are written by ``make signoff``.
      - a second clean build of the tagged commit at the same thread count, compared with the release
        run hash by hash
-     - partly met: clean builds 14a and 14b of commit 0a6110a gave equal SHA-256 for all 14 stage databases and GDS files; the release run of ``v1.2`` and a second build of the tag (``runs/release.rst``, section Second build) agree in the tile's seven files and the top's GDS, DEF and guides, but the top's databases from ``5_1_grt.odb`` on differ in 74 bytes of record order; the source was not found
+     - partly met: clean builds 14a and 14b of commit 0a6110a gave equal SHA-256 for all 14 stage databases and GDS files; the release run of ``v1.2`` and a second build of the tag (``runs/release.rst``, section Second build) agree in the tile's seven files and the top's GDS, DEF and guides, but the top's databases from ``5_1_grt.odb`` on differ in 74 bytes of record order; probes grt-x and grt-y place the source in the global-route stage's setup and hold repair on an overloaded machine, the command not found
    * - R-18
      - The 1.1 ECO's fill stage reported -15.6 ps where sign-off gave +8.0 ps on the same database, since
        it read the SDC before the parasitics and the SPEF once for both corners. The 1.0 final stage read

@@ -102,11 +102,24 @@ final stage (for the first two against run 14a's files, which have the second bu
   in the other order. So some records are written in an order that differs between the builds. Which
   table they belong to was not found. The builds of 14a and 14b, and this second build, gave one
   order (b4fc78f8... at ``5_1_grt.odb``), and the release run, made while CI ran beside it and the
-  machine was loaded past its 15 cores, gave the other; a step of the global-route stage whose
-  threads finish in a load-dependent order is the likely source, but this was not shown.
+  machine was loaded past its 15 cores, gave the other. The probes below place the source in the
+  global-route stage's timing repair.
 
-Not done: the table was not identified, and a global-route stage in one thread, or a step that
-writes those records in a fixed order, has not been tried; the cost of either is not measured.
+Two probes after the release run, on the second build's ``4_1_cts.odb``, ran the global-route stage
+of the tag three times side by side at 8 threads each (24 threads on 15 cores):
+
+- Probe grt-x: two of the three ``5_1_grt.odb`` had the second build's SHA-256 (b4fc78f8...), the
+  third another (3e4f4213..., 53 bytes from the first). The stage alone thus gives more than one
+  database when the machine is overloaded.
+- Probe grt-y: the same stage with the database written after each of its steps. The global route
+  (x0) and the slew repair with its incremental route (x1) were equal in all three; the step that
+  repairs setup and hold on the global routes and routes their nets again (``repair_timing``,
+  ``repair_hold``, the incremental global route and ``detailed_placement``) gave one of the three
+  another database, and the difference carried to ``5_1_grt.odb``.
+
+Not done: which command of that step writes the records in another order, and which table they
+are, was not found; a fix (that step in one thread, or the records written in a fixed order) has
+not been tried, and its cost is not measured.
 
 Release bars
 ------------

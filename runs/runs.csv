@@ -135,3 +135,5 @@ release-1.2,both,sign-off,41.1,0,5.5,,0,4219,"make signoff from a clean clone of
 release-1.2b,both,build,41.1,0,5.5,,0,,"second clean build of 7a722c5 at the same thread counts beside release-1.2: tile 7 of 7 files and top GDS equal; top 5_1_grt to 6_final.odb differ in 74 bytes of record order, DEF, guides and GDS equal (R-17 not fully met)"
 ci-7a722c5,both,CI,,,,,,,"bash .ci/run on a clean clone of 7a722c5 with an empty HOME, beside the release run: CI PASS in 1,444 s"
 release-1.2-bars,both,sign-off,41.1,0,5.5,,0,,"signoff run --release at both levels on the release run's build, own --out: tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks)"
+grt-x,ola_top,global route,10.3,0,8.4,,,,"global-route stage of v1.2 three times side by side on release-1.2b's 4_1_cts.odb, 8 threads each on 15 cores: two 5_1_grt.odb equal to the second build's (b4fc78f8...), one differs (3e4f4213..., 53 bytes)"
+grt-y,ola_top,global route,10.3,0,8.4,,,,"as grt-x with the database written after each step: global route and slew repair equal in all three; the setup and hold repair with its incremental route differs in one, and the difference carries to 5_1_grt.odb"

@@ -118,7 +118,9 @@ Release 1.2).
 Open: R-17 is not fully met. A second clean build of the tag gave the release run's tile, and the
 same top layout (GDS, DEF and global-route guides equal), but the top's databases from the global
 route on differ from the release run's in 74 bytes, where some records are written in another
-order; the source was not found (section Second build of [runs/release.rst](runs/release.rst)). One mutant survives that the interface's bound cannot catch, and one is equivalent
+order. Probes place the source in the global-route stage's setup and hold repair on an overloaded
+machine; the command and the records were not found (section Second build of
+[runs/release.rst](runs/release.rst)). One mutant survives that the interface's bound cannot catch, and one is equivalent
 ([runs/mutants.rst](runs/mutants.rst)). The SRAMs' figures rest on typical-only views. Ten of the 18
 SRAM clock pins come after the registers' mean arrival at FF (up to 29.8 ps, the window RAM), against
 the flow's aim of 55 ps before it; their paths pass on slack ([runs/gating.rst](runs/gating.rst),
