@@ -79,10 +79,10 @@ set_output_delay {*}$aclk_outside -max 890 $axi_outputs
 set_output_delay {*}$aclk_outside -min 0 $axi_outputs
 
 # RESETS
-# rst_n passes straight to rin_ready and iout_valid, which the interface holds low while rst_n is
-# low, and it reaches every register of the die. With the ready and valid budgets fixed, the
-# chip brings each reset in within 15% of its clock's period, from a synchronizer beside the block.
-set_input_delay {*}$clk_outside -max [expr {round(0.15 * $clk_period)}] [get_ports rst_n]
+# rst_n feeds only its register beside the pin, so it gets the 40% of the other inputs. aresetn
+# gates the AXI handshake outputs directly, which already take 890 ps outside, so the chip brings
+# it in within 15% of the aclk period from a synchronizer beside the block.
+set_input_delay {*}$clk_outside -max [expr {round(0.4 * $clk_period)}] [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
 set_input_delay {*}$aclk_outside -max [expr {round(0.15 * $aclk_period)}] [get_ports aresetn]
 set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]

@@ -4,6 +4,7 @@ module ola_feeder
 (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                rst_pin_n,              // the reset pin's stage, a cycle ahead of rst_n
 
   input  logic                rin_valid,
   output logic                rin_ready,
@@ -25,6 +26,7 @@ module ola_feeder
   output logic [3:0]          queue_rd_ptr,
 
   output logic                core_reset_flag,
+  output logic                axi_reset_flag,
   output logic                core_busy,
   input  logic [15:0]         zones_done,
 
@@ -72,6 +74,16 @@ module ola_feeder
     .aclk_phase     (aclk_phase)
   );
 
+  // The AXI port's flag is set a cycle ahead of the unit's own, from the pin's stage, so that a
+  // handshake at the aclk edge that ends the first core-reset cycle is refused. It clears with it.
+  always_ff @(posedge clk) begin
+    if (!rst_n || !rst_pin_n) begin
+      axi_reset_flag <= 1'b1;
+    end else if (aclk_edge_next) begin
+      axi_reset_flag <= 1'b0;
+    end
+  end
+
   // DESCRIPTOR QUEUE READ SIDE
   logic       queue_follow;
   logic [3:0] write_seen;                              // write pointer taken at an aclk edge
@@ -82,9 +94,13 @@ module ola_feeder
   logic       next_first;
   logic       next_last;
   logic       zone_issue;
+  logic       queue_drop;                              // aresetn seen at an aclk edge
+  logic       load_busy;                               // a load taken and not done
+  logic       load_stale;                              // the load in flight was for a dropped descriptor
 
   assign queue_follow = !rst_n || core_reset_flag;
   assign queue_pop = !queue_follow && !axi_in_reset && !next_valid && write_seen != queue_rd_ptr;
+  assign queue_drop = aclk_edge_next && axi_in_reset;
 
   // The read pointer follows the write pointer until an aclk edge has seen the reset flag, so that a
   // descriptor pushed up to that edge is dropped as well.
@@ -92,7 +108,7 @@ module ola_feeder
     if (queue_follow) begin
       queue_rd_ptr <= queue_wr_ptr;
       write_seen <= queue_wr_ptr;
-    end else if (aclk_edge_next && axi_in_reset) begin
+    end else if (queue_drop) begin
       queue_rd_ptr <= '0;
       write_seen <= '0;
     end else begin
@@ -106,27 +122,47 @@ module ola_feeder
   end
 
   // NEXT ZONE AND ITS COEFFICIENT LOAD
+  // aresetn drops the descriptor taken for the next zone with the queue, unless that zone starts in
+  // the same cycle. A load already taken for it still ends with load_done, which is then ignored, so
+  // the next zone waits for the load of its own descriptor. A load_ready without load_valid is one
+  // taken in the cycle of the drop.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       next_valid <= 1'b0;
       next_loaded <= 1'b0;
       load_valid <= 1'b0;
+      load_busy <= 1'b0;
+      load_stale <= 1'b0;
     end else begin
       if (queue_pop) begin
         next_valid <= 1'b1;
-      end else if (zone_issue) begin
+      end else if (zone_issue || queue_drop) begin
         next_valid <= 1'b0;
       end
 
       if (queue_pop) begin
         load_valid <= 1'b1;
-      end else if (load_ready) begin
+      end else if (load_ready || queue_drop) begin
         load_valid <= 1'b0;
       end
 
-      if (zone_issue) begin
-        next_loaded <= 1'b0;
+      if (load_ready) begin
+        load_busy <= 1'b1;
       end else if (load_done) begin
+        load_busy <= 1'b0;
+      end
+
+      if (queue_drop && (load_ready || (load_busy && !load_done))) begin
+        load_stale <= 1'b1;
+      end else if (load_ready && !load_valid) begin
+        load_stale <= 1'b1;
+      end else if (load_done) begin
+        load_stale <= 1'b0;
+      end
+
+      if (zone_issue || queue_drop) begin
+        next_loaded <= 1'b0;
+      end else if (load_done && !load_stale) begin
         next_loaded <= 1'b1;
       end
     end

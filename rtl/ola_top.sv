@@ -84,6 +84,7 @@ module ola_top
   logic [3:0]            queue_rd_ptr;
   logic [8:0]            queue_head;
   logic                  core_reset_flag;
+  logic                  axi_reset_flag;
   logic                  core_busy;
   logic [15:0]           zones_done;
   logic [15:0]           clipped;
@@ -193,7 +194,7 @@ module ola_top
     .queue_wr_ptr   (queue_wr_ptr),
     .queue_head     (queue_head),
     .queue_rd_ptr   (queue_rd_ptr),
-    .core_reset_flag(core_reset_flag),
+    .core_reset_flag(axi_reset_flag),
     .core_busy      (core_busy),
     .zones_done     (zones_done),
     .clipped        (clipped),
@@ -211,6 +212,7 @@ module ola_top
   ola_feeder u_feeder (
     .clk            (clk),
     .rst_n          (rst_feeder_n),
+    .rst_pin_n      (rst_pin_n),
     .rin_valid      (rin_valid),
     .rin_ready      (rin_ready),
     .rin_data       (rin_data),
@@ -227,6 +229,7 @@ module ola_top
     .axi_in_reset   (axi_in_reset),
     .queue_rd_ptr   (queue_rd_ptr),
     .core_reset_flag(core_reset_flag),
+    .axi_reset_flag (axi_reset_flag),
     .core_busy      (core_busy),
     .zones_done     (zones_done),
     .load_valid     (load_valid),

@@ -73,7 +73,7 @@ report = "build/signoff_tile/report.json"
 [[timing.port]]
 name = "rst_n"
 modes = ["func"]
-input_ns = [0.0, 0.133]
+input_ns = [0.0, 0.356]
 
 [[timing.port]]
 name = "aresetn"

@@ -1584,9 +1584,11 @@ module ola_tb;
   // RUN: AXI RESET
   // aresetn alone while zones run, four times, each while a window write
   // waits in the core: the write completes with no response, the commit
-  // that follows at once is written before its OKAY, the queue empties, and
-  // the zones already taken finish bit-exact. DR-12: read pointer moved on by
-  // rst_n first, and no zone without a new descriptor after aresetn.
+  // that follows at once is written before its OKAY, the queue empties on
+  // both sides, and zone 0, which is running, finishes bit-exact while zone
+  // 1, whose descriptor the feeder had taken, waits for a new one. DR-12:
+  // read pointer moved on by rst_n first, and no zone without a new
+  // descriptor after aresetn.
   task automatic run_reset_axi();
     int read_response;
     int held_response;
@@ -1648,6 +1650,10 @@ module ola_tb;
     $display("aresetn with %0d descriptors queued and %0d taken", queued, taken);
     if (taken < 1 || taken > 2)
       fail($sformatf("STATUS 0x%08h in zone 0", status));
+
+    // Zone 0 is running at the first aresetn and zone 1 has not started, so
+    // only zone 0 keeps its descriptor.
+    taken = 1;
 
     for (int cut = 0; cut < 4; cut++) begin
       mark_free_slots(80 * zone_window_set(0, 0) + 70, window_image[80 * zone_window_set(0, 0) + 70]);
