@@ -376,6 +376,54 @@ findings on release 1.1's records that release 1.2 answers.
      - ``make stage-timing-check``, which fails where a final figure lies more than 2 ps from sign-off's
      - run on runs 14a (both levels) and 14c (top): each final figure lies within 0.1 ps of sign-off's
 
+Reset boundaries
+----------------
+
+Rows RB-1 to RB-3 are faults found in the top after release 1.2, at the edges of the two resets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 26 20 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - RB-1
+     - ``rst_n`` low at the pin from cycle t, ``aclk`` rising on edges t - 1, t + 1 and t + 3, and a
+       ``DESC`` write whose handshake falls at edge t + 3, a transfer of the first core-reset cycle
+       t + 2. The slave's flag came from the feeder's own reset stage through a register and rose only
+       in cycle t + 3, so the write was answered OKAY and its descriptor dropped. Reads of ``ZONES``
+       and ``CLIPPED`` were answered with the old count, ``STATUS[9]`` read 0, a committing write stored
+       its top lane, and a one-cycle pulse refused nothing.
+     - serious
+     - The slave's flag is set from ``rst_pin_n`` as well, a cycle ahead of the unit's stage, and
+       cleared as before.
+     - ``make axi-reset-sim``: each core-side access with its handshake at edges t + 1 to t + 5 of
+       core resets of one to three pin cycles, on both ``aclk`` phases
+     - open
+   * - RB-2
+     - ``aresetn`` alone while zone 0 runs, after the feeder has taken zone 1's descriptor. The queue
+       reads empty, so software pushes zone 1's descriptor again, and zone 1 runs with the old one
+       while the new one is left for the zone after it. Nothing at the ports shows which descriptor
+       the feeder holds.
+     - serious
+     - ``aresetn`` also drops the descriptor taken for a zone that has not started, and cancels its
+       coefficient load. Software waits for ``STATUS[8]`` to read 0 and pushes again the descriptors
+       of the zones after ``ZONES``.
+     - bench run ``reset_axi``
+     - open
+   * - RB-3
+     - The constraints gave ``rst_n`` 15% of the period because it passed straight to ``rin_ready`` and
+       ``iout_valid`` and reached every register. Since the reset stages it feeds only ``rst_pin_n``.
+     - minor
+     - ``rst_n`` gets the 40% of the other inputs without a budget of their own, in the constraints,
+       the sign-off configuration and the integration notes.
+     - sign-off's ``sdc`` and port budget checks at the top
+     - open
+
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the
 results.

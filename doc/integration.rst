@@ -154,8 +154,8 @@ Ports                             Dir  Clock  func max  shift max  Reason
 ``iout_valid``, ``iout_data``     out  clk    400       400        intensity budget
 ``s_axi_*`` inputs                in   aclk   890       890        AXI4-Lite budget
 ``s_axi_*`` outputs               out  aclk   890       890        AXI4-Lite budget
-``rst_n``                         in   clk    133       750        15%, synchronizer beside the macro
-``aresetn``                       in   aclk   267       750        15% of the period
+``rst_n``                         in   clk    356       2,000      40%, one register beside the pin
+``aresetn``                       in   aclk   267       750        15%, gates the AXI handshake outputs
 ``scan_en``, ``scan_in[0:14]``    in   clk    356       2,000      40% for the test controller
 ``scan_out[0:14]``                out  clk    356       2,000      40% for the test controller
 ``scan_in[15]``                   in   aclk   711       2,000      chain 15, 40% of the period
@@ -167,8 +167,9 @@ Resets
 
 - ``rst_n`` and ``aresetn`` are synchronous and active low. Each must be synchronized to its own clock
   outside the macro, and each can be asserted alone, for any number of its own cycles. ``rst_n`` is
-  registered beside its pin, not synchronized, with 15% of the period as its input budget, so the
-  synchronizer stands beside the macro. ``aresetn`` acts directly on the AXI slave beside its pins.
+  registered beside its pin, not synchronized, and feeds only that register. ``aresetn`` acts directly
+  on the AXI slave beside its pins and gates its handshake outputs, with 15% of the period as its input
+  budget, so its synchronizer stands beside the macro.
 - The ``clk`` logic follows ``rst_n`` two cycles late in both directions. For a pin low in cycles t to
   p - 1, the core is in reset in cycles t + 2 to p + 1, and a one-cycle pulse resets it for one cycle.
   ``rin_ready`` and ``iout_valid`` are low in those cycles and in p + 2, and ``rin_ready`` rises in p + 3
@@ -176,12 +177,16 @@ Resets
   zone from row 0 after the reset.
 - While the core is in reset, everything in flight is dropped and the descriptor queue is emptied.
   ``STATUS[9]`` shows the core reset, and the AXI port answers ``DESC`` writes, committing memory writes
-  and reads of ``ZONES`` with SLVERR. Such an access can still be refused in the first ``aclk`` cycle
-  after the core reset ends and is served from the second. The ``aclk`` registers and the SRAM contents
+  and reads of ``ZONES`` and ``CLIPPED`` with SLVERR when their handshake falls at ``aclk`` edges t + 3
+  to p + 2. One at edge t + 2 or earlier is served, and a descriptor pushed then is dropped with the
+  queue. Such an access can still be refused in the first ``aclk`` cycle after the core reset ends and
+  is served from the second. The ``aclk`` registers and the SRAM contents
   are kept.
 - While ``aresetn`` is low, the AXI port takes no access, a waiting response is dropped and the
-  descriptor queue is emptied. The ``clk`` units carry on, so a zone that had started, and the one whose
-  descriptor the core had already taken, complete. The AXI ready outputs stay low in the first ``aclk``
+  descriptor queue is emptied, with a descriptor that the feeder has taken for a zone that has not
+  started. The ``clk`` units carry on, so a zone that has started completes. Software then waits for
+  ``STATUS[8]`` to read 0 and pushes again the descriptors of the zones after those that ``ZONES`` has
+  counted. The AXI ready outputs stay low in the first ``aclk``
   cycle after ``aresetn`` rises and can rise from the second.
 - Apply both resets at power-up. The ``aclk`` phase that each ``clk`` unit derives is unknown until
   ``aresetn`` has cleared the ``aclk`` toggles. When both resets are low together, they can be released

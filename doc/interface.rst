@@ -182,7 +182,8 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      -
      -
      - [8]
-     - a zone is in progress in the core: it has started and ``ZONES`` has not counted it yet
+     - a zone is in progress in the core: its first column has been broadcast and ``ZONES`` has not
+       counted it yet
    * -
      -
      -
@@ -223,18 +224,17 @@ The AXI4-Lite slave decodes byte addresses ``s_axi_awaddr[15:0]`` and ``s_axi_ar
      - kernel RAM
      - WO
      - [31:0]
-     - word ``addr[12:5]``, lane ``addr[4:2]``
+     - word ``addr[12:5]``, lane ``addr[4:2]``, lane l in word bits ``[32 l + 31 : 32 l]``
    * - 0x4000 to 0x47FF
      - window RAM
      - WO
      - [31:0]
-     - word ``addr[10:3]``, lane ``addr[2]``
+     - word ``addr[10:3]``, lane ``addr[2]``, lane l in word bits ``[32 l + 31 : 32 l]``
 
 Unlisted bits read 0. At ``TAPS`` = 6 ``ID`` reads 0x4F4C_0601 in release 1.0 and 0x4F4C_0602 in
 release 1.1. A write to ``DESC`` pushes one descriptor onto the queue, and the feeder takes the
 descriptors in order, one a zone. Write data bits outside the fields, and ``s_axi_wstrb``, are ignored by
-``DESC``. Addresses 0x0014 to 0x001C are unlisted in both releases, and 0x0010 is unlisted in
-release 1.0.
+``DESC``. Every address that the table does not list answers DECERR (see Responses).
 
 Zone and clip counts
 ~~~~~~~~~~~~~~~~~~~~
@@ -244,8 +244,10 @@ the zone's last intensity beat. Release 1.1 counts it on that edge or three edge
 takes the zone's last result (row 79, column 79) out of the overlap add, whichever is later. In the last zone of a
 strip the last result is sent in the last beat, which leaves after it, so the first of the two rules
 holds. Any other zone holds columns 64 to 79, and its last beat can leave before the held results of
-row 79 reach the overlap add. Without backpressure such a zone is counted up to about 19 ``clk`` cycles
-after its last beat.
+row 79 reach the overlap add. While ``iout_ready`` stays high, such a zone is counted exactly 16 ``clk``
+edges after the edge that takes its last beat. With backpressure it is counted at most 24 edges after that
+edge, however long ``iout_ready`` is low. The 24 are reached when the output queue holds all 16 beats of
+row 79, because the feeder then issues columns 64 to 79 of that row only as those beats leave.
 ``STATUS[8]`` follows ``ZONES`` in both releases: it falls one ``clk`` cycle after ``ZONES`` counts the
 last zone that has started.
 
@@ -324,21 +326,25 @@ Responses
      - SLVERR, nothing pushed
    * - write of ``DESC``, a committing memory write, or a read of ``ZONES`` (or of ``CLIPPED`` in
        release 1.1), while the core reset flag is seen
-     - SLVERR, nothing pushed and nothing written, not even the staging lane
-   * - committing memory write that meets a core reset before its response
-     - SLVERR; the RAM word may or may not have been written
-   * - any access to an unlisted address (0x0010 in release 1.0, 0x0014 to 0x001C in both)
+     - SLVERR, data 0, nothing pushed and nothing written, not even the staging lane
+   * - committing memory write that a core reset meets before its response
+     - SLVERR, or OKAY if its RAM write was done first
+   * - any access to an address that the register table does not list (0x0010 in release 1.0, 0x0014
+       to 0x1FFF, 0x4800 to 0xFFFF)
      - DECERR (``2'b11``), data 0
+
+OKAY to a committing write always means that the word was written, and after SLVERR it may or may
+not have been.
 
 Handshakes
 ~~~~~~~~~~
 
-The slave takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` are raised
-together, only while both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high and no write response is waiting,
-and fall after the handshake. ``s_axi_bvalid`` rises in the cycle after the handshake for every write that
+The slave takes one write and one read at a time. ``s_axi_awready`` and ``s_axi_wready`` rise together
+one ``aclk`` cycle after both ``s_axi_awvalid`` and ``s_axi_wvalid`` are high with no write response
+waiting, and fall after the handshake. ``s_axi_bvalid`` rises in the cycle after the handshake for every write that
 is not a committing memory write, and holds with ``s_axi_bresp`` until ``s_axi_bready``. Every write gets
-exactly one response. ``s_axi_arready`` is raised while ``s_axi_arvalid`` is high and no read data is
-waiting, and ``s_axi_rvalid`` rises in the cycle after the handshake and holds until ``s_axi_rready``.
+exactly one response. ``s_axi_arready`` rises one ``aclk`` cycle after ``s_axi_arvalid`` is high with no
+read data waiting, and ``s_axi_rvalid`` rises in the cycle after the handshake and holds until ``s_axi_rready``.
 Reads and writes are independent.
 
 Resets
@@ -364,8 +370,9 @@ While the core is in reset
 - The descriptor queue is emptied on both sides: the read pointer follows the write pointer, so a
   descriptor pushed before the reset is never used.
 - A memory write taken by the core is dropped. The ``aclk`` side ends it with SLVERR.
-- The core reset flag is set. It holds until an ``aclk`` edge has sampled it after the core reset ends, and
-  the AXI port refuses core-side accesses (see Responses) while it is seen.
+- The core reset flag is set. The AXI port refuses core-side accesses (see Responses) whose handshake
+  falls at ``aclk`` edges t + 3 to p + 2, and ``STATUS[9]`` reads 1 there. An access at edge t + 2 or
+  earlier is served, and a descriptor pushed then is dropped with the queue.
 - ``ZONES`` returns to 0. The first zone after the reset ignores its held margin.
 - In release 1.1 ``CLIPPED`` returns to 0 as well, and the clipped results of every zone that ``ZONES``
   has not counted yet are dropped with that zone.
@@ -373,7 +380,7 @@ While the core is in reset
 
 In the first cycle after the core reset ends (cycle p + 2), ``rin_ready`` and ``iout_valid`` are still
 low. ``rin_ready`` rises in cycle p + 3 or p + 4 if the line buffers have room. Raster sent after the reset starts a new zone at its row 0. A
-core-side AXI access in the first ``aclk`` cycle after the core reset ends can still be refused; from the
+core-side AXI access in the first ``aclk`` cycle after the core reset ends can still be refused. From the
 second ``aclk`` cycle on it is served.
 
 While ``aresetn`` is low
@@ -382,15 +389,17 @@ While ``aresetn`` is low
 - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and
   no access is taken.
 - A write or read whose response was waiting is dropped with it.
-- The descriptor queue is emptied on both sides: the write pointer returns to 0, and the ``clk`` side sets
-  its read pointer to 0 at the next ``aclk`` edge.
-- Unchanged: every ``clk`` unit, ``ZONES`` and ``CLIPPED`` included. The zone in progress, and a
-  descriptor that the feeder has already taken, complete as usual. A memory write already taken by the
-  core completes, with no response.
+- The descriptor queue is emptied on both sides. The write pointer returns to 0, and at the next ``aclk``
+  edge the ``clk`` side sets its read pointer to 0 and drops a descriptor that the feeder has taken for a
+  zone that has not started (issued its first column), with its coefficient load.
+- Otherwise the ``clk`` units carry on, and ``ZONES`` and ``CLIPPED`` are kept. A zone that has started
+  completes as usual. A committing write whose response has not come when ``aresetn`` falls gets no response, and
+  its word may or may not be written.
 - The staging words keep their contents.
 
 In the first ``aclk`` cycle after ``aresetn`` rises the ready outputs are still low. They can rise from the
-second cycle on.
+second cycle on. After ``aresetn`` alone, software waits until ``STATUS[8]`` reads 0, and then pushes again
+the descriptors of the zones after those that ``ZONES`` has counted.
 
 Meeting requests
 ----------------
@@ -417,6 +426,7 @@ Meeting requests
    * - release 1.1: a zone's last beat waits for ``iout_ready`` while results of the next zone clip
      - the next zone's clipped results join ``CLIPPED`` when ``ZONES`` counts the next zone, not before
    * - release 1.1: a zone's last beat leaves before its held results of row 79 are added
-     - ``ZONES`` and ``CLIPPED`` take the zone together, on the edge on which its last result is added
+     - ``ZONES`` and ``CLIPPED`` take the zone together, three edges after the one that takes its last
+       result out of the overlap add
    * - ``rst_n`` and ``aresetn`` together
      - both sets of rules apply, the order is free

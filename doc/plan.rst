@@ -116,7 +116,8 @@ parts. Weights are 8-bit unsigned (128 is unity). Window values are 12-bit unsig
      - ``O = sat(V + H, 0, 65535)``, with ``H`` the held margin pixel
      - 16-bit unsigned
 
-The complex product is ``(a + ib)(c + id) = (ac - bd) + i(ad + bc)``. Column results ``C(x, y)`` outside
+The complex product is ``(a + ib)(c + id) = (ac - bd) + i(ad + bc)``. The passes are correlations, so a
+convolution kernel ``h`` is loaded as ``c[k] = h[TAPS - 1 - k]``, and the row taps likewise. Column results ``C(x, y)`` outside
 ``x`` = 0 to 79 are 0. Every saturation above can be reached with extreme pixels, taps, weights or window
 values at ``TAPS`` = 5 and 6 (for example, all pixels 63 and every real tap -128 drive the column pass to
 -2048 after rounding), and the testbench drives each of them. At ``TAPS`` = 4 the column pass, row pass and
@@ -394,7 +395,9 @@ cycle to cross the die and fan out. It is registered beside its pin (``rst_pin_n
 ``clk`` unit and each tile (``rst_feeder_n`` and the like), so every ``clk`` register enters and leaves
 reset two cycles after the pin, all in the same cycle, and each reset path is a short one inside a
 unit. Each port is closed by its own unit's stage, so no beat is taken while the logic behind the
-port is in reset, and the ready and valid registers come out of reset low. ``aresetn`` reaches only the
+port is in reset, and the ready and valid registers come out of reset low. The AXI slave sees the core
+reset through a flag that the feeder sets from ``rst_pin_n`` as well as from its own stage, so that the
+slave refuses core-side accesses from the first core-reset cycle on. ``aresetn`` reaches only the
 AXI slave, beside its pins, and acts directly.
 
 The ``aclk`` phase is derived beside each unit that uses it (``ola_aclk_phase`` in the feeder, the
