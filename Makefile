@@ -209,7 +209,7 @@ MUTANTS = ,mutants
 CI_CHECKS = lock,design,bench,coverage$(MUTANTS)
 CI_FUNCTION_STEPS = ci-function-top ci-function-tile
 CI_FLOW_STEPS = ci-model ci-tile-place tile-gate gate-self-test ci-early-tile ci-top-synth ci-early-top \
-	ci-floorplan sram-clock-self-test axi-reset-sim axi-reset-self-test
+	ci-floorplan sram-clock-self-test axi-reset-sim axi-reset-self-test queue-drop-sim queue-drop-self-test
 
 # signoff_run: arguments, log, verdicts accepted. The run must exit 0 and end with one of them.
 define signoff_run

@@ -413,7 +413,8 @@ Rows RB-1 to RB-3 are faults found in the top after release 1.2, at the edges of
      - ``aresetn`` also drops the descriptor taken for a zone that has not started, and cancels its
        coefficient load. Software waits for ``STATUS[8]`` to read 0 and pushes again the descriptors
        of the zones after ``ZONES``.
-     - bench run ``reset_axi``
+     - bench run ``reset_axi``; ``make queue-drop-sim``: the drop swept over the descriptor's
+       coefficient load, from a load still waiting to one already done
      - open
    * - RB-3
      - The constraints gave ``rst_n`` 15% of the period because it passed straight to ``rin_ready`` and

@@ -389,9 +389,10 @@ While ``aresetn`` is low
 - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid`` are low, and
   no access is taken.
 - A write or read whose response was waiting is dropped with it.
-- The descriptor queue is emptied on both sides. The write pointer returns to 0, and at the next ``aclk``
-  edge the ``clk`` side sets its read pointer to 0 and drops a descriptor that the feeder has taken for a
-  zone that has not started (issued its first column), with its coefficient load.
+- The descriptor queue is emptied on both sides. The write pointer returns to 0, and within the ``aclk``
+  cycle in which ``aresetn`` is first seen the ``clk`` side sets its read pointer to 0 and drops a
+  descriptor that the feeder has taken for a zone that has not started (issued its first column), with
+  its coefficient load.
 - Otherwise the ``clk`` units carry on, and ``ZONES`` and ``CLIPPED`` are kept. A zone that has started
   completes as usual. A committing write whose response has not come when ``aresetn`` falls gets no response, and
   its word may or may not be written.
