@@ -625,8 +625,33 @@ proc port_registers {{with_scan 0}} {
   return [lsort -unique $registers]
 }
 
+# A register clocked through a clock gate, directly or through buffers and inverters.
+proc register_behind_clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set driver [$iterm getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[regexp {^(BUF|INV|CKINV|HB)} $master] && [$driver findITerm A] ne "NULL"} {
+      return [behind_clock_gate $driver]
+    }
+  }
+  return 0
+}
+
 # Moves port registers far from the mean arrival to a nearby leaf net whose registers arrive
 # nearest the mean. A leaf net is one whose sinks are registers alone, and none behind a clock gate.
+# A gated port register stays on its gate's branch, since a leaf elsewhere would clock it on every
+# edge: in run 15a the ECO moved u_overlap.g_queue[13].word[59]_reg off its gate, and equivalence
+# and gate-level simulation failed on that bit.
 proc center_port_registers {{with_scan 0}} {
   global port_register_window port_register_reach port_register_load port_register_weight clock_buffer
   global port_register_cluster
@@ -673,6 +698,9 @@ proc center_port_registers {{with_scan 0}} {
   foreach name [port_registers $with_scan] {
     set inst [$block findInst $name]
     if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[register_behind_clock_gate $inst]} {
       continue
     }
     set pin [sta::find_pin $name/CLK]
