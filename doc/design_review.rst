@@ -403,7 +403,8 @@ Rows RB-1 to RB-3 are faults found in the top after release 1.2, at the edges of
        cleared as before.
      - ``make axi-reset-sim``: each core-side access with its handshake at edges t + 1 to t + 5 of
        core resets of one to three pin cycles, on both ``aclk`` phases
-     - open
+     - run: 90 of 90 cases pass on a559902, and 18 fail on ec993f2, each at edge t + 3; the top signs
+       off with the change in run 15b
    * - RB-2
      - ``aresetn`` alone while zone 0 runs, after the feeder has taken zone 1's descriptor. The queue
        reads empty, so software pushes zone 1's descriptor again, and zone 1 runs with the old one
@@ -415,7 +416,8 @@ Rows RB-1 to RB-3 are faults found in the top after release 1.2, at the edges of
        of the zones after ``ZONES``.
      - bench run ``reset_axi``; ``make queue-drop-sim``: the drop swept over the descriptor's
        coefficient load, from a load still waiting to one already done
-     - open
+     - run: ``reset_axi`` fails on ec993f2 and passes on a559902; ``make queue-drop-sim`` passes 30 of
+       30 cases, and fails 13 without the cancel; run 15b
    * - RB-3
      - The constraints gave ``rst_n`` 15% of the period because it passed straight to ``rin_ready`` and
        ``iout_valid`` and reached every register. Since the reset stages it feeds only ``rst_pin_n``.
@@ -423,7 +425,7 @@ Rows RB-1 to RB-3 are faults found in the top after release 1.2, at the edges of
      - ``rst_n`` gets the 40% of the other inputs without a budget of their own, in the constraints,
        the sign-off configuration and the integration notes.
      - sign-off's ``sdc`` and port budget checks at the top
-     - open
+     - run: both pass in run 15b with ``rst_n`` at 356 ps
 
 The status column reads "run" where the covering run exists and has been run on the current design, and
 says how far it went where only part of it has run. The runs table in ``runs/`` gives the

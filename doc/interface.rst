@@ -6,7 +6,9 @@ arithmetic are in the plan.
 
 It holds for release 1.0 and release 1.1, which ``ID[7:0]`` tells apart. Release 1.1 adds the register
 ``CLIPPED`` and counts a zone in ``ZONES`` later than 1.0 does. The ports, the tile and everything else
-are the same in both, and every difference below names its release.
+are the same in both, and every difference below names its release. The reset boundaries are given
+as the current design has them. Releases 1.0 to 1.2 serve a core-side access whose handshake falls at
+edge t + 3, and keep a descriptor taken before ``aresetn`` (design review RB-1 and RB-2).
 
 Top ports
 ---------

@@ -137,3 +137,8 @@ ci-7a722c5,both,CI,,,,,,,"bash .ci/run on a clean clone of 7a722c5 with an empty
 release-1.2-bars,both,sign-off,41.1,0,5.5,,0,,"signoff run --release at both levels on the release run's build, own --out: tile SIGNOFF PASS (28 checks), top SIGNOFF PASS (30 checks)"
 grt-x,ola_top,global route,10.3,0,8.4,,,,"global-route stage of v1.2 three times side by side on release-1.2b's 4_1_cts.odb, 8 threads each on 15 cores: two 5_1_grt.odb equal to the second build's (b4fc78f8...), one differs (3e4f4213..., 53 bytes)"
 grt-y,ola_top,global route,10.3,0,8.4,,,,"as grt-x with the database written after each step: global route and slew repair equal in all three; the setup and hold repair with its incremental route differs in one, and the difference carries to 5_1_grt.odb"
+fn-15,ola_top,function,,,,,,,"signoff run --only lock,design,bench,coverage,mutants on a559902 with the locked testbench: bench 16 of 16, coverage 99.56% and 99.37% (load_stale never set), mutants 29 of 30 and 19 of 20; the same bench on ec993f2 fails reset_axi,seed=7"
+axi-reset,ola_top,function,,,,,,,"make axi-reset-sim: 90 cases of core-side AXI accesses at edges t+1 to t+5 of 1- to 3-cycle core resets on both aclk phases; ec993f2 fails 18 (all at t+3), a559902 passes 90 in 35 s; self-test (late_flag.patch) fails 18"
+queue-drop,ola_top,function,,,,,,,"make queue-drop-sim: 30 cases of aresetn over a popped descriptor's coefficient load, each load state reached; passes on a559902 in 27 s, self-test (no_cancel.patch) fails 13"
+15a,both,sign-off,39.8,0,5.0,,0,4222,"make signoff in the checkout at a559902: tile SIGNOFF PASS, 7 files equal to release 1.2's; top SIGNOFF FAIL on equiv, rtl and gatesim: the ECO moved the gated register u_overlap.g_queue[13].word[59]_reg to an ungated leaf; 27 other checks pass"
+15b,both,sign-off,40.4,0,5.0,,0,4222,"make signoff in the checkout at 3d2ed16, top from 15a's 5_2_route.odb, 4,784 s: SIGN-OFF RUN PASS, 18 of 18; tile SIGNOFF PASS (28), top SIGNOFF PASS (30, record passes); 68.97 mW, port skew 42.2 ps, IR 0.60%, DRC 0; flat timing +35.5 ps setup, +5.0 ps hold"
