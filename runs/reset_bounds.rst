@@ -169,3 +169,10 @@ No second build of this state was made, so R-17 was not checked for it.
 Excerpts kept in ``runs/reset_bounds/``: the run's ``summary.txt`` and ``final.sha256``, and the last
 lines of both sign-off logs. ``runs/ola_top_15b.png`` draws run 15b's final top with the 18 ICGx4
 gates marked.
+
+CI
+--
+
+``bash .ci/run`` on a clean clone of 3d2ed16 with an empty HOME gave CI PASS in 948 s, with
+``axi-reset-sim``, ``axi-reset-self-test``, ``queue-drop-sim`` and ``queue-drop-self-test`` in the flow
+lane (32, 32, 20 and 22 s).

@@ -142,3 +142,4 @@ axi-reset,ola_top,function,,,,,,,"make axi-reset-sim: 90 cases of core-side AXI 
 queue-drop,ola_top,function,,,,,,,"make queue-drop-sim: 30 cases of aresetn over a popped descriptor's coefficient load, each load state reached; passes on a559902 in 27 s, self-test (no_cancel.patch) fails 13"
 15a,both,sign-off,39.8,0,5.0,,0,4222,"make signoff in the checkout at a559902: tile SIGNOFF PASS, 7 files equal to release 1.2's; top SIGNOFF FAIL on equiv, rtl and gatesim: the ECO moved the gated register u_overlap.g_queue[13].word[59]_reg to an ungated leaf; 27 other checks pass"
 15b,both,sign-off,40.4,0,5.0,,0,4222,"make signoff in the checkout at 3d2ed16, top from 15a's 5_2_route.odb, 4,784 s: SIGN-OFF RUN PASS, 18 of 18; tile SIGNOFF PASS (28), top SIGNOFF PASS (30, record passes); 68.97 mW, port skew 42.2 ps, IR 0.60%, DRC 0; flat timing +35.5 ps setup, +5.0 ps hold"
+ci-3d2ed16,both,CI,,,,,,,"bash .ci/run on a clean clone of 3d2ed16 with an empty HOME: CI PASS in 948 s, with the two reset-boundary benches and their self-tests"

@@ -166,7 +166,7 @@ endpoint, no constraint that matches nothing, no illegal macro, no unconnected s
 self-test, `signoff run --early` at both levels, the floorplan check script, the SRAM clock check's
 self-test, and the benches of AXI accesses at a core reset (`make axi-reset-sim`) and of the
 descriptor drop at `aresetn` (`make queue-drop-sim`), each with its self-test, which applies a patch
-from `tests/cases/` to a copy of the RTL and must see the bench fail. A clean run of commit 0dae2fc took 926 s ([runs/gating.rst](runs/gating.rst)), before these four steps.
+from `tests/cases/` to a copy of the RTL and must see the bench fail. A clean run of commit 3d2ed16 took 948 s ([runs/reset_bounds.rst](runs/reset_bounds.rst)).
 
     make signoff
 
